@@ -127,7 +127,8 @@ The update of an event with record ``r`` works on the well's word ``w``.
   15:0) is written to word ``fill / 2`` of the tail page. When it is even, ``r`` becomes the pending record.
 
 After the update the segment closes when the event has ``end_of_read`` set (cause 0) or when the tail page is now full
-and is the eighth page (``fill = 7`` and ``pages = 7``, cause 1). A pending record is then written as a half word
+and is the eighth page (``fill = 7`` and ``pages = 7``, cause 1). The 64th record of a read that also ends the read
+closes with cause 0. A pending record is then written as a half word
 into word ``fill / 2``. The well's word is written back with ``open = 0``. A segment therefore holds 1 to 64 records and
 one to eight pages, and every page but the last is full.
 
@@ -208,7 +209,10 @@ head on link port 1 and takes two cycles. A freed chain of ``c`` pages (tail fir
 prefetch queue as far as there is room. The remaining pages still form a chain ending at the segment's head page, so
 they are threaded onto the free list with one write on link port 0: the head page's link is set to the old free-list
 head, and the first remaining page becomes the new head. That write has priority on port 0. The allocator starts no
-pop until two edges after the write has been captured, so a pop never reads a stale link.
+pop until two edges after the write has been captured, so a pop never reads a stale link. A freed chain is not
+threaded while a pop is in flight either, because the popped page's link would then be read from the old head and the
+page would have two owners. The prefetch queue takes one page a cycle, so a freed chain enters it page by page while
+there is room, and the remainder is threaded when the queue is full.
 
 The free-page count is the number of pages in the counter range, the free list and the prefetch queue. Pages in the
 lanes' spare queues are not counted. It is reported in ``STATUS`` and its lowest value since the last counter clear in
@@ -221,9 +225,15 @@ When a lane has been cancelling an update for want of a spare page, with a free-
 ``SWEEP_WAIT`` cycles in a row, the allocator starts the sweep in all four lanes. A lane that sweeps first withdraws
 its in-flight events into the replay buffer (they are cancelled as for a stall), then runs wells 0 to 255 through its
 empty pipeline. Each sweep step reads a well's word and, if the well is open, closes the segment with cause 2. Sweep
-steps never need a page, and a step that meets a full pair queue or close buffer is cancelled and replayed like an
-event. After the last well, the lane replays its buffer and goes on. A lane that is already sweeping ignores a new
-start.
+steps never need a page. A step that meets a full pair queue or close buffer is cancelled like an event, and the
+sweep counter is set back to its well, since the withdrawn events fill the replay buffer. When ``sweep_start`` meets
+an update, that update is cancelled with the two younger events, as for a stall, so at most three events are
+withdrawn. They replay once the last sweep step has left the update stage. A lane that is already sweeping ignores
+a new start.
+
+The wait count restarts at each start. A lane that still waits for a page when the sweep of the other lanes has
+ended can therefore start another sweep after ``SWEEP_WAIT`` more cycles, which closes the segments opened since the
+first one. That costs packets but loses nothing.
 
 The sweep runs in all lanes because the pages may be held by other lanes that have gone quiet, and it runs behind the
 withdrawal because an event waiting for a page would otherwise block the sweep behind it and nothing would close.
@@ -255,8 +265,14 @@ about 11 cycles each time.
 
 Streaming reads the pages head first. A page read presents the page to the four banks' read ports at once, registers
 the 128 bits at the next edge, and undoes the bank rotation. It is issued only when the packer has room for it, at most
-one every two cycles for full pages. After the last page's data is registered, the drainer hands the page list to the
-allocator as a freed chain.
+one every two cycles, and its data reaches the packer three cycles after the read is issued. The segment's header
+descriptor goes to the packer in list order, and page reads do not wait for the packer to take it, so the packer keeps
+headers and pages in order in its buffers. After the last page's data is registered and the header has been taken,
+the drainer hands the page list to the allocator as a freed chain. A queue entry is taken at most every second
+cycle.
+
+The packer starts a packet only when the first page of its segment is in its buffer. The pages of a segment are read
+back to back once its walk has ended, so a packet's beats then leave without a gap while the framer is ready.
 
 Packets
 -------
@@ -313,10 +329,10 @@ reset. In test mode the synchronizers are bypassed and the pins drive the resets
 
 ``rst_n`` alone resets the core domain. Every record, page and queue entry in the block is lost, the counters and
 registers of the core domain return to their reset values, and each lane clears its 256 well words (256 cycles) before
-it raises ``ingN_ready``. ``host_valid`` is low from the first edge of the reset. A register access in progress is
-performed once the core domain is out of reset, because the crossing's request is still high. Its effect, if it was
-already performed before the reset, is lost with the rest of the domain, so a write takes effect after the reset.
-The register-port side is not reset.
+it raises ``ingN_ready``. ``host_valid`` is low from the first edge of the reset. A register access that the core had
+not yet performed is performed once the core domain is out of reset, because the crossing's request is still high.
+An access that the core performed just before the reset may still be acknowledged during it, and a write done so is
+lost with the rest of the domain. The register-port side is not reset.
 
 ``reg_rst_n`` alone resets the register-port side: the request to the core side drops, ``reg_ack`` and ``reg_rdata``
 return to zero, and the port accepts no request until the reset has ended and the core side's acknowledge has fallen.

@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second
+round of cases came later, also by reading the plan. Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Event A on well 5 writes back at the edge that captures event C's read of well 5, so C must take A's word from
+       the bypass. Event B between them stalls two cycles for a page, the bypass window then holds B and a bubble, and C
+       merges with the undefined read: a record is lost or the well takes a second page. The kit's SRAM model returns
+       old or new data there, so simulation can pass.
+     - high
+     - The update stage never holds. An update that cannot complete is cancelled with the two younger events, which
+       are replayed from the read stage.
+     - pipeline Murphi model with every stall cause; bench ``test=stalls`` (same-well events at distances 1, 2 and 3
+       around each stall cause)
+   * - R2
+     - Lane 0 waits in the update stage for a page while its own open segments hold the pool, and its sweep queues
+       behind the waiting event. In a second case lanes 1 to 3 hold every page and go quiet, so lane 0's own sweep
+       frees nothing.
+     - high
+     - Before sweeping, a lane withdraws its in-flight events into the replay buffer, and the allocator starts the
+       sweep in all four lanes.
+     - page Murphi model (deadlock search with a quiet lane); bench ``test=exhaust``
+   * - R3
+     - 110 wells with open segments of 1 to 8 pages at random phases exceed the usable pages 35% of the time.
+     - high
+     - The envelope is sized on the peak: 12 wells per lane, 384 pages open, 64 closed and waiting, 16 spare, 8
+       prefetched, 32 for the second revision's margin.
+     - bench ``test=workload`` reads the lowest free-page count
+   * - R4
+     - 25-record segments take 4 pages and 8 beats each, which loads the drainer's pops, link port 1 and the host to
+       96%, and one lost cycle a segment drops a lane to 0.69 events per cycle.
+     - high
+     - Budgets count ``ceil(n / 8)`` pages and the header and CRC beats. The envelope is reads of 64 records or more.
+       Freed pages refill the prefetch queue directly, the walk reads one entry fewer than the pages, and packets
+       leave back to back.
+     - bench ``test=workload``, ``FIGURE lane_rate_milli`` held to at least 750
+   * - R5
+     - With the chain threaded backwards, a segment's first page can be read only after its walk ends, and walking and
+       streaming in series give 1.8 records per cycle against 3.
+     - high
+     - The drainer walks the next segment while the current one streams.
+     - bench ``test=workload``
+   * - R6
+     - A one-page chain is freed and its free write waits behind four lanes' link writes on port 0. The next pop reads
+       the stale link, threads a page in use and grants it again.
+     - medium
+     - The free write has priority on port 0, and no pop is presented until two edges after the write is captured.
+     - page Murphi model; bench ``test=short`` with the census check
+   * - R7
+     - Right after reset every page waits in the allocator's counter, so an ownership check over free list, spare,
+       open segment, queue entry and drainer reports 512 pages lost.
+     - medium
+     - Nine owners are counted, and the census registers report each count from one snapshot.
+     - the bench's census check, seen to fail on a planted double grant
+   * - R8
+     - With only the lanes, switch, drainer, packer and counters gated, the queues' 3,328 flops still clock when idle,
+       about 12 mW at typical against some 40 mW sustained (estimate).
+     - high
+     - Each completion queue has its own clock gate, open only on a push or a pop.
+     - idle-power script on the workload run's idle window
+   * - R9
+     - ``rst_n`` falls 3 ns before an edge. An asynchronous clear drops ``ing0_ready`` mid-cycle, the base caller still
+       samples it high and hands over an event, and the skid register is already in reset.
+     - medium
+     - Resets are asserted and released through the synchronizers. The handshake flops clear one edge before the rest
+       of the domain. The crossing's read-data hold register has no reset. Each reset has a minimum length.
+     - bench ``test=reset_core``, ``test=reset_reg``, ``test=reset_both``
+   * - R10
+     - With the register block's core side gated, a synchronizer behind the gate never samples the request, a raw
+       request on the gate's latch samples an asynchronous signal, and a gate that closes as the request falls lets a
+       stale acknowledge complete the next access.
+     - medium
+     - The request synchronizer and the acknowledge flop run on the free-running clock. The gate opens on the
+       synchronized request, on counter events and while the acknowledge is high. After a register-side reset the
+       port waits for the synchronized acknowledge to fall.
+     - bench ``test=regs``
+   * - R11
+     - The 46% core is about 2.42 x 1.21 mm. The column arrangement leaves a spine of some 150 met3 tracks against
+       about 400 crossings, and 148 ingest pins must enter through the spine's mouth.
+     - high
+     - Three arrangements (A1 to A3) are taken to global route with their crossing counts written down first. If none
+       routes, the best one grows at 2:1 until it routes.
+     - floorplan trial records in runs/
+   * - R12
+     - Turned by 90 degrees, a 512x32 macro's met4 supply pins run parallel to the met5 straps, so a via fits in under
+       1 um of every 27.2 um and the five turned macros stay unconnected.
+     - medium
+     - A macro grid for each orientation, the turned macros placed so that their supply strips fall on met5 straps,
+       and those straps widened.
+     - CI's unconnected-supply check; sign-off's grid and drop checks
+   * - R13
+     - An SRAM's read data appears after the falling edge and is lost soon after the next rising edge, which is the edge
+       that captures it. A macro clocked 0.6 ns before its read register loses the word before it is sampled. The
+       macro's Liberty times read data from the falling edge, so static timing reports about 6 ns of hold margin.
+     - high
+     - Each macro's read clock is on the same gated branch as its read registers, and a project check compares the two
+       arrivals, with the registers' hold and the macro's output hold, at every corner.
+     - the read-capture check after the clock tree (not built yet)
+   * - R14
+     - A host flush meets a lane stalled on a full queue with three events in the replay buffer. The lane sweeps, then
+       replays the events, which open new segments that nothing closes.
+     - medium
+     - For a host flush the lane holds ``ingN_ready`` low, completes every accepted event first and only then sweeps.
+       ``CONTROL.flush`` reads 1 until every record has left.
+     - bench ``test=flush``
+   * - R15
+     - A lane alternates eight-page and one-page segments. With two page lists the next long walk (14 cycles) starts
+       only when the short packet (3 beats) starts, and the host idles about 11 cycles each time, giving 0.71 events
+       per lane per cycle at best.
+     - high
+     - Four page lists, so the walker runs up to three segments ahead.
+     - bench ``test=workload``
+   * - R16
+     - Four lanes in step over 12 wells send every pair of a round to the same bank, because a pair's place in its page
+       chooses the bank. Each lane then gets at most 0.5 events per cycle.
+     - high
+     - Word ``k`` of page ``p`` is stored in bank ``(k + p) mod 4``, and the drainer undoes the rotation.
+     - bench ``test=workload`` with lanes in step
+   * - R17
+     - With one spare page per lane, twelve wells that reach a page boundary in the same round cost three cycles for each
+       allocation after the first, which gives 0.72 events per cycle.
+     - high
+     - Each lane keeps four spare pages, and the pool budget counts them.
+     - bench ``test=workload`` with lanes in step
