@@ -151,8 +151,10 @@ cause       9:8       0 end of read, 1 eight pages, 2 sweep, 3 pool low (second 
 well        7:0       well within the lane
 ==========  ========  ========================================
 
-The record count of the segment is ``8 * pages + last + 1``. Each lane has its own queue of ``CQ_DEPTH`` entries
-(32 as planned, accepted between 16 and 48 after trial synthesis), held in flip-flops behind the queue's own clock gate.
+The record count of the segment is ``8 * pages + last + 1``. Each lane has its own queue of ``CQ_DEPTH`` entries,
+held in flip-flops behind the queue's own clock gate. The plan was 32, with 16 to 48 accepted after trial synthesis.
+The first synthesis gave 36,615 cells at 32 and 34,771 at 25, so we set ``CQ_DEPTH`` to 25, which comes nearest the
+planned 35,000 cells. The rate does not depend on it.
 
 The well pipeline
 -----------------

@@ -1,6 +1,6 @@
 // Read assembly and kinetic packer: four ingest lanes to segment packets on the host port
 module rap #(
-  parameter int CQ_DEPTH = 32
+  parameter int CQ_DEPTH = 25
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,0 +1,93 @@
+# ORFS design configuration for rap, read from the project's root
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+VIEWS_DIR ?= $(FLOW_BUILD)/views
+
+export DESIGN_NAME = rap
+export DESIGN_NICKNAME = rap
+export PLATFORM = sky130hd
+
+# Sources
+# design.json names the RTL once it exists; a stand-in top can be given as RTL_FILES.
+ifeq ($(RTL_FILES),)
+RTL_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))' 2>/dev/null)
+endif
+ifeq ($(RTL_FILES),)
+RTL_FILES := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+endif
+export VERILOG_FILES = $(abspath $(addprefix $(PROJECT_DIR)/,$(filter-out /%,$(RTL_FILES))) $(filter /%,$(RTL_FILES)))
+
+# Constraints
+# The flow times the functional mode. scan_en and test_mode stay free in it, so shift paths get hold repair too.
+RAP_SDC ?= $(firstword $(wildcard $(PROJECT_DIR)/constraints/rap_func.sdc) $(FLOW_BUILD)/tmp/rap_tmp.sdc)
+export RAP_SDC
+export SDC_FILE = $(RAP_SDC)
+
+# SRAM macros
+SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+export SRAM_MASTERS
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
+
+# Corners
+# The SRAMs have a typical view only, so it stands in at both corners.
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# Synthesis
+# completion-queue depth: 25 comes nearest the planned 35,000 cells (34,771 synthesized, against 36,615 at 32)
+CQ_DEPTH ?= 25
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = CQ_DEPTH $(CQ_DEPTH)
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+
+# Floorplan
+# The outline comes from the synthesized cell area (flow/outline.tcl, through outline.mk).
+FLOORPLAN_ARRANGEMENT ?= A1
+export FLOORPLAN_ARRANGEMENT
+-include $(WORK_HOME)/outline.mk
+export SYNTH_CELL_AREA_UM2
+export DIE_AREA
+export CORE_AREA
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PWR_NETS_VOLTAGES = vccd1 1.8
+export GND_NETS_VOLTAGES = vssd1 0.0
+
+# Signals stop at met4, so met5 carries the grid alone.
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+# The floorplan trial needs the overflow and the congestion map of a route that may not close, so
+# congestion does not stop the stage. The trial routes with 15 rip-up rounds and skips the repair after
+# the route, to keep each run short.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
