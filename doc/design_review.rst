@@ -120,8 +120,9 @@ specification (or the reason for none), and the test or run that covers it. Benc
        only when the short packet (3 beats) starts, and the host idles about 11 cycles each time, giving 0.71 events
        per lane per cycle at best.
      - high
-     - Four page lists, so the walker runs up to three segments ahead.
-     - bench ``test=workload``
+     - Eight page lists, so the walker runs up to seven segments ahead. Four were not enough with lanes in step, where
+       four short packets come between two long ones (a gap of up to 40 cycles and a lane rate of 745 in one seed).
+     - bench ``test=workload`` over 24 seeds, lowest free count 56 and rate 750 in each
    * - R16
      - Four lanes in step over 12 wells send every pair of a round to the same bank, because a pair's place in its page
        chooses the bank. Each lane then gets at most 0.5 events per cycle.

@@ -256,14 +256,17 @@ The drainer
 -----------
 
 The drainer takes the head entry of the four completion queues in round-robin order, one segment at a time, and walks
-its chain into one of four page lists. A walk reads ``pages`` link entries on link port 1, from the tail towards the
+its chain into one of eight page lists. A walk reads ``pages`` link entries on link port 1, from the tail towards the
 head, one every two cycles, since each read's address is the previous read's data. A one-page segment needs no read.
 The page list holds the segment's pages head first once the walk is done.
 
-Four page lists let the walker run up to three segments ahead of the one streaming. The case that needs them is a lane
-whose queue alternates eight-page segments (14 cycles of walk, 18 beats) with one-page segments (3 beats). With two
-lists, the walk of the next long segment can start only when the short one starts streaming, and the host idles for
-about 11 cycles each time.
+Eight page lists let the walker run up to seven segments ahead of the one streaming. The case that needs them is a
+lane whose queue alternates eight-page segments (14 cycles of walk, 18 beats) with one-page segments (3 beats). With
+two lists, the walk of the next long segment can start only when the short one starts streaming, and the host idles
+for about 11 cycles each time. With four lanes in step the queue heads come as four long segments and then four short
+ones, so four lists still leave the next long walk waiting behind three short packets. The workload run showed idle
+gaps of 10 to 40 cycles there, a lowest free count of 0 and a lane rate of 745 on one seed. With eight lists the
+walk of a long segment starts while the long packet eight places ahead still streams.
 
 Streaming reads the pages head first. A page read presents the page to the four banks' read ports at once, registers
 the 128 bits at the next edge, and undoes the bank rotation. It is issued only when the packer has room for it, at most
@@ -399,10 +402,11 @@ link port 0                     page writes 0.42, frees 0.05           1        
 host beats                      0.94                                   1             94%
 ==============================  =====================================  ============  ======
 
-The page pool must carry the peak. Forty-eight open segments of up to eight pages hold 384 pages. The drainer's four
-page lists hold up to 32 pages, and at 94% host load we allow 32 more in queued segments, 64 in all. The lanes'
+The page pool must carry the peak. Forty-eight open segments of up to eight pages hold 384 pages. Closed segments
+waiting for the host, in the queues and the drainer's eight page lists, take up to 64 at 94% host load. The lanes'
 spare queues hold 16 and the prefetch queue 8. Together that is 472 of 512 pages, which leaves the 32-page margin of the
-second revision's early close and 8 more. The sustained workload prints the lowest free-page count that it saw.
+second revision's early close and 8 more. The sustained workload prints the lowest free-page count that it saw: 56 to
+68 over 24 seeds of the workload run.
 
 Outside the envelope (more wells with open segments, or shorter reads) segments are shorter, the lanes see back
 pressure through ``ingN_ready``, and the page-exhaustion sweep may run. No record or page is lost in any case.
@@ -413,4 +417,5 @@ Floorplan
 The outline is a 2:1 rectangle at 46% starting utilization, which we define as the standard-cell area of the
 synthesized netlist (before scan, taps, the tree and repair) over the core area that the macros leave free. The nine
 macros take 2.186 mm2. The arrangement, the derivation of the outline from the measured cell area and the channel
-widths are in the physical design notes (Read assembly and kinetic packer: physical design).
+widths are in the flow's notes (Physical flow). The trial of the three arrangements and the growth of the outline
+that routing needed are recorded in the run records.

@@ -1,6 +1,6 @@
 // Drainer: takes closed segments from the four completion queues in round-robin order and streams them to the packer.
-// Each segment gets one of four page lists, which the walker fills from the tail towards the head with one dependent
-// link read every two cycles, so the walk can run up to three segments ahead of the stream. The stream offers each
+// Each segment gets one of eight page lists, which the walker fills from the tail towards the head with one dependent
+// link read every two cycles, so the walk can run up to seven segments ahead of the stream. The stream offers each
 // segment's header and reads its pages head first from all four banks at one address on the packer's credit, and a
 // list goes back to the allocator as a freed chain once its last page's data is registered.
 module rap_drainer (
@@ -43,6 +43,10 @@ module rap_drainer (
   output logic              busy
 );
 
+  // Eight lists let a long walk start behind a run of short segments from the other lanes
+  localparam int LISTS = 8;
+  localparam int LIST_BITS = 3;
+
   // Queue take
   logic [1:0]            queue_last;
   logic [1:0]            queue_pick;
@@ -51,27 +55,27 @@ module rap_drainer (
   logic [24:0]           taken_entry;
 
   // Page lists, used in turn; slot 0 holds the tail
-  logic [3:0]            list_used;
-  logic [3:0]            list_started;
-  logic [3:0]            list_walked;
-  logic [3:0]            list_announced;
-  logic [3:0]            list_streamed;
-  logic [3:0]            list_done;
-  logic [3:0][1:0]       list_lane;
-  logic [3:0][7:0]       list_well;
-  logic [3:0][2:0]       list_pages;
-  logic [3:0][2:0]       list_last;
-  logic [3:0][1:0]       list_cause;
-  logic [3:0][7:0][8:0]  list_page;
-  logic [1:0]            fill_pointer;
-  logic [1:0]            walk_pointer;
-  logic [1:0]            header_pointer;
-  logic [1:0]            stream_pointer;
-  logic [1:0]            release_pointer;
+  logic [LISTS-1:0]      list_used;
+  logic [LISTS-1:0]      list_started;
+  logic [LISTS-1:0]      list_walked;
+  logic [LISTS-1:0]      list_announced;
+  logic [LISTS-1:0]      list_streamed;
+  logic [LISTS-1:0]      list_done;
+  logic [LISTS-1:0][1:0] list_lane;
+  logic [LISTS-1:0][7:0] list_well;
+  logic [LISTS-1:0][2:0] list_pages;
+  logic [LISTS-1:0][2:0] list_last;
+  logic [LISTS-1:0][1:0] list_cause;
+  logic [LISTS-1:0][7:0][8:0] list_page;
+  logic [LIST_BITS-1:0]  fill_pointer;
+  logic [LIST_BITS-1:0]  walk_pointer;
+  logic [LIST_BITS-1:0]  header_pointer;
+  logic [LIST_BITS-1:0]  stream_pointer;
+  logic [LIST_BITS-1:0]  release_pointer;
 
   // Walker
   logic                  walk_active;
-  logic [1:0]            walk_list;
+  logic [LIST_BITS-1:0]  walk_list;
   logic [2:0]            walk_remaining;
   logic [2:0]            walk_slot;
   logic [8:0]            walk_next;
@@ -82,7 +86,7 @@ module rap_drainer (
   logic [8:0]            read_link;
   logic                  link_pending;
   logic                  link_more;
-  logic [1:0]            link_list;
+  logic [LIST_BITS-1:0]  link_list;
   logic [2:0]            link_slot;
 
   // Stream
@@ -96,11 +100,11 @@ module rap_drainer (
   // Page read pipeline
   logic                  fetch_last;
   logic [3:0]            fetch_records;
-  logic [1:0]            fetch_list;
+  logic [LIST_BITS-1:0]  fetch_list;
   logic                  arrive_valid;
   logic                  arrive_last;
   logic [3:0]            arrive_records;
-  logic [1:0]            arrive_list;
+  logic [LIST_BITS-1:0]  arrive_list;
   logic [1:0]            arrive_rotation;
   logic [1:0]            page_rotation;
   logic [3:0][31:0]      page_word;
@@ -259,8 +263,8 @@ module rap_drainer (
       stream_pointer <= '0;
       release_pointer <= '0;
     end else begin
-      for (int list = 0; list < 4; list++) begin
-        if (capture && fill_pointer == 2'(list)) begin
+      for (int list = 0; list < LISTS; list++) begin
+        if (capture && fill_pointer == LIST_BITS'(list)) begin
           list_used[list] <= 1'b1;
           list_started[list] <= 1'b0;
           list_walked[list] <= 1'b0;
@@ -268,43 +272,43 @@ module rap_drainer (
           list_streamed[list] <= 1'b0;
           list_done[list] <= 1'b0;
         end
-        if (release_list && release_pointer == 2'(list)) begin
+        if (release_list && release_pointer == LIST_BITS'(list)) begin
           list_used[list] <= 1'b0;
           list_done[list] <= 1'b0;
         end
-        if (walk_start && walk_pointer == 2'(list)) begin
+        if (walk_start && walk_pointer == LIST_BITS'(list)) begin
           list_started[list] <= 1'b1;
           if (walk_single) begin
             list_walked[list] <= 1'b1;
           end
         end
-        if (walk_data_valid && !link_more && link_list == 2'(list)) begin
+        if (walk_data_valid && !link_more && link_list == LIST_BITS'(list)) begin
           list_walked[list] <= 1'b1;
         end
-        if (header_take && header_pointer == 2'(list)) begin
+        if (header_take && header_pointer == LIST_BITS'(list)) begin
           list_announced[list] <= 1'b1;
         end
-        if (stream_end && stream_pointer == 2'(list)) begin
+        if (stream_end && stream_pointer == LIST_BITS'(list)) begin
           list_streamed[list] <= 1'b1;
         end
-        if (arrive_valid && arrive_last && arrive_list == 2'(list)) begin
+        if (arrive_valid && arrive_last && arrive_list == LIST_BITS'(list)) begin
           list_done[list] <= 1'b1;
         end
       end
       if (capture) begin
-        fill_pointer <= fill_pointer + 2'd1;
+        fill_pointer <= fill_pointer + LIST_BITS'(1);
       end
       if (walk_start) begin
-        walk_pointer <= walk_pointer + 2'd1;
+        walk_pointer <= walk_pointer + LIST_BITS'(1);
       end
       if (header_take) begin
-        header_pointer <= header_pointer + 2'd1;
+        header_pointer <= header_pointer + LIST_BITS'(1);
       end
       if (stream_end) begin
-        stream_pointer <= stream_pointer + 2'd1;
+        stream_pointer <= stream_pointer + LIST_BITS'(1);
       end
       if (release_list) begin
-        release_pointer <= release_pointer + 2'd1;
+        release_pointer <= release_pointer + LIST_BITS'(1);
       end
     end
   end
@@ -327,7 +331,7 @@ module rap_drainer (
   // Census
   always_comb begin
     held_pages = '0;
-    for (int list = 0; list < 4; list++) begin
+    for (int list = 0; list < LISTS; list++) begin
       if (list_used[list]) begin
         held_pages = held_pages + 10'(list_pages[list]) + 10'd1;
       end
