@@ -1,0 +1,141 @@
+# Physical flow targets, included by the top Makefile
+#
+# Each stage keeps a key: the hash of the previous stage's key and of its own inputs (scripts, its part of
+# flow/config.mk, the RTL and SDC for synthesis). A stage runs again only when its key changes, so an edit
+# restarts the flow from the first stage that reads the edited file, whatever the files' dates.
+
+FLOORPLAN_ARRANGEMENT ?= A1
+START_UTILIZATION ?= 0.46
+FLOW_RUN ?= $(FLOORPLAN_ARRANGEMENT)
+FLOW_THREADS ?= 4
+FLOW_BUILD := build/flow
+SYNTH_RUN ?= synth
+SYNTH_WORK := $(FLOW_BUILD)/$(SYNTH_RUN)
+RUN_WORK := $(FLOW_BUILD)/$(FLOW_RUN)
+ORFS_RESULTS = results/sky130hd/rap/base
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	NUM_CORES=$(FLOW_THREADS) FLOORPLAN_ARRANGEMENT=$(FLOORPLAN_ARRANGEMENT) $(if $(RTL_FILES),RTL_FILES="$(RTL_FILES)")
+
+RTL_LIST = $(or $(RTL_FILES),$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.sv))
+FLOW_SDC = $(firstword $(wildcard constraints/rap_func.sdc) $(FLOW_BUILD)/tmp/rap_tmp.sdc)
+
+# config.mk section of one stage, from its label to the next label
+CONFIG_LABELS = Sources|Constraints|SRAM macros|Corners|Synthesis|Floorplan|Placement|Clock tree|Global route
+config_section = awk -v want='\# $(subst _, ,$(1))' 'BEGIN { n = split("$(CONFIG_LABELS)", l, "|"); \
+	for (i = 1; i <= n; i++) label["\# " l[i]] = 1 } $$0 in label { on = ($$0 == want) } on' flow/config.mk
+
+# $(1) previous key file, $(2) input files, $(3) config sections, $(4) extra text
+stage_key = { cat $(1) $(2); $(foreach s,$(3),$(call config_section,$(s));) echo '$(4)'; } | sha256sum | cut -c1-16
+
+# $(1) command, $(2) log file: the log is shown, and the command's status kept
+logged = { $(1) > $(2) 2>&1; status=$$?; cat $(2); test $$status -eq 0; }
+
+# $(1) stage name, $(2) key file, $(3) key command, $(4) commands
+define keyed_stage
+	@key=$$($(3)); \
+	if [ -f $(2) ] && [ "$$(cat $(2))" = "$$key" ]; then \
+		echo "$(1): up to date ($$key)"; \
+	else \
+		echo "$(1): running ($$key)"; rm -f $(2); \
+		$(4) && echo $$key > $(2); \
+	fi
+endef
+
+.PHONY: flow-views synth floorplan place cts grt flow-summary flow-images flow-check floorplan-check-fail ci-checks ci-checks-fail
+
+# Run-time SRAM views
+# The Liberty limit of 0.04 ns on address and mask pins stops repair_design at the slow corner, so it is
+# removed. The LEFs have no antenna data, so each input pin gets a gate area that the repair can act on.
+flow-views: $(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m).lef $(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib)
+
+$(FLOW_BUILD)/views/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(dir $@)
+	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@
+
+$(FLOW_BUILD)/views/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	awk '/^ *bus *\((addr0|addr1|wmask0)\)/{bus=1} /^ *(bus|pin) *\(/ && !/(addr0|addr1|wmask0)/{bus=0} bus && /max_transition *: *0.04 *;/{next} {print}' $< > $@
+
+# Synthesis, shared by every run
+SYNTH_COMMANDS = $(ORFS) WORK_HOME=$(abspath $(SYNTH_WORK)) do-yosys-canonicalize do-yosys do-1_synth && \
+	$(ORFS) WORK_HOME=$(abspath $(SYNTH_WORK)) do-synth-report && \
+	$(call logged,env OUTLINE_ODB=$(SYNTH_WORK)/$(ORFS_RESULTS)/1_synth.odb OUTLINE_MK=$(SYNTH_WORK)/outline.mk OUTLINE_UTILIZATION=$(START_UTILIZATION) \
+		openroad -no_splash -exit flow/outline.tcl,$(SYNTH_WORK)/outline.log) && \
+	$(call logged,env SCAN_ODB=$(SYNTH_WORK)/$(ORFS_RESULTS)/1_synth.odb \
+		openroad -no_splash -exit flow/scan_replace.tcl,$(SYNTH_WORK)/scan_replace.log)
+
+synth: flow-views
+	$(call keyed_stage,synth,$(SYNTH_WORK)/synth.key,$(call stage_key,,$(RTL_LIST) $(FLOW_SDC) flow/outline.tcl flow/scan_replace.tcl,Sources Constraints SRAM_macros Corners Synthesis,$(CQ_DEPTH) $(START_UTILIZATION)),$(SYNTH_COMMANDS))
+
+floorplan: synth
+	@mkdir -p $(RUN_WORK)/$(ORFS_RESULTS)
+	$(call keyed_stage,floorplan,$(RUN_WORK)/floorplan.key,$(call stage_key,$(SYNTH_WORK)/synth.key,$(SYNTH_WORK)/outline.mk flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl,Floorplan,$(FLOORPLAN_ARRANGEMENT)),\
+		cp $(SYNTH_WORK)/outline.mk $(RUN_WORK)/outline.mk && \
+		cp $(SYNTH_WORK)/$(ORFS_RESULTS)/1_synth.odb $(SYNTH_WORK)/$(ORFS_RESULTS)/1_synth.sdc $(RUN_WORK)/$(ORFS_RESULTS)/ && \
+		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-floorplan && \
+		$(FLOW_MAKE) flow-summary FLOW_STAGE=2_floorplan)
+
+place: floorplan
+	$(call keyed_stage,place,$(RUN_WORK)/place.key,$(call stage_key,$(RUN_WORK)/floorplan.key,flow/pins.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl flow/padding.tcl,Placement,),\
+		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-place && \
+		$(FLOW_MAKE) flow-summary FLOW_STAGE=3_place)
+
+cts: place
+	$(call keyed_stage,cts,$(RUN_WORK)/cts.key,$(call stage_key,$(RUN_WORK)/place.key,flow/pre_cts.tcl flow/post_cts.tcl,Clock_tree,),\
+		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-cts && \
+		$(FLOW_MAKE) flow-summary FLOW_STAGE=4_cts)
+
+grt: cts
+	$(call keyed_stage,grt,$(RUN_WORK)/grt.key,$(call stage_key,$(RUN_WORK)/cts.key,flow/pre_grt.tcl,Global_route,),\
+		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-grt && \
+		$(FLOW_MAKE) flow-summary FLOW_STAGE=5_1_grt && \
+		$(FLOW_MAKE) flow-images)
+
+# Stage figures: slow-corner setup, fast-corner hold, utilization, cell area, overflow
+flow-summary:
+	@$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) \
+		RUN_LOG_NAME_STEM=report_$(FLOW_STAGE) REPORT_STAGE=$(FLOW_STAGE) > /dev/null
+	@grep '^stage ' $(RUN_WORK)/logs/sky130hd/rap/base/report_$(FLOW_STAGE).log > $(RUN_WORK)/summary.new
+	@cat $(RUN_WORK)/summary.new >> $(RUN_WORK)/summary.txt && cat $(RUN_WORK)/summary.new && rm $(RUN_WORK)/summary.new
+
+# The pictures need a display: xvfb-run (Debian package xvfb) gives one.
+flow-images:
+	@if ! command -v xvfb-run > /dev/null; then echo "flow-images: xvfb-run is not installed, no pictures"; exit 1; fi
+	IMAGE_ODB=$(RUN_WORK)/$(ORFS_RESULTS)/5_1_grt.odb IMAGE_PREFIX=$(RUN_WORK)/$(FLOW_RUN) \
+	xvfb-run -a -s "-screen 0 1920x1080x24" openroad -no_splash -gui flow/images.tcl
+
+# Floorplan and scan targets on a placed database
+CHECK_RUN = $(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
+	CHECK_ODB=$(abspath $(RUN_WORK)/$(ORFS_RESULTS)/3_place.odb)
+
+flow-check:
+	$(CHECK_RUN) RUN_LOG_NAME_STEM=check_floorplan CHECK_EDIT=
+
+# The same check on that database with one bank SRAM set upright: it must fail
+floorplan-check-fail:
+	@if $(CHECK_RUN) RUN_LOG_NAME_STEM=check_floorplan_bad CHECK_EDIT=$(abspath tests/cases/floorplan_upright_bank.tcl); then \
+		echo "check_floorplan passed a bank set upright"; exit 1; \
+	else \
+		echo "check_floorplan failed on tests/cases/floorplan_upright_bank.tcl, as it must"; \
+	fi
+
+ci-checks:
+	$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks \
+		CHECK_ODB=$(abspath $(RUN_WORK)/$(ORFS_RESULTS)/3_place.odb) CHECK_SDC=$(abspath $(FLOW_SDC))
+
+# The same checks with the output delays taken out of the SDC: they must fail
+ci-checks-fail:
+	@mkdir -p $(FLOW_BUILD)/tmp
+	grep -v set_output_delay $(FLOW_SDC) > $(FLOW_BUILD)/tmp/rap_func_no_outputs.sdc
+	@if $(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks_bad \
+		CHECK_ODB=$(abspath $(RUN_WORK)/$(ORFS_RESULTS)/3_place.odb) \
+		CHECK_SDC=$(abspath $(FLOW_BUILD)/tmp/rap_func_no_outputs.sdc) > /dev/null; then \
+		echo "ci_checks passed an SDC without output delays"; exit 1; \
+	else \
+		echo "ci_checks failed on an SDC without output delays, as it must"; \
+	fi

@@ -1,0 +1,54 @@
+# Layout, congestion and grid pictures of a globally routed database (run with -gui under a display)
+
+read_db $::env(IMAGE_ODB)
+set prefix [file normalize $::env(IMAGE_PREFIX)]
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set resolution [expr { [ord::dbu_to_microns [$die xMax]] / 2000.0 }]
+
+# Layout
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+save_image -area $area -resolution $resolution ${prefix}_layout.png
+
+# Congestion over the placement
+# The router's own map lives only in the session that routed. Where the database alone does not fill it,
+# the picture shows the placement's wire-density estimate (RUDY) instead, and says so in its name.
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
+set map congestion
+if { [catch { gui::dump_heatmap Routing ${prefix}_congestion.csv }] } {
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible false
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+  gui::set_heatmap RUDY ShowLegend 1
+  gui::dump_heatmap RUDY ${prefix}_rudy.csv
+  set map rudy
+}
+foreach category [$block getMarkerCategories] {
+  puts "images: markers [$category getName] [$category getMarkerCount]"
+  if { [$category getMarkerCount] > 0 } {
+    gui::select_marker_category $category
+  }
+}
+save_image -area $area -resolution $resolution ${prefix}_${map}.png
+gui::set_display_controls "Heat Maps/*" visible false
+
+# Power grid
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible true
+save_image -area $area -resolution $resolution ${prefix}_grid.png
+
+exit

@@ -1,0 +1,114 @@
+# Pin sides of rap: ingest west, host east, register port, test and the core clock and reset south
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# Free spans of a core edge: the edge less the macros flush with it, each widened by its 14 um strip
+proc free_spans { block edge } {
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set strip [expr { 14 * $dbu }]
+  if { $edge == "left" || $edge == "right" } {
+    set spans [list [list [$core yMin] [$core yMax]]]
+  } else {
+    set spans [list [list [$core xMin] [$core xMax]]]
+  }
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    switch $edge {
+      left { set flush [expr { [$box xMin] - [$core xMin] < $dbu }] }
+      right { set flush [expr { [$core xMax] - [$box xMax] < $dbu }] }
+      bottom { set flush [expr { [$box yMin] - [$core yMin] < $dbu }] }
+      top { set flush [expr { [$core yMax] - [$box yMax] < $dbu }] }
+    }
+    if { !$flush } {
+      continue
+    }
+    if { $edge == "left" || $edge == "right" } {
+      set cut [list [expr { [$box yMin] - $strip }] [expr { [$box yMax] + $strip }]]
+    } else {
+      set cut [list [expr { [$box xMin] - $strip }] [expr { [$box xMax] + $strip }]]
+    }
+    set remaining {}
+    foreach span $spans {
+      lassign $span lo hi
+      if { [lindex $cut 0] > $lo } {
+        lappend remaining [list $lo [expr { min($hi, [lindex $cut 0]) }]]
+      }
+      if { [lindex $cut 1] < $hi } {
+        lappend remaining [list [expr { max($lo, [lindex $cut 1]) }] $hi]
+      }
+    }
+    set spans {}
+    foreach span $remaining {
+      if { [lindex $span 1] > [lindex $span 0] } {
+        lappend spans $span
+      }
+    }
+  }
+  return $spans
+}
+
+# Widest free span of an edge, as a place_pins region
+proc edge_region { block edge } {
+  set dbu [$block getDbUnitsPerMicron]
+  set best {}
+  foreach span [free_spans $block $edge] {
+    if { $best == {} || [lindex $span 1] - [lindex $span 0] > [lindex $best 1] - [lindex $best 0] } {
+      set best $span
+    }
+  }
+  if { $best == {} } {
+    utl::error FLW 10 "no free span on the $edge edge"
+  }
+  return [format "%s:%.2f-%.2f" $edge [expr { double([lindex $best 0]) / $dbu }] [expr { double([lindex $best 1]) / $dbu }]]
+}
+
+# Ports by name pattern
+set groups {
+  ingest {ing*}
+  host {host_*}
+  register {reg_*}
+  test {test_mode scan_en scan_in* scan_out*}
+  core_clock {clk rst_n}
+}
+set names {}
+foreach bterm [$block getBTerms] {
+  if { [lsearch {POWER GROUND} [$bterm getSigType]] >= 0 } {
+    continue
+  }
+  set name [$bterm getName]
+  set found {}
+  dict for {group patterns} $groups {
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        lappend found $group
+        break
+      }
+    }
+  }
+  if { [llength $found] != 1 } {
+    utl::error FLW 11 "port $name matches [llength $found] pin groups"
+  }
+  dict lappend names [lindex $found 0] $name
+}
+
+set west [edge_region $block left]
+set east [edge_region $block right]
+set south [edge_region $block bottom]
+
+# The clock and reset enter at the centre of the south edge, where the tree's root will be.
+set centre [expr { ([$die xMin] + [$die xMax]) / 2.0 / $dbu }]
+set centre_region [format "bottom:%.2f-%.2f" [expr { $centre - 10 }] [expr { $centre + 10 }]]
+
+puts "pins: ingest $west, host $east, register and test $south, clock and reset $centre_region"
+set_io_pin_constraint -pin_names [dict get $names ingest] -region $west
+set_io_pin_constraint -pin_names [dict get $names host] -region $east
+set_io_pin_constraint -pin_names [dict get $names register] -region $south
+set_io_pin_constraint -pin_names [dict get $names test] -region $south
+set_io_pin_constraint -pin_names [dict get $names core_clock] -region $centre_region

@@ -1,0 +1,23 @@
+# Clock tree preparation
+
+source $::env(FLOW_DIR)/padding.tcl
+
+# SRAM clock pins leave their nets for the tree build
+# The tree builder puts the SRAMs on a macro tree of their own and balances it with chains of delay
+# buffers, placed over the macros where no row can take them. The pins are joined to the nearest leaf of
+# their register tree after the build (post_cts.tcl), so the SRAMs are clocked with the flops around them.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] == "CLOCK" || [regexp {^clk[0-9]*$} [[$iterm getMTerm] getName]] } {
+      if { [$iterm getNet] != "NULL" } {
+        lappend ::sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "cts: [llength $::sram_clock_pins] SRAM clock pins held out of the tree build"
