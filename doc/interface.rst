@@ -44,7 +44,8 @@ must hold the event and ``ingN_valid`` until it is taken. ``ingN_ready`` may be 
 may fall in a cycle after an event is offered. It is low during a reset, during the 256-cycle clear that follows it,
 while the lane replays cancelled events, during a sweep, and from a flush write until the lane's flush sweep has
 ended. A lane can take one event in every cycle, and it sustains three in four cycles within the envelope of the
-specification.
+specification. When a lane cancels events for a replay, ``ingN_ready`` stays low for at least two cycles, so it never
+reads low, high, low, high in four cycles running once the clear has ended.
 
 Host beats
 ----------

@@ -20,7 +20,7 @@ endif
 export VERILOG_FILES = $(abspath $(addprefix $(PROJECT_DIR)/,$(filter-out /%,$(RTL_FILES))) $(filter /%,$(RTL_FILES)))
 
 # Constraints
-# The flow times the functional mode. scan_en and test_mode stay free in it, so shift paths get hold repair too.
+# The flow times the functional mode with test_mode held low. scan_en stays free, so shift paths get hold repair too.
 RAP_SDC ?= $(firstword $(wildcard $(PROJECT_DIR)/constraints/rap_func.sdc) $(FLOW_BUILD)/tmp/rap_tmp.sdc)
 export RAP_SDC
 export SDC_FILE = $(RAP_SDC)
