@@ -87,7 +87,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 # The floorplan trial needs the overflow and the congestion map of a route that may not close, so
-# congestion does not stop the stage. The trial routes with 15 rip-up rounds and skips the repair after
-# the route, to keep each run short.
+# congestion does not stop the stage. The trial routes with 15 rip-up rounds and skips the repairs after
+# the route: on a congested route the antenna repair's diodes could not all be legalized.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1

@@ -103,11 +103,11 @@ flow-summary:
 	@grep '^stage ' $(RUN_WORK)/logs/sky130hd/rap/base/report_$(FLOW_STAGE).log > $(RUN_WORK)/summary.new
 	@cat $(RUN_WORK)/summary.new >> $(RUN_WORK)/summary.txt && cat $(RUN_WORK)/summary.new && rm $(RUN_WORK)/summary.new
 
-# The pictures need a display: xvfb-run (Debian package xvfb) gives one.
+# The GUI draws off screen, so no display is needed
 flow-images:
-	@if ! command -v xvfb-run > /dev/null; then echo "flow-images: xvfb-run is not installed, no pictures"; exit 1; fi
 	IMAGE_ODB=$(RUN_WORK)/$(ORFS_RESULTS)/5_1_grt.odb IMAGE_PREFIX=$(RUN_WORK)/$(FLOW_RUN) \
-	xvfb-run -a -s "-screen 0 1920x1080x24" openroad -no_splash -gui flow/images.tcl
+	IMAGE_CONGESTION_RPT=$(RUN_WORK)/reports/sky130hd/rap/base/congestion.rpt \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/images.tcl
 
 # Floorplan and scan targets on a placed database
 CHECK_RUN = $(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \

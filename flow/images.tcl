@@ -35,14 +35,19 @@ if { [catch { gui::dump_heatmap Routing ${prefix}_congestion.csv }] } {
   gui::dump_heatmap RUDY ${prefix}_rudy.csv
   set map rudy
 }
-foreach category [$block getMarkerCategories] {
-  puts "images: markers [$category getName] [$category getMarkerCount]"
-  if { [$category getMarkerCount] > 0 } {
-    gui::select_marker_category $category
-  }
-}
 save_image -area $area -resolution $resolution ${prefix}_${map}.png
 gui::set_display_controls "Heat Maps/*" visible false
+
+# Overflowing route tiles from the router's congestion report, over the macros
+if { [info exists ::env(IMAGE_CONGESTION_RPT)] && [file exists $::env(IMAGE_CONGESTION_RPT)] } {
+  set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] "Global route" $::env(IMAGE_CONGESTION_RPT)]
+  puts "images: [$category getMarkerCount] overflow markers"
+  gui::set_display_controls "Instances/*" visible false
+  gui::set_display_controls "Instances/Macro" visible true
+  gui::select_marker_category $category
+  save_image -area $area -resolution $resolution ${prefix}_overflow.png
+  gui::set_display_controls "Instances/*" visible true
+}
 
 # Power grid
 gui::set_display_controls "Instances/StdCells/*" visible false

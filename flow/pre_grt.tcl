@@ -17,3 +17,17 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# Incremental routes that may end congested
+# After the route the stock stage recovers power and routes the changed nets again without
+# -allow_congestion, and on a congested trial route that stops the stage (GRT-0116) before it writes
+# its database. The incremental calls get the flag too.
+if { [info commands ::grt_global_route] == "" } {
+  rename ::global_route ::grt_global_route
+  proc ::global_route { args } {
+    if { [lsearch $args -end_incremental] >= 0 && [lsearch $args -allow_congestion] < 0 } {
+      lappend args -allow_congestion
+    }
+    return [uplevel 1 [list ::grt_global_route {*}$args]]
+  }
+}

@@ -7,10 +7,19 @@ synthesis with ``CQ_DEPTH`` at 32: 36,615 cells and 385,619 um2 of standard cell
 die (aspect 1.997) and a starting utilization of 45.99%.
 
 Placement and the tree met timing within the 5% that the trial allows at the slow corner, with scan flops, clock
-gates, derates and uncertainty in. Global routing did not converge in any arrangement. The router ran its extra
-iterations for over half an hour in each run without clearing the overflow, so we stopped the three runs and
-measured each placement with a two-iteration global route on the same layer adjustments (met1 0.45, met2 0.35,
-met3 and met4 0.1):
+gates, derates and uncertainty in. Global routing did not converge in any arrangement. With 15 rip-up rounds and
+congestion allowed, the router's final report gave (the flow's notes, Physical flow, have the per-layer figures):
+
+=============  =======  ===========  ===============
+arrangement    usage    overflow     wire length
+=============  =======  ===========  ===============
+A1             103.4%   154,830      5.61 m
+A2             95.0%    129,605      5.23 m
+A3             97.3%    126,553      5.33 m
+=============  =======  ===========  ===============
+
+Before those runs ended we also measured each placement with a two-round global route on the same layer adjustments
+(met1 0.45, met2 0.35, met3 and met4 0.1), which ranks them the same way:
 
 .. code-block:: text
 
@@ -33,7 +42,7 @@ nearly as full. The demand is spread over the whole free area rather than piled 
 arrangement alone brings it under the capacity: the best one still asks for 94% of all met1 to met4 tracks that the
 adjustments leave, and detailed routing needs well under that.
 
-A3 has the least overflow and the best slack, and its wide channels beside the lane SRAMs carry their read and write
+A3 has the least overflow in both measurements and the best slack, and its wide channels beside the lane SRAMs carry their read and write
 buses with room to spare. A2 has the shortest wire, because its allocator, switch and drainer sit in the middle, but
 its central region and the spine's west mouth (all 148 ingest pins) overflow more. We chose A3.
 

@@ -8,7 +8,7 @@ netlist had the packer fix and ``CQ_DEPTH`` at 25 (34,819 cells, 362,399 um2), o
 ================  ============  ============  ===========  ==============  =============================
 run               WNS placed    WNS at tree   hold (ff)    free-core use   global route (15 extra rounds)
 ================  ============  ============  ===========  ==============  =============================
-A3, 46%           +0.225 ns*    +0.225 ns     +0.091 ns    67.2%           did not converge
+A3, 46%           +0.225 ns*    +0.225 ns     +0.091 ns    67.2%           GRT-0116, overflow 126,553
 A3, 34%           +1.304 ns     +0.057 ns     +0.100 ns    50.1%           GRT-0116, overflow 62,845
 A3, 30%           +1.324 ns     +0.015 ns     +0.099 ns    44.4%           GRT-0116, overflow 48,969
 ================  ============  ============  ===========  ==============  =============================
@@ -21,7 +21,7 @@ A3, 30%           +1.324 ns     +0.015 ns     +0.099 ns    44.4%           GRT-0
    30%  Total   817905   504250   61.65%   16 / 14 / 48969
    [ERROR GRT-0116] Global routing finished with congestion.
 
-Growing the outline took the overall track usage from 97% to 62%, but the overflow fell only by two thirds, so the
+Growing the outline took the overall track usage from 97% to 62%, but the overflow fell only from 126,553 to 48,969, so the
 cause is not the total of tracks. We sorted the gcells of the two-round estimate at 34% by their place: 13,780 of the
 15,129 overflowing gcells with no capacity lie more than 10 um inside a macro, where met1 to met4 are blocked, and
 all of them are horizontal. The router pushes nets straight across macros because the way round is full. Two

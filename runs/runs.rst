@@ -9,15 +9,14 @@ no DRC count yet. The SRAMs have typical views only, so every slack is an estima
 =================  ==========  ===============  =========  =========  =========  ==========  =====  ===========
 run                outline     stage reached    WNS        TNS        hold       overflow    DRC    area (um2)
 =================  ==========  ===============  =========  =========  =========  ==========  =====  ===========
-trial A1           46%         global route     -0.115 ns  -0.21 ns   +0.097 ns  no result   -      566,516
-trial A2           46%         global route     -0.301 ns  -0.30 ns   +0.096 ns  no result   -      562,142
-trial A3           46%         global route     +0.225 ns  0.00 ns    +0.091 ns  no result   -      563,348
+trial A1           46%         global route     -0.115 ns  -0.21 ns   +0.097 ns  154,830     -      566,516
+trial A2           46%         global route     -0.301 ns  -0.30 ns   +0.096 ns  129,605     -      562,142
+trial A3           46%         global route     +0.225 ns  0.00 ns    +0.091 ns  126,553     -      563,348
 A3 grown           34%         global route     +0.057 ns  0.00 ns    +0.100 ns  62,845      -      534,199
 A3 grown           30%         global route     +0.015 ns  0.00 ns    +0.099 ns  48,969      -      536,299
 A3 committed       34%         clock tree       +0.035 ns  0.00 ns    +0.100 ns  not run     -      560,493
 =================  ==========  ===============  =========  =========  =========  ==========  =====  ===========
 
-The trial runs were stopped in the router's extra rounds; their two-round estimates are in the trial's record.
 
 Records:
 
