@@ -147,7 +147,7 @@ markers it gives each lane's packets in order. A case may also place a sweep mar
 list where it knows that a page-exhaustion sweep will run, since the model never predicts one.
 ``python3 model/rap_model.py --self-test`` checks the quantizer table and the CRC check value of
 the specification, and fails when the quantizer is changed for one duration (tried once by hand).
-``model/gen_cases.py`` writes the directed cases described in ``tests/cases/README.rst``, one for
+``model/gen_cases.py`` writes the directed cases described in Directed cases (in ``tests/cases``), one for
 each counterexample above and four that cover the specification's formats.
 
 Decisions and findings

@@ -1,5 +1,5 @@
-Placement and tree of the committed netlist
-===========================================
+Committed netlist
+=================
 
 This run is the committed RTL (eight drainer page lists, ``CQ_DEPTH`` 25) on arrangement A3 at the working outline of
 34%, through the clock tree, on six threads. CI repeats it through placement.

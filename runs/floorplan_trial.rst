@@ -1,5 +1,5 @@
-Floorplan trial at 46% starting utilization
-===========================================
+Floorplan trial
+===============
 
 We took the three arrangements of the specification's outline (A1, A2, A3 in the flow's notes) through placement and
 the clock tree, side by side on four threads each, and then to global route. The netlist was the first full
@@ -47,4 +47,4 @@ buses with room to spare. A2 has the shortest wire, because its allocator, switc
 its central region and the spine's west mouth (all 148 ingest pins) overflow more. We chose A3.
 
 Since none of the three routes at 46%, the plan's fallback applies: the chosen arrangement grows at 2:1 until it
-routes, and the outline stays open in ``signoff/pending`` with its figure. The next record gives the grown runs.
+routes, and the outline stays open in ``signoff/pending`` with its figure. The record Grown outline gives the grown runs.

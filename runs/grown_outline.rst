@@ -1,5 +1,5 @@
-Arrangement A3 grown to 34% and 30%
-===================================
+Grown outline
+=============
 
 Since no arrangement routed at 46%, we grew A3 at 2:1. Session time allowed one round, so we ran two steps side by
 side instead of small steps in turn: 34% (2,626 x 1,311 um) and 30% (2,682 x 1,338 um) starting utilization. The
@@ -13,7 +13,7 @@ A3, 34%           +1.304 ns     +0.057 ns     +0.100 ns    50.1%           GRT-0
 A3, 30%           +1.324 ns     +0.015 ns     +0.099 ns    44.4%           GRT-0116, overflow 48,969
 ================  ============  ============  ===========  ==============  =============================
 
-\* the 46% row is the trial netlist with ``CQ_DEPTH`` at 32 (see the trial record).
+\* the 46% row is the trial netlist with ``CQ_DEPTH`` at 32 (see the record Floorplan trial).
 
 .. code-block:: text
 

@@ -20,6 +20,6 @@ A3 committed       34%         clock tree       +0.035 ns  0.00 ns    +0.100 ns 
 
 Records:
 
-- ``floorplan_trial.rst``: the three arrangements at 46%, and why A3 was chosen.
-- ``grown_outline.rst``: A3 at 34% and 30%, and why growing alone does not route.
-- ``current_netlist.rst``: the placement and tree of the netlist as committed, which CI repeats through placement.
+- Floorplan trial: the three arrangements at 46%, and why A3 was chosen.
+- Grown outline: A3 at 34% and 30%, and why growing alone does not route.
+- Committed netlist: the placement and tree of the netlist as committed, which CI repeats through placement.

@@ -17,23 +17,23 @@ freeze has not been declared. The figures below come from the runs recorded in `
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 80 MHz (12.5 ns) | WNS +1.189 ns after placement, +0.035 ns after the tree (slow corner, 5% derates, 0.4 ns uncertainty; SRAM timing an estimate) | runs/current_netlist.rst |
+| core clock | 80 MHz (12.5 ns) | WNS +1.189 ns after placement, +0.035 ns after the tree (slow corner, 5% derates, 0.4 ns uncertainty; SRAM timing an estimate) | run record Committed netlist |
 | register port, scan shift | 20 MHz asynchronous, 25 MHz | constrained in both modes; `signoff --early` passes | CI |
-| hold | ss and ff, 50 ps uncertainty | +0.100 ns at the fast corner after the tree | runs/current_netlist.rst |
+| hold | ss and ff, 50 ps uncertainty | +0.100 ns at the fast corner after the tree | run record Committed netlist |
 | sustained rate | 3 events per 4 cycles on every lane | 750 per 1,000 cycles on the slowest lane (24 seeds) | bench `test=workload` |
-| cells | about 35,000 | 35,659 synthesized with `CQ_DEPTH` = 25 (376,657 um2) | runs/current_netlist.rst |
-| outline | 2:1 at 46% starting utilization | open: 46% overflows global routing in all three arrangements; working outline 2,642 x 1,319 um (aspect 2.003) at 34%, which still overflows (62,845) | runs/floorplan_trial.rst, runs/grown_outline.rst |
+| cells | about 35,000 | 35,659 synthesized with `CQ_DEPTH` = 25 (376,657 um2) | run record Committed netlist |
+| outline | 2:1 at 46% starting utilization | open: 46% overflows global routing in all three arrangements; working outline 2,642 x 1,319 um (aspect 2.003) at 34%, which still overflows (62,845) | run records Floorplan trial, Grown outline |
 | port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival | constraints/ |
 | layers | signals met1 to met4, grid met4 and met5 | as set; checked by `scripts/check_floorplan.tcl` | CI |
 | static IR drop | 3% per rail, SRAMs at 6 mW | not measured yet (no routed database) | |
-| clock skew, insertion | 0.6 ns, 3.5 ns | open: 1.79 ns skew and up to 5.94 ns insertion on the stock tree (slow corner, placement parasitics) | runs/current_netlist.rst |
+| clock skew, insertion | 0.6 ns, 3.5 ns | open: 1.79 ns skew and up to 5.94 ns insertion on the stock tree (slow corner, placement parasitics) | run record Committed netlist |
 | idle power | at most 15% of sustained | not measured yet | |
 | both revisions | ECO 1 and ECO 2 signed off | not started | |
 
 The design is flat, so timing needs no separate flat analysis across a hierarchy.
 
 Every item that is not met stands in `signoff/pending` with its figure. The main open work is routing (the floorplan
-changes listed in `runs/grown_outline.rst`), a clock tree built to the skew and insertion targets, the first routed
+changes listed in the run record Grown outline), a clock tree built to the skew and insertion targets, the first routed
 layout and GDS with a whole sign-off run, the project's own checks that need the final netlist (scan shift, four-state
 simulation, clock tree, SRAM read capture, idle power, IR drop), RTL freeze, and the two ECOs.
 
@@ -46,7 +46,7 @@ simulation, clock tree, SRAM read capture, idle power, IR drop), RTL freeze, and
 | `model/` | the Python reference model, the two Murphi models and the generator of the directed cases |
 | `tests/cases/` | directed cases written by the reference model, and inputs of the project's own checks |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | the ORFS configuration and the project's Tcl hooks; `flow/README.rst` explains the floorplan |
+| `flow/` | the ORFS configuration and the project's Tcl hooks; its notes (Physical flow) explain the floorplan |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
 | `doc/` | specification, interface, design review, models |
