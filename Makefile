@@ -15,11 +15,12 @@ include flow/flow.mk
 
 PLACED_ODB = $(RUN_WORK)/$(ORFS_RESULTS)/3_place.odb
 
-.PHONY: help ci ci-steps ci-function ci-flow ci-early floorplan-trial
+.PHONY: help ci ci-steps ci-function ci-flow ci-early clock-check clock-check-fail floorplan-trial
 
 help:
 	@echo "make ci               checks that CI runs on every landing"
 	@echo "make synth|floorplan|place|cts|grt   flow stages (FLOORPLAN_ARRANGEMENT=A1|A2|A3)"
+	@echo "make clock-check      clock skew, insertion delay and SRAM read capture at every corner and mode"
 	@echo "make floorplan-trial  the three arrangements to global route, side by side"
 	@echo "make model            Murphi models of the page protocol and the well pipeline"
 	@echo "make cases            directed bench cases from the Python reference model"
@@ -40,6 +41,33 @@ ci-flow: place
 
 ci-early: place
 	signoff run signoff/rap.toml -j $(SIGNOFF_THREADS) --early $(PLACED_ODB) --out build/signoff/ci_early
+
+# Clock tree and SRAM read capture at every corner and mode, on the database after the tree
+SC_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
+CLOCK_CHECK_ODB ?= $(RUN_WORK)/$(ORFS_RESULTS)/4_cts.odb
+
+clock-check: cts
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+			CHECK_ODB=$(CLOCK_CHECK_ODB) CHECK_SDC=constraints/rap_$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+			CHECK_LIBS="$(SC_LIB)$$corner.lib $(wildcard $(FLOW_BUILD)/views/*.lib)" \
+			openroad -no_splash -exit scripts/check_clock_tree.tcl > $(RUN_WORK)/clock_check_$${mode}_$$corner.log 2>&1 \
+				|| failed=1; \
+			grep -E '^(ok|OPEN|FAIL)|check_clock_tree' $(RUN_WORK)/clock_check_$${mode}_$$corner.log; \
+		done; \
+	done; \
+	exit $$failed
+
+# The same check with no open items: the tree of the slow corner misses its targets, so it must fail
+clock-check-fail: cts
+	@if CHECK_ODB=$(CLOCK_CHECK_ODB) CHECK_SDC=constraints/rap_func.sdc CHECK_MODE=func CHECK_CORNER=ss_100C_1v60 \
+		CHECK_LIBS="$(SC_LIB)ss_100C_1v60.lib $(wildcard $(FLOW_BUILD)/views/*.lib)" CHECK_PENDING=/dev/null \
+		openroad -no_splash -exit scripts/check_clock_tree.tcl > $(RUN_WORK)/clock_check_bad.log 2>&1; then \
+		echo "check_clock_tree passed a tree that misses its targets"; exit 1; \
+	else \
+		grep -c '^FAIL' $(RUN_WORK)/clock_check_bad.log; echo "check_clock_tree failed with no open items, as it must"; \
+	fi
 
 # Floorplan trial: the three arrangements of the specification's outline, side by side
 floorplan-trial:

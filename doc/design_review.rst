@@ -107,7 +107,7 @@ specification (or the reason for none), and the test or run that covers it. Benc
      - high
      - Each macro's read clock is on the same gated branch as its read registers, and a project check compares the two
        arrivals, with the registers' hold and the macro's output hold, at every corner.
-     - the read-capture check after the clock tree (not built yet)
+     - ``make clock-check`` at every corner and mode; it fails on the present tree (worst -1.096 ns), which is listed open
    * - R14
      - A host flush meets a lane stalled on a full queue with three events in the replay buffer. The lane sweeps, then
        replays the events, which open new segments that nothing closes.

@@ -27,6 +27,21 @@ against 0.6 ns:
     4.15    5.94 latency
             1.79 skew
 
+``make clock-check`` (the project's own check, over every register and macro clock pin, in both modes and at all
+three corners) gives for ``clk``: 1.357 ns of skew and 5.941 ns of insertion at ss, 0.764 ns and 3.371 ns at tt,
+0.514 ns and 2.291 ns at ff. ``reg_clk`` is within both targets everywhere. The same check compares each SRAM's read
+clock with its read registers' (design review R13). Every macro is clocked ahead of its read registers, by up to
+0.995 ns at ss, so with 0.1 ns of hold the read data is taken after the macro may have dropped it:
+
+.. code-block:: text
+
+   OPEN  func ss_100C_1v60: g_bank[1].u_bank_sram.u_macro read capture margin -1.096 ns (macro clock 4.236, registers up to 5.231)
+   OPEN  shift ff_n40C_1v95: g_lane[3].u_lane_sram.u_macro read capture margin -0.268 ns (macro clock 1.858, registers up to 2.027)
+
+The flow takes the SRAM clock pins off their nets before the tree and joins each to its nearest leaf afterwards, so
+the macros sit early. The tree for the first full pass must hang each macro's read clock on its read registers'
+branch. With no open items listed the check fails on this tree (``make clock-check-fail``).
+
 The stock tree builder balances each gated branch on its own and puts the root gates where the placer left them, so
 the branches behind the gates of the register block and the completion queues end up late. The tree is the work of
 the first full pass, which builds it from the root gates near the ``clk`` pin and measures it with the project's own

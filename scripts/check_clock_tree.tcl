@@ -1,0 +1,143 @@
+# Clock skew and insertion delay at every register and macro clock pin, and the SRAM read capture, in one corner
+# and mode. make clock-check runs it for each. A miss listed in signoff/pending under its key is printed as open.
+
+read_db $::env(CHECK_ODB)
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $::env(CHECK_MODE)
+read_sdc $::env(CHECK_SDC)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+estimate_parasitics -placement
+set tag "$::env(CHECK_MODE) $::env(CHECK_CORNER)"
+
+set failures 0
+set pending_file signoff/pending
+if { [info exists ::env(CHECK_PENDING)] } {
+  set pending_file $::env(CHECK_PENDING)
+}
+proc pending { key } {
+  global pending_file
+  if { ![file exists $pending_file] } {
+    return 0
+  }
+  set file [open $pending_file]
+  set rows [split [read $file] "\n"]
+  close $file
+  return [expr { [lsearch -regexp $rows "^$key\\s"] >= 0 }]
+}
+proc check { ok message key } {
+  upvar 1 failures failures
+  if { $ok } {
+    puts "ok    $message"
+  } elseif { [pending $key] } {
+    puts "OPEN  $message (signoff/pending: $key)"
+  } else {
+    puts "FAIL  $message"
+    incr failures
+  }
+}
+proc arrival { pin which } {
+  set value [get_property $pin arrival_${which}_rise]
+  if { ![string is double -strict $value] } {
+    puts "FAIL  no clock arrival at [get_property $pin full_name]"
+    exit 1
+  }
+  return $value
+}
+
+# Targets: skew within 0.6 ns and insertion delay within 3.5 ns, over register and macro clock pins
+set skew_limit 0.6
+set insertion_limit 3.5
+foreach clock {clk reg_clk} {
+  set sinks [all_registers -clock $clock -clock_pins]
+  if { [llength $sinks] == 0 } {
+    puts "FAIL  no clock pins on $clock"
+    exit 1
+  }
+  set early 1e9
+  set late -1e9
+  set late_first ""
+  set late_last ""
+  foreach pin $sinks {
+    set value [arrival $pin max]
+    if { $value < $early } {
+      set early $value
+      set late_first [get_property $pin full_name]
+    }
+    if { $value > $late } {
+      set late $value
+      set late_last [get_property $pin full_name]
+    }
+  }
+  set skew [expr { $late - $early }]
+  puts [format "%s: %s, %d clock pins, insertion %.3f to %.3f ns (%s to %s)" $tag $clock [llength $sinks] \
+    $early $late $late_first $late_last]
+  check [expr { $skew <= $skew_limit }] [format "%s: %s skew %.3f ns within %.1f" $tag $clock $skew $skew_limit] clock_tree
+  check [expr { $late <= $insertion_limit }] \
+    [format "%s: %s insertion %.3f ns within %.1f" $tag $clock $late $insertion_limit] clock_tree
+}
+
+# SRAM read capture
+# The read data appears after the falling edge and is lost after the next rising edge at the macro, the edge that
+# captures it. The Liberty gives no figure for that loss, so we take it at the macro's clock edge itself, and the
+# read register's clock plus its hold time must come no later. The hold is taken as 0.1 ns, above the kit
+# flip-flops' hold at these corners.
+set hold 0.1
+proc capture_registers { pin } {
+  set found {}
+  set frontier [list $pin]
+  for { set depth 0 } { $depth < 6 && [llength $frontier] } { incr depth } {
+    set next {}
+    foreach driver $frontier {
+      set net [get_nets -quiet -of_objects $driver]
+      if { $net == "" } {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set clock_pin [get_pins -quiet [get_property $cell full_name]/CLK]
+        if { $clock_pin != "" } {
+          lappend found $clock_pin
+        } else {
+          foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+set worst 1e9
+set macros [get_cells -quiet -filter "ref_name =~ sky130_sram_*" *]
+check [expr { [llength $macros] == 9 }] "$tag: nine SRAMs, found [llength $macros]" sram_read_capture
+foreach macro $macros {
+  set name [get_property $macro full_name]
+  set macro_clock [arrival [get_pins $name/clk1] min]
+  set registers {}
+  foreach data [get_pins $name/dout1*] {
+    set registers [concat $registers [capture_registers $data]]
+  }
+  if { [llength $registers] == 0 } {
+    puts "FAIL  $tag: no read register found behind $name"
+    incr failures
+    continue
+  }
+  set register_clock -1e9
+  foreach pin $registers {
+    set register_clock [expr { max($register_clock, [arrival $pin max]) }]
+  }
+  set margin [expr { $macro_clock - $register_clock - $hold }]
+  set worst [expr { min($worst, $margin) }]
+  check [expr { $margin >= 0 }] [format "%s: %s read capture margin %.3f ns (macro clock %.3f, registers up to %.3f)" \
+    $tag $name $margin $macro_clock $register_clock] sram_read_capture
+}
+
+if { $failures } {
+  puts "check_clock_tree: $tag: $failures failed"
+  exit 1
+}
+puts "check_clock_tree: $tag: passed"

@@ -26,7 +26,7 @@ freeze has not been declared. The figures below come from the runs recorded in `
 | port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival | constraints/ |
 | layers | signals met1 to met4, grid met4 and met5 | as set; checked by `scripts/check_floorplan.tcl` | CI |
 | static IR drop | 3% per rail, SRAMs at 6 mW | not measured yet (no routed database) | |
-| clock skew, insertion | 0.6 ns, 3.5 ns | open: 1.79 ns skew and up to 5.94 ns insertion on the stock tree (slow corner, placement parasitics) | run record Committed netlist |
+| clock skew, insertion | 0.6 ns, 3.5 ns | open: 1.357 ns skew and 5.941 ns insertion at ss on the stock tree (placement parasitics); SRAM read capture margin down to -1.096 ns | `make clock-check`, run record Committed netlist |
 | idle power | at most 15% of sustained | not measured yet | |
 | both revisions | ECO 1 and ECO 2 signed off | not started | |
 
@@ -35,7 +35,7 @@ The design is flat, so timing needs no separate flat analysis across a hierarchy
 Every item that is not met stands in `signoff/pending` with its figure. The main open work is routing (the floorplan
 changes listed in the run record Grown outline), a clock tree built to the skew and insertion targets, the first routed
 layout and GDS with a whole sign-off run, the project's own checks that need the final netlist (scan shift, four-state
-simulation, clock tree, SRAM read capture, idle power, IR drop), RTL freeze, and the two ECOs.
+simulation, idle power, IR drop), RTL freeze, and the two ECOs.
 
 ## Layout of the repository
 
@@ -67,6 +67,7 @@ unconstrained endpoint, no constraint that matches nothing, legal macros, connec
 scan targets of `scripts/check_floorplan.tcl`, which is also shown to fail on a bad floorplan), and
 `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt` (each stage restarts only when the
+Other targets: `make clock-check` (clock skew, insertion delay and SRAM read capture at every corner and mode, on the
+database after the tree), `make synth`, `make floorplan`, `make place`, `make cts`, `make grt` (each stage restarts only when the
 content of its inputs changes), `make model` (both Murphi models, outside CI, about seven minutes) and `make cases`.
 build/ may be a link to a cache folder.
