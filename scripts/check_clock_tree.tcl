@@ -12,32 +12,7 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 estimate_parasitics -placement
 set tag "$::env(CHECK_MODE) $::env(CHECK_CORNER)"
 
-set failures 0
-set pending_file signoff/pending
-if { [info exists ::env(CHECK_PENDING)] } {
-  set pending_file $::env(CHECK_PENDING)
-}
-proc pending { key } {
-  global pending_file
-  if { ![file exists $pending_file] } {
-    return 0
-  }
-  set file [open $pending_file]
-  set rows [split [read $file] "\n"]
-  close $file
-  return [expr { [lsearch -regexp $rows "^$key\\s"] >= 0 }]
-}
-proc check { ok message key } {
-  upvar 1 failures failures
-  if { $ok } {
-    puts "ok    $message"
-  } elseif { [pending $key] } {
-    puts "OPEN  $message (signoff/pending: $key)"
-  } else {
-    puts "FAIL  $message"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] open_items.tcl]
 proc arrival { pin which } {
   set value [get_property $pin arrival_${which}_rise]
   if { ![string is double -strict $value] } {

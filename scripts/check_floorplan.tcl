@@ -11,29 +11,7 @@ set block [ord::get_db_block]
 set dbu [expr { double([$block getDbUnitsPerMicron]) }]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set failures 0
-
-# A miss that signoff/pending lists under its key stays open and is printed, but does not fail the check.
-proc pending { key } {
-  if { $key == "" || ![file exists signoff/pending] } {
-    return 0
-  }
-  set file [open signoff/pending]
-  set rows [split [read $file] "\n"]
-  close $file
-  return [expr { [lsearch -regexp $rows "^$key\\s"] >= 0 }]
-}
-proc check { ok message { key "" } } {
-  upvar 1 failures failures
-  if { $ok } {
-    puts "ok    $message"
-  } elseif { [pending $key] } {
-    puts "OPEN  $message (signoff/pending: $key)"
-  } else {
-    puts "FAIL  $message"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] open_items.tcl]
 proc um { value } { expr { $value / 1000.0 } }
 
 # Outline: a 2:1 die at 46% starting utilization, the synthesized cell area over the core the macros leave
