@@ -71,7 +71,10 @@ export MIN_CLK_ROUTING_LAYER = met3
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Target density a tenth of the way from the design's own utilization to full, so that the cells spread
+# over the channels as well as the spine.
+export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 0.1
@@ -86,9 +89,19 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
-# The floorplan trial needs the overflow and the congestion map of a route that may not close, so
-# congestion does not stop the stage. The trial routes with 15 rip-up rounds and skips the repairs after
-# the route: on a congested route the antenna repair's diodes could not all be legalized.
+# The route does not close yet, so congestion does not stop the stage: 15 rip-up rounds, and the detailed
+# router takes what is left. Timing was repaired after the tree. The stock antenna repair is replaced by
+# post_grt.tcl.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+
+# Detailed route
+# The repair after the detailed route places diodes as the one after the global route does, and a
+# legalizer failure there would end the stage after the whole route, so it is left out for now.
+export DETAILED_ROUTE_END_ITERATION = 20
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Finish
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)

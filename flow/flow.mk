@@ -8,6 +8,7 @@ FLOORPLAN_ARRANGEMENT ?= A1
 START_UTILIZATION ?= 0.46
 FLOW_RUN ?= $(FLOORPLAN_ARRANGEMENT)
 FLOW_THREADS ?= 4
+ROUTE_THREADS ?= 8
 FLOW_BUILD := build/flow
 SYNTH_RUN ?= synth
 SYNTH_WORK := $(FLOW_BUILD)/$(SYNTH_RUN)
@@ -25,7 +26,7 @@ RTL_LIST = $(or $(RTL_FILES),$(shell $(PYTHON_EXE) -c 'import json; print(" ".jo
 FLOW_SDC = $(firstword $(wildcard constraints/rap_func.sdc) $(FLOW_BUILD)/tmp/rap_tmp.sdc)
 
 # config.mk section of one stage, from its label to the next label
-CONFIG_LABELS = Sources|Constraints|SRAM macros|Corners|Synthesis|Floorplan|Placement|Clock tree|Global route
+CONFIG_LABELS = Sources|Constraints|SRAM macros|Corners|Synthesis|Floorplan|Placement|Clock tree|Global route|Detailed route|Finish
 config_section = awk -v want='\# $(subst _, ,$(1))' 'BEGIN { n = split("$(CONFIG_LABELS)", l, "|"); \
 	for (i = 1; i <= n; i++) label["\# " l[i]] = 1 } $$0 in label { on = ($$0 == want) } on' flow/config.mk
 
@@ -46,7 +47,7 @@ define keyed_stage
 	fi
 endef
 
-.PHONY: flow-views synth floorplan place cts grt flow-summary flow-images flow-check floorplan-check-fail ci-checks ci-checks-fail
+.PHONY: flow-views synth floorplan place cts grt route final flow-summary flow-images flow-check floorplan-check-fail ci-checks ci-checks-fail
 
 # Run-time SRAM views
 # The Liberty limit of 0.04 ns on address and mask pins stops repair_design at the slow corner, so it is
@@ -91,10 +92,22 @@ cts: place
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=4_cts)
 
 grt: cts
-	$(call keyed_stage,grt,$(RUN_WORK)/grt.key,$(call stage_key,$(RUN_WORK)/cts.key,flow/pre_grt.tcl,Global_route,),\
+	$(call keyed_stage,grt,$(RUN_WORK)/grt.key,$(call stage_key,$(RUN_WORK)/cts.key,flow/pre_grt.tcl flow/post_grt.tcl,Global_route,),\
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-grt && \
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=5_1_grt && \
 		$(FLOW_MAKE) flow-images)
+
+route: grt
+	$(call keyed_stage,route,$(RUN_WORK)/route.key,$(call stage_key,$(RUN_WORK)/grt.key,,Detailed_route,),\
+		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		$(FLOW_MAKE) flow-summary FLOW_STAGE=5_route)
+
+final: route
+	$(call keyed_stage,final,$(RUN_WORK)/final.key,$(call stage_key,$(RUN_WORK)/route.key,,Finish,),\
+		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-finish && \
+		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-gds && \
+		$(FLOW_MAKE) flow-summary FLOW_STAGE=6_final && \
+		$(FLOW_MAKE) flow-images IMAGE_STAGE=6_final)
 
 # Stage figures: slow-corner setup, fast-corner hold, utilization, cell area, overflow
 flow-summary:
@@ -104,8 +117,9 @@ flow-summary:
 	@cat $(RUN_WORK)/summary.new >> $(RUN_WORK)/summary.txt && cat $(RUN_WORK)/summary.new && rm $(RUN_WORK)/summary.new
 
 # The GUI draws off screen, so no display is needed
+IMAGE_STAGE ?= 5_1_grt
 flow-images:
-	IMAGE_ODB=$(RUN_WORK)/$(ORFS_RESULTS)/5_1_grt.odb IMAGE_PREFIX=$(RUN_WORK)/$(FLOW_RUN) \
+	IMAGE_ODB=$(RUN_WORK)/$(ORFS_RESULTS)/$(IMAGE_STAGE).odb IMAGE_PREFIX=$(RUN_WORK)/$(FLOW_RUN)_$(IMAGE_STAGE) \
 	IMAGE_CONGESTION_RPT=$(RUN_WORK)/reports/sky130hd/rap/base/congestion.rpt \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/images.tcl
 

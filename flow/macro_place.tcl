@@ -139,23 +139,17 @@ switch $arrangement {
 }
 
 # Blockages over the channels
-# The placer would fill the channels between macros, and the strips between a macro and the core's edge,
-# with logic, and global routing then overflows at their mouths. A channel under 40 um gets a soft
-# blockage, which keeps it for wires and repair buffers. One of 40 to 150 um gets a partial blockage that
-# holds cells to half its area: the global placer counts a soft blockage as full, and the wide channels
-# are too much of the free area to give up.
-set soft_channel_max [expr { 150 * $dbu }]
+# The placer would fill a narrow channel between macros, or a narrow strip between a macro and the core's
+# edge, with logic, and global routing then overflows at its mouth. One under 40 um gets a soft blockage,
+# which keeps it for wires and repair buffers. The wider channels stay open to logic. The global placer
+# counts a capped area as filled, and with the channels capped at half it packed the spine, where the
+# route overflows, to a target density of 0.70.
+set soft_channel_max [expr { 40 * $dbu }]
 proc soft_blockage { block lx ly ux uy } {
   set blockage [odb::dbBlockage_create $block $lx $ly $ux $uy]
+  $blockage setSoft
   set dbu [$block getDbUnitsPerMicron]
-  if { $ux - $lx < 40 * $dbu } {
-    $blockage setSoft
-    set kind soft
-  } else {
-    $blockage setMaxDensity 50
-    set kind "partial 50%"
-  }
-  puts [format "%s blockage %8.2f %8.2f %8.2f %8.2f" $kind [expr { double($lx) / $dbu }] \
+  puts [format "soft blockage %8.2f %8.2f %8.2f %8.2f" [expr { double($lx) / $dbu }] \
     [expr { double($ly) / $dbu }] [expr { double($ux) / $dbu }] [expr { double($uy) / $dbu }]]
 }
 set macros [concat $lanes $banks [list $link]]

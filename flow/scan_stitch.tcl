@@ -129,6 +129,9 @@ if { [llength $clk_entries] < 7 || [llength $reg_entries] < 1 } {
 set chains [concat [domain_chains $clk_entries 7 $dbu] [domain_chains $reg_entries 1 $dbu]]
 
 # Stitching
+# The script runs after the first global placement and again after the timing-driven one, since the
+# flops move far enough in between to leave links across macros. On the second pass the port buffers
+# stand between the scan ports and the chains, so the chains join the buffers' far sides.
 proc port_net { block name } {
   set bterm [$block findBTerm $name]
   if { $bterm == "NULL" } {
@@ -138,6 +141,17 @@ proc port_net { block name } {
   if { $net == "NULL" } {
     set net [odb::dbNet_create $block $name]
     $bterm connect $net
+  }
+  set loads [$net getITerms]
+  if { [llength $loads] == 1 } {
+    set load [lindex $loads 0]
+    if { [$load isInputSignal] && [regexp {__(buf|clkbuf)_} [[[$load getInst] getMaster] getName]] } {
+      foreach output [[$load getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          return [$output getNet]
+        }
+      }
+    }
   }
   return $net
 }
@@ -152,25 +166,27 @@ proc output_net { block inst } {
   return $net
 }
 
-set scan_enable [port_net $block scan_en]
-for { set chain 0 } { $chain < 8 } { incr chain } {
-  set previous [port_net $block "scan_in\[$chain\]"]
-  set length 0
-  foreach entry [lindex $chains $chain] {
-    foreach inst [lindex $entry 0] {
-      [$inst findITerm SCD] connect $previous
-      [$inst findITerm SCE] connect $scan_enable
-      set previous [output_net $block $inst]
-      incr length
-    }
-  }
-
-  # scan_out is tied low in the RTL: the tie goes, and the port moves onto the last flop's output.
-  set bterm [$block findBTerm "scan_out\[$chain\]"]
+# Driver of a scan_out port: its port buffer's input once buffered, else the port itself
+proc join_scan_out { block name net } {
+  set bterm [$block findBTerm $name]
   set old_net [$bterm getNet]
   if { $old_net != "NULL" } {
     foreach iterm [$old_net getITerms] {
       set driver [$iterm getInst]
+      if { [$iterm isOutputSignal] && [regexp {__(buf|clkbuf)_} [[$driver getMaster] getName]] } {
+        set input [$driver findITerm A]
+        $input disconnect
+        $input connect $net
+        return
+      }
+    }
+
+    # scan_out is tied low in the RTL: the tie goes, and the port moves onto the last flop's output.
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if { ![regexp {__conb_} [[$driver getMaster] getName]] } {
+        continue
+      }
       $iterm disconnect
       set used 0
       foreach term [$driver getITerms] {
@@ -183,8 +199,41 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
       }
     }
     $bterm disconnect
-    odb::dbNet_destroy $old_net
+    if { [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0 } {
+      odb::dbNet_destroy $old_net
+    }
   }
-  $bterm connect $previous
+  $bterm connect $net
+}
+
+set scan_enable [port_net $block scan_en]
+for { set chain 0 } { $chain < 8 } { incr chain } {
+  set previous [port_net $block "scan_in\[$chain\]"]
+  set length 0
+  foreach entry [lindex $chains $chain] {
+    foreach inst [lindex $entry 0] {
+      set scan_data [$inst findITerm SCD]
+      $scan_data disconnect
+      $scan_data connect $previous
+      set scan_select [$inst findITerm SCE]
+      if { [$scan_select getNet] == "NULL" } {
+        $scan_select connect $scan_enable
+      }
+      set previous [output_net $block $inst]
+      incr length
+    }
+  }
+  join_scan_out $block "scan_out\[$chain\]" $previous
   puts "scan: chain $chain, $length flops"
 }
+
+# Nets that only a former link used
+set removed 0
+foreach net [$block getNets] {
+  if { [string match *__q [$net getName]] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    [lindex [$net getITerms] 0] disconnect
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "scan: $removed unused flop outputs released"
