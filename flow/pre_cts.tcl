@@ -1,13 +1,14 @@
 # Clock tree preparation
 
 source $::env(FLOW_DIR)/padding.tcl
+set block [ord::get_db_block]
 
 # SRAM clock pins leave their nets for the tree build
 # The tree builder puts the SRAMs on a macro tree of their own and balances it with chains of delay
-# buffers, placed over the macros where no row can take them. The pins are joined to the nearest leaf of
-# their register tree after the build (post_cts.tcl), so the SRAMs are clocked with the flops around them.
+# buffers, placed over the macros where no row can take them. The pins are joined to the leaves of
+# their register tree after the build (post_cts.tcl).
 set ::sram_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
