@@ -53,7 +53,7 @@ Host beats
 A beat is taken at a rising edge where ``host_valid`` and ``host_ready`` are both high. While ``host_valid`` is high and
 ``host_ready`` is low, ``host_valid``, ``host_data`` and ``host_last`` hold. Packets are not interleaved: the beats of
 one packet leave in order and back to back whenever the framer is ready, and the next packet may start right after
-``host_last``.
+``host_last``. While ``host_valid`` is low, ``host_last`` is low and ``host_data`` is undefined.
 
 Register port
 -------------

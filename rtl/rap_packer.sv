@@ -379,7 +379,7 @@ module rap_packer (
       host_last  <= 1'b0;
     end else if (load_output) begin
       host_valid <= skid_valid || push;
-      host_last  <= skid_valid ? skid_last : beat_last;
+      host_last  <= skid_valid ? skid_last : push && beat_last;
     end
   end
 
