@@ -11,15 +11,21 @@ START_UTILIZATION ?= 0.34
 SIGNOFF_THREADS ?= 8
 
 include flow/flow.mk
+include sim/netlist.mk
+-include power/power.mk
 -include model/model.mk
 
 PLACED_ODB = $(RUN_WORK)/$(ORFS_RESULTS)/3_place.odb
 
-.PHONY: help ci ci-steps ci-function ci-flow ci-early clock-check clock-check-fail floorplan-trial
+.PHONY: help ci ci-steps ci-function ci-flow ci-early clock-check clock-check-fail floorplan-trial signoff
 
 help:
 	@echo "make ci               checks that CI runs on every landing"
-	@echo "make synth|floorplan|place|cts|grt   flow stages (FLOORPLAN_ARRANGEMENT=A1|A2|A3)"
+	@echo "make synth|floorplan|place|cts|grt|route|final   flow stages (FLOORPLAN_ARRANGEMENT=A1|A2|A3)"
+	@echo "make signoff          every stage to GDS, the signoff command and the project's own checks"
+	@echo "make scan-sim         scan shift through every chain of the final netlist (Icarus)"
+	@echo "make four-state       no unknown control output after reset, final netlist (Icarus)"
+	@echo "make idle-power       idle over sustained standard-cell power from the workload's two windows"
 	@echo "make clock-check      clock skew, insertion delay and SRAM read capture at every corner and mode"
 	@echo "make floorplan-trial  the three arrangements to global route, side by side"
 	@echo "make model            Murphi models of the page protocol and the well pipeline"
@@ -34,7 +40,7 @@ ci-steps:
 	@echo $(CI_STEPS)
 
 ci-function:
-	signoff run signoff/rap.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run signoff/rap.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 ci-flow: place
 	$(MAKE) --no-print-directory ci-checks flow-check floorplan-check-fail
@@ -45,12 +51,14 @@ ci-early: place
 # Clock tree and SRAM read capture at every corner and mode, on the database after the tree
 SC_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 CLOCK_CHECK_ODB ?= $(RUN_WORK)/$(ORFS_RESULTS)/4_cts.odb
+CLOCK_CHECK_SPEF ?=
 
 clock-check: cts
 	@failed=0; \
 	for mode in func shift; do \
 		for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-			CHECK_ODB=$(CLOCK_CHECK_ODB) CHECK_SDC=constraints/rap_$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+			CHECK_ODB=$(CLOCK_CHECK_ODB) CHECK_SPEF=$(CLOCK_CHECK_SPEF) CHECK_SDC=constraints/rap_$$mode.sdc \
+			CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 			CHECK_LIBS="$(SC_LIB)$$corner.lib $(wildcard $(FLOW_BUILD)/views/*.lib)" \
 			openroad -no_splash -exit scripts/check_clock_tree.tcl > $(RUN_WORK)/clock_check_$${mode}_$$corner.log 2>&1 \
 				|| failed=1; \
@@ -77,3 +85,26 @@ floorplan-trial:
 			FLOORPLAN_ARRANGEMENT=$$arrangement > build/trial/$$arrangement.log 2>&1 & \
 	done; \
 	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; exit $$failed
+
+# Whole sign-off
+# Every stage to GDS with its time, then the command and the project's own checks. All of them run, and
+# the target fails if any of them does.
+SIGNOFF_OUT = build/signoff/rap
+OWN_CHECKS = clock-check scan-sim four-state idle-power
+
+signoff:
+	@mkdir -p build/signoff
+	@: > build/signoff/stage_times.txt
+	@for stage in synth floorplan place cts grt route final; do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$stage || exit 1; \
+		echo "$$stage $$(( $$(date +%s) - start )) s" | tee -a build/signoff/stage_times.txt; \
+	done
+	@failed=""; \
+	signoff run signoff/rap.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check CLOCK_CHECK_ODB=$(RUN_WORK)/$(ORFS_RESULTS)/6_final.odb \
+			CLOCK_CHECK_SPEF=$(RUN_WORK)/$(ORFS_RESULTS)/6_final.spef || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: the command and every own check passed or are open in signoff/pending"

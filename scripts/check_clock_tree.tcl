@@ -9,7 +9,11 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $::env(CHECK_MODE)
 read_sdc $::env(CHECK_SDC)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) != "" } {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set tag "$::env(CHECK_MODE) $::env(CHECK_CORNER)"
 
 source [file join [file dirname [info script]] open_items.tcl]
