@@ -12,7 +12,7 @@ SIGNOFF_THREADS ?= 8
 
 include flow/flow.mk
 include sim/netlist.mk
--include power/power.mk
+include power/power.mk
 -include model/model.mk
 
 PLACED_ODB = $(RUN_WORK)/$(ORFS_RESULTS)/3_place.odb
