@@ -61,9 +61,40 @@ a stalled sweep step issued again early     it stalls again and rewinds; only th
 a bank arbiter's round-robin state stuck    only the share of a contended bank changes; the rate stays 750
 ==========================================  ===================================================================
 
-Not yet run
------------
+Coverage
+--------
 
-Gate-level simulation, coverage, the scan shift simulation and the four-state simulation need the final netlist, or
-RTL freeze for coverage, and have not been run. Icarus does not elaborate the RTL's indexing of packed arrays, so the
-four-state run will use the netlist.
+``signoff`` measures line and branch coverage of the RTL over all twelve runs. On the RTL at freeze it reads 100% of
+lines and 99.6% of branches, against a bar of 90% for each. CI runs it on every landing.
+
+Netlist checks of our own
+-------------------------
+
+Three checks cover what ``signoff`` does not look at. Each has a ``-fail`` target that runs it on a bad input and
+passes only when the check fails for the planted reason, and each fails when it cannot run.
+
+=====================  ============================================================================================
+target                 what it does
+=====================  ============================================================================================
+``make scan-sim``      Icarus with the kit's functional cell models, ``test_mode`` and ``scan_en`` high: a marker
+                       finds each chain's length, then a random pattern longer than the longest chain must come out
+                       of every ``scan_out`` unchanged, in order and without X. The lengths must add up to the
+                       netlist's scan flops. The bad input cuts one chain link.
+``make four-state``    Icarus, both resets held for their minimum length and released, then 1,200 cycles with 24
+                       events and 6 register accesses. ``ingN_ready``, ``host_valid``, ``host_last``, ``reg_ack``
+                       and ``reg_rdata`` must never be X or Z, and ``host_data`` must be known whenever
+                       ``host_valid`` is high. ``scan_out`` is not checked, since it is defined only in scan
+                       shift. The bad input leaves the ``host_valid`` flop's data input open.
+``make idle-power``    The workload run on the netlist in Verilator, with the sustained and idle windows that it
+                       reports cut from its VCD. Each window's power is taken at the typical corner with the
+                       database's parasitics, and the idle window's standard-cell power must be at most 15% of
+                       the sustained one's. The bad inputs are a log cut before the idle window, and the
+                       sustained window given as the idle one.
+=====================  ============================================================================================
+
+Standard-cell power is the design's total less the SRAMs'. OpenSTA gives no activity to nets driven by an SRAM's
+read data while the macro's Liberty has clock-to-data arcs, even where the VCD has it, so the power step reads a
+copy of the SRAM Liberty without those arcs. Without the copy, the nets behind the read ports had no activity, and
+sustained standard-cell power on the placed netlist came out at 71.07 mW instead of 73.25 mW. The SRAMs have typical views only, so their share is an estimate.
+
+The clock tree has a check of its own too, ``make clock-check``, described with the flow (Physical flow, Checks).

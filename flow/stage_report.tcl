@@ -1,4 +1,5 @@
 # One line of figures for a stage: slow-corner setup, fast-corner hold, utilization, cell area, overflow
+# Filler cells are not counted, and the final stage is timed with its extracted parasitics.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
@@ -7,7 +8,10 @@ set step [string index $stage 0]
 if { $step >= 4 } {
   set_propagated_clock [all_clocks]
 }
-if { $step >= 5 && [grt::have_routes] } {
+set spef $::env(RESULTS_DIR)/$stage.spef
+if { [file exists $spef] } {
+  read_spef $spef
+} elseif { $step >= 5 && [grt::have_routes] } {
   estimate_parasitics -global_routing
 } elseif { $step >= 3 } {
   estimate_parasitics -placement
@@ -23,7 +27,7 @@ foreach inst [$block getInsts] {
   set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
-  } else {
+  } elseif { ![string match *__fill_* [$master getName]] } {
     set cell_area [expr { $cell_area + $area }]
     incr cells
   }
