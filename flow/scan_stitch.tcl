@@ -132,6 +132,11 @@ set chains [concat [domain_chains $clk_entries 7 $dbu] [domain_chains $reg_entri
 # The script runs after the first global placement and again after the timing-driven one, since the
 # flops move far enough in between to leave links across macros. On the second pass the port buffers
 # stand between the scan ports and the chains, so the chains join the buffers' far sides.
+# Buffers, clock buffers and delay cells, any of which buffer_ports and the repairs may put on a port
+proc is_buffer { inst } {
+  return [regexp {__(buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$} [[$inst getMaster] getName]]
+}
+
 proc port_net { block name } {
   set bterm [$block findBTerm $name]
   if { $bterm == "NULL" } {
@@ -145,7 +150,7 @@ proc port_net { block name } {
   set loads [$net getITerms]
   if { [llength $loads] == 1 } {
     set load [lindex $loads 0]
-    if { [$load isInputSignal] && [regexp {__(buf|clkbuf)_} [[[$load getInst] getMaster] getName]] } {
+    if { [$load isInputSignal] && [is_buffer [$load getInst]] } {
       foreach output [[$load getInst] getITerms] {
         if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
           return [$output getNet]
@@ -173,7 +178,7 @@ proc join_scan_out { block name net } {
   if { $old_net != "NULL" } {
     foreach iterm [$old_net getITerms] {
       set driver [$iterm getInst]
-      if { [$iterm isOutputSignal] && [regexp {__(buf|clkbuf)_} [[$driver getMaster] getName]] } {
+      if { [$iterm isOutputSignal] && [is_buffer $driver] } {
         set input [$driver findITerm A]
         $input disconnect
         $input connect $net
