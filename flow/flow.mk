@@ -118,8 +118,11 @@ flow-summary:
 
 # The GUI draws off screen, so no display is needed
 IMAGE_STAGE ?= 5_1_grt
+IMAGE_PIXELS ?= 2000
+IMAGE_SUFFIX ?=
 flow-images:
-	IMAGE_ODB=$(RUN_WORK)/$(ORFS_RESULTS)/$(IMAGE_STAGE).odb IMAGE_PREFIX=$(RUN_WORK)/$(FLOW_RUN)_$(IMAGE_STAGE) \
+	IMAGE_ODB=$(RUN_WORK)/$(ORFS_RESULTS)/$(IMAGE_STAGE).odb IMAGE_PREFIX=$(RUN_WORK)/$(FLOW_RUN)_$(IMAGE_STAGE)$(IMAGE_SUFFIX) \
+	IMAGE_PIXELS=$(IMAGE_PIXELS) \
 	IMAGE_CONGESTION_RPT=$(RUN_WORK)/reports/sky130hd/rap/base/congestion.rpt \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/images.tcl
 

@@ -5,7 +5,11 @@ set prefix [file normalize $::env(IMAGE_PREFIX)]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-set resolution [expr { [ord::dbu_to_microns [$die xMax]] / 2000.0 }]
+set pixels 2000
+if { [info exists ::env(IMAGE_PIXELS)] && $::env(IMAGE_PIXELS) != "" } {
+  set pixels $::env(IMAGE_PIXELS)
+}
+set resolution [expr { [ord::dbu_to_microns [$die xMax]] / double($pixels) }]
 
 # Layout
 gui::fit
