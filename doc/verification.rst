@@ -92,6 +92,10 @@ target                 what it does
                        sustained window given as the idle one.
 =====================  ============================================================================================
 
+On the routed netlist of the first full pass all three pass: the eight chains hold 1,214, 1,214, 1,214, 1,216,
+1,214, 1,214, 1,214 and 65 flops (8,565 in all) and shift cleanly, no control output is unknown, and idle power is
+14.84% of sustained (run record First full pass). The idle figure is within 0.16 points of its limit.
+
 Standard-cell power is the design's total less the SRAMs'. OpenSTA gives no activity to nets driven by an SRAM's
 read data while the macro's Liberty has clock-to-data arcs, even where the VCD has it, so the power step reads a
 copy of the SRAM Liberty without those arcs. Without the copy, the nets behind the read ports had no activity, and

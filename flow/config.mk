@@ -99,7 +99,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # Detailed route
 # The global route still overflows, so the router would spend hours on rounds that cannot close the
-# route: it stops after five. The repair after the detailed route places diodes as the one after the
+# route: it stops after round 5, the sixth. The repair after the detailed route places diodes as the one after the
 # global route does, and a legalizer failure there would end the stage after the whole route, so it is
 # left out for now.
 export DETAILED_ROUTE_END_ITERATION = 5

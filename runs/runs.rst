@@ -3,23 +3,36 @@ Runs
 
 Every flow run that decided something, newest last. Slack is at the slow corner (ss, 100 C, 1.60 V) with 5% derates
 and 0.4 ns setup uncertainty, hold at the fast corner (ff, -40 C, 1.95 V). Area is the standard-cell area after the
-stage. Overflow is the global router's total after its extra rounds. No run has reached detailed routing, so there is
-no DRC count yet. The SRAMs have typical views only, so every slack is an estimate.
+stage. Overflow is the global router's total after its extra rounds. Up to the clock tree slack comes from placement
+parasitics, after routing from ``signoff``'s extraction, and DRC is the count of the kit's KLayout deck in ``signoff``.
+The SRAMs have typical views only, so every slack is an estimate.
 
-=================  ==========  ===============  =========  =========  =========  ==========  =====  ===========
-run                outline     stage reached    WNS        TNS        hold       overflow    DRC    area (um2)
-=================  ==========  ===============  =========  =========  =========  ==========  =====  ===========
-trial A1           46%         global route     -0.115 ns  -0.21 ns   +0.097 ns  154,830     -      566,516
-trial A2           46%         global route     -0.301 ns  -0.30 ns   +0.096 ns  129,605     -      562,142
-trial A3           46%         global route     +0.225 ns  0.00 ns    +0.091 ns  126,553     -      563,348
-A3 grown           34%         global route     +0.057 ns  0.00 ns    +0.100 ns  62,845      -      534,199
-A3 grown           30%         global route     +0.015 ns  0.00 ns    +0.099 ns  48,969      -      536,299
-A3 committed       34%         clock tree       +0.035 ns  0.00 ns    +0.100 ns  not run     -      560,493
-=================  ==========  ===============  =========  =========  =========  ==========  =====  ===========
+=================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
+run                outline     stage reached    WNS         TNS        hold       overflow    DRC      area (um2)
+=================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
+trial A1           46%         global route     -0.115 ns   -0.21 ns   +0.097 ns  154,830     -        566,516
+trial A2           46%         global route     -0.301 ns   -0.30 ns   +0.096 ns  129,605     -        562,142
+trial A3           46%         global route     +0.225 ns   0.00 ns    +0.091 ns  126,553     -        563,348
+A3 grown           34%         global route     +0.057 ns   0.00 ns    +0.100 ns  62,845      -        534,199
+A3 grown           30%         global route     +0.015 ns   0.00 ns    +0.099 ns  48,969      -        536,299
+A3 committed       34%         clock tree       +0.035 ns   0.00 ns    +0.100 ns  not run     -        560,493
+A3 channels open   34%         global route     +1.336 ns*  0.00 ns    +0.046 ns  41,619      -        522,940
+A3 routability     34%         global route     +0.949 ns*  0.00 ns    +0.042 ns  40,350      -        530,463
+A3 frozen, trial   30%         global route     -0.080 ns   -0.08 ns   +0.095 ns  28,673      -        566,910
+A3 shakedown       34%         GDS, 2 rounds    -7.242 ns   -1805 ns   -0.355 ns  46,824      42,128   569,002
+A3 first pass      34%         GDS, 6 rounds    -3.654 ns   -51.26 ns  -0.306 ns  48,521      34,776   568,951
+=================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
+\* after placement, with the hold and area of that stage. The rows from "channels open" on carry the second stitching
+and the open channels. The first two of them ran on the netlist before the last RTL change, the rest on the frozen RTL.
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run, written by ``signoff run --record``. The
+record check holds later runs to within 2% of them.
 
 Records:
 
 - Floorplan trial: the three arrangements at 46%, and why A3 was chosen.
 - Grown outline: A3 at 34% and 30%, and why growing alone does not route.
 - Committed netlist: the placement and tree of the netlist as committed, which CI repeats through placement.
+- First full pass: the frozen RTL to GDS and a whole sign-off run, the second stitching, the open channels, the
+  clock-tree changes and the faults that the first routed database showed.

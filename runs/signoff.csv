@@ -1,0 +1,22 @@
+name,figure,value
+rap,bench_cycles,16191
+rap,bench_free_low,58
+rap,bench_idle_end_ns,198498
+rap,bench_idle_start_ns,195986
+rap,bench_lane_rate_milli,750
+rap,bench_sustained_end_ns,183844
+rap,bench_sustained_start_ns,33794
+rap,cell_area_um2,551809
+rap,core_area_um2,3.29434e+06
+rap,die_area_um2,3.48686e+06
+rap,die_aspect,2.00361
+rap,excepted_endpoints,1498
+rap,exceptions,24
+rap,hold_slack_ns,-0.305836
+rap,max_delays_ns,12.5
+rap,period_ns,12.5
+rap,power_mw,166.94
+rap,setup_slack_ns,-3.65431
+rap,synth_cells,35587
+rap,timed_endpoints,50727
+rap,wire_length_um,3.63429e+06
