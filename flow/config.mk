@@ -82,8 +82,17 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # and each fence holds 50 to 60% of its free area at synthesis, so the target is set directly.
 # With fences the placer's timing-driven repair puts every buffer that it adds into the first fence
 # (7,500 buffers of the whole design in lane 0's), so timing is repaired after global placement instead.
+# Without fences the lanes-west arrangements take a target of 0.50. At 0.70 (the first A4 route at 30%)
+# the cells filled the lane band and the west of the hub channel, where the global route read 100% and
+# over, while the rest of the channels read 30 to 60% and held no cells; 0.50 spreads the 42% of the
+# free core that the placed cells need over most of it. RAP_PLACE_DENSITY sets another target.
 ifneq ($(filter A4 A5 A6,$(FLOORPLAN_ARRANGEMENT)),)
-export PLACE_DENSITY = 0.70
+ifeq ($(UNIT_FENCES),none)
+RAP_PLACE_DENSITY ?= 0.50
+else
+RAP_PLACE_DENSITY ?= 0.70
+endif
+export PLACE_DENSITY = $(RAP_PLACE_DENSITY)
 ifeq ($(UNIT_FENCES),none)
 export GPL_TIMING_DRIVEN = 1
 else

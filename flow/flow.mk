@@ -48,7 +48,7 @@ define keyed_stage
 	fi
 endef
 
-.PHONY: cut-table flow-views synth register-check register-check-fail floorplan place cts grt route final flow-summary \
+.PHONY: cut-table flow-views synth register-check register-check-fail floorplan place cts grt route route-eco final flow-summary \
 	flow-images flow-check floorplan-check-fail ci-checks ci-checks-fail
 
 # Run-time SRAM views
@@ -107,7 +107,7 @@ floorplan: synth
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=2_floorplan)
 
 place: floorplan
-	$(call keyed_stage,place,$(RUN_WORK)/place.key,$(call stage_key,$(RUN_WORK)/floorplan.key,flow/pins.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/regroup.tcl flow/pre_detail_place.tcl flow/padding.tcl,Placement,),\
+	$(call keyed_stage,place,$(RUN_WORK)/place.key,$(call stage_key,$(RUN_WORK)/floorplan.key,flow/pins.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/regroup.tcl flow/pre_detail_place.tcl flow/padding.tcl,Placement,$(RAP_PLACE_DENSITY)),\
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-place && \
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=3_place)
 
@@ -125,10 +125,24 @@ grt: cts
 route: grt
 	$(call keyed_stage,route,$(RUN_WORK)/route.key,$(call stage_key,$(RUN_WORK)/grt.key,flow/post_drt.tcl,Detailed_route,),\
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		cp $(RUN_WORK)/$(ORFS_RESULTS)/5_route.odb $(RUN_WORK)/$(ORFS_RESULTS)/5_route_drt.odb && \
+		cp $(RUN_WORK)/$(ORFS_RESULTS)/5_route.sdc $(RUN_WORK)/$(ORFS_RESULTS)/5_route_drt.sdc && \
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=5_route)
 
-final: route
-	$(call keyed_stage,final,$(RUN_WORK)/final.key,$(call stage_key,$(RUN_WORK)/route.key,,Finish,),\
+# Timing repair on the routed database (flow/route_eco.tcl): reads 5_route_drt.odb, writes 5_route.odb
+ROUTE_ECO ?= 1
+ROUTE_ECO_HOLD_MARGIN ?= 0.05
+ROUTE_ECO_LOG = $(RUN_WORK)/logs/sky130hd/rap/base/5_4_route_eco.log
+route-eco: route
+	$(call keyed_stage,route-eco,$(RUN_WORK)/route_eco.key,$(call stage_key,$(RUN_WORK)/route.key,flow/route_eco.tcl flow/pre_grt.tcl,,$(ROUTE_ECO) $(ROUTE_ECO_HOLD_MARGIN)),\
+		rm -f $(ROUTE_ECO_LOG) && \
+		env ROUTE_ECO=$(ROUTE_ECO) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) $(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) \
+			NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco > /dev/null && \
+		grep '^route_eco:' $(ROUTE_ECO_LOG) && grep -q '^route_eco: written' $(ROUTE_ECO_LOG) && \
+		$(FLOW_MAKE) flow-summary FLOW_STAGE=5_route)
+
+final: route-eco
+	$(call keyed_stage,final,$(RUN_WORK)/final.key,$(call stage_key,$(RUN_WORK)/route_eco.key,,Finish,),\
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-finish && \
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-gds && \
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=6_final && \

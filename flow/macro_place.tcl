@@ -83,8 +83,55 @@ set west_orient MXR90
 set lane_orient MX
 
 # x snaps to the site grid (0.46 um), so that every macro's pins sit alike on the vertical tracks.
+# In the lanes-west arrangements each macro edge is also set against the global router's 6.9 um grid
+# (origin at the die's corner). A cell of that grid that an edge cuts counts only its free part for
+# wires, and the pins of that edge are reached through it: the first A4 route overflowed in those cells
+# at edges with 0.7 to 1.8 um free. x moves by at most 7 sites so that the worse of the two side
+# edges has the most free room. y stays: the turned macros flush with the core's top edge share the
+# wide met5 supply straps over their short edges (flow/pdn.tcl), which need their strips in line.
+set ::gcell_pitch 6.9
+# Free part of the grid cell that a low or high edge cuts. An edge on a grid line leaves its pins
+# (1.06 um deep) in a cell that the macro covers whole, which counts as none; more than 6.1 um counts
+# as 6.1, since the pins' centres must stay in the cut cell.
+proc gcell_free_low { edge } {
+  return [expr { min(6.1, fmod($edge + 1e-6, $::gcell_pitch) - 1e-6) }]
+}
+proc gcell_free_high { edge } {
+  set cut [expr { fmod($edge - 1e-6, $::gcell_pitch) + 1e-6 }]
+  return [expr { min(6.1, $::gcell_pitch - $cut) }]
+}
+proc gcell_align { inst x y orient } {
+  set master [$inst getMaster]
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  set core [[$inst getBlock] getCoreArea]
+  set core_lx [expr { double([$core xMin]) / $dbu }]
+  set core_ux [expr { double([$core xMax]) / $dbu }]
+  if { [string match *R90 $orient] || [string match *R270 $orient] } {
+    set width [expr { double([$master getHeight]) / $dbu }]
+  } else {
+    set width [expr { double([$master getWidth]) / $dbu }]
+  }
+  set best_x $x
+  set best_free -1.0
+  foreach k {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7} {
+    set try [expr { $x + 0.46 * $k }]
+    if { $try < $core_lx - 1e-6 || $try + $width > $core_ux + 1e-6 } {
+      continue
+    }
+    set free [expr { min([gcell_free_low $try], [gcell_free_high [expr { $try + $width }]]) }]
+    if { $free > $best_free + 1e-6 } {
+      set best_free $free
+      set best_x $try
+    }
+  }
+  return [list $best_x $y]
+}
+
 proc place_at { inst x y orient } {
   set x [expr { 0.46 * floor($x / 0.46 + 1e-6) }]
+  if { [lsearch {A4 A5 A6} $::env(FLOORPLAN_ARRANGEMENT)] >= 0 } {
+    lassign [gcell_align $inst $x $y $orient] x y
+  }
   set dbu [[$inst getBlock] getDbUnitsPerMicron]
   $inst setOrient $orient
   $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]

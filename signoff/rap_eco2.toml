@@ -1,11 +1,11 @@
 include = ["signoff/rap.limits.toml", "signoff/rap.sources.toml", "signoff/rap.settings.toml"]
 design = "$design"
 
-# The patched copy that make eco-copies writes, and the frozen routed database that the ECO starts from. Until the
-# final database is built, frozen names the first full pass's; point it at another one with -D frozen=PATH.
+# The patched copy that make eco-copies writes, and the frozen routed database that the ECO starts from: the
+# block's own (arrangement A4), or another one with -D frozen=PATH.
 [vars]
 design = "build/eco/rap_eco2/design.json"
-frozen = "build/flow/A3/results/sky130hd/rap/base/6_final.odb"
+frozen = "build/flow/A4/results/sky130hd/rap/base/6_final.odb"
 layout = "build/eco/layout/rap_eco2/results/sky130hd/rap/base"
 
 [files]
