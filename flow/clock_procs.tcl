@@ -79,11 +79,12 @@ proc centroid { iterms } {
 
 # A clock cell at (x, y) between a net and some of its loads. The cell is made in the database rather
 # than by insert_buffer, which marks its cells as the resizer's, and the tree builder skips any net
-# that touches one of those (CTS-0105).
+# that touches one of those (CTS-0105). Its output net takes the cell's name with _net, since a netlist
+# cannot hold a wire and an instance of one name.
 proc clock_cell { name master x y input_net loads } {
   set block [ord::get_db_block]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
   foreach load $loads {
     $load disconnect
