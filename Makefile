@@ -77,14 +77,14 @@ clock-check: cts
 	done; \
 	exit $$failed
 
-# The same check with no open items: the tree of the slow corner misses its targets, so it must fail
-clock-check-fail: cts
-	@if CHECK_ODB=$(CLOCK_CHECK_ODB) CHECK_SDC=constraints/rap_func.sdc CHECK_MODE=func CHECK_CORNER=ss_100C_1v60 \
+# The same check on the placed database, whose clock has no tree yet, with no open items: it must fail
+clock-check-fail: place
+	@if CHECK_ODB=$(PLACED_ODB) CHECK_SDC=constraints/rap_func.sdc CHECK_MODE=func CHECK_CORNER=ss_100C_1v60 \
 		CHECK_LIBS="$(SC_LIB)ss_100C_1v60.lib $(wildcard $(FLOW_BUILD)/views/*.lib)" CHECK_PENDING=/dev/null \
 		openroad -no_splash -exit scripts/check_clock_tree.tcl > $(RUN_WORK)/clock_check_bad.log 2>&1; then \
-		echo "check_clock_tree passed a tree that misses its targets"; exit 1; \
+		echo "check_clock_tree passed a clock with no tree"; exit 1; \
 	else \
-		grep -c '^FAIL' $(RUN_WORK)/clock_check_bad.log; echo "check_clock_tree failed with no open items, as it must"; \
+		grep -c '^FAIL' $(RUN_WORK)/clock_check_bad.log; echo "check_clock_tree failed on a clock with no tree, as it must"; \
 	fi
 
 # Floorplan trial: the three arrangements of the specification's outline, side by side

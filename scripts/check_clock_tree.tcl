@@ -60,9 +60,9 @@ foreach clock {clk reg_clk} {
 
 # SRAM read capture
 # The read data appears after the falling edge and is lost after the next rising edge at the macro, the edge that
-# captures it. The Liberty gives no figure for that loss, so we take it at the macro's clock edge itself, and the
-# read register's clock plus its hold time must come no later. The hold is taken as 0.1 ns, above the kit
-# flip-flops' hold at these corners.
+# captures it. The Liberty gives no figure for that loss, so we take it at the macro's clock edge itself. The loss
+# then needs the data path's shortest delay to reach each read register, and must get there no earlier than that
+# register's clock plus its hold time. The hold is taken as 0.1 ns, above the kit flip-flops' hold at these corners.
 set hold 0.1
 proc capture_registers { pin } {
   set found {}
@@ -90,29 +90,59 @@ proc capture_registers { pin } {
   }
   return $found
 }
-set worst 1e9
+
+# Shortest data path from a macro's output pin to each register that the timer reaches through it, as a dict of
+# register and delay. A register that the timer does not reach through the pin is taken with no delay.
+proc read_delays { pin } {
+  set pin_name [get_property $pin full_name]
+  sta::redirect_string_begin
+  report_checks -path_delay min -through $pin -group_path_count 1000 -endpoint_path_count 1 -digits 4
+  set text [sta::redirect_string_end]
+  set delays [dict create]
+  set register ""
+  set start ""
+  foreach line [split $text "\n"] {
+    if { [regexp {^Endpoint: (\S+)} $line -> register] } {
+      set start ""
+    } elseif { [string first " $pin_name (" $line] >= 0 } {
+      regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s} $line -> start
+    } elseif { [regexp {^\s*(-?[0-9.]+)\s+data arrival time} $line -> end] && $start != "" && $register != "" } {
+      dict set delays $register [expr { $end - $start }]
+      set register ""
+    }
+  }
+  return $delays
+}
+
 set macros [get_cells -quiet -filter "ref_name =~ sky130_sram_*" *]
 check [expr { [llength $macros] == 9 }] "$tag: nine SRAMs, found [llength $macros]" sram_read_capture
 foreach macro $macros {
   set name [get_property $macro full_name]
   set macro_clock [arrival [get_pins $name/clk1] min]
-  set registers {}
+  set margin 1e9
+  set registers 0
   foreach data [get_pins $name/dout1*] {
-    set registers [concat $registers [capture_registers $data]]
+    set delays [read_delays $data]
+    foreach clock_pin [capture_registers $data] {
+      set register [get_property [get_cells -of_objects $clock_pin] full_name]
+      set delay [expr { [dict exists $delays $register] ? [dict get $delays $register] : 0.0 }]
+      set register_clock [arrival $clock_pin max]
+      set pin_margin [expr { $macro_clock + $delay - $register_clock - $hold }]
+      incr registers
+      if { $pin_margin < $margin } {
+        set margin $pin_margin
+        set worst_register [list $register $register_clock $delay]
+      }
+    }
   }
-  if { [llength $registers] == 0 } {
+  if { $registers == 0 } {
     puts "FAIL  $tag: no read register found behind $name"
     incr failures
     continue
   }
-  set register_clock -1e9
-  foreach pin $registers {
-    set register_clock [expr { max($register_clock, [arrival $pin max]) }]
-  }
-  set margin [expr { $macro_clock - $register_clock - $hold }]
-  set worst [expr { min($worst, $margin) }]
-  check [expr { $margin >= 0 }] [format "%s: %s read capture margin %.3f ns (macro clock %.3f, registers up to %.3f)" \
-    $tag $name $margin $macro_clock $register_clock] sram_read_capture
+  lassign $worst_register register register_clock delay
+  check [expr { $margin >= 0 }] [format "%s: %s read capture margin %.3f ns (macro clock %.3f, %s clock %.3f, data path %.3f)" \
+    $tag $name $margin $macro_clock $register $register_clock $delay] sram_read_capture
 }
 
 if { $failures } {
