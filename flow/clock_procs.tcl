@@ -321,3 +321,91 @@ proc distance { iterm_a iterm_b } {
   lassign [$iterm_b getAvgXY] found bx by
   return [expr { abs($ax - $bx) + abs($ay - $by) }]
 }
+
+# Shortest data path from a macro's read data pins to each register pin that they reach, in one corner, as a
+# dict of the pin's name and the delay
+proc read_paths { macro scene } {
+  set paths [dict create]
+  foreach iterm [$macro getITerms] {
+    if { ![string match dout1* [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    set pin_name [string map {\\ {}} "[$macro getName]/[[$iterm getMTerm] getName]"]
+    sta::redirect_string_begin
+    report_checks -path_delay min -through [sta_pin $iterm] -scenes $scene -group_path_count 1000 \
+      -endpoint_path_count 1 -digits 4
+    set text [sta::redirect_string_end]
+    set start ""
+    set last ""
+    foreach line [split $text "\n"] {
+      if { [string match Startpoint:* $line] } {
+        set start ""
+      } elseif { [string first " $pin_name (" $line] >= 0 } {
+        regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s} $line -> start
+      } elseif { [regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[v^]\s+(\S+)\s+\(} $line -> time pin] } {
+        set last [list $pin $time]
+      } elseif { [string match "*data arrival time*" $line] && $start != "" } {
+        lassign $last pin time
+        set delay [expr { $time - $start }]
+        if { ![dict exists $paths $pin] || $delay < [dict get $paths $pin] } {
+          dict set paths $pin $delay
+        }
+        set start ""
+      }
+    }
+  }
+  return $paths
+}
+
+# Read capture margin of each register behind a read port in one corner, as a dict of the register's clock pin
+# and a list of its data pin and margin. A register that the timer does not reach from the read data is taken
+# with no data path delay at its D pin.
+proc read_margins { iterm registers hold scene } {
+  set macro_clock [corner_arrival $iterm $scene min]
+  set paths [read_paths [$iterm getInst] $scene]
+  set margins [dict create]
+  foreach register $registers {
+    set inst [$register getInst]
+    set prefix "[string map {\\ {}} [$inst getName]]/"
+    set clock [corner_arrival $register $scene max]
+    set found [list [$inst findITerm D] [expr { $macro_clock - $clock - $hold }]]
+    set timed 0
+    dict for {pin delay} $paths {
+      if { [string first $prefix $pin] != 0 } {
+        continue
+      }
+      set margin [expr { $macro_clock + $delay - $clock - $hold }]
+      if { !$timed || $margin < [lindex $found 1] } {
+        set found [list [$inst findITerm [lindex [split $pin /] end]] $margin]
+        set timed 1
+      }
+    }
+    if { [lindex $found 0] == "NULL" } {
+      utl::error FLW 45 "no data pin found on [$inst getName]"
+    }
+    dict set margins $register $found
+  }
+  return $margins
+}
+
+# Delay cells in front of a register's data pin, chosen by their fast-corner delay with a light load
+# (dlygate4sd3_1 0.35 ns, dlygate4sd1_1 0.11 ns) to come nearest the amount asked. Each goes in next to the pin,
+# and all are kept from the resizer, which cannot insert in front of a kept cell.
+set ::data_delay_cells {sky130_fd_sc_hd__dlygate4sd3_1 0.35 sky130_fd_sc_hd__dlygate4sd1_1 0.11}
+proc add_data_delay { pin amount name } {
+  lassign [[$pin getInst] getLocation] x y
+  set location [list [to_um $x] [to_um $y]]
+  set added {}
+  foreach {master delay} $::data_delay_cells {
+    while { $delay <= $amount + 0.03 || ($master == "sky130_fd_sc_hd__dlygate4sd1_1" && $amount > 0) } {
+      insert_buffer -buffer_cell $master -load_pins [sta_pin $pin] -location $location -buffer_name $name \
+        -net_name ${name}_net
+      lappend added [[[$pin getNet] getFirstOutput] getInst]
+      set amount [expr { $amount - $delay }]
+    }
+  }
+  foreach cell $added {
+    set_dont_touch [get_cells [$cell getName]]
+  }
+  return $added
+}
