@@ -161,17 +161,21 @@ proc arrival_range { iterms } {
 }
 
 # Delay cells ahead of a clock cell, chosen by their slow-corner delay with a light load (clkdlybuf4s50
-# 0.80 ns down to clkbuf_1 0.16 ns) to come nearest the amount asked. Returns the cells in the order put in,
-# so the last is nearest the source.
+# 0.80 ns down to clkbuf_1 0.16 ns) to come nearest the amount asked without passing it by more than
+# 0.03 ns, none over largest. A late clock costs insertion delay where an early one only costs skew, so an
+# amount under 0.13 ns gets no cell. Returns the cells in the order put in, so the last is nearest the source.
 set ::clock_delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_1 0.80 sky130_fd_sc_hd__clkdlybuf4s25_1 0.48 sky130_fd_sc_hd__clkdlybuf4s15_1 0.34
   sky130_fd_sc_hd__clkbuf_2 0.17 sky130_fd_sc_hd__clkbuf_1 0.16
 }
-proc add_delay { head amount name } {
+proc add_delay { head amount name { largest 1.0 } } {
   lassign [$head getLocation] x y
   set added {}
   foreach {master delay} $::clock_delay_cells {
-    while { $delay <= $amount + 0.04 || ($master == "sky130_fd_sc_hd__clkbuf_1" && $amount > $delay / 2) } {
+    if { $delay > $largest } {
+      continue
+    }
+    while { $delay <= $amount + 0.03 } {
       set head [clock_cell "${name}_delay_[incr ::clock_delay_count]" $master $x $y [input_net $head] \
         [list [clock_input $head]]]
       lappend added $head
@@ -194,15 +198,40 @@ proc remove_cell { cell } {
   odb::dbNet_destroy $net
 }
 
+# Delay cells already ahead of a clock cell, nearest it first
+proc delay_chain { head } {
+  set cells {}
+  set cell $head
+  while { [input_net $cell] != "NULL" } {
+    set driver [[input_net $cell] getFirstOutput]
+    if { $driver == "NULL" || ![string match *_delay_* [[$driver getInst] getName]] } {
+      break
+    }
+    set cell [$driver getInst]
+    lappend cells $cell
+  }
+  return $cells
+}
+
 # Delay cells ahead of clock cells until the latest of the pins that each clocks comes within tolerance
-# of its target at the slow corner. Each job is {head pins target}. Every round times all jobs at once.
-# A cell's delay behind a long net and ahead of a large buffer is not its light-load figure, so each job
-# scales the figures by what its last cells gave, and a cell that overshoots is taken out again.
+# of its target at the slow corner. Each job is {head pins target}. Every round times all jobs at once, on a
+# legal placement: new cells are put in on top of their heads, and legalizing them has moved a chain's
+# delay by up to 0.13 ns. A cell's delay behind a long net and ahead of a large buffer is not its light-load
+# figure, so each job scales the figures by what its last cells gave, and a cell that overshoots is taken
+# out again, also one that an earlier call put in. The cells then put in its place are each smaller than it,
+# or a job can swing between the same two states.
 proc delay_to { jobs tolerance name } {
   set added [dict create]
+  foreach job $jobs {
+    dict set added [lindex $job 0] [delay_chain [lindex $job 0]]
+  }
   set scale [dict create]
   set last [dict create]
-  for { set round 0 } { $round < 5 } { incr round } {
+  set cap [dict create]
+  for { set round 0 } { $round < 8 } { incr round } {
+    if { $round > 0 } {
+      detailed_placement
+    }
     estimate_parasitics -placement
     set lates [lmap job $jobs { lindex [arrival_range [lindex $job 1]] 1 }]
     set changed 0
@@ -225,10 +254,12 @@ proc delay_to { jobs tolerance name } {
         remove_cell $cell
         dict set added $head [lrange $cells 0 end-1]
         dict set last $head [list $late [expr { -$nominal }]]
+        dict set cap $head [expr { $nominal - 0.05 }]
         incr changed
       } elseif { $target - $late >= $tolerance } {
         set amount [expr { ($target - $late) / [dict get $scale $head] }]
-        set more [add_delay [lindex [concat [list $head] $cells] end] $amount $name]
+        set more [add_delay [lindex [concat [list $head] $cells] end] $amount $name \
+          [expr { [dict exists $cap $head] ? [dict get $cap $head] : 1.0 }]]
         set nominal 0.0
         foreach cell $more {
           set nominal [expr { $nominal + [dict get $::clock_delay_cells [[$cell getMaster] getName]] }]
@@ -408,4 +439,32 @@ proc add_data_delay { pin amount name } {
     set_dont_touch [get_cells [$cell getName]]
   }
   return $added
+}
+
+# Pins split in halves across the longer side of their bounding box until each part holds at most size pins
+# within span on either side
+proc split_pins { iterms size span } {
+  set parts {}
+  set queue [list $iterms]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue part]
+    set points {}
+    foreach iterm $part {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $iterm $x $y]
+    }
+    set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
+    set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
+    set width [expr { [lindex $xs end] - [lindex $xs 0] }]
+    set height [expr { [lindex $ys end] - [lindex $ys 0] }]
+    if { [llength $part] <= $size && max($width, $height) <= $span } {
+      lappend parts $part
+      continue
+    }
+    set index [expr { $width >= $height ? 1 : 2 }]
+    set sorted [lmap point [lsort -integer -index $index $points] { lindex $point 0 }]
+    set half [expr { [llength $sorted] / 2 }]
+    lappend queue [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]
+  }
+  return $parts
 }

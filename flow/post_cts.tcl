@@ -7,15 +7,19 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # Local trees
-# A tree's head is its root gate or free-running branch buffer. Each net of a tree is mapped to its head.
+# A tree's head is its root gate or free-running branch buffer. Each net of a tree is mapped to its head, and
+# each head to its group: the gate that a clone stands for, or the unit whose free-running registers a branch
+# clocks.
 set heads {}
 set head_of [dict create]
+set group_of [dict create]
 foreach entry $::clock_tap_nets {
   lassign $entry tap tap_buffer
   foreach iterm [[output_net $tap_buffer] getITerms] {
     if { [$iterm isInputSignal] } {
       set head [$iterm getInst]
       lappend heads $head
+      dict set group_of $head [dict get $::clock_groups [$head getName]]
       foreach net [tree_nets [clock_output $head]] {
         dict set head_of [$net getName] $head
       }
@@ -23,22 +27,13 @@ foreach entry $::clock_tap_nets {
   }
 }
 
-# The tree that the RTL gives a macro's clock pin
-proc pin_head { iterm net_name } {
-  upvar head_of head_of
+# The group that the RTL gives a macro's clock pin
+proc pin_group { iterm net_name } {
+  upvar head_of head_of group_of group_of
   if { [dict exists $head_of $net_name] } {
-    return [dict get $head_of $net_name]
+    return [dict get $group_of [dict get $head_of $net_name]]
   }
-  return [[ord::get_db_block] findInst clock_free_[tap_of [[$iterm getInst] getName]]]
-}
-
-# Side branches
-# A leaf of our own hangs on a buffer of its own beside its tree's head, rather than on the tree's root
-# net, whose load sets the delay of the whole tree.
-proc side_net { head } {
-  lassign [$head getLocation] x y
-  set side [clock_cell clock_side_[incr ::clock_leaf_count] sky130_fd_sc_hd__clkbuf_16 $x $y [clock_output $head] {}]
-  return [output_net $side]
+  return clock_free_[tap_of [[$iterm getInst] getName]]
 }
 
 # Read registers
@@ -60,10 +55,10 @@ foreach pin $::sram_clock_pins {
   if { [llength $registers] == 0 } {
     utl::error FLW 43 "no read register behind [$macro getName]"
   }
-  set expected [pin_head $iterm $net_name]
+  set expected [pin_group $iterm $net_name]
   foreach register $registers {
     set register_net [[$register getNet] getName]
-    if { ![dict exists $head_of $register_net] || [dict get $head_of $register_net] != $expected } {
+    if { ![dict exists $head_of $register_net] || [dict get $group_of [dict get $head_of $register_net]] != $expected } {
       utl::error FLW 44 "[[$register getInst] getName] reads [$macro getName] on another tree than its read clock"
     }
   }
@@ -71,28 +66,42 @@ foreach pin $::sram_clock_pins {
 }
 
 # SRAM clocks
-# Each port's clock joins the nearest leaf of its user's tree, the writer's for port 0 and the reader's for
-# port 1, or a leaf of its own on the tree's side branch where every leaf is far, as some banks' are from
-# the switch. The link table's user is the free-running link port, whose tree hangs on the link tap.
+# Each port's clock joins the nearest leaf of its user's trees, the writer's for port 0 and the reader's for
+# port 1, or a leaf of its own where every leaf is far, as some banks' are from the switch. Such a leaf is a
+# clkbuf_16 beside the nearest of those trees' heads that drives the wire to the pin, so the head sees one
+# more input, and delay cells ahead of it bring the pin to the other registers. The link table's user is the
+# free-running link port.
 set near [to_dbu 150]
 set own_leaves {}
 set macro_leaves {}
 foreach pin $::sram_clock_pins {
   lassign $pin iterm net_name
   set macro [$iterm getInst]
-  set head [pin_head $iterm $net_name]
+  set group [pin_group $iterm $net_name]
   set best "NULL"
   set best_distance 0
-  foreach leaf [tree_leaves [clock_output $head]] {
-    if { [lsearch $own_leaves [$leaf getName]] >= 0 } {
+  set head "NULL"
+  set head_distance 0
+  foreach candidate $heads {
+    if { [dict get $group_of $candidate] != $group } {
       continue
     }
-    foreach term [$leaf getITerms] {
-      if { [$term isOutputSignal] } {
-        set leaf_distance [distance $term $iterm]
-        if { $best == "NULL" || $leaf_distance < $best_distance } {
-          set best $leaf
-          set best_distance $leaf_distance
+    set candidate_distance [distance [clock_input $candidate] $iterm]
+    if { $head == "NULL" || $candidate_distance < $head_distance } {
+      set head $candidate
+      set head_distance $candidate_distance
+    }
+    foreach leaf [tree_leaves [clock_output $candidate]] {
+      if { [lsearch $own_leaves [$leaf getName]] >= 0 } {
+        continue
+      }
+      foreach term [$leaf getITerms] {
+        if { [$term isOutputSignal] } {
+          set leaf_distance [distance $term $iterm]
+          if { $best == "NULL" || $leaf_distance < $best_distance } {
+            set best $leaf
+            set best_distance $leaf_distance
+          }
         }
       }
     }
@@ -103,11 +112,9 @@ foreach pin $::sram_clock_pins {
       [to_um $best_distance]]
     continue
   }
-  lassign [$iterm getAvgXY] found x y
-  lassign [free_point $x $y [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] [[$block getCoreArea] xMax] \
-    [[$block getCoreArea] yMax]] [to_dbu 10]] x y
+  lassign [$head getLocation] x y
   set name [expr { [string index [[$iterm getMTerm] getName] end] == 0 ? "clock_write" : "clock_read" }]
-  set leaf [clock_cell ${name}_[incr ::clock_leaf_count] sky130_fd_sc_hd__clkbuf_8 $x $y [side_net $head] [list $iterm]]
+  set leaf [clock_cell ${name}_[incr ::clock_leaf_count] sky130_fd_sc_hd__clkbuf_16 $x $y [clock_output $head] [list $iterm]]
   lappend own_leaves [[output_net $leaf] getName]
   lappend macro_leaves [list $leaf $iterm]
   puts [format "clock: %s/%s on a leaf of its own, the nearest leaf of its tree being %.0f um away" [$macro getName] \
@@ -117,8 +124,9 @@ global_connect
 estimate_parasitics -placement
 
 # Trees balanced
-# Every tree's registers are brought to the latest tree's at the slow corner by delay cells ahead of the
-# tree's head, which keeps a gate as late as its tree allows and so gives its enable the most time.
+# Every tree's registers are brought up to the latest tree's at the slow corner by delay cells ahead of the
+# tree's head, which keeps a gate as late as its tree allows and so gives its enable the most time. No tree
+# is taken past the latest by more than 0.03 ns, so one can end up to 0.13 ns short of it.
 proc ordinary_sinks { head own_leaves } {
   set sinks {}
   foreach net [tree_nets [clock_output $head]] {
@@ -150,16 +158,19 @@ foreach head $heads {
     lappend jobs [list $head $sinks $target]
   }
 }
+# SRAM clocks on leaves of their own come just under the latest registers too.
+foreach entry $macro_leaves {
+  lassign $entry leaf iterm
+  lappend jobs [list $leaf [list $iterm] $target]
+}
 set ahead [delay_to $jobs 0.03 clock_head]
+global_connect
+estimate_parasitics -placement
 foreach head $heads {
   set cells [expr { [dict exists $ahead $head] ? [llength [dict get $ahead $head]] : 0 }]
   lassign [arrival_range [dict get $tree_sinks $head]] early late
   puts [format "clock: tree %-45s %d delay cells ahead, now %.3f to %.3f ns" [$head getName] $cells $early $late]
 }
-
-# SRAM clocks on leaves of their own come just under the latest registers too.
-set jobs [lmap entry $macro_leaves { list [lindex $entry 0] [list [lindex $entry 1]] $target }]
-delay_to $jobs 0.03 clock_sram
 foreach entry $macro_leaves {
   lassign $entry leaf iterm
   puts [format "clock: %s/%s %.3f ns" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [late_arrival $iterm]]

@@ -36,7 +36,8 @@ if { [llength [$block getRegions]] > 0 && [info commands ::dpl_detailed_placemen
 
 # Taps
 # One tap for each lane, and in the hub one for each unit with a root gate, with the free-running link
-# port and allocator sharing a fourth. Each root gate is placed at its own unit's tap.
+# port and allocator sharing a fourth. Each root gate is placed at its own unit's tap. Units that spread
+# wide get more taps below.
 proc tap_of { name } {
   set name [string map {\\ {}} $name]
   if { [regexp {^g_lane\[(\d)\]} $name -> lane] } {
@@ -53,23 +54,100 @@ proc tap_of { name } {
 
 set clock_net [[$block findBTerm clk] getNet]
 set tap_loads [dict create]
-set tap_sinks [dict create]
 foreach iterm [$clock_net getITerms] {
-  if { ![$iterm isInputSignal] } {
-    continue
+  if { [$iterm isInputSignal] } {
+    dict lappend tap_loads [tap_of [[$iterm getInst] getName]] $iterm
   }
-  set inst [$iterm getInst]
-  set tap [tap_of [$inst getName]]
-  dict lappend tap_loads $tap $iterm
-  if { [string match *lclkp* [[$inst getMaster] getName]] } {
-    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-      if { [$load isInputSignal] } {
-        dict lappend tap_sinks $tap $load
+}
+
+# Clusters
+# A gate whose registers spread over more than cluster_span, or number more than cluster_size, is cloned
+# once for each further cluster of them, and each clone gets a tap of its own at its cluster. The stock
+# builder then needs two or three levels below each gate, where it needed five below the drainer's. Clones
+# share the gate's enable and test enable. The free-running registers of a unit are split the same way,
+# each cluster on a branch of its own. ::clock_groups maps each clone and branch to the gate or unit that
+# it stands for.
+set cluster_span [to_dbu 600]
+set cluster_size 700
+set ::clock_groups [dict create]
+set tap_unit [dict create]
+foreach tap [dict keys $tap_loads] {
+  dict set tap_unit $tap $tap
+  set index 0
+  set free {}
+  foreach load [dict get $tap_loads $tap] {
+    set gate [$load getInst]
+    if { ![string match *lclkp* [[$gate getMaster] getName]] } {
+      lappend free $load
+      continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    dict set ::clock_groups [$gate getName] [$gate getName]
+    set sinks {}
+    foreach sink [$gated_net getITerms] {
+      if { [$sink isInputSignal] } {
+        lappend sinks $sink
       }
     }
-  } else {
-    dict lappend tap_sinks $tap $iterm
+    if { [llength $sinks] == 0 } {
+      continue
+    }
+    set parts [split_pins $sinks $cluster_size $cluster_span]
+    for { set part 1 } { $part < [llength $parts] } { incr part } {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$part"]
+      foreach pin {GATE SCE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone$part"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      foreach sink [lindex $parts $part] {
+        $sink disconnect
+        $sink connect $clone_net
+      }
+      dict set ::clock_groups [$clone getName] [$gate getName]
+      dict set tap_loads ${tap}_[incr index] [list [$clone findITerm CLK]]
+      dict set tap_unit ${tap}_$index $tap
+      puts [format "clock: %s cloned for %d of its %d registers" [$gate getName] [llength [lindex $parts $part]] \
+        [llength $sinks]]
+    }
   }
+  if { [llength $free] == 0 } {
+    continue
+  }
+  set parts [split_pins $free $cluster_size $cluster_span]
+  for { set part 1 } { $part < [llength $parts] } { incr part } {
+    dict set tap_loads ${tap}_[incr index] [lindex $parts $part]
+    dict set tap_unit ${tap}_$index $tap
+    puts [format "clock: %d of the %d free-running registers of %s on a branch of their own" \
+      [llength [lindex $parts $part]] [llength $free] $tap]
+  }
+  set kept [lindex $parts 0]
+  foreach load [dict get $tap_loads $tap] {
+    if { [string match *lclkp* [[[$load getInst] getMaster] getName]] } {
+      lappend kept $load
+    }
+  }
+  dict set tap_loads $tap $kept
+}
+
+# Registers below each tap
+set tap_sinks [dict create]
+foreach tap [dict keys $tap_loads] {
+  set sinks {}
+  foreach load [dict get $tap_loads $tap] {
+    set inst [$load getInst]
+    if { [string match *lclkp* [[$inst getMaster] getName]] } {
+      foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        if { [$sink isInputSignal] } {
+          lappend sinks $sink
+        }
+      }
+    } else {
+      lappend sinks $load
+    }
+  }
+  dict set tap_sinks $tap $sinks
 }
 
 # Each tap sits at the centre of the registers below it, 10 um off the macros and inside its unit's
@@ -77,7 +155,8 @@ foreach iterm [$clock_net getITerms] {
 set taps [dict create]
 dict for {tap loads} $tap_loads {
   set box $core_box
-  set region [$block findRegion [expr { [string match lane* $tap] ? $tap : "hub" }]]
+  set unit [dict get $tap_unit $tap]
+  set region [$block findRegion [expr { [string match lane* $unit] ? $unit : "hub" }]]
   if { $region != "NULL" } {
     set boundary [lindex [$region getBoundaries] 0]
     set box [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
@@ -125,11 +204,13 @@ foreach span [free_spans [$core xMin] [$core xMax] $x_covers] {
 puts [format "clock: pin at x %.1f, channel at x %.1f, trunk along y %.1f" [to_um $pin_x] [to_um $channel_x] [to_um $spine_y]]
 
 # Trunk buffers
-# A buffer at the pin drives the channel up to the spine, where an arm starts west and one east. Each arm
-# has a buffer every arm_step. A tap's buffer sits on its arm above or below the tap and drives the
-# drop to its gates, so the arms carry no drops.
+# A buffer at the pin drives the channel up to the spine. There each arm, west and east, is driven by one
+# clkbuf_16 for each run of arm_taps taps in order of distance, and each driver has a wire of its own out to
+# its taps. Every tap is then two stages from the pin, where a buffer every so far along one arm would cost a
+# stage at each, and no driver carries the whole arm's taps. A tap's buffer sits on the spine above or below
+# the tap and drives the drop to its gates, so the arms carry no drops.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set arm_step [to_dbu 800]
+set arm_taps 5
 set pin_buffer [clock_cell clock_pin $trunk_cell $pin_x [$core yMin] $clock_net {}]
 
 set tap_feeds [dict create]
@@ -142,25 +223,12 @@ foreach side {west east} {
       lappend side_taps [list $tap $offset]
     }
   }
-  if { [llength $side_taps] == 0 } {
-    continue
-  }
   set side_taps [lsort -integer -index 1 $side_taps]
-  set reach [lindex $side_taps end 1]
-  set segments [expr { max(1, int(ceil(double($reach) / $arm_step))) }]
-  set step [expr { double($reach) / $segments }]
-  set driver [clock_cell clock_${side}_0 $trunk_cell $channel_x $spine_y [output_net $pin_buffer] {}]
-  for { set segment 1 } { $segment <= $segments } { incr segment } {
-    set segment_end [expr { $segment * $step }]
-    foreach entry $side_taps {
-      lassign $entry tap offset
-      if { $offset <= $segment_end + 1 && ![dict exists $tap_feeds $tap] } {
-        dict set tap_feeds $tap [output_net $driver]
-      }
-    }
-    if { $segment < $segments } {
-      set x [expr { round($channel_x + $sign * $segment_end) }]
-      set driver [clock_cell clock_${side}_$segment $trunk_cell $x $spine_y [output_net $driver] {}]
+  for { set first 0 } { $first < [llength $side_taps] } { incr first $arm_taps } {
+    set driver [clock_cell clock_${side}_[expr { $first / $arm_taps }] $trunk_cell $channel_x $spine_y \
+      [output_net $pin_buffer] {}]
+    foreach entry [lrange $side_taps $first [expr { $first + $arm_taps - 1 }]] {
+      dict set tap_feeds [lindex $entry 0] [output_net $driver]
     }
   }
 }
@@ -189,17 +257,17 @@ dict for {tap loads} $tap_loads {
   }
   if { [llength $free] > 0 } {
     set branch [clock_cell clock_free_$tap sky130_fd_sc_hd__clkbuf_4 $x $y [output_net $tap_buffer] $free]
+    dict set ::clock_groups [$branch getName] clock_free_[dict get $tap_unit $tap]
     lappend local_nets [[output_net $branch] getName]
   }
   lappend ::clock_tap_nets [list $tap $tap_buffer]
 }
 
-# Taps balanced
-# Delay cells ahead of the early taps bring every tap to the latest one at the slow corner.
+# Tap arrivals
+# The taps are not balanced here. The trees below them are balanced once they are built, and delay ahead of
+# an early tap would only add to a late tree.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set jobs {}
-set latest -1e9
 foreach entry $::clock_tap_nets {
   lassign $entry tap tap_buffer
   set pins {}
@@ -208,18 +276,7 @@ foreach entry $::clock_tap_nets {
       lappend pins $iterm
     }
   }
-  set late [lindex [arrival_range $pins] 1]
-  set latest [expr { max($latest, $late) }]
-  lappend jobs [list $tap_buffer $pins]
-  puts [format "clock: tap %-6s %.3f ns" $tap $late]
-}
-set jobs [lmap job $jobs { list {*}$job $latest }]
-set added [delay_to $jobs 0.03 clock_tap]
-foreach job $jobs entry $::clock_tap_nets {
-  lassign $job tap_buffer pins
-  set cells [expr { [dict exists $added $tap_buffer] ? [llength [dict get $added $tap_buffer]] : 0 }]
-  puts [format "clock: tap %-6s %d delay cells, now %.3f ns (latest tap %.3f ns)" [lindex $entry 0] $cells \
-    [lindex [arrival_range $pins] 1] $latest]
+  puts [format "clock: tap %-8s %.3f ns" $tap [lindex [arrival_range $pins] 1]]
 }
 
 # Local trees by the stock builder
