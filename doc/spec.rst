@@ -423,20 +423,21 @@ clock          period      use
 Root clock gates (``rap_clock_gate``, the kit's gated clock cell with its test enable) stop each lane's pipeline, the
 bank switch, the drainer with the packer, and the register block's counters when they are idle. Each completion queue
 has its own gate, open only in a cycle with a push or a pop, because the queues hold about half of the block's flops.
-In test mode every gate is enabled. A buffered trunk runs from the ``clk`` pin to one tap for each lane and for
-each gated unit of the hub, and the taps are balanced against each other. Each gate sits at its unit's tap, so its
-enable is timed against a clock one local tree earlier than the registers that launch it, and the gate's delay
-counts against the 3.5 ns insertion-delay cap. Skew must be within 0.6 ns over every register and macro clock pin.
+In test mode every gate is enabled. A buffered trunk runs from the ``clk`` pin to taps at the lanes and at the
+gated units of the hub. A gate whose registers spread wide is cloned, one copy at each cluster of its registers
+with a tap of its own, and the copies share its enable. Each gate sits at its tap, so its enable is timed against
+a clock one local tree earlier than the registers that launch it, and the gate's delay counts against the 3.5 ns
+insertion-delay cap. Skew must be within 0.6 ns over every register and macro clock pin.
 
 Each SRAM port has its own clock pin. Port 0's clock joins the tree of its writer (the lane, or the switch for a
-bank), so a bank is written while the drainer's gate is shut. Port 1's clock joins the tree of its read registers,
-behind the delay that read capture needs.
+bank), so a bank is written while the drainer's gate is shut. Port 1's clock joins the tree of its read registers.
 
 An SRAM gives its read data after the falling edge and starts to lose it soon after the next rising edge, the edge at
 which the read register captures it. The macro's Liberty times the data from the falling edge, so static timing does
-not see this race. Each macro's read clock pin is therefore placed on the same gated branch as its read registers, and
-a project check compares the latest clock arrival at the read registers, plus their hold time, with the earliest
-arrival at the macro's clock pin, plus the macro's hold of its output, at every corner.
+not see this race. Each macro's read clock pin is therefore on the same gated tree as its read registers, and where
+the read data would reach a register too soon, delay cells on its data path make up the difference. A project
+check compares the latest clock arrival at each read register, plus its hold time, with the earliest arrival at the
+macro's clock pin plus the shortest data path from the macro to that register, at every corner.
 
 Scan
 ----

@@ -7,11 +7,11 @@ the switch's gate enable missed setup by 3.654 ns. This record covers the trunk,
 it (``flow/pre_cts.tcl``, ``flow/post_cts.tcl``, ``flow/clock_procs.tcl``, described under Clock tree in the flow
 notes).
 
-The runs here are the CTS stage alone on a copy of the lanes-west placement at 36% (``G4_36``, arrangement A4 without
-unit fences, placed by the flow with its timing-driven placer), at ``FLOW_THREADS`` = 4. Figures come from the clock
-check's command (``scripts/check_clock_tree.tcl``, as ``make clock-check`` runs it) on each ``4_cts.odb`` with
-placement parasitics, and from ``report_checks`` at every root gate's ``GATE`` pin at ss in functional mode. The
-SRAMs have a typical view only, so every figure here is an estimate.
+The first runs here are the CTS stage alone on a copy of the lanes-west placement at 36% (``G4_36``, arrangement
+A4 without unit fences, placed by the flow with its timing-driven placer), at ``FLOW_THREADS`` = 4. Figures come
+from the clock check's command (``scripts/check_clock_tree.tcl``, as ``make clock-check`` runs it) on each
+``4_cts.odb`` with placement parasitics, and from ``report_checks`` at every root gate's ``GATE`` pin at ss in
+functional mode. The SRAMs have a typical view only, so every figure here is an estimate.
 
 Stock tree and the designed structure
 -------------------------------------
@@ -67,10 +67,154 @@ levels, 2.3 ns at ss), and the path misses by 0.332 ns after repair. The stock t
 clock, missed by 0.075 ns. The lane gates' enables come from the ``ingN_valid`` ports, whose 5.5 ns input delay counts
 from the mean register arrival.
 
-Not run or not checked
-----------------------
+Not run or not checked at 36%
+-----------------------------
 
 - The placed database of arrangement A4 with fences did not reach placement (its global placement stopped twice), so
   the fence handling (``regroup.tcl`` ahead of every legalization) ran only where there are no regions.
 - The tree was not routed, and no figure here comes from extracted parasitics. ``signoff`` was not run on it.
-- The targets of 0.6 ns skew and 3.5 ns insertion at ss are still missed, and the switch's gate enable misses setup.
+- The targets of 0.6 ns skew and 3.5 ns insertion at ss were still missed there, and the switch's gate enable missed
+  setup.
+
+The 30% placement
+-----------------
+
+The next placement of A4 grows the outline to 30% with a placement density of 0.50 and no unit fences, so cells
+spread over more of the channels than at 36%. The runs below take its placed database (``C4_30``, copied from the
+main build's ``H4_30``) through the CTS stage alone, with ``FLOORPLAN_ARRANGEMENT`` = A4, ``UNIT_FENCES`` = none
+and four threads. Each figure comes from ``make clock-check``'s script on the run's ``4_cts.odb`` with placement
+parasitics, or from ``report_checks`` there in functional mode, one corner a session. Shift mode gives the same
+clock figures as functional mode in every run. The SRAMs have a typical view only, so every figure is an estimate.
+
+Attempt 1: the structure as it was
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``C4_30`` is the flow of the 36% runs unchanged. The taps lie wider apart, so the west arm and the drainer's
+tap need a second ``clkbuf_16`` on their arm, and those taps reach 1.49 to 1.63 ns against 1.12 to 1.29 ns for the
+others. Balancing the taps then took the drainer's tap past the latest one, to 1.74 ns. Below its gate, the
+drainer's tree needs five levels for 1,820 registers over 1.6 mm, and ends at 4.16 to 4.44 ns. Every tree is
+brought up to it, and the read clocks sit another 0.9 ns after their read registers::
+
+  func ss_100C_1v60: clk, 8701 clock pins, insertion 3.406 to 4.763 ns (u_drainer.page_word[111]$_DFFE_PP_/CLK to g_lane[0].u_lane_sram.u_macro/clk1)
+  FAIL  func ff_n40C_1v95: g_lane[1].u_lane_sram.u_macro read capture margin -0.028 ns (macro clock 1.592, registers up to 1.521)
+
+The read capture miss at ff is the check's reading as it stood then, which ignored the data path. The flow's own
+timing had the port at +0.030 ns before repair and legalization moved it. Skew is 1.357 ns and insertion 4.763 ns
+at ss, and the switch's gate enable misses setup by 0.115 ns.
+
+Attempt 2: read capture on the data path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause. In attempt 1 the skew is the gap between the read registers (3.39 to 3.71 ns in the flow's timing) and
+their SRAM's read clocks (up to 4.763 ns). The check wanted that gap, because it took the read data as lost at
+the macro's clock pin itself. The data still has to travel from ``dout1`` to the register, and every read
+register's data path can be timed.
+
+Change. The clock check now finds, for each read data bit, the shortest path to each register that takes it
+(``report_checks -path_delay min -through``) and credits it: the margin is the macro's early clock plus that
+path, less the register's late clock and its 0.1 ns hold. The flow drops the read leaves and the read-clock delay.
+Each ``clk1`` joins its readers' tree like a ``clk0``, as a leaf of its own where no leaf is within 150 um, and
+after the trees are balanced, delay cells (``dlygate4sd1_1``, ``dlygate4sd3_1``) go in front of each read register
+whose margin is under 0.03 ns at either corner. They are kept from the repair (``set_dont_touch``). Run
+``C4_30_a2`` put in 281 of them.
+
+The lane SRAMs' read registers take ``dout1`` straight into their D pins, so they got most of the cells. Setup on
+the read paths sampled in attempt 1 had 2.7 to 4.5 ns to spare at ss, and the macro's clock now comes earlier.
+
+Skew falls to 0.650 ns and insertion to 4.623 ns at ss. What is left of the skew is the spread inside lane 2's
+queue tree (652 registers over 670 x 620 um, with part of it four levels deep, 3.97 to 4.43 ns), and insertion is
+still the drainer's and switch's trees.
+
+Attempt 3: cloned gates and parallel arms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause. In attempt 2 the latest trees are those of the two gates whose registers spread widest: the drainer's (gate
+clock 1.77 ns, registers 4.16 to 4.44 ns, five levels, 1.6 mm wide) and the switch's (1.93 ns, then 4.04 to
+4.28 ns, four levels, 1.4 mm wide). A clock stage costs 0.33 to 0.57 ns at ss, so each level matters. The trunk
+adds a second arm stage for the far taps, and the tap balancing added 0.25 ns to the drainer's tap.
+
+Change. ``pre_cts.tcl`` halves each gate's registers across the longer side of their bounding box until every
+part spans at most 600 um and holds at most 700 registers, and clones the gate for each part after the first.
+Each clone takes the gate's ``GATE`` and ``SCE`` nets and a tap of its own at its part. Free-running registers
+are split the same way onto branch buffers. The switch's gate got 10 clones, the drainer's 3, the register
+block's 2, lane 2's queue gate 2 and the lane gates of lanes 0 and 1 one each (19 in all), for 33 taps. The
+arms no longer chain buffers: at the junction, one ``clkbuf_16`` drives each run of five taps in order of
+distance on its own wire, so every tap is two stages from the pin. The taps are no longer balanced. In
+``post_cts.tcl`` an SRAM pin's own leaf is a ``clkbuf_16`` beside its gate, the trees and those leaves are
+balanced in one pass, and each round of ``delay_to`` is timed after ``detailed_placement``. Legalizing cells that
+were put in on top of each other had moved a chain by up to 0.125 ns after it was balanced. A delay cell is now
+added only where it passes the target by no more than 0.03 ns, since a late tree costs insertion and an early
+one only skew.
+
+Run ``C4_30_a3`` meets both targets at every corner and in both modes::
+
+  ok    func ss_100C_1v60: clk skew 0.314 ns within 0.6
+  ok    func ss_100C_1v60: clk insertion 3.457 ns within 3.5
+  ok    func ff_n40C_1v95: g_bank[3].u_bank_sram.u_macro read capture margin 0.037 ns (macro clock 1.195, u_drainer.page_word[113]$_DFFE_PP_ clock 1.314, data path 0.256)
+
+The taps reach 1.15 to 1.54 ns, and below the gates the builder made two or three levels. The latest tree before
+balancing is the drainer's first clone (481 registers, 3.21 to 3.43 ns). The 42 trees end within 3.14 to 3.46 ns.
+Smaller trees and less hold repair leave the stage with 68 fewer cells than attempt 1, clones and 203 read data
+delay cells included. ``signoff run signoff/rap.toml --only equiv,structure,crossings`` on this ``4_cts.odb``,
+with ``files.odb`` pointed at it and ``files.synth`` at the synthesized netlist of this placement, passed all
+three (6, 7 and 8 items), and ``--early`` on it passed lock, placement (taps), constrained, sdc and exceptions.
+
+Figures of the three attempts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================================  ===================  ===================  ===================
+figure                                attempt 1            attempt 2            attempt 3
+                                      (``C4_30``)          (``C4_30_a2``)       (``C4_30_a3``)
+====================================  ===================  ===================  ===================
+skew at ss / tt / ff                  1.357 / 0.730 /      0.650 / 0.405 /      0.314 / 0.237 /
+                                      0.474 ns             0.291 ns             0.178 ns
+insertion at ss / tt / ff             4.763 / 2.676 /      4.623 / 2.632 /      3.457 / 2.015 /
+                                      1.817 ns             1.804 ns             1.389 ns
+worst read capture, ss / tt / ff      +0.353 / +0.119 /    +0.319 / +0.124 /    +0.228 / +0.104 /
+(present check)                       +0.022 ns            +0.033 ns            +0.037 ns
+setup at ss, switch gate enable       -0.115 ns            -0.097 ns            +0.980 ns
+setup at ss, drainer gate enable      +1.306 ns            +1.305 ns            +0.605 ns
+setup at ss, worst lane gate enable   +0.178 ns (lane 1)   +0.373 ns (lane 1)   +0.124 ns (lane 0)
+setup at ss, queue and counter gates  +5.853 ns or more    +5.853 ns or more    +4.215 ns or more
+worst setup at ss (TNS)               -0.115 (-0.115) ns   -0.097 (-0.097) ns   +0.124 (0) ns
+worst hold after repair, ff / ss      +0.099 / +0.389 ns   +0.069 / +0.389 ns   +0.100 / +0.318 ns
+hold buffers                          444                  329                  123
+own clock cells                       122                  108                  156 (19 clones)
+read data delay cells                 0                    281                  203
+builder's buffers and dummy loads     1,789                1,789                1,828
+cells and area added by the stage     2,380, 39,480 um2    2,529, 40,709 um2    2,312, 39,467 um2
+stage time                            243 s                351 s                327 s
+====================================  ===================  ===================  ===================
+
+The placed database holds 42,625 cells and 527,287 um2 of standard cells. Attempts 2 and 3 ran while other jobs
+kept the machine's load near 10, so their stage times are high by an unknown amount. The ``reg_clk`` tree is 0.013
+ns of skew and 0.801 ns of insertion at ss in all three.
+
+What limits the figures now
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion is 0.043 ns inside its cap at ss, on placement parasitics. The path to the latest registers is the
+port and the pin's buffer (0.44 ns), an arm driver (0.38 to 0.57 ns, the far east ones driving 1.3 mm),
+the tap (0.27 to 0.36 ns), the gate (0.32 ns) and two or three builder levels of 0.35 to 0.45 ns each. The
+tightest enable is lane 0's, from ``ing0_valid`` at +0.124 ns, whose input delay counts from the mean register
+arrival.
+
+The size of the parts was chosen by runs, with the balancing of those runs, before its last changes. Parts of
+800 um gave skew 0.580 ns and insertion 3.817 ns, because lane 2's queue tree stayed whole and four levels deep.
+Parts of 400 um and 160 registers made 114 taps, and the loaded arm drivers took the taps to 1.30 to 1.90 ns
+(insertion 3.668 ns). Parts of 500 um and 320 registers gave 3.647 ns.
+
+Not run or not checked at 30%
+-----------------------------
+
+- Nothing here is routed or extracted. The margin of 0.043 ns on insertion is small against what routed wires can
+  change, which was not measured. The trunk's wires are long and on met3 in the estimate.
+- Clock-pin slew at tt, which ``signoff``'s clocks check holds to 150 ps, was read on each database but is not part
+  of the targets here: 268 pins over in attempt 1 (worst 573 ps), 29 in attempt 2 (321 ps) and 44 in attempt 3
+  (285 ps, at the link table's ``clk1``). Eleven of the 44 are SRAM clock pins on leaves of their own, and the rest
+  are registers of the lanes' completion queues and the register block.
+- The check's data path term was seen to fail twice: on the placed database, which has no tree (11 FAIL lines at
+  ss, with the command that ``make clock-check-fail`` now runs), and on attempt 3's database with its 203 read data
+  cells taken out, where the four lane SRAMs fail at ff by -0.160 to -0.227 ns.
+- ``signoff``'s slack, clocks and electrical checks were not run on these databases, and the 36% placement was not
+  run again with the new structure.

@@ -33,6 +33,9 @@ A4 grown, no fence 26%         global route     +0.016 ns*  0.00 ns    +0.100 ns
 A4 route           30%         GDS, 8 rounds    -3.591 ns   -16.95 ns  -0.223 ns  5,405       1,815    537,699
 A4 36%, stock      36%         clock tree       -0.075 ns   -0.07 ns   +0.098 ns  not run     -        558,009
 A4 36%, trunk      36%         clock tree       -0.332 ns   -0.33 ns   +0.087 ns  not run     -        555,608
+A4 30%, trunk      30%         clock tree       -0.115 ns   -0.12 ns   +0.099 ns  not run     -        566,767
+A4 30%, read path  30%         clock tree       -0.097 ns   -0.10 ns   +0.069 ns  not run     -        567,996
+A4 30%, clones     30%         clock tree       +0.124 ns   0.00 ns    +0.100 ns  not run     -        566,754
 ECO 2 on A3        34%         GDS, 2 rounds    -3.669 ns   -52.46 ns  -0.192 ns  -           -        570,513
 ECO 1 on A3        34%         GDS, 2 rounds    -8.730 ns   -7,192 ns  -0.197 ns  -           -        569,210
 =================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
@@ -55,5 +58,6 @@ Records:
 - Constant registers: the flops that synthesis replaced by constants, why the ``rtl`` check could not pair them, and
   the synthesis with ``-keepdc`` that keeps every register of the RTL.
 - Clock structure: the trunk, taps and local trees against the stock tree on the lanes-west placement at 36%, and
-  what limits their skew and insertion.
+  three attempts at the skew and insertion targets on the 30% placement: the structure as it was, read capture on
+  the read data path, and cloned root gates with parallel arms, which meets both.
 - ECO revisions: both ECOs as patches, benches and netlist scripts, tried on the first full pass's database.
