@@ -9,8 +9,13 @@ export PYTHON_EXE
 FLOORPLAN_ARRANGEMENT ?= A4
 UNIT_FENCES ?= none
 START_UTILIZATION ?= 0.30
-# The global route still overflows (runs/), so the detailed route stops after its eighth round
-ROUTE_CLOSED ?= 0
+# The global placer inflates cells where its congestion estimate is high: on A4 at 30% the global route's
+# overflow fell from 6,802 to 3,162 (runs/ Routing trials)
+RAP_ROUTABILITY ?= 1
+export RAP_ROUTABILITY
+# The detailed route runs to its own end, then the antenna repair (ROUTE_CLOSED = 0 stops it after its
+# eighth round, for trials)
+ROUTE_CLOSED ?= 1
 export ROUTE_CLOSED
 SIGNOFF_THREADS ?= 8
 
@@ -105,7 +110,7 @@ OWN_CHECKS = clock-check scan-sim four-state idle-power
 signoff:
 	@mkdir -p build/signoff
 	@: > build/signoff/stage_times.txt
-	@for stage in synth floorplan place cts grt route final; do \
+	@for stage in synth floorplan place cts grt route route-eco final; do \
 		start=$$(date +%s); \
 		$(MAKE) --no-print-directory $$stage || exit 1; \
 		echo "$$stage $$(( $$(date +%s) - start )) s" | tee -a build/signoff/stage_times.txt; \

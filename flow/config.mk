@@ -82,16 +82,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # and each fence holds 50 to 60% of its free area at synthesis, so the target is set directly.
 # With fences the placer's timing-driven repair puts every buffer that it adds into the first fence
 # (7,500 buffers of the whole design in lane 0's), so timing is repaired after global placement instead.
-# Without fences the lanes-west arrangements take a target of 0.50. At 0.70 (the first A4 route at 30%)
-# the cells filled the lane band and the west of the hub channel, where the global route read 100% and
-# over, while the rest of the channels read 30 to 60% and held no cells; 0.50 spreads the 42% of the
-# free core that the placed cells need over most of it. RAP_PLACE_DENSITY sets another target.
+# A target of 0.50 without fences spread the cells over every channel, and the global route of A4 at 30%
+# then overflowed more than at 0.70 (6,575 against 5,405, wirelength 4.38 against 3.98 m), with the band
+# between the bank rows full. RAP_PLACE_DENSITY sets another target.
 ifneq ($(filter A4 A5 A6,$(FLOORPLAN_ARRANGEMENT)),)
-ifeq ($(UNIT_FENCES),none)
-RAP_PLACE_DENSITY ?= 0.50
-else
 RAP_PLACE_DENSITY ?= 0.70
-endif
 export PLACE_DENSITY = $(RAP_PLACE_DENSITY)
 ifeq ($(UNIT_FENCES),none)
 export GPL_TIMING_DRIVEN = 1
@@ -103,7 +98,9 @@ else
 export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN = 1
 endif
-export GPL_ROUTABILITY_DRIVEN = 0
+# RAP_ROUTABILITY = 1 lets the global placer inflate cells where its congestion estimate is high.
+RAP_ROUTABILITY ?= 0
+export GPL_ROUTABILITY_DRIVEN = $(RAP_ROUTABILITY)
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100

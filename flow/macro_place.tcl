@@ -294,11 +294,13 @@ switch $arrangement {
 
 # Blockages over the channels
 # The placer would fill a narrow channel between macros, or a narrow strip between a macro and the core's
-# edge, with logic, and global routing then overflows at its mouth. One under 40 um gets a soft blockage,
-# which keeps it for wires and repair buffers. The wider channels stay open to logic. The global placer
-# counts a capped area as filled, and with the channels capped at half it packed the spine, where the
-# route overflows, to a target density of 0.70.
-set soft_channel_max [expr { 40 * $dbu }]
+# edge, with logic, and global routing then overflows at its mouth. One under 90 um gets a soft blockage,
+# which keeps it for wires and repair buffers. With the limit at 40 um, the lanes-west route at 30%
+# overflowed at the mouths of the 80 um channel between the lane columns and the 52 um channels between
+# the turned banks, which held logic. The wider channels stay open to logic. The global placer counts a
+# capped area as filled, and with the channels capped at half it packed the spine, where the route
+# overflows, to a target density of 0.70.
+set soft_channel_max [expr { 90 * $dbu }]
 proc soft_blockage { block lx ly ux uy } {
   set blockage [odb::dbBlockage_create $block $lx $ly $ux $uy]
   $blockage setSoft

@@ -42,35 +42,3 @@ if { [llength [$block getRegions]] > 0 && [info commands ::dpl_detailed_placemen
   }
 }
 
-# Routing obstructions over the SRAMs
-# The SRAMs' LEFs block met1 and met2 whole but met3 and met4 only in stripes (61 and 143 rectangles),
-# so the global router takes the gaps between the stripes as capacity. On the first lanes-west route at
-# 30%, 2,289 of its 3,969 overflowing grid cells lay inside a macro, up to 170 um from its edge, and the
-# detailed route then left wires touching the macros' inner met1 (774 lane and 355 bank markers at
-# sign-off). Each SRAM gets obstructions on met3 and met4 over all but a 2 um ring at its edge, where
-# its pins (1.06 um deep) are reached, so that signal wires go round the macros through the channels.
-set sram_ring [expr { 2 * [$block getDbUnitsPerMicron] }]
-set tech [[ord::get_db] getTech]
-set sram_obstructions 0
-set existing {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  lappend existing [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach layer_name {met3 met4} {
-    set rect [list $layer_name [expr { [$box xMin] + $sram_ring }] [expr { [$box yMin] + $sram_ring }] \
-      [expr { [$box xMax] - $sram_ring }] [expr { [$box yMax] - $sram_ring }]]
-    # A database that has them already (an ECO on the routed block) keeps its own
-    if { [lsearch -exact $existing $rect] >= 0 } {
-      continue
-    }
-    odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}[lrange $rect 1 end]
-    incr sram_obstructions
-  }
-}
-puts "pre_grt: $sram_obstructions routing obstructions over the SRAMs"

@@ -1,12 +1,11 @@
-# Timing repair on the routed database, as an ECO
+# Hold repair on the routed database
 #
-# The flow repairs timing after the tree with placement parasitics; on the routed block the extracted wires
-# move slack by tenths of a nanosecond (the first lanes-west route read -3.591 ns setup and -0.206 ns hold at
-# sign-off). This stage reads the routed database (5_route_drt.odb), extracts it, repairs setup and then hold
-# against the extracted parasitics at both corners, legalizes only the new and resized cells, routes the
-# block again from new guides, and writes 5_route.odb for the final stage.
-#
-# ROUTE_ECO = 0 copies the database unchanged.
+# Reads the routed database (5_route_drt.odb), times it with extracted parasitics at both corners, and puts a
+# delay cell ahead of every endpoint that misses hold by the margin, where setup allows. The cells are made and
+# joined in the database, not by the resizer: on the routed block the resizer's repair stopped in the global
+# router's estimates (RSZ-0074, GRT-0029) or in its callback (signal 11). Only the new cells move, the changed
+# nets are routed again, and the result is written as 5_route.odb for the final stage. ROUTE_ECO = 0 copies
+# the database unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_drt.odb 5_route_drt.sdc
@@ -21,17 +20,17 @@ proc eco_slack { label } {
   puts [format "route_eco: %s setup %.3f ns (slow), hold %.3f ns (fast), %.3f ns (slow)" $label $setup $hold $hold_slow]
 }
 
-# Extracted parasitics, read for each corner. The repair's own estimates (for new and changed nets) come
-# from the placement: with the global router's source, rebuffering builds its trees from global routes
-# that the routed database does not have (RSZ-0074).
-estimate_parasitics -placement
+proc read_parasitics { spef } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_drt.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+write_spef $::env(RESULTS_DIR)/5_route_drt.spef
+read_parasitics $::env(RESULTS_DIR)/5_route_drt.spef
 eco_slack "before"
 
 if { $::env(ROUTE_ECO) == 0 } {
@@ -42,48 +41,80 @@ if { $::env(ROUTE_ECO) == 0 } {
   exit
 }
 
-# What each instance and net looked like before the repair
-set before_master [dict create]
-set before_location [dict create]
-foreach inst [$block getInsts] {
-  dict set before_master [$inst getName] [[$inst getMaster] getName]
-  dict set before_location [$inst getName] [$inst getLocation]
-}
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set before_pins [dict create]
-foreach net [$block getNets] {
-  if { [$net getSigType] == "SIGNAL" } {
-    dict set before_pins [$net getName] [net_pins $net]
-  }
-}
-
-# The router's incremental session needs its own routes of every net: rebuffering builds its trees from
-# them (RSZ-0074 on a net without one), and a resize outside a session that never routed stopped
-# OpenROAD (signal 11 in the router's callback). So the block is first routed globally again, with the
-# stage's settings; the detailed router later routes every net from these guides.
 remove_fillers
 source $::env(FLOW_DIR)/pre_grt.tcl
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN)
-eco_slack "repaired, before legalization"
 
-# Only new and resized cells move
+# Delay cells ahead of hold endpoints
+# One cell an endpoint a round, the larger where the endpoint misses by more than 0.1 ns. A cell costs about
+# three times its fast-corner delay at ss, so an endpoint keeps its cell only while its setup slack stays
+# above that. New nets have no parasitics until the route, which the last extraction below corrects.
+set margin $::env(ROUTE_ECO_HOLD_MARGIN)
+set new_cells {}
+set changed_nets [dict create]
+set skipped [dict create]
+set core [$block getCoreArea]
+for { set round 1 } { $round <= 4 } { incr round } {
+  # Path ends go stale once the netlist changes, so every figure is read first
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    lappend misses [list [get_full_name [$path_end pin]] [expr { 1e9 * [$path_end slack] }]]
+  }
+  set candidates {}
+  foreach miss $misses {
+    lassign $miss pin_name slack
+    set pin [get_pins $pin_name]
+    lappend candidates [list $pin_name $slack [get_property $pin slack_max]]
+  }
+
+  set inserted 0
+  foreach candidate $candidates {
+    lassign $candidate pin_name slack setup
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if { $iterm == "NULL" || [dict exists $skipped $pin_name] } {
+      continue
+    }
+    set missing [expr { $margin - $slack }]
+    set master [expr { $missing > 0.1 ? "sky130_fd_sc_hd__dlygate4sd3_1" : "sky130_fd_sc_hd__dlygate4sd1_1" }]
+    set cost [expr { $missing > 0.1 ? 1.2 : 0.6 }]
+    if { $setup < $cost + $::env(SETUP_SLACK_MARGIN) } {
+      dict set skipped $pin_name [format "hold %.3f ns, setup %.3f ns" $slack $setup]
+      continue
+    }
+
+    set net [$iterm getNet]
+    set name "route_eco_hold_[llength $new_cells]"
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $delayed setSigType SIGNAL
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $delayed
+    $iterm disconnect
+    $iterm connect $delayed
+    dict set changed_nets [$net getName] $net
+
+    # At the endpoint's pin, kept inside the core; the legalizer finds the nearest free site
+    set box [$iterm getBBox]
+    set x [expr { max([$core xMin], min([$core xMax] - 10000, ([$box xMin] + [$box xMax]) / 2)) }]
+    set y [expr { max([$core yMin], min([$core yMax] - 10000, ([$box yMin] + [$box yMax]) / 2)) }]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend new_cells $cell
+    incr inserted
+  }
+  puts "route_eco: hold round $round, [llength $misses] endpoints under $margin ns, $inserted delay cells added"
+  if { $inserted == 0 } {
+    break
+  }
+}
+dict for {pin_name reason} $skipped {
+  puts "route_eco: not repaired $pin_name ($reason)"
+}
+
+# Only the new cells move
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before_master $name] \
-    && [dict get $before_master $name] == [[$inst getMaster] getName] } {
+  if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $new_cells $inst] < 0 } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -94,53 +125,20 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed, or whose cells moved or changed master, are routed again
-set changed_insts [dict create]
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before_master $name] } {
-    dict set changed_insts $name 1
-    incr added
-  } elseif { [dict get $before_master $name] != [[$inst getMaster] getName] } {
-    dict set changed_insts $name 1
-    incr resized
-  } elseif { [dict get $before_location $name] != [$inst getLocation] } {
-    dict set changed_insts $name 1
-  }
-}
-set rerouted 0
-set reroute {}
-foreach net [$block getNets] {
-  if { [$net getSigType] != "SIGNAL" } {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr { ![dict exists $before_pins $name] || [dict get $before_pins $name] != [net_pins $net] }]
-  if { !$changed } {
-    foreach iterm [$net getITerms] {
-      if { [dict exists $changed_insts [[$iterm getInst] getName]] } {
-        set changed 1
-        break
-      }
-    }
-  }
-  if { $changed } {
-    lappend reroute $net
-  }
-}
-
-foreach net $reroute {
+dict for {name net} $changed_nets {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
 }
-puts "route_eco: $added cells added, $resized resized, [dict size $changed_insts] changed or moved, $rerouted nets routed again"
+puts "route_eco: [llength $new_cells] delay cells, [dict size $changed_nets] nets routed again"
+global_route -end_incremental
 
-global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
 
 # The new wires get the antenna repair too
@@ -161,12 +159,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Slack on the new wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
-}
+read_parasitics $::env(RESULTS_DIR)/5_route_eco.spef
 eco_slack "after"
 
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,84 @@
+Routing trials on the lanes-west floorplan
+==========================================
+
+The first A4 route at 30% (``G4_30``, density 0.70, stock tree) overflowed the global route by 5,405, and its
+detailed route was stopped after eight rounds with 5,537 violations. We read its congestion map and overflow
+markers before changing anything. Of the 3,969 global-route cells over 100%, 2,289 lay inside an SRAM, up to
+170 um from its edge, and the rest in the lane band and the west of the hub channel, where the cells sat at the
+placement target. The channels outside that blob read 30 to 60% and held no cells. Every run here is arrangement
+A4 without unit fences, from the keepdc synthesis, at ``FLOW_THREADS`` = 4.
+
+Spread placement and obstructions (``H4_30``, ``H4_32``)
+---------------------------------------------------------
+
+Three changes went into one run, each from the first route:
+
+- Placement target 0.50 in place of 0.70, so that the 42% of the free core that the placed cells need spreads
+  over the empty channels.
+- Routing obstructions on met3 and met4 over every SRAM but a 2 um ring at its edge, so that no route crosses a
+  macro.
+- Each macro's side edges set against the global router's 6.9 um grid (``flow/macro_place.tcl``), since a grid
+  cell that a macro edge cuts counts only its free part. The lane SRAMs' edges had 0.9 to 1.8 um free, and now
+  have 4.6 to 5.0 um, the turned banks' 5.5 to 5.7 um. The turned rows keep their y, since their supply strips
+  must line up under the shared met5 straps (``flow/pdn.tcl`` stopped with PDN-0108 when the lane row moved
+  2.4 um down).
+
+==============================  ==============  ==============  ==============
+figure                          ``G4_30``       ``H4_30``       ``H4_32``
+==============================  ==============  ==============  ==============
+outline                         30%             30%             32%
+placement target                0.70            0.50            0.55
+setup after the tree (ss)       +0.018 ns       -0.115 ns       -
+global-route overflow           5,405           6,575           15,939
+cells over 100%                 3,969           5,094           -
+wirelength                      3.98 m          4.38 m          4.43 m
+cell area after the tree        557,561 um2     566,767 um2     -
+==============================  ==============  ==============  ==============
+
+The spread placement made things worse. The cells filled the band between the bank rows and the channels
+between the north banks, and the wirelength grew by 10%. The obstructions changed nothing: the SRAMs' own LEFs
+already block met1 and met2 whole and nearly all of met3 and met4 (one met4 rectangle covers 116.58 to 597.8 um
+of the 683.1 um bank), so a route over a macro was overflow before as well. The router still cut across the
+south banks, now in vertical stripes from the band to the 22 um strip that their read data faces. The
+obstructions and the 0.50 target were taken out again. The grid alignment stays, since it costs nothing and
+the first route overflowed at those edges.
+
+.. image:: img/h4_30_overflow.png
+   :width: 100%
+
+Designed clock tree and a routability-driven placer (``I4_30``, ``J4_30``)
+---------------------------------------------------------------------------
+
+Back at 0.70, two runs went side by side from the same floorplan (grid-aligned macros). ``I4_30`` is the flow
+as it stood, now with the designed clock structure (runs/clock_structure.rst) in place of the stock tree.
+``J4_30`` adds the global placer's routability mode (``GPL_ROUTABILITY_DRIVEN``), which inflates cells where
+its own congestion estimate is high. The flow had it off, after a flat block with SRAMs routed without it.
+
+==============================  ==============  ==============  ==============
+figure                          ``G4_30``       ``I4_30``       ``J4_30``
+==============================  ==============  ==============  ==============
+clock tree                      stock           designed        designed
+routability mode                off             off             on
+setup after the tree (ss)       +0.018 ns       +0.021 ns       +0.047 ns
+setup at global route (ss)      -1.697 ns       -1.460 ns       -1.827 ns
+hold at global route (ff)       -0.314 ns       -0.097 ns       -0.071 ns
+global-route overflow           5,405           6,802           3,162
+met1 / met2 / met3 / met4       1,445 / 2,309   -               800 / 1,304
+                                / 1,098 / 553                   / 703 / 355
+wirelength                      3.98 m          4.04 m          4.15 m
+cell area after the tree        557,561 um2     557,308 um2     563,841 um2
+global placement                -               11.6 min        12.1 min
+==============================  ==============  ==============  ==============
+
+The routability mode more than halved the overflow for 2.6% more wire and half a minute of placement, so it
+is on in the flow (``RAP_ROUTABILITY``, default 1 in the Makefile). ``I4_30`` overflowed more than ``G4_30``;
+its floorplan differs by the macros' moves of up to 3 um and its tree by the trunk and taps, and we did not
+separate the two. ``I4_30`` was stopped at the start of its detailed route, and ``J4_30`` went on to route.
+
+What is left in ``J4_30`` sits at the mouths of the 80 um channel between the lane columns and of the 52 um
+channels between the turned banks, where the placer had put logic, and at the link table's corner on the
+spine. The soft blockages of narrow channels were limited to channels under 40 um, so the next floorplan
+(``K4_30``) caps every channel under 90 um, as the first routes' notes suggested for channels between SRAMs.
+
+.. image:: img/j4_30_overflow.png
+   :width: 100%
