@@ -122,15 +122,18 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # Detailed route
-# Runs to the router's own end once the global route has no overflow. A route that still overflows stops
-# after ROUTE_END_ITERATION, since each of its later rounds takes minutes and removes few violations. The
-# antenna repair after the route runs in post_drt.tcl, which legalizes its diodes with a wider reach than
-# the stock step, and only on a closed route.
+# A closed route (ROUTE_CLOSED = 1) runs up to 30 rounds: the lanes-west trials left a few thousand
+# violations over the macros that later rounds removed at about 6% a round, and 30 rounds end such a route
+# in about an hour and a half. A trial (ROUTE_CLOSED = 0) stops after ROUTE_END_ITERATION. The antenna
+# repair after the route runs in post_drt.tcl, which legalizes its diodes with a wider reach than the stock
+# step, and only on a route that ended clean.
 ROUTE_CLOSED ?= 1
 ROUTE_END_ITERATION ?= 7
 export ROUTE_CLOSED
 ifeq ($(ROUTE_CLOSED),0)
 export DETAILED_ROUTE_END_ITERATION = $(ROUTE_END_ITERATION)
+else
+export DETAILED_ROUTE_END_ITERATION = 29
 endif
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_drt.tcl

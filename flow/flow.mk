@@ -123,7 +123,7 @@ grt: cts
 		$(FLOW_MAKE) flow-images)
 
 route: grt
-	$(call keyed_stage,route,$(RUN_WORK)/route.key,$(call stage_key,$(RUN_WORK)/grt.key,flow/post_drt.tcl,Detailed_route,),\
+	$(call keyed_stage,route,$(RUN_WORK)/route.key,$(call stage_key,$(RUN_WORK)/grt.key,flow/post_drt.tcl,Detailed_route,$(ROUTE_CLOSED) $(ROUTE_END_ITERATION)),\
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 		cp $(RUN_WORK)/$(ORFS_RESULTS)/5_route.odb $(RUN_WORK)/$(ORFS_RESULTS)/5_route_drt.odb && \
 		cp $(RUN_WORK)/$(ORFS_RESULTS)/5_route.sdc $(RUN_WORK)/$(ORFS_RESULTS)/5_route_drt.sdc && \

@@ -1,7 +1,10 @@
 # Global-route capacity of met1 to met4
 # Set here rather than at the floorplan, since the placer reads the adjustments too and would inflate cells.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# met1 and met2 keep 65% and 75% of their tracks. At 55% and 65% the lanes-west route at 30% overflowed by
+# 3,162 to 3,972, much of it through the SRAMs, where the detailed route of such a run still had 84% of its
+# violations after six rounds. With these figures the overflow was 1,125, mostly in the channels.
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met3-met4

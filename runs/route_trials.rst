@@ -82,3 +82,37 @@ spine. The soft blockages of narrow channels were limited to channels under 40 u
 
 .. image:: img/j4_30_overflow.png
    :width: 100%
+
+Channels capped and the router's met1 and met2 capacity (``K4_30``, ``K5_30``)
+-------------------------------------------------------------------------------
+
+``K4_30`` is ``J4_30`` with every channel under 90 um capped by a soft blockage. Its lane channels came out
+clean, but the total rose to 3,972, with the router cutting through bank 2 in vertical stripes to reach the
+read data in the 22 um strip under the south banks, and through the link table's and bank 0's corners. We read
+the detailed route of ``J4_30`` at the same time: after six rounds 3,580 violations were left, and 3,004 of them
+(84%) lay over an SRAM (761 over bank 0, 695 over lane 3, 648 over the link table), where there are no tracks.
+The global router had put those wires there because it counted too few tracks in the channels beside them.
+
+The layer adjustments of met1 and met2 (0.45 and 0.35, from a flat block with six SRAMs) reserve more of
+those layers than the detailed router needs here. ``K5_30`` is the global route of ``K4_30``'s database again
+with 0.35 and 0.25:
+
+==============================  ==============  ==============
+figure                          ``K4_30``       ``K5_30``
+==============================  ==============  ==============
+met1 / met2 adjustment          0.45 / 0.35     0.35 / 0.25
+global-route overflow           3,972           1,125
+met1 / met2 / met3 / met4       1,068 / 1,580   245 / 363
+                                / 943 / 381     / 431 / 86
+cells over 100%                 -               831 (375 in an SRAM)
+wirelength                      4.15 m          4.00 m
+setup at global route (ss)      -1.071 ns       -
+==============================  ==============  ==============
+
+The stripes through bank 2 are gone, and what is left sits where the band between the bank rows meets the
+hub (the link table's south-west corner and bank 2's north-west corner) and under the channel between banks 0
+and 1. ``K5_30`` went on to the detailed route with these settings, and ``J4_30``'s route was left running
+beside it.
+
+.. image:: img/k5_30_overflow.png
+   :width: 100%
