@@ -116,3 +116,12 @@ beside it.
 
 .. image:: img/k5_30_overflow.png
    :width: 100%
+
+Detailed routes
+---------------
+
+``J4_30``'s detailed route (twelve threads) left, round by round, 45,389, 24,320, 21,232, 8,381, 4,493, 3,580,
+3,335, 3,131, 2,940, 2,685 and 2,469 violations, about 5 minutes a round at first and 3 later. The rounds after
+the sixth took off 6 to 8% each, and the route had no end in sight within the 64 rounds that it was then
+allowed, so it was stopped after its eleventh round to give the cores to ``K5_30``. ``K5_30`` started from
+more (49,374 and 27,955 after its first two rounds), since its global route packs met1 and met2 tighter.

@@ -35,6 +35,12 @@ A4 36%, stock      36%         clock tree       -0.075 ns   -0.07 ns   +0.098 ns
 A4 36%, trunk      36%         clock tree       -0.332 ns   -0.33 ns   +0.087 ns  not run     -        555,608
 ECO 2 on A3        34%         GDS, 2 rounds    -3.669 ns   -52.46 ns  -0.192 ns  -           -        570,513
 ECO 1 on A3        34%         GDS, 2 rounds    -8.730 ns   -7,192 ns  -0.197 ns  -           -        569,210
+A4 density 0.50    30%         global route     -0.115 ns*  -0.12 ns   +0.099 ns  6,575       -        566,767
+A4 density 0.55    32%         global route     -           -          -          15,939      -        -
+A4 designed tree   30%         global route     +0.021 ns*  0.00 ns    +0.100 ns  6,802       -        557,308
+A4 routability     30%         route stopped    +0.047 ns*  0.00 ns    +0.100 ns  3,162       -        563,841
+A4 channels capped 30%         global route     +0.061 ns*  0.00 ns    +0.095 ns  3,972       -        565,607
+A4 met1/met2 0.35  30%         detailed route   +0.061 ns*  0.00 ns    +0.095 ns  1,125       -        565,607
 =================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage. The rows from "channels open" on carry the second stitching
@@ -57,3 +63,5 @@ Records:
 - Clock structure: the trunk, taps and local trees against the stock tree on the lanes-west placement at 36%, and
   what limits their skew and insertion.
 - ECO revisions: both ECOs as patches, benches and netlist scripts, tried on the first full pass's database.
+- Routing trials: the spread placement, the SRAM obstructions, the designed tree, the placer's routability mode,
+  the capped channels and the global router's met1 and met2 capacity on A4 at 30%.
