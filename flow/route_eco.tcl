@@ -33,8 +33,16 @@ write_spef $::env(RESULTS_DIR)/5_route_drt.spef
 read_parasitics $::env(RESULTS_DIR)/5_route_drt.spef
 eco_slack "before"
 
-if { $::env(ROUTE_ECO) == 0 } {
-  puts "route_eco: ROUTE_ECO = 0, the database passes unchanged"
+# On the first A4 route, stopped after eight rounds, the router stopped on that route's own wires as
+# non-orthogonal ones (DRT-1010), so a route that did not end clean passes unchanged, hold misses and all
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set route_violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+if { $route_violations > 0 } {
+  puts "route_eco: the route ended with $route_violations violations"
+}
+if { $::env(ROUTE_ECO) == 0 || $route_violations > 0 } {
+  puts "route_eco: the database passes unchanged"
   write_db $::env(RESULTS_DIR)/5_route.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
   puts "route_eco: written"
