@@ -54,8 +54,10 @@ ci: $(CI_STEPS)
 ci-steps:
 	@echo $(CI_STEPS)
 
+# The ECO patches must still apply to the sources as they stand
 ci-function:
 	signoff run signoff/rap.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+	$(MAKE) --no-print-directory eco-copies
 
 ci-flow: place
 	$(MAKE) --no-print-directory ci-checks flow-check floorplan-check-fail register-check-fail
