@@ -502,3 +502,12 @@ give 147% to 164%. Their worst cut is the column where the link table stands ove
 of spine, edge channel and strips give 486 tracks, and the hub's logic does not fit in its channel, so none was run at
 46%. The outline was grown at 2:1 instead, and the run record gives the overflow at each step.
 
+Every channel under 90 um carries a soft placement blockage, so it holds wires and repair buffers but no logic: the
+80 um channels between the lane columns, the 52 um channels between the turned banks, the 60 um strip west of the
+lanes, the strips at the east edge and the 20 um gap between banks 2 and 3. Each macro is moved by up to seven sites
+so that its side edges cut the global router's 6.9 um grid with at least 4.6 um free outside, where the routes to
+that edge's pins run. The placer's target density is 0.70, with its routability mode on, and the global router
+counts 65% of the met1 tracks, 75% of met2 and 90% of met3 and met4. With these, the global route at 30% overflows by
+1,125, mostly where the band between the bank rows meets the hub channel, against 5,405 for the first route at that
+outline (run record Routing trials).
+
