@@ -13,6 +13,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Nets named as an instance
+# The clock structure's own cells gave their output nets their own names until the tree stage was
+# corrected, and a netlist cannot hold a wire and an instance of one name, so Yosys could not read the
+# written netlist. Such a net takes the name with _net, as the tree stage now gives it.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] != "NULL" } {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "route_eco: $renamed nets renamed apart from their cells"
+
 proc eco_slack { label } {
   set setup [expr { 1e9 * [sta::worst_slack_scene slow max] }]
   set hold [expr { 1e9 * [sta::worst_slack_scene fast min] }]
