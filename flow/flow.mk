@@ -107,7 +107,7 @@ floorplan: synth
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=2_floorplan)
 
 place: floorplan
-	$(call keyed_stage,place,$(RUN_WORK)/place.key,$(call stage_key,$(RUN_WORK)/floorplan.key,flow/pins.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/regroup.tcl flow/pre_detail_place.tcl flow/padding.tcl,Placement,$(RAP_PLACE_DENSITY)),\
+	$(call keyed_stage,place,$(RUN_WORK)/place.key,$(call stage_key,$(RUN_WORK)/floorplan.key,flow/pins.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/regroup.tcl flow/pre_detail_place.tcl flow/padding.tcl,Placement,$(RAP_PLACE_DENSITY) $(RAP_ROUTABILITY)),\
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-place && \
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=3_place)
 
@@ -123,7 +123,7 @@ grt: cts
 		$(FLOW_MAKE) flow-images)
 
 route: grt
-	$(call keyed_stage,route,$(RUN_WORK)/route.key,$(call stage_key,$(RUN_WORK)/grt.key,flow/post_drt.tcl,Detailed_route,),\
+	$(call keyed_stage,route,$(RUN_WORK)/route.key,$(call stage_key,$(RUN_WORK)/grt.key,flow/post_drt.tcl,Detailed_route,$(ROUTE_CLOSED) $(ROUTE_END_ITERATION)),\
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 		cp $(RUN_WORK)/$(ORFS_RESULTS)/5_route.odb $(RUN_WORK)/$(ORFS_RESULTS)/5_route_drt.odb && \
 		cp $(RUN_WORK)/$(ORFS_RESULTS)/5_route.sdc $(RUN_WORK)/$(ORFS_RESULTS)/5_route_drt.sdc && \
