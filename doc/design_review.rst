@@ -210,3 +210,21 @@ specification (or the reason for none), and the test or run that covers it. Benc
      - Each ECO is the smallest netlist difference against the frozen netlist, placed in free sites kept beside the
        allocator, each well pipe and each pulse-width quantizer.
      - the revisions' cells_added and cells_moved goals; signoff's equivalence check against the patched RTL
+   * - R30
+     - With one gate and one tap for each unit, the drainer's gate feeds 1,922 registers over 1.4 mm of the hub, so
+       its tree needs five levels and sets the insertion delay (4.53 to 4.76 ns at ss against 3.5).
+     - high
+     - A gate whose registers spread over more than 600 um or number more than 700 is cloned, one copy at each
+       cluster of its registers with its own tap, and the copies share the gate's enable and test enable. The arm
+       drivers stand side by side at the spine rather than in series.
+     - ``make clock-check`` at every corner and mode; signoff's equivalence and structure checks on the cloned
+       netlist; run record Clock structure
+   * - R31
+     - Clocking each SRAM's read port late enough for read capture at ff put the read clocks about 1 ns after the
+       registers at ss, which set the skew (1.36 to 1.39 ns against 0.6).
+     - high
+     - Each read clock joins its read registers' tree like a write clock, and a read register whose data would
+       arrive too soon gets delay cells on its data path. The read-capture check counts each register's shortest
+       data path from the macro.
+     - ``make clock-check``; ``make clock-check-fail`` (the placed database without a tree); the check seen to fail
+       on the tree with its delay cells taken out (run record Clock structure)
