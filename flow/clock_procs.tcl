@@ -468,3 +468,67 @@ proc split_pins { iterms size span } {
   }
   return $parts
 }
+
+# Nets of the gates' enables and test enables, and of the logic ahead of them, depth levels deep in all
+proc enable_nets { depth } {
+  set nets [dict create]
+  set frontier {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match *lclkp* [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach pin {GATE SCE} {
+      set net [[$inst findITerm $pin] getNet]
+      if { $net != "NULL" && ![dict exists $nets [$net getName]] } {
+        dict set nets [$net getName] $net
+        lappend frontier $net
+      }
+    }
+  }
+  for { set level 1 } { $level < $depth } { incr level } {
+    set next {}
+    foreach net $frontier {
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set master [[$driver getInst] getMaster]
+      if { [$master isBlock] || [$master isSequential] } {
+        continue
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        set input [$iterm getNet]
+        if { [$iterm isInputSignal] && $input != "NULL" && [$input getSigType] == "SIGNAL" \
+          && ![dict exists $nets [$input getName]] } {
+          dict set nets [$input getName] $input
+          lappend next $input
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $nets]
+}
+
+# repair_design on some nets alone. Every other net is held with dont_touch while it runs, since the command
+# takes no list of nets. Returns the number of cells added.
+proc repair_nets { nets args } {
+  set block [ord::get_db_block]
+  set wanted [dict create]
+  foreach net $nets {
+    dict set wanted [$net getName] 1
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if { ![dict exists $wanted [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set before [llength [$block getInsts]]
+  repair_design {*}$args
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  return [expr { [llength [$block getInsts]] - $before }]
+}

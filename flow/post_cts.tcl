@@ -236,6 +236,17 @@ set ::clock_tree_built 1
 read_sdc $::env(RAP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Gate enables
+# A gate and its clones stand at taps up to a millimetre apart and share one enable and one test enable, whose
+# drivers were sized at placement for a single gate. Those nets and two levels of logic ahead of them are
+# buffered here with half of the slew and capacitance limits held back, because the global route made such
+# nets 2.2 to 2.6 times the placement estimate.
+set enables [enable_nets 3]
+set added [repair_nets $enables -slew_margin 50 -cap_margin 50]
+puts "clock: $added cells added on [llength $enables] enable nets"
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
