@@ -247,6 +247,13 @@ set added [repair_nets $enables -slew_margin 50 -cap_margin 50]
 puts "clock: $added cells added on [llength $enables] enable nets"
 estimate_parasitics -placement
 
+# The enables' paths cross the die from the lanes to the hub and the spine, and the global route made the
+# switch's 0.8 ns slower than this estimate. The repair therefore holds every gate enable to the period less
+# 0.8 ns, by a max delay that is taken out again once the repair is done.
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ *__sdlclkp_*"] -filter "name == GATE"]
+set_max_delay [expr { [get_property [get_clocks clk] period] - 0.8 }] -to $gate_enables
+
 repair_timing_helper
+unset_path_exceptions -to $gate_enables
 detailed_placement
 check_placement -verbose
