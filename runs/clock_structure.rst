@@ -218,3 +218,95 @@ Not run or not checked at 30%
   cells taken out, where the four lane SRAMs fail at ff by -0.160 to -0.227 ns.
 - ``signoff``'s slack, clocks and electrical checks were not run on these databases, and the 36% placement was not
   run again with the new structure.
+
+Gate enables after global route
+-------------------------------
+
+Run ``L5_30`` takes the main build's routability-driven placement (``K5_30``, arrangement A4 at 30%, no unit fences)
+through the CTS and GRT stages of this structure. After the tree its setup was +0.069 ns at ss on placement
+parasitics, but timed on the global route (``estimate_parasitics -global_routing``, one corner a session) setup
+fell to -3.140 ns (TNS -48.82 ns). The ``GATE`` pins of 16 of the 25 gates missed, down to -2.227 ns, and the
+``SCE`` pins of the drainer's gates down to -3.140 ns. Every figure here is an estimate, because the SRAMs have a
+typical view only.
+
+Cause. ``pre_cts.tcl`` moves each gate to its tap and gives each clone the gate's own enable and test enable nets,
+so after the tree one net runs to taps up to a millimetre apart. Nothing after that step repaired those nets, and
+their drivers were still the ones that placement had sized for a single gate. Already in the placement estimate the
+drivers broke the SDC's 0.75 ns slew limit (41 gate pins over it), and the global route, which takes such nets
+around the SRAM obstructions, made them 2.2 to 2.6 times as heavy::
+
+  place18194/X (sky130_fd_sc_hd__buf_2)   fanout 6   0.354 pF  slew 2.680 ns   (4_cts, placement)
+  place18194/X (sky130_fd_sc_hd__buf_2)   fanout 6   0.788 pF  slew 5.934 ns   (5_1_grt)
+  u_drain_gate.u_cell_clone2/SCE  slew 6.202 ns, library setup time 1.604 ns, slack -3.140 ns
+
+``place18194`` drives the test enable of the drainer's gate, its four clones and the register block's counter gate.
+``place13351`` (the drainer's enable, 0.761 pF) and the ``nand4_4`` that drives lane 1's gate and its four clones
+(0.351 pF) were alike.
+The launching registers are clocked at 3.2 to 3.3 ns like the others. On the drainer's second clone the logic up to
+the last driver took 0.55 ns longer at global route, and the last driver and its net 3.65 ns longer, so the loss
+lies in the shared nets.
+
+Change. After the SDC is read again in ``post_cts.tcl``, the enable and test enable nets of every gate, with two
+levels of logic ahead of them, get ``repair_design`` with 50% slew and capacitance margins. All other nets are held
+with ``dont_touch`` meanwhile, so the repair stays on those 109 nets (``repair_nets`` in ``clock_procs.tcl``). In a
+trial session on the old database the 12 other slew misses of the placement estimate were still there afterwards.
+The switch's enable is different. It met on placement parasitics and missed by 0.712 ns at global route before
+the change, and by 0.727 ns in the first run with it, because its path (about 35 cells from lane 3's update stage to
+the switch's gate in the east) comes out 0.8 to 0.9 ns slower there, spread over all its stages. The timing repair
+after the tree therefore holds every ``GATE`` pin to the period less 0.8 ns by a ``set_max_delay``, which is taken out
+again after the repair. The repair started at -0.823 ns on the switch's gate, and the whole setup repair then
+removed two buffers, added three and resized six cells. An intermediate run that also limited the enable wires to
+300 um (``-max_wire_length``) put five repeaters on the switch's enable and made its last stretch 0.9 ns slower, so
+that limit was dropped.
+
+========================================  ====================  ====================
+figure                                    before                after
+                                          (L5_30 as given)      (this change)
+========================================  ====================  ====================
+CTS, setup at ss (TNS)                    +0.069 (0) ns         +0.070 (0) ns
+CTS, hold at ss / ff                      +0.402 / +0.100 ns    +0.402 / +0.100 ns
+CTS, setup at ff                          +4.073 ns             +4.073 ns
+CTS, worst gate enable at ss              +0.219 ns             +0.868 ns
+CTS, slew misses at ss (on gate pins)     68 (41)               12 (0)
+GRT, setup at ss (TNS)                    -3.140 (-48.82) ns    -0.196 (-13.61) ns
+GRT, hold at ss / ff                      -0.119 / -0.256 ns    -0.076 / -0.223 ns
+GRT, setup at ff                          +3.037 ns             +3.899 ns
+GRT, worst ``GATE`` / ``SCE`` at ss       -2.227 / -3.140 ns    +0.108 / +1.524 ns
+GRT, ``GATE`` pins missing setup at ss    16 of 25              0 of 25
+GRT, slew misses at ss (on gate pins)     736 (46)              704 (0)
+GRT overflow                              946                   1,037
+cells, cell area                          60,532, 565,414 um2   60,567, 566,075 um2
+CTS / GRT stage time                      298 / 437 s           315 / 440 s
+========================================  ====================  ====================
+
+The enable repair adds 34 buffers and resizes 42 cells, and the stage ends with 35 cells more. The clock is
+untouched, and ``make clock-check``'s script gives the same figures on both ``4_cts.odb`` files, in both modes::
+
+  ok    func ss_100C_1v60: clk skew 0.579 ns within 0.6
+  ok    func ss_100C_1v60: clk insertion 3.331 ns within 3.5
+  ok    func ff_n40C_1v95: g_bank[0].u_bank_sram.u_macro read capture margin 0.030 ns (macro clock 1.160, u_drainer.page_word[1]$_DFFE_PP_ clock 1.272, data path 0.242)
+
+Skew is 0.579 / 0.364 / 0.258 ns and insertion 3.331 / 1.921 / 1.323 ns at ss / tt / ff, and ``reg_clk`` 0.014 ns
+and 0.818 ns at ss. Read capture holds at every corner, 0.030 ns at ff being the least. Run 2 ran at
+``FLOW_THREADS`` = 3 with the machine's load at 10 to 13, so its stage times are high by an unknown amount.
+
+Still missing at global route, and not from the gates:
+
+- Reset recovery under the ``set_max_delay`` bound at ss, -0.20 ns (was -0.24 ns), at ``u_regs``, lane 1's well
+  pipe and the drainer.
+- Four data endpoints at ss, ``g_lane[1].u_well_pipe.open_pages[9]`` worst at -0.18 ns (the same before) and
+  ``u_regs.lane_events[28]`` at -0.06 ns.
+- Hold at ff on ``g_lane[1].u_well_pipe.read_word[28]``'s scan input, -0.223 ns (-0.256 ns before). In the run as
+  given the capture clock came late because the leaf net of lane 1's third clone that reaches the register grew
+  from 0.191 to 0.375 pF at global route, and the net from its tap from 0.081 to 0.297 pF. Why these clock nets grew
+  was not examined (they are held to met3 and met4, which the SRAMs obstruct). The clock check above reads placement
+  parasitics, so its skew and insertion do not include that growth.
+
+Not run or not checked:
+
+- The tt corner was timed only by the clock check. The flow's figures are ss and ff.
+- Nothing was detail routed or extracted, so the margins of 50% and 0.8 ns rest on the global route of this one
+  placement. ``signoff`` was not run on these databases.
+- The overflow rose from 946 to 1,037 (985 in the intermediate run). That route is allowed to end congested and was
+  not studied further, so how much of the rise comes from the 35 added cells is not known.
+- 704 slew misses remain at global route on other nets, as before. The repair after the tree does not look at them.
