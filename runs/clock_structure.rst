@@ -296,9 +296,10 @@ Still missing at global route, and not from the gates:
   pipe and the drainer.
 - Four data endpoints at ss, ``g_lane[1].u_well_pipe.open_pages[9]`` worst at -0.18 ns (the same before) and
   ``u_regs.lane_events[28]`` at -0.06 ns.
-- Hold at ff on ``g_lane[1].u_well_pipe.read_word[28]``'s scan input, -0.223 ns (-0.256 ns before). In the run as
-  given the capture clock came late because the leaf net of lane 1's third clone that reaches the register grew
-  from 0.191 to 0.375 pF at global route, and the net from its tap from 0.081 to 0.297 pF. Why these clock nets grew
+- Hold at ff on ``g_lane[1].u_well_pipe.read_word[28]``'s scan input, -0.223 ns (-0.256 ns before). In both runs
+  the capture clock comes late because the leaf net of lane 1's third clone that reaches the register grew from
+  0.191 pF on placement parasitics to 0.375 pF at global route (0.367 pF after the change), and the net from its
+  tap from 0.081 to 0.297 pF (0.301 pF). Why these clock nets grew
   was not examined (they are held to met3 and met4, which the SRAMs obstruct). The clock check above reads placement
   parasitics, so its skew and insertion do not include that growth.
 
