@@ -215,10 +215,11 @@ specification (or the reason for none), and the test or run that covers it. Benc
        its tree needs five levels and sets the insertion delay (4.53 to 4.76 ns at ss against 3.5).
      - high
      - A gate whose registers spread over more than 600 um or number more than 700 is cloned, one copy at each
-       cluster of its registers with its own tap, and the copies share the gate's enable and test enable. The arm
-       drivers stand side by side at the spine rather than in series.
+       cluster of its registers with its own tap, and the copies share the gate's enable and test enable. Those
+       shared nets are buffered after the tree, and the enables are repaired against the period less 0.8 ns. The
+       arm drivers stand side by side at the spine rather than in series.
      - ``make clock-check`` at every corner and mode; signoff's equivalence and structure checks on the cloned
-       netlist; run record Clock structure
+       netlist; setup at every gate enable on the global route; run record Clock structure
    * - R31
      - Clocking each SRAM's read port late enough for read capture at ff put the read clocks about 1 ns after the
        registers at ss, which set the skew (1.36 to 1.39 ns against 0.6).
