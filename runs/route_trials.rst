@@ -125,3 +125,11 @@ Detailed routes
 the sixth took off 6 to 8% each, and the route had no end in sight within the 64 rounds that it was then
 allowed, so it was stopped after its eleventh round to give the cores to ``K5_30``. ``K5_30`` started from
 more (49,374 and 27,955 after its first two rounds), since its global route packs met1 and met2 tighter.
+
+``K5_30``'s route, bounded at 30 rounds, then left 49,374, 27,955, 25,948, 9,058, 3,715, 2,252, 1,534, 1,257, 1,109,
+1,026, 883, 812, 724 and 720 violations. After its fifth round 91% of them lay in the channels, 550 of 2,252 in one
+150 um square where the band between the bank rows meets the hub (the link table's south-west corner). The later
+rounds took 5 to 9 minutes each and off 1 to 13%, so it could not end within the session, and it was stopped after
+its fourteenth round. ``K7_30`` is the same database routed for ten rounds (``ROUTE_CLOSED`` = 0,
+``ROUTE_END_ITERATION`` = 9), which the router repeats exactly at any thread count (``K5_30`` at twelve threads and a
+copy at eight gave the same first two rounds), for the sign-off below.

@@ -84,7 +84,8 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, KLayout, the
 ## Building and testing
 
 `make ci` is the test command, and `.ci/run` calls it after installing what it needs. It runs
-`signoff run signoff/rap.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its checks
+`signoff run signoff/rap.toml --only lock,design,bench,mutants,coverage` and applies both ECO patches to copies of the
+sources (`make eco-copies`), the flow through placement with its checks
 (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies, and the floorplan
 and scan targets of `scripts/check_floorplan.tcl`, which is also shown to fail on a bad floorplan), and
 `signoff run --early` on the placed database. Synthesis checks that each register bit of the RTL that is read keeps a
@@ -97,7 +98,7 @@ project's own checks, and fails if any of them fails: `make clock-check` (clock 
 capture at every corner and mode), `make scan-sim` (scan shift through every chain), `make four-state` (no unknown
 control output after reset, in Icarus) and `make idle-power` (idle over sustained standard-cell power). Each own check
 has a `-fail` target that shows it failing on a bad input. The stages are also targets of their own: `make synth`,
-`make floorplan`, `make place`, `make cts`, `make grt`, `make route` and `make final`, and each restarts only when the
+`make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make route-eco` and `make final`, and each restarts only when the
 content of its inputs changes. Static IR drop is judged by `signoff` itself (its ir check, with each SRAM at 6 mW).
 `make views` builds the hand-off views of the final database into `build/views/rap/` (GDS, LEF abstract, netlists,
 Liberty and SPEF at each corner, the SDC of each mode) and reads the LEF and Liberty back. `VIEWS_DESIGN` and
