@@ -133,3 +133,54 @@ rounds took 5 to 9 minutes each and off 1 to 13%, so it could not end within the
 its fourteenth round. ``K7_30`` is the same database routed for ten rounds (``ROUTE_CLOSED`` = 0,
 ``ROUTE_END_ITERATION`` = 9), which the router repeats exactly at any thread count (``K5_30`` at twelve threads and a
 copy at eight gave the same first two rounds), for the sign-off below.
+
+Sign-off of the ten-round route (``K7_30``)
+-------------------------------------------
+
+``K7_30`` ended its tenth round with 1,026 router violations and went through the hold stage unchanged (the route
+did not end clean), the finish and a whole ``signoff`` run, then the project's own checks. The database is built
+from the sources of commit ``93851e2``, with the clock structure of that commit (one tap and one gate per unit, the
+read clocks behind delay). The net renaming in the hold stage (139 clock nets named as their cells) is what let the
+equivalence and structure checks read the netlist.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rap (not signed off): 21 passed; failed: record; open: routing, antenna, drc, lvs, slack, clocks,
+   electrical, goals
+
+``record`` failed because setup and wire length moved from the recorded first A4 route, so a second run wrote the
+new figures with ``--record``.
+
+==============================  ==============================  ==============================
+figure                          first A4 route (``G4_30``)      ten rounds (``K7_30``)
+==============================  ==============================  ==============================
+global-route overflow           5,405                           1,125
+router violations (own count)   5,537 after 8 rounds            1,026 after 10 rounds
+router markers (signoff)        -                               2,548 (1,540 of them met3 area)
+DRC markers (KLayout deck)      1,815                           2,468 (1,539 m3.6, 788 m4.1)
+LVS shorts                      73                              35
+wires on SRAM inner met1        774 lane, 355 bank              0 lane, 82 bank
+antenna nets                    797                             717 (no repair yet)
+setup WNS, ss / tt / ff         -3.591 / +2.944 / +3.760 ns     -1.884 / +3.125 / +3.916 ns
+setup endpoints missing, ss     46 (TNS -16.95 ns)              4 (TNS -3.93 ns)
+hold WNS, ss / tt / ff          -0.206 / -0.223 / -0.186 ns     -0.177 / -0.208 / -0.139 ns
+port skew, ss                   0.796 ns (135 registers)        0.763 ns (3 registers)
+clock pin slew, tt              315 ps (27 pins)                714 ps (252 pins)
+clk skew / insertion, ss        2.988 / 6.756 ns                2.000 / 5.673 ns
+IR drop                         0.49%                           0.50%
+power, workload, tt             162.0 mW                        164.1 mW
+idle power                      13.17%                          13.55%
+cell area without fill          537,699 um2                     545,732 um2
+==============================  ==============================  ==============================
+
+The worst setup path is still a root gate's enable (lane 3's completion queue to the drainer's gate, -1.884 ns),
+and the hold misses are scan paths into the register block's census snapshot (``SCD``) and the drainer's read
+address. The m3.6 markers (met3 under its minimum area) and the m4.1 markers lie along the macro edges where the
+unfinished route reaches the SRAM pins, and the remaining shorts cluster where the band between the bank rows meets
+the hub. ``make scan-sim``, ``make four-state`` and ``make idle-power`` pass; ``make clock-check`` is open on skew
+and insertion at ss and fails read capture at ff on lane 3 (-0.004 ns) and the link table (-0.024 ns) with this
+tree. The clock structure with cloned gates and read capture on the data path (run record Clock structure) came
+after this database and is not in it.
+
+Not done: a route that ends clean, and so the antenna repair, the hold stage's delay cells and the ECO revisions on
+this database.

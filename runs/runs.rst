@@ -43,7 +43,9 @@ A4 density 0.55    32%         global route     -           -          -        
 A4 designed tree   30%         global route     +0.021 ns*  0.00 ns    +0.100 ns  6,802       -        557,308
 A4 routability     30%         route stopped    +0.047 ns*  0.00 ns    +0.100 ns  3,162       -        563,841
 A4 channels capped 30%         global route     +0.061 ns*  0.00 ns    +0.095 ns  3,972       -        565,607
-A4 met1/met2 0.35  30%         detailed route   +0.061 ns*  0.00 ns    +0.095 ns  1,125       -        565,607
+A4 met1/met2 0.35  30%         route stopped    +0.061 ns*  0.00 ns    +0.095 ns  1,125       -        565,607
+A4 ten rounds      30%         GDS, 10 rounds   -1.884 ns   -3.93 ns   -0.139 ns  1,125       2,468    545,732
+A4 clones, enables 30%         global route     -0.196 ns   -13.61 ns  -0.223 ns  1,037       -        566,075
 =================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage. The rows from "channels open" on carry the second stitching

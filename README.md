@@ -9,11 +9,15 @@ packet with a header and a CRC-32. It is written in SystemVerilog and built flat
 
 **Status: not signed off.** The RTL is frozen (below). The lanes-west floorplan (A4: lane SRAMs in the west, banks
 and link table in the east, the logic that joins them in a hub channel) has been taken to a GDS at 30% starting
-utilization and through a whole `signoff` run in both modes. The verdict is SIGNOFF OPEN (21 passed; open: routing, antenna,
-drc, lvs, slack, clocks, electrical and the die-area goal): every miss stands in `signoff/pending` with its figure. The layout is not clean: global routing
-still overflows by 5,405 at 30%, so the detailed route was stopped after its eighth round with 5,537 violations, and
-timing, antennas, DRC and LVS follow from that. The figures below come from run record Lanes-west floorplan (database
-built from the sources of commit `5ac045a`, the stock clock tree) unless another record is named.
+utilization and through a whole `signoff` run in both modes. The verdict is SIGNOFF OPEN (open: routing, antenna,
+drc, lvs, slack, clocks, electrical and the die-area goal): every miss stands in `signoff/pending` with its figure. The
+layout is not clean yet. With the placer's routability mode, soft blockages on every channel under 90 um and more
+met1 and met2 capacity for the global router, global routing overflows by 1,125 at 30% (5,405 for the first A4
+route), and the detailed route was stopped after its tenth round with 1,026 violations, so antennas, DRC and LVS
+follow from an unfinished route. The figures below come from run record Routing trials (database `K7_30`, built
+from the sources of commit `93851e2`, with the clock structure of that commit) unless another record is named. The
+clock structure now in the flow (cloned gates, read capture on the data path) meets its targets on the placement and
+is not yet routed (run record Clock structure).
 
 ## RTL freeze
 
@@ -32,29 +36,29 @@ written in the commit.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 80 MHz (12.5 ns) | open: setup WNS -3.591 ns at ss on 46 of 24,566 endpoints (TNS -16.95 ns), the drainer's own clock-gate enable; +2.944 ns at tt and +3.760 ns at ff (extracted, 5% derates, 0.4 ns uncertainty; SRAM timing an estimate) | run record Lanes-west floorplan |
-| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes timed by `signoff`; shift setup +3.665 ns at ss, removal +0.074 ns at worst (ff) | run record Lanes-west floorplan |
-| hold | ss and ff, 50 ps uncertainty | open: -0.206 ns at ss, -0.223 ns at tt and -0.186 ns at ff, on 4 to 36 endpoints (the drainer's read address to bank 3) | run record Lanes-west floorplan |
+| core clock | 80 MHz (12.5 ns) | open: setup WNS -1.884 ns at ss on 4 of 24,566 endpoints (TNS -3.93 ns), root gate enables (lane 3's completion queue to the drainer's gate); +3.125 ns at tt and +3.916 ns at ff (extracted, 5% derates, 0.4 ns uncertainty; SRAM timing an estimate) | run record Routing trials |
+| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes timed by `signoff`; shift setup +0.846 ns at ss; open: removal -0.012 ns at tt on one census register | run record Routing trials |
+| hold | ss and ff, 50 ps uncertainty | open: -0.177 ns at ss, -0.208 ns at tt and -0.139 ns at ff, on 9 to 22 endpoints (scan inputs of the census snapshot, the drainer's read address); the hold stage adds its delay cells only on a route that ends clean | run record Routing trials |
 | sustained rate | 3 events per 4 cycles on every lane | 750 per 1,000 cycles on the slowest lane, in RTL, and the bench passes on the synthesized and the routed netlist from every start (`signoff` gatesim, 24 of 24) | bench `test=workload` |
-| cells | about 35,000 | 36,302 synthesized with `CQ_DEPTH` = 25 (384,185 um2); 44,303 placed cells (537,699 um2 without fill) after the route at 30% | run records Constant registers, Lanes-west floorplan |
-| outline | 2:1 at 46% starting utilization | open: no lanes-west arrangement passes its cut table at 46%; the working outline is 30% (2,704.34 x 1,354.56 um, 3,663,191 um2, aspect 1.996) against the die-area goal of 3,190,000 um2, where global route overflows by 5,405 (3,377 at 28%) | run record Lanes-west floorplan |
-| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; open: port skew 0.796 ns at ss on 135 of 442 port registers, against 0.5 | `signoff` clocks |
+| cells | about 35,000 | 36,302 synthesized with `CQ_DEPTH` = 25 (384,185 um2); 44,735 placed cells (545,732 um2 without fill, 44.2% of the free core) after the route at 30% | run records Constant registers, Routing trials |
+| outline | 2:1 at 46% starting utilization | open: no lanes-west arrangement passes its cut table at 46%; the working outline is 30% (2,704.34 x 1,354.56 um, 3,663,191 um2, aspect 1.996) against the die-area goal of 3,190,000 um2, where global route overflows by 1,125 | run records Lanes-west floorplan, Routing trials |
+| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; open: port skew 0.763 ns at ss on 3 of 442 port registers, against 0.5 | `signoff` clocks |
 | layers | signals met1 to met4, grid met4 and met5 | as set, and held by `scripts/check_floorplan.tcl` in CI | CI |
-| static IR drop | 3% per rail, SRAMs at 6 mW | 0.49% (8.8 mV) on vccd1, 0.46% on vssd1, at the workload's power (162.0 mW) | `signoff` ir |
-| clock skew, insertion | 0.6 ns, 3.5 ns | open: 2.988 ns skew and 6.756 ns insertion at ss (1.813 and 3.966 ns at tt, 1.294 and 2.771 ns at ff) on the routed database with the stock tree; SRAM read capture met at every corner. The designed trunk gives 1.394 and 4.529 ns at ss on the 36% placement, not yet routed | `make clock-check`; run record Clock structure |
-| idle power | at most 15% of sustained | 13.17%: 9.81 mW idle against 74.47 mW sustained, at tt with the extracted parasitics, 161,658 of 161,658 pins annotated (SRAM loads an estimate) | `make idle-power` |
+| static IR drop | 3% per rail, SRAMs at 6 mW | 0.50% (9.1 mV) at the workload's power (164.1 mW) | `signoff` ir |
+| clock skew, insertion | 0.6 ns, 3.5 ns | open on the routed database (one gate and tap per unit): 2.000 ns skew and 5.673 ns insertion at ss (1.181 and 3.268 ns at tt, 0.847 and 2.269 ns at ff), read capture -0.024 ns at ff; the structure now in the flow gives 0.579 and 3.331 ns at ss, 0.364 and 1.921 ns at tt and 0.258 and 1.323 ns at ff on the placement, with read capture met, not yet routed | `make clock-check`; run record Clock structure |
+| idle power | at most 15% of sustained | 13.55% at tt with the extracted parasitics (SRAM loads an estimate) | `make idle-power` |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; mutants 28 of 30 and 15 of 20 | `signoff` coverage, mutants |
-| netlist against RTL | every register | passes: 8,754 of 8,754 registers, 103 outputs and 523 macro inputs proved equal to the RTL on the routed netlist | `signoff` rtl |
-| both revisions | ECO 1 and ECO 2 signed off | open: both made as patches and netlist ECOs on the first full pass's database as a stand-in, benches pass, each netlist proved equal to its patched RTL with clock tree, pins, outline and met5 unchanged; ECO 2 adds 172 cells and its paths meet setup at ss (+0.418 ns); ECO 1 adds 20 cells and takes setup at ss from -3.654 to -8.730 ns on the lanes' update | run record ECO revisions |
+| netlist against RTL | every register | passes on the routed netlist, and so do the equivalence and structure checks | `signoff` rtl, equiv, structure |
+| both revisions | ECO 1 and ECO 2 signed off | open: both made as patches and netlist ECOs, tried on the first full pass's database as a stand-in (benches pass, each netlist proved equal to its patched RTL); not yet run on the A4 database, which is not clean | run record ECO revisions |
 
 The design is flat, so timing needs no separate flat analysis across a hierarchy.
 
-Every miss stands in `signoff/pending` with its figure. The main open work is the route: the overflow that is left
-lies over the macros, on nets that cross one in the placement (mostly the repair's buffered nets), and growing the
-outline past 30% no longer removes it. Then come a closed detailed route with the antenna repair after it, timing
-repair on the routed database, the designed clock tree routed, and the two ECO revisions on the final database,
-where ECO 1's early close still has to meet timing in the lanes' update. The hand-off views are
-built by `make views` from any final database (Read assembly and kinetic packer: integration notes).
+Every miss stands in `signoff/pending` with its figure. The main open work is a route that ends clean: what is left
+of the global route's overflow sits where the band between the bank rows meets the hub, and a route bounded at 30
+rounds still had 720 violations after fourteen. Then come the antenna repair and the hold stage on that route, the
+clock structure now in the flow routed, and the two ECO revisions on the final database, where ECO 1's early close
+still has to meet timing in the lanes' update. The hand-off views are built by `make views` from any final database
+(Read assembly and kinetic packer: integration notes).
 
 ## Layout of the repository
 
