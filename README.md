@@ -94,8 +94,9 @@ sources (`make eco-copies`), the flow through placement with its checks
 and scan targets of `scripts/check_floorplan.tcl`, which is also shown to fail on a bad floorplan), and
 `signoff run --early` on the placed database. Synthesis checks that each register bit of the RTL that is read keeps a
 flop of its name (`scripts/check_registers.py`), and CI shows that check failing on a netlist with one flop taken out.
-The first step needs no flow, so `.ci/run` runs it beside the others: a rehearsal of commit `0ed4800` in a fresh clone
-with an empty `HOME` passed all three steps, the flow steps in 1,054 s and the first in 176 s beside them.
+The first step needs no flow, so `.ci/run` runs it beside the others: a rehearsal of commit `9de1c71` in a fresh clone
+with an empty `HOME` passed all three steps, the flow steps in 1,283 s and the first in 175 s beside them (1,054 s
+for the flow steps before the placer's routability mode).
 
 `make signoff` builds every stage to GDS, prints each stage's time, then runs `signoff run signoff/rap.toml` and the
 project's own checks, and fails if any of them fails: `make clock-check` (clock skew, insertion delay and SRAM read
