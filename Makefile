@@ -8,11 +8,14 @@ export PYTHON_EXE
 # Floorplan arrangement, its fences and the outline that routing needs (runs/ records all three)
 FLOORPLAN_ARRANGEMENT ?= A4
 UNIT_FENCES ?= none
-START_UTILIZATION ?= 0.30
+START_UTILIZATION ?= 0.25
 # The global placer inflates cells where its congestion estimate is high: on A4 at 30% the global route's
 # overflow fell from 6,802 to 3,162 (runs/ Routing trials)
 RAP_ROUTABILITY ?= 1
 export RAP_ROUTABILITY
+# Timing repair again at the global route, with its parasitics (flow/config.mk, Global route)
+RAP_GRT_REPAIR ?= 1
+export RAP_GRT_REPAIR
 # The detailed route runs to its own end, then the antenna repair (ROUTE_CLOSED = 0 stops it after its
 # eighth round, for trials)
 ROUTE_CLOSED ?= 1

@@ -114,10 +114,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 # The route does not close yet, so congestion does not stop the stage: 15 rip-up rounds, and the detailed
-# router takes what is left. Timing was repaired after the tree. The stock antenna repair is replaced by
+# router takes what is left. Timing was repaired after the tree; RAP_GRT_REPAIR = 1 repairs it again with
+# the global route's parasitics (the stock incremental repair), where the tree stage's estimate left the reset
+# max-delay paths and a hold path under a cloned gate short. The stock antenna repair is replaced by
 # post_grt.tcl.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+RAP_GRT_REPAIR ?= 0
+export SKIP_INCREMENTAL_REPAIR = $(if $(filter 1,$(RAP_GRT_REPAIR)),0,1)
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 

@@ -117,7 +117,7 @@ cts: place
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=4_cts)
 
 grt: cts
-	$(call keyed_stage,grt,$(RUN_WORK)/grt.key,$(call stage_key,$(RUN_WORK)/cts.key,flow/pre_grt.tcl flow/post_grt.tcl,Global_route,),\
+	$(call keyed_stage,grt,$(RUN_WORK)/grt.key,$(call stage_key,$(RUN_WORK)/cts.key,flow/pre_grt.tcl flow/post_grt.tcl,Global_route,$(RAP_GRT_REPAIR)),\
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-grt && \
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=5_1_grt && \
 		$(FLOW_MAKE) flow-images)
