@@ -184,3 +184,37 @@ after this database and is not in it.
 
 Not done: a route that ends clean, and so the antenna repair, the hold stage's delay cells and the ECO revisions on
 this database.
+
+Grown outline with the cloned-gate tree
+---------------------------------------
+
+The clock structure with cloned gates (run record Clock structure) left 1,037 of overflow on ``K5_30``'s placement,
+still where the band between the bank rows meets the hub. The outline was then grown at 2:1 in one round of three
+runs side by side from synthesis, each with the settings of ``K5_30`` and the new tree, and the two smaller outlines
+with the stock timing repair at global route (``RAP_GRT_REPAIR`` = 1), since the tree stage's estimate had left the
+reset max-delay paths and a scan hold path under a cloned gate short at ``L5_30``'s global route.
+
+==============================  ==============  ==============  ==============
+figure                          ``M4_27``       ``M4_25``       ``M4_23``
+==============================  ==============  ==============  ==============
+starting utilization            27%             25%             23%
+die (um)                        2,762.76 x      2,803.24 x      2,851.08 x
+                                1,379.04        1,400.80        1,425.28
+repair at global route          no              yes             yes
+global-route overflow           127             89              104
+met2 / met3 / met4              67 / 49 / 11    70 / 15 / 4     56 / 32 / 13
+wirelength                      3.79 m          3.90 m          3.72 m
+setup at global route (ss)      -0.286 ns       +0.056 ns       +0.068 ns
+hold at global route (ff)       +0.044 ns       +0.100 ns       +0.101 ns
+cell area after the route       570,926 um2     583,817 um2     582,728 um2
+==============================  ==============  ==============  ==============
+
+The growth is small (1.5% to 5% a side), but the hub channel and the band gain 60 to 150 um and 25 to 70 um, and
+the junction of band and hub is clean in all three. What overflow is left lies in the global-route cells along
+the upper edges of the south row's macros, where their pins are. ``M4_25``'s repair at global route took setup
+from -0.588 ns on 198 endpoints (census snapshot inputs, reset pins of lane 1's well pipe) to +0.056 ns by 28
+resizes, one buffer and one clone, and added 46 hold buffers. ``M4_25`` was taken on, the smallest outline whose
+timing closed at global route with the least overflow.
+
+.. image:: img/m4_25_overflow.png
+   :width: 100%
