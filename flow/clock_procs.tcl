@@ -441,9 +441,10 @@ proc add_data_delay { pin amount name } {
   return $added
 }
 
-# Pins split in halves across the longer side of their bounding box until each part holds at most size pins
-# within span on either side
-proc split_pins { iterms size span } {
+# Pins split across the longer side of their bounding box until each part holds at most size pins within span
+# on either side and has no gap wider than gap along that side. A part is cut at its widest gap where that is
+# wider than gap, and in halves otherwise.
+proc split_pins { iterms size span { gap 1e12 } } {
   set parts {}
   set queue [list $iterms]
   while { [llength $queue] > 0 } {
@@ -457,14 +458,25 @@ proc split_pins { iterms size span } {
     set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
     set width [expr { [lindex $xs end] - [lindex $xs 0] }]
     set height [expr { [lindex $ys end] - [lindex $ys 0] }]
-    if { [llength $part] <= $size && max($width, $height) <= $span } {
+    set index [expr { $width >= $height ? 1 : 2 }]
+    set sorted [lsort -integer -index $index $points]
+    set cut [expr { [llength $sorted] / 2 }]
+    set widest 0
+    for { set i 1 } { $i < [llength $sorted] } { incr i } {
+      set distance [expr { [lindex $sorted $i $index] - [lindex $sorted [expr { $i - 1 }] $index] }]
+      if { $distance > $widest } {
+        set widest $distance
+        set gap_cut $i
+      }
+    }
+    if { $widest > $gap } {
+      set cut $gap_cut
+    } elseif { [llength $part] <= $size && max($width, $height) <= $span } {
       lappend parts $part
       continue
     }
-    set index [expr { $width >= $height ? 1 : 2 }]
-    set sorted [lmap point [lsort -integer -index $index $points] { lindex $point 0 }]
-    set half [expr { [llength $sorted] / 2 }]
-    lappend queue [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]
+    set sorted [lmap point $sorted { lindex $point 0 }]
+    lappend queue [lrange $sorted 0 [expr { $cut - 1 }]] [lrange $sorted $cut end]
   }
   return $parts
 }
@@ -531,4 +543,78 @@ proc repair_nets { nets args } {
     $net setDoNotTouch 0
   }
   return [expr { [llength [$block getInsts]] - $before }]
+}
+
+# Leaf registers that stand more than span from their leaf's buffer get clock buffers of their own. The stock
+# builder places its leaf buffers on a grid of its own, and where a cluster's registers stand in groups far
+# apart, that left leaves 300 to 500 um from their registers. A leaf's registers are split at gaps wider than
+# span, and in halves, until each group spans at most span, and a group within span of the leaf's buffer stays
+# on it. The rest are pooled by the net that feeds the leaf's buffer, or by the leaf where a gate drives it,
+# and split the same way. Each group's buffer stands at its centre, driven from that net, so the registers keep
+# their depth in the tree. It is sized by the load that each size drives at 0.12 ns output transition at ss,
+# taking 2 fF a clock pin and twice the group's half perimeter of met3 at 0.2 fF/um. Returns the new cells and
+# the nets whose pins changed.
+set ::leaf_buffers {
+  sky130_fd_sc_hd__clkbuf_2 0.012 sky130_fd_sc_hd__clkbuf_4 0.019 sky130_fd_sc_hd__clkbuf_8 0.034
+  sky130_fd_sc_hd__clkbuf_16 0.056
+}
+proc split_leaves { leaves span name } {
+  set block [ord::get_db_block]
+  set distant [dict create]
+  set changed [dict create]
+  foreach net $leaves {
+    set driver [[$net getFirstOutput] getInst]
+    set source $net
+    if { [string match *__clkbuf_* [[$driver getMaster] getName]] } {
+      set source [input_net $driver]
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [is_sink $iterm] && ![[[$iterm getInst] getMaster] isBlock] } {
+        lappend sinks $iterm
+      }
+    }
+    foreach group [split_pins $sinks [llength $sinks] $span $span] {
+      set xs [list $driver_x]
+      set ys [list $driver_y]
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      if { max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) > $span } {
+        dict lappend distant [$source getName] {*}$group
+        dict set changed [$net getName] $net
+        dict set changed [$source getName] $source
+      }
+    }
+  }
+
+  set core [$block getCoreArea]
+  set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set cells {}
+  dict for {source_name sinks} $distant {
+    foreach group [split_pins $sinks [llength $sinks] $span $span] {
+      set xs [lsort -integer [lmap iterm $group { lindex [[$iterm getInst] getLocation] 0 }]]
+      set ys [lsort -integer [lmap iterm $group { lindex [[$iterm getInst] getLocation] 1 }]]
+      set width [to_um [expr { [lindex $xs end] - [lindex $xs 0] }]]
+      set height [to_um [expr { [lindex $ys end] - [lindex $ys 0] }]]
+      set load [expr { 0.002 * [llength $group] + 2 * 0.0002 * ($width + $height) }]
+      foreach {master capacity} $::leaf_buffers {
+        if { $load <= $capacity } {
+          break
+        }
+      }
+      lassign [centroid $group] x y
+      lassign [free_point $x $y $core_box [to_dbu 10]] x y
+      set cell [clock_cell ${name}_[expr { [llength $cells] + 1 }] $master $x $y [$block findNet $source_name] $group]
+      lappend cells $cell
+      puts [format "clock: %s (%s) for %d registers over %.0f x %.0f um below %s" [$cell getName] \
+        [string map {sky130_fd_sc_hd__ {}} $master] [llength $group] $width $height $source_name]
+    }
+  }
+  return [list $cells [dict values $changed]]
 }

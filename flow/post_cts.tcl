@@ -6,6 +6,22 @@ set block [ord::get_db_block]
 
 estimate_parasitics -placement
 
+# Distant leaf registers
+# Every group of registers more than 150 um from its leaf's buffer gets a buffer of its own before the trees are
+# mapped and balanced. Such leaves broke the clock-pin slew limit once globally routed.
+set leaves {}
+foreach entry $::clock_tap_nets {
+  lassign $entry tap tap_buffer
+  foreach iterm [[output_net $tap_buffer] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend leaves {*}[tree_leaves [clock_output [$iterm getInst]]]
+    }
+  }
+}
+set split_cells [lindex [split_leaves $leaves [to_dbu 150] clock_split] 0]
+puts "clock: [llength $split_cells] buffers for distant leaf registers"
+estimate_parasitics -placement
+
 # Local trees
 # A tree's head is its root gate or free-running branch buffer. Each net of a tree is mapped to its head, and
 # each head to its group: the gate that a clone stands for, or the unit whose free-running registers a branch
