@@ -134,7 +134,7 @@ ROUTE_ECO ?= 1
 ROUTE_ECO_HOLD_MARGIN ?= 0.05
 ROUTE_ECO_LOG = $(RUN_WORK)/logs/sky130hd/rap/base/5_4_route_eco.log
 route-eco: route
-	$(call keyed_stage,route-eco,$(RUN_WORK)/route_eco.key,$(call stage_key,$(RUN_WORK)/route.key,flow/route_eco.tcl flow/pre_grt.tcl,,$(ROUTE_ECO) $(ROUTE_ECO_HOLD_MARGIN)),\
+	$(call keyed_stage,route-eco,$(RUN_WORK)/route_eco.key,$(call stage_key,$(RUN_WORK)/route.key,flow/route_eco.tcl flow/clock_leaves.tcl flow/clock_procs.tcl flow/pre_grt.tcl,,$(ROUTE_ECO) $(ROUTE_ECO_HOLD_MARGIN)),\
 		rm -f $(ROUTE_ECO_LOG) && \
 		env ROUTE_ECO=$(ROUTE_ECO) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) $(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) \
 			NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco > /dev/null && \

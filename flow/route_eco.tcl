@@ -1,6 +1,7 @@
-# Hold repair on the routed database
+# Clock leaf and hold repair on the routed database
 #
-# Reads the routed database (5_route_drt.odb), times it with extracted parasitics at both corners, and puts a
+# Reads the routed database (5_route_drt.odb), times it with extracted parasitics at both corners, gives the
+# registers of any clock leaf over the clock-pin slew limit buffers of their own (clock_leaves.tcl), and puts a
 # delay cell ahead of every endpoint that misses hold by the margin, where setup allows. The cells are made and
 # joined in the database, not by the resizer: on the routed block the resizer's repair stopped in the global
 # router's estimates (RSZ-0074, GRT-0029) or in its callback (signal 11). Only the new cells move, the changed
@@ -67,13 +68,16 @@ remove_fillers
 source $::env(FLOW_DIR)/pre_grt.tcl
 global_route -start_incremental
 
+# Clock leaves over the slew limit
+set new_cells {}
+set changed_nets [dict create]
+source $::env(FLOW_DIR)/clock_leaves.tcl
+
 # Delay cells ahead of hold endpoints
 # One cell an endpoint a round, the larger where the endpoint misses by more than 0.1 ns. A cell costs about
 # three times its fast-corner delay at ss, so an endpoint keeps its cell only while its setup slack stays
 # above that. New nets have no parasitics until the route, which the last extraction below corrects.
 set margin $::env(ROUTE_ECO_HOLD_MARGIN)
-set new_cells {}
-set changed_nets [dict create]
 set skipped [dict create]
 set core [$block getCoreArea]
 for { set round 1 } { $round <= 4 } { incr round } {
@@ -152,7 +156,7 @@ dict for {name net} $changed_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "route_eco: [llength $new_cells] delay cells, [dict size $changed_nets] nets routed again"
+puts "route_eco: [llength $new_cells] new cells ([llength $leaf_cells] clock buffers), [dict size $changed_nets] nets routed again"
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
@@ -185,6 +189,8 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route_eco.spef
 read_parasitics $::env(RESULTS_DIR)/5_route_eco.spef
 eco_slack "after"
+puts [format "route_eco: after, %d register clock pins over %.3f ns at ss" [llength [slow_clock_pins $leaf_slew_limit]] \
+  $leaf_slew_limit]
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
