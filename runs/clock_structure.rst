@@ -311,3 +311,117 @@ Not run or not checked:
 - The overflow rose from 946 to 1,037 (985 in the intermediate run). That route is allowed to end congested and was
   not studied further, so how much of the rise comes from the 35 added cells is not known.
 - 704 slew misses remain at global route on other nets, as before. The repair after the tree does not look at them.
+
+Clock-pin slew at the global route
+----------------------------------
+
+The global route of ``M4_25`` (A4 at 25%, attempt 3's structure, from the main build) meets the clock targets on
+placement parasitics, but on its global-route parasitics 36 register clock pins are over the 150 ps at tt that
+``signoff``'s clocks check allows, and 46 over the 130 ps that we aim at. A probe that lists the pins over 150 ps
+at tt by their driver (SRAM pins included) gives::
+
+  driver clkbuf_2_1__f_g_lane[1].u_lane_gate.gclk_clone4/X sky130_fd_sc_hd__clkbuf_16 : 7 pins over
+  driver clkbuf_2_2__f_g_lane[1].u_lane_gate.gclk_clone4/X sky130_fd_sc_hd__clkbuf_16 : 11 pins over
+  driver clkbuf_2_3__f_g_lane[1].u_lane_gate.gclk_clone4/X sky130_fd_sc_hd__clkbuf_16 : 6 pins over
+  driver clkbuf_2_0__f_g_lane[1].u_lane_gate.gclk_clone4/X sky130_fd_sc_hd__clkbuf_16 : 5 pins over
+  driver clkbuf_2_2__f_clock_free_link_6_net/X sky130_fd_sc_hd__clkbuf_16 : 8 pins over
+
+Cause. Lane 1's fourth gate clone clocks 29 registers. 28 of them lie within 200 x 55 um, and one
+(``read_word[28]``) stands beside the lane SRAM, 309 um away across an empty band. The part therefore spans
+505 x 473 um, inside the 600 um of the cluster rule, and the builder laid its grid over that whole box::
+
+  [INFO CTS-0023]  Original sink region: [(571130, 107380), (1075750, 580660)].
+
+The clone's first buffer and its four leaf buffers ended in the band, 300 to 500 um from the registers, so a leaf
+of 7 registers within 71 x 52 um gave 241 ps at tt with its buffer 394 um away. The free-running branches
+``clock_free_link_6``, ``clock_free_regs`` and ``clock_free_regs_2`` are spread the same way (598 x 158 um with a
+167 um gap, 189 x 340 um with 272, and 520 x 468 um with 335).
+
+Fix on the routed database. ``route_eco.tcl`` now runs ``clock_leaves.tcl`` ahead of its hold cells. It takes
+every leaf with a register clock pin over 180 ps at ss (130 ps at tt, derived in the flow notes), splits off the
+registers that stand more than 150 um from the leaf's buffer, and gives each group of them a ``clkbuf`` of its
+own, driven from the net that feeds the leaf's buffer (``split_leaves`` in ``clock_procs.tcl``). We tried it on a
+copy of ``M4_25``'s ``5_1_grt.odb`` with a driver that runs the step, legalizes only the new cells, routes
+globally again and times the result with global-route parasitics. The step found 46 pins on 7 leaves and added 8
+buffers (four ``clkbuf_16`` for 3 to 14 registers, four ``clkbuf_2`` for 1 or 2), and 19 nets were routed again.
+Skew and insertion come from ``make clock-check``'s script in functional mode, one corner a session, on placement
+parasitics as the Makefile runs it and on a SPEF of the global route. Slack is read one corner a session on the
+global route.
+
+============================================  ======================  ======================
+figure (``M4_25``, global route)              before                  after
+============================================  ======================  ======================
+register clock pins over 150 / 130 ps at tt   36 / 46                 0 / 0
+worst register clock pin slew at tt           0.241 ns                0.120 ns
+SRAM clock pins over 150 ps at tt             14 (worst 0.838 ns)     13 (worst 0.838 ns)
+skew at ss / tt / ff, placement parasitics    0.282 / 0.195 /         0.379 / 0.232 /
+                                              0.136 ns                0.150 ns
+insertion at ss / tt / ff, placement          3.374 / 1.963 /         3.471 / 2.000 /
+                                              1.353 ns                1.366 ns
+skew at ss / tt / ff, global route            0.742 / 0.483 /         unchanged
+                                              0.385 ns
+insertion at ss / tt / ff, global route       3.719 / 2.173 /         unchanged
+                                              1.548 ns
+registers alone at ss, global route           2.977 to 3.331 ns       2.977 to 3.396 ns
+worst read capture at ff, global route        +0.004 ns               +0.004 ns
+worst setup at ss / hold at ff                +0.379 / +0.058 ns      +0.379 / +0.056 ns
+============================================  ======================  ======================
+
+The moved registers' clocks changed by -0.129 to +0.150 ns at ss. The latest registers afterwards are three of
+``u_regs``, which were not moved. Their leaf hangs on ``clknet_0_clock_free_regs_2_net``, which now also carries
+the wires to two new buffers (0.068 pF before, 0.151 pF after), and that made them 0.150 ns later. Hanging the
+new buffers from the leaf itself, one stage further down, was worse: 3.652 ns of insertion at ss on placement
+parasitics, and 7 pins still over.
+
+On the global route the skew and insertion at ss already miss before the step, 0.742 and 3.719 ns, and the step
+does not change them. Both come from the SRAM clock pins that have a ``clkbuf_16`` of their own: the latest pin is
+``g_bank[3]``'s ``clk1``, whose wire gives 0.838 ns of slew at tt. The registers alone stay within 0.418 ns and
+3.396 ns at ss.
+
+Fix in the tree stage. Two changes were tried on a copy of ``M4_25``'s ``3_place.odb`` through the CTS and GRT
+stages, with two threads. These runs were made from this checkout, whose global route stage does not repair
+timing again, so only their clock figures compare with ``M4_25``.
+
+- ``T4_25b``: ``pre_cts.tcl`` also cuts a cluster at any gap over 150 um along its longer side, and keeps the
+  largest part on the gate. This made 28 taps, with single-register clones of the switch's gate and of lane 1's
+  gate. A gap only along the longer side missed the register block's branch, where 11 registers lie within 46 x
+  68 um and a twelfth some 300 um off to the side, and all 12 were over 150 ps at tt on the global route. This
+  change was dropped.
+- ``T4_25c``: ``post_cts.tcl`` runs ``split_leaves`` on every leaf right after the builder, with no slew
+  threshold, before the trees are mapped and balanced. The cluster rule is unchanged. It added 19 buffers.
+
+============================================  ======================  ======================
+figure                                        ``M4_25``               ``T4_25c``
+============================================  ======================  ======================
+pins over 150 / 130 ps at tt, global route    36 / 46 (0.241 ns)      0 / 0 (0.122 ns)
+skew at ss / tt / ff, placement parasitics    0.282 / 0.195 /         0.362 / 0.265 /
+                                              0.136 ns                0.203 ns
+insertion at ss / tt / ff, placement          3.374 / 1.963 /         3.376 / 1.974 /
+                                              1.353 ns                1.367 ns
+registers alone at ss, global route           2.977 to 3.331 ns       2.979 to 3.314 ns
+skew and insertion at ss, global route        0.742 / 3.719 ns        0.756 / 3.735 ns
+worst read capture at ff, global route        +0.004 ns               +0.022 ns
+cells after the tree, taps aside              45,446                  45,466
+global route overflow                         89                      99
+============================================  ======================  ======================
+
+On ``T4_25c``'s global route the routed-database step still finds 5 register pins over 180 ps at ss, all on one
+compact leaf of lane 3 (122 ps at tt), and leaves them alone, since none stands more than 150 um from its buffer.
+
+Not run or not checked:
+
+- ``M4_25``'s detailed route was still running, so ``route_eco.tcl`` was not run on it, and nothing here is
+  extracted. The whole script ran on a copy of ``K7_30``'s routed database (A4 at 30% with attempt 1's read
+  leaves) with ``detailed_route`` and ``check_antennas`` stubbed, in 87 s. With extracted parasitics it found 263
+  register pins over 180 ps at ss on 16 leaves and added 14 clock buffers and 107 hold cells, with 122 nets to
+  route again. Its figures after that mean nothing without the route. Even so, 103 pins stayed over 150 ps at
+  tt on five read leaves of that older structure. Their registers lie close to the leaf's buffer, and the slew
+  comes from a 700 um wire to the delay chain of an SRAM clock on the same leaf, which the step leaves in place.
+- The tt figures come from sessions with the tt Liberty alone. ``signoff`` was not run on any of these databases,
+  and shift mode was not checked.
+- The factor of 1.4 between ss and tt rests on the kit's clock buffer tables and on one global route. On
+  ``T4_25c`` it flagged pins at 122 ps at tt.
+- A leaf whose registers lie close to its buffer gets nothing from the step, whatever else breaks the bound:
+  its own load, or a far load that is not a register.
+- The SRAM clock pins on leaves of their own are up to 0.838 ns at tt on the global route and set skew and
+  insertion there. ``signoff``'s slew check leaves macro pins out, but the targets count them.

@@ -67,7 +67,9 @@ Records:
   the synthesis with ``-keepdc`` that keeps every register of the RTL.
 - Clock structure: the trunk, taps and local trees against the stock tree on the lanes-west placement at 36%, and
   three attempts at the skew and insertion targets on the 30% placement: the structure as it was, read capture on
-  the read data path, and cloned root gates with parallel arms, which meets both.
+  the read data path, and cloned root gates with parallel arms, which meets both, then the clock-pin slew at the
+  global route of A4 at 25% and the buffers that distant leaf registers get in the tree stage and on the routed
+  database.
 - ECO revisions: both ECOs as patches, benches and netlist scripts, tried on the first full pass's database.
 - Routing trials: the spread placement, the SRAM obstructions, the designed tree, the placer's routability mode,
   the capped channels and the global router's met1 and met2 capacity on A4 at 30%.
