@@ -13,18 +13,27 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # met4 beside the turned SRAMs
 # A turned SRAM's met4 pins cross its side edges as stubs of 1.06 x 0.38 um, across met4's direction. The
-# detailed router reached them by vertical met4 wires on the edge, each overlapping its pin by a sliver:
-# on A4 394 NS Metal markers (m4.1 in the kit's deck) and over a hundred met4 spacing errors on those edges
-# stayed through every round. A 1 um met4 blockage outside each such edge leaves the via from met3.
+# detailed router reached them by vertical met4 wires along the edge, each overlapping its pin by a sliver:
+# on A4 that left 390 NS Metal markers (m4.1 in the kit's deck) and over a hundred met4 spacing errors that no
+# round removed. A met4 blockage 1.5 um wide outside each such edge, open for 0.5 um above and below each pin,
+# leaves every pin a straight exit and the via from met3 at its end. Closed along the whole edge, the blockage
+# caught the vias' met4 at the pins' ends instead.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set met4 [[[ord::get_db] getTech] findLayer met4]
-set strip [expr { round(1.0 * [$block getDbUnitsPerMicron]) }]
+set depth [expr { round(1.5 * $dbu) }]
+set opening [expr { round(0.5 * $dbu) }]
+set present [dict create]
+foreach obstruction [$block getObstructions] {
+  set area [$obstruction getBBox]
+  dict set present [list [$area getTechLayer] [$area xMin] [$area yMin] [$area xMax] [$area yMax]] 1
+}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
   set box [$inst getBBox]
-  set sides {}
+  set edges [dict create]
   foreach iterm [$inst getITerms] {
     if { [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] != "SIGNAL" } {
       continue
@@ -39,25 +48,29 @@ foreach inst [$block getInsts] {
     }
     set pin [$iterm getBBox]
     if { $on_met4 && [$pin xMin] == [$box xMin] } {
-      dict set sides west [list [expr { [$box xMin] - $strip }] [$box xMin]]
+      dict lappend edges [expr { [$box xMin] - $depth }] [list [$pin yMin] [$pin yMax]]
     }
     if { $on_met4 && [$pin xMax] == [$box xMax] } {
-      dict set sides east [list [$box xMax] [expr { [$box xMax] + $strip }]]
+      dict lappend edges [$box xMax] [list [$pin yMin] [$pin yMax]]
     }
   }
-  dict for {side span} $sides {
-    lassign $span x1 x2
-    set present 0
-    foreach obstruction [$block getObstructions] {
-      set area [$obstruction getBBox]
-      if { [$area getTechLayer] == $met4 && [$area xMin] == $x1 && [$area xMax] == $x2 && [$area yMin] == [$box yMin] } {
-        set present 1
+  dict for {x1 pins} $edges {
+    set y [$box yMin]
+    set pieces 0
+    foreach pin [lsort -integer -index 0 $pins] {
+      lassign $pin pin_low pin_high
+      set top [expr { $pin_low - $opening }]
+      if { $top > $y && ![dict exists $present [list $met4 $x1 $y [expr { $x1 + $depth }] $top]] } {
+        odb::dbObstruction_create $block $met4 $x1 $y [expr { $x1 + $depth }] $top
+        incr pieces
       }
+      set y [expr { max($y, $pin_high + $opening) }]
     }
-    if { !$present } {
-      odb::dbObstruction_create $block $met4 $x1 [$box yMin] $x2 [$box yMax]
-      puts "pre_grt: met4 blockage on the $side edge of [$inst getName]"
+    if { [$box yMax] > $y && ![dict exists $present [list $met4 $x1 $y [expr { $x1 + $depth }] [$box yMax]]] } {
+      odb::dbObstruction_create $block $met4 $x1 $y [expr { $x1 + $depth }] [$box yMax]
+      incr pieces
     }
+    puts "pre_grt: [llength $pins] met4 pins on an edge of [$inst getName], $pieces blockages beside them"
   }
 }
 
