@@ -54,11 +54,19 @@ endef
 # Run-time SRAM views
 # The Liberty limit of 0.04 ns on address and mask pins stops repair_design at the slow corner, so it is
 # removed. The LEFs have no antenna data, so each input pin gets a gate area that the repair can act on.
+# Their met3 obstruction frames the macro 0.62 um inside its edge, where the GDS has no met3 closer than
+# 1.36 um to the edges that carry the met4 pins. The frame left no room for the met3 of a via onto those pins
+# (met3 spacing errors at every turned SRAM), so met3 obstructions are cut back to 1.36 um from those edges.
 flow-views: $(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m).lef $(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib)
 
-$(FLOW_BUILD)/views/%.lef: $(SRAM_DIR)/lef/%.lef
+$(FLOW_BUILD)/views/%.lef: $(SRAM_DIR)/lef/%.lef flow/flow.mk
 	@mkdir -p $(dir $@)
-	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@
+	awk -v clear=1.36 '/^ *SIZE /{height=$$4} \
+		/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} \
+		/^ *OBS/{obs=1} obs && /LAYER/{layer=$$2} \
+		obs && layer == "met3" && /RECT/{low=($$3 < clear ? clear : $$3); high=($$5 > height - clear ? height - clear : $$5); \
+			if (low < high) printf "      RECT  %s %s %s %s ;\n", $$2, low, $$4, high; next} \
+		{print}' $< > $@
 
 $(FLOW_BUILD)/views/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(dir $@)
@@ -117,7 +125,7 @@ cts: place
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=4_cts)
 
 grt: cts
-	$(call keyed_stage,grt,$(RUN_WORK)/grt.key,$(call stage_key,$(RUN_WORK)/cts.key,flow/pre_grt.tcl flow/post_grt.tcl,Global_route,$(RAP_GRT_REPAIR)),\
+	$(call keyed_stage,grt,$(RUN_WORK)/grt.key,$(call stage_key,$(RUN_WORK)/cts.key,flow/pre_grt.tcl flow/post_grt.tcl $(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m).lef),Global_route,$(RAP_GRT_REPAIR)),\
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-grt && \
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=5_1_grt && \
 		$(FLOW_MAKE) flow-images)
