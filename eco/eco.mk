@@ -39,7 +39,7 @@ eco-bench: eco-copies
 # Each revision's script edits the frozen routed database and writes it as the revision's 6_1_fill.odb. The flow's
 # final stage then writes its 6_final database, netlist, SPEF and GDS in build/eco/layout/<revision>/.
 ECO_START_ODB ?= $(RUN_WORK)/$(ORFS_RESULTS)/6_final.odb
-ECO_ROUTE_ITERATIONS ?= 1
+ECO_ROUTE_ITERATIONS ?= 7
 ECO_LAYOUT = $(ECO_BUILD)/layout
 ECO_REPORTS = reports/sky130hd/rap/base
 ECO_LOGS = logs/sky130hd/rap/base
@@ -49,10 +49,17 @@ eco_files = $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(E
 eco-synth-%: $(ECO_BUILD)/%/design.json
 	$(MAKE) --no-print-directory synth SYNTH_RUN=eco_$* FLOW_THREADS=$(ECO_THREADS) RTL_FILES="$(call eco_files,$*)"
 
-$(ECO_LAYOUT)/%/$(ORFS_RESULTS)/6_1_fill.odb: eco/%.tcl eco/eco_common.tcl $(ECO_START_ODB)
+ECO_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach m,$(SRAM_MASTERS),$(abspath $(FLOW_BUILD)/views/$(m).lef))
+
+ECO_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(foreach m,$(SRAM_MASTERS),$(abspath $(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib))
+
+$(ECO_LAYOUT)/%/$(ORFS_RESULTS)/6_1_fill.odb: eco/%.tcl eco/eco_common.tcl eco/close_term.py eco/held_routes.py \
+		eco/route_held.tcl $(ECO_START_ODB) | flow-views
 	@mkdir -p $(ECO_LAYOUT)/$*/$(ORFS_RESULTS) $(ECO_LAYOUT)/$*/$(ECO_REPORTS) $(ECO_LAYOUT)/$*/$(ECO_LOGS)
 	env ECO_START_ODB=$(ECO_START_ODB) ECO_RESULT_ODB=$@ ECO_REPORTS=$(ECO_LAYOUT)/$*/$(ECO_REPORTS) \
-		ECO_THREADS=$(ECO_THREADS) ECO_FLOW_DIR=flow ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+		ECO_THREADS=$(ECO_THREADS) ECO_FLOW_DIR=flow ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_LEFS="$(ECO_LEFS)" ECO_LIBS="$(ECO_LIBS)" \
 		openroad -no_splash -exit eco/$*.tcl > $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log 2>&1 \
 		|| { tail -n 30 $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log; rm -f $@; exit 1; }
 	grep '^eco:' $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log

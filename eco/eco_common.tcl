@@ -1,10 +1,14 @@
 # Steps that both ECO scripts share
 
+set ::eco_dir [file dirname [file normalize [info script]]]
+
 set ::eco_cells [list]
 set ::eco_new_nets [list]
 set ::eco_changed_nets [dict create]
 set ::eco_anchors [dict create]
 set ::eco_anchor ""
+set ::eco_site ""
+set ::eco_cell_sites [dict create]
 
 # A register by its RTL name. The netlist escapes the brackets and appends the flop's type.
 proc find_register {name} {
@@ -109,6 +113,9 @@ proc new_cell {master name connections} {
     }
   }
   lappend ::eco_cells $inst
+  if { $::eco_site != "" } {
+    dict set ::eco_cell_sites $inst $::eco_site
+  }
   if { $::eco_anchor != "" } {
     dict set ::eco_anchors $inst $::eco_anchor
   }
@@ -123,14 +130,35 @@ proc move_pin {iterm net} {
   $iterm connect $net
 }
 
+# The point of a box nearest the given one
+proc nearest_in_box {x y box} {
+  lassign $box x1 y1 x2 y2
+  return [list [expr { min(max($x, $x1), $x2) }] [expr { min(max($y, $y1), $y2) }]]
+}
+
 # Each new cell starts at its anchor, else at the centre of where its signals come from and go to: the drivers of its
 # inputs, and the registers and new cells that its output feeds. Other loads of a net (scan links, far branches) are
-# left out, so the cell stays beside its unit. The legalizer then moves only the new cells, with every other instance
-# locked.
+# left out, so the cell stays beside its unit. Where the placement kept sites for the cell's group
+# (flow/eco_sites.tcl), it starts at the nearest point of that box instead. The legalizer then moves only the new
+# cells, with every other instance locked.
 proc place_new_cells {} {
+  set boxes [dict create]
+  set property [odb::dbStringProperty_find [ord::get_db_block] eco_sites]
+  if { $property != "NULL" } {
+    foreach entry [$property getValue] {
+      dict set boxes [lindex $entry 0] [lrange $entry 1 4]
+    }
+  }
+  set in_boxes 0
   foreach inst $::eco_cells {
+    set site [expr { [dict exists $::eco_cell_sites $inst] ? [dict get $::eco_cell_sites $inst] : "" }]
     if { [dict exists $::eco_anchors $inst] } {
-      $inst setLocation {*}[dict get $::eco_anchors $inst]
+      set location [dict get $::eco_anchors $inst]
+      if { [dict exists $boxes $site] } {
+        set location [nearest_in_box {*}$location [dict get $boxes $site]]
+        incr in_boxes
+      }
+      $inst setLocation {*}$location
       $inst setPlacementStatus PLACED
       continue
     }
@@ -163,9 +191,15 @@ proc place_new_cells {} {
     if { $count == 0 } {
       error "eco: [$inst getName] connects to no placed cell"
     }
-    $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+    set location [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+    if { [dict exists $boxes $site] } {
+      set location [nearest_in_box {*}$location [dict get $boxes $site]]
+      incr in_boxes
+    }
+    $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
   }
+  puts "eco: [dict size $boxes] groups of kept sites, $in_boxes new cells placed in them"
 
   set unlocked [list]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -191,8 +225,8 @@ proc net_loads {net} {
   return $count
 }
 
-# A buffer whose loads have all moved drives nothing, so it goes, and so does one that only fed it
-proc remove_dead_buffers {} {
+# A cell whose loads have all moved drives nothing, so it goes, and so do the cells that only fed it
+proc remove_dead_cells {} {
   set removed 0
   set found 1
   while { $found } {
@@ -203,16 +237,25 @@ proc remove_dead_buffers {} {
       }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if { [$iterm isOutputSignal] && [regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]] } {
-          set input [[$inst findITerm A] getNet]
-          dict set ::eco_changed_nets [$input getName] $input
-          odb::dbInst_destroy $inst
-          dict unset ::eco_changed_nets $name
-          odb::dbNet_destroy $net
-          incr removed
-          set found 1
-          break
+        set master [$inst getMaster]
+        if { ![$iterm isOutputSignal] || [$master isSequential] || [llength [$inst getITerms]] == 0 } {
+          continue
         }
+        if { [lsearch -exact $::eco_cells $inst] >= 0 } {
+          error "eco: new cell [$inst getName] drives nothing"
+        }
+        foreach input [$inst getITerms] {
+          if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+            dict set ::eco_changed_nets [[$input getNet] getName] [$input getNet]
+          }
+        }
+        puts "eco: [$inst getName] ([$master getName]) drives nothing and is removed"
+        odb::dbInst_destroy $inst
+        dict unset ::eco_changed_nets $name
+        odb::dbNet_destroy $net
+        incr removed
+        set found 1
+        break
       }
       if { $found } {
         break
@@ -222,32 +265,53 @@ proc remove_dead_buffers {} {
   return $removed
 }
 
-# Route the changed and new nets, fill, and write the revision's database
+# Route the changed and new nets with every other route held, and write the revision's database. The detailed
+# router rips up and routes the whole die again when it is given a routed database, and on the unfinished route of
+# the lanes-west database that gave 629,485 violations after its first round. The ECO's nets are therefore routed in
+# a copy where every other route is a special net, and their wires are then encoded here.
 proc finish_eco {} {
-  set removed [remove_dead_buffers]
-  dict for {name net} $::eco_changed_nets {
+  set removed [remove_dead_cells]
+  set nets [list]
+  foreach net [concat $::eco_new_nets [dict values $::eco_changed_nets]] {
     set wire [$net getWire]
     if { $wire != "NULL" } {
       odb::dbWire_destroy $wire
     }
+    lappend nets [$net getName]
   }
-  global_route -end_incremental
-  detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-    -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+  set nets [lsort -unique $nets]
 
   filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
   global_connect
   check_placement
-  write_db $::env(ECO_RESULT_ODB)
+  puts "eco: [llength $::eco_cells] cells added, $removed cells removed, [llength $::eco_new_nets] nets added,\
+    [llength $nets] nets to route"
+
+  # Held copy, its route, and the routed wires
+  set reports $::env(ECO_REPORTS)
+  set ::env(ECO_NETS) $reports/eco_nets.txt
+  set ::env(ECO_HELD_DEF) $reports/eco_held.def
+  set ::env(ECO_ROUTED_DEF) $reports/eco_routed.def
+  write_def $reports/eco_start.def
+  set file [open $::env(ECO_NETS) w]
+  puts $file [join $nets "\n"]
+  close $file
+  exec $::env(PYTHON_EXE) $::eco_dir/held_routes.py hold --def $reports/eco_start.def --nets $::env(ECO_NETS) \
+    --tech-lef [lindex $::env(ECO_LEFS) 0] --out $::env(ECO_HELD_DEF) >@ stdout 2>@ stderr
+  exec openroad -no_splash -exit $::eco_dir/route_held.tcl >@ stdout 2>@ stderr
+  exec $::env(PYTHON_EXE) $::eco_dir/held_routes.py wires --nets $::env(ECO_NETS) --routed $::env(ECO_ROUTED_DEF) \
+    --out $reports/eco_wires.tcl >@ stdout 2>@ stderr
+  source $reports/eco_wires.tcl
 
   set unrouted [list]
-  foreach net [concat $::eco_new_nets [dict values $::eco_changed_nets]] {
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
     if { [$net getWire] == "NULL" && [net_loads $net] > 0 } {
-      lappend unrouted [$net getName]
+      lappend unrouted $name
     }
   }
-  puts "eco: [llength $::eco_cells] cells added, $removed dead buffers removed, [llength $::eco_new_nets] nets added,\
-    [dict size $::eco_changed_nets] nets changed, [llength $unrouted] of them without a wire $unrouted"
+  write_db $::env(ECO_RESULT_ODB)
+  puts "eco: [llength $unrouted] of the ECO's nets without a wire $unrouted"
   if { [llength $unrouted] > 0 } {
     error "eco: nets left unrouted: $unrouted"
   }
