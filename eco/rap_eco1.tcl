@@ -1,10 +1,4 @@
 # ECO 1 on the frozen routed database: below 32 free pages, a filled page closes its segment
-#
-# The allocator's registered pool_low is made as one register in each lane, so that the lane's one-cycle update reads
-# it from a flop beside it, and the comparison crosses the die in the cycle before. In each lane an event closes when
-# its end-of-read flag is set, so the flag that the close logic reads is joined with "pool low, and the event fills
-# the tail page of an open segment". The close cause and the replay buffer keep the flag as it came, so the segment
-# closes with cause 1 and a replayed event keeps its own flag.
 
 source [file join [file dirname [info script]] eco_common.tcl]
 
@@ -13,24 +7,18 @@ read_db $::env(ECO_START_ODB)
 
 remove_fillers
 source $::env(ECO_FLOW_DIR)/pre_grt.tcl
-global_route -start_incremental
 
-# Loads of a signal, through the buffers that repair put on it
-proc signal_loads {net} {
-  set loads [list]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { [regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]] } {
-      set loads [concat $loads [signal_loads [[$inst findITerm X] getNet]]]
-    } else {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
+# The gate of the eight-page term in each lane
+# The close already forms open && fill == 6 && pages == 7 in one gate from factors of the bypassed word. Only the
+# pages factors change, to pages == 7 || pool_low, so the close cause, the replay buffer and the rest of the close
+# stay as they are. The pages bits reach that gate ahead of the fill bits, so the update's slowest path gains no gate.
+set netlist $::env(ECO_REPORTS)/eco1_start.v
+write_verilog $netlist
+set liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+puts [exec $::env(PYTHON_EXE) [file join [file dirname [info script]] close_term.py] \
+  --netlist $netlist --liberty $liberty --out $::env(ECO_REPORTS)/close_term.tcl]
+set close_term [dict create]
+source $::env(ECO_REPORTS)/close_term.tcl
 
 # The net that a chain of buffers starts from
 proc buffered_source {net} {
@@ -40,36 +28,6 @@ proc buffered_source {net} {
     }
   }
   return $net
-}
-
-# Whether a cell's output reaches the D pin of one of the given registers within two gates, buffers not counted
-proc feeds_data_pin {inst registers {depth 2}} {
-  foreach output [$inst getITerms] {
-    if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
-      continue
-    }
-    foreach load [signal_loads [$output getNet]] {
-      set load_inst [$load getInst]
-      if { [lsearch -exact $registers $load_inst] >= 0 && [[$load getMTerm] getName] == "D" } {
-        return 1
-      }
-      if { $depth > 1 && ![[$load_inst getMaster] isSequential] && [feeds_data_pin $load_inst $registers [expr {$depth - 1}]] } {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-# The signals that a cell reads, seen through buffers
-proc input_signals {inst} {
-  set signals [list]
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-      lappend signals [buffered_source [$iterm getNet]]
-    }
-  }
-  return [lsort -unique $signals]
 }
 
 # The scan flop nearest the current anchor whose clock comes from the same root as the given register's
@@ -94,6 +52,27 @@ proc nearest_scan_flop {clock_of} {
   return $best
 }
 
+# An instance of the written netlist, whose escaped brackets the database keeps
+proc netlist_inst {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if { $inst == "NULL" } {
+    set inst [[ord::get_db_block] findInst $name]
+  }
+  if { $inst == "NULL" } {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc netlist_pin {item} {
+  lassign $item name pin
+  set iterm [[netlist_inst $name] findITerm $pin]
+  if { $iterm == "NULL" } {
+    error "eco: $name has no pin $pin"
+  }
+  return $iterm
+}
+
 # Free-page count below 32: bits 9 to 5 all clear
 set count_registers [list]
 set count_high [list]
@@ -102,6 +81,7 @@ foreach bit {9 8 7 6 5} {
   lappend count_high [register_net "u_allocator.free_count\[$bit\]" Q]
 }
 lassign $count_high f9 f8 f7 f6 f5
+set ::eco_site allocator
 anchor_at $count_registers
 set count_upper [new_net eco1_free_count_upper]
 set pool_next [new_net eco1_pool_low_next]
@@ -112,10 +92,11 @@ set count_register [lindex $count_registers 4]
 set reset [buffered_source [[$count_register findITerm RESET_B] getNet]]
 
 foreach lane {0 1 2 3} {
-  set pipe "g_lane\[$lane\].u_well_pipe"
   set prefix "eco1_lane${lane}"
-  set end_of_read_register [find_register $pipe.s3_end_of_read]
-  anchor_at [list $end_of_read_register]
+  set term [dict get $close_term $lane]
+  set gate [netlist_inst [dict get $term gate]]
+  set ::eco_site lane${lane}_update
+  anchor_at [list $gate]
 
   # The lane's copy of pool_low, on the allocator's clock and reset, and inserted in the scan chain ahead of the
   # nearest flop of that clock
@@ -130,74 +111,29 @@ foreach lane {0 1 2 3} {
   # The buffer goes halfway between the comparison and the register, so that it drives half of the wire
   set lane_anchor $::eco_anchor
   set ::eco_anchor ""
+  set ::eco_site ""
   new_cell buf_4 ${prefix}_pool_low_buffer [list A $pool_next X $lane_next]
   set ::eco_anchor $lane_anchor
+  set ::eco_site lane${lane}_update
 
-  # For an event, a new fill of 7 means that the event fills the tail page of an open segment: a closed well or a full
-  # page would take a new page and start at 0. The new fill reaches the bypass register of the newest word.
-  set ::eco_anchor ""
-  set fill [list]
-  foreach bit {19 20 21} {
-    lappend fill [register_net "$pipe.bypass_newer_word\[$bit\]" D]
-  }
-  set page_close [new_net ${prefix}_page_close]
-  set close_flag [new_net ${prefix}_close_flag]
-  new_cell and4_1 ${prefix}_page_close_and \
-    [list A $pool_low B [lindex $fill 0] C [lindex $fill 1] D [lindex $fill 2] X $page_close]
-  set end_of_read [[$end_of_read_register findITerm Q] getNet]
-  set sweep [register_net $pipe.s3_sweep Q]
-  new_cell or2_4 ${prefix}_close_flag_or [list A $end_of_read B $page_close X $close_flag]
-
-  # Registers that keep the flag as it came: the end-of-read bit of each replay slot, and the cause bit of each
-  # close slot. Slot 0 of the close buffer is the lane's close_entry port, and its registers carry that name.
-  set replay_flags [list]
-  foreach bit {26 62 98} {
-    lappend replay_flags [find_register "$pipe.replay_slot\[$bit\]"]
-  }
-  set cause_bits [list [find_register "$pipe.close_entry\[8\]"] [find_register "$pipe.close_slot\[33\]"]]
-
-  set cause_nets [list]
-  set moved 0
-  foreach load [signal_loads $end_of_read] {
-    set inst [$load getInst]
-    if { [[$inst getMaster] isSequential] || [lsearch -exact $::eco_cells $inst] >= 0 } {
-      continue
-    }
-    if { [feeds_data_pin $inst $replay_flags] } {
-      continue
-    }
-    if { [input_signals $inst] == [lsort [list $end_of_read $sweep]] } {
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] } {
-          lappend cause_nets [$output getNet]
-        }
-      }
-      continue
-    }
-    move_pin $load $close_flag
-    incr moved
-  }
-  if { [llength $cause_nets] != 1 } {
-    error "eco: lane $lane has [llength $cause_nets] gates of end of read and sweep alone"
-  }
-
-  # Synthesis may share the cause bit !(sweep | end_of_read) with the close logic
-  set open_loads [list]
-  foreach load [signal_loads [lindex $cause_nets 0]] {
-    set inst [$load getInst]
-    if { [lsearch -exact $cause_bits $inst] < 0 && ![feeds_data_pin $inst $cause_bits] } {
-      lappend open_loads $load
+  # pages == 7 || pool_low, and its complement where the term's gate takes the pages bits inverted
+  lassign [lmap item [dict get $term pages] {[netlist_pin $item] getNet}] pages2 pages1 pages0
+  set connections [list A1 $pages0 A2 $pages1 A3 $pages2 B1 $pool_low]
+  if { [llength [dict get $term positive]] > 0 } {
+    set early [new_net ${prefix}_pages_or_pool_low]
+    new_cell a31o_2 ${prefix}_pages_or_pool_low_gate [concat $connections [list X $early]]
+    foreach item [dict get $term positive] {
+      move_pin [netlist_pin $item] $early
     }
   }
-  if { [llength $open_loads] > 0 } {
-    set open_cause [new_net ${prefix}_open_cause]
-    new_cell and2b_1 ${prefix}_open_cause_and [list A_N $page_close B [lindex $cause_nets 0] X $open_cause]
-    foreach load $open_loads {
-      move_pin $load $open_cause
-      incr moved
+  if { [llength [dict get $term negative]] > 0 } {
+    set early_low [new_net ${prefix}_pages_or_pool_low_n]
+    new_cell a31oi_2 ${prefix}_pages_or_pool_low_n_gate [concat $connections [list Y $early_low]]
+    foreach item [dict get $term negative] {
+      move_pin [netlist_pin $item] $early_low
     }
   }
-  puts "eco: lane $lane, $moved loads moved to the early close, scan chain entered ahead of [$neighbour getName]"
+  puts "eco: lane $lane, term at [$gate getName], scan chain entered ahead of [$neighbour getName]"
 }
 
 place_new_cells
