@@ -10,8 +10,9 @@ set ::eco_anchor ""
 set ::eco_site ""
 set ::eco_cell_sites [dict create]
 
-# A register by its RTL name. The netlist escapes the brackets and appends the flop's type.
-proc find_register {name} {
+# A register by its RTL name, with the copies that repair cloned. The netlist escapes the brackets and appends the
+# flop's type.
+proc find_registers {name} {
   set pattern "[string map {[ \\\\\\[ ] \\\\\\]} $name]\$_*"
   set found [list]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -19,6 +20,11 @@ proc find_register {name} {
       lappend found $inst
     }
   }
+  return $found
+}
+
+proc find_register {name} {
+  set found [find_registers $name]
   if { [llength $found] != 1 } {
     error "eco: register $name matches [llength $found] instances"
   }
