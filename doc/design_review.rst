@@ -209,7 +209,8 @@ specification (or the reason for none), and the test or run that covers it. Benc
      - high
      - Each ECO is the smallest netlist difference against the frozen netlist, placed in free sites kept beside the
        allocator, each well pipe and each pulse-width quantizer.
-     - the revisions' cells_added and cells_moved goals; signoff's equivalence check against the patched RTL
+     - the revisions' cells_added and cells_moved goals; signoff's equivalence check against the patched RTL; the
+       free sites that ``flow/eco_sites.tcl`` keeps on the A4 placement (run record ECO revisions)
    * - R30
      - With one gate and one tap for each unit, the drainer's gate feeds 1,922 registers over 1.4 mm of the hub, so
        its tree needs five levels and sets the insertion delay (4.53 to 4.76 ns at ss against 3.5).

@@ -1,10 +1,11 @@
 ECO revisions
 =============
 
-Both ECOs were taken through their patches, their benches and their netlist scripts. The frozen routed database does
-not exist yet, so the scripts ran on the first full pass's database (A3 at 34%, ``6_final.odb``) as a stand-in, and
-the figures below are those of that database. Its route does not close, so only the logic, the frozen parts, the
-cell counts and the timing of the new logic say something about the ECOs. Everything ran on three threads.
+Both ECOs were taken through their patches, their benches and their netlist scripts. The scripts first ran on the
+first full pass's database (A3 at 34%) as a stand-in, and then on the lanes-west database of run K7_30 (A4 at 30%,
+ten detailed-route rounds), which is the best routed database so far. Neither route is clean, and K7_30 ends with
+1,026 router violations of its own, so the router figures below say only what the ECOs add. The benches and the
+stand-in runs used three threads, the runs on K7_30 two.
 
 Benches
 -------
@@ -34,8 +35,203 @@ the case expects 32``) and one of 200 (``1828 packets of cause 1 below 64 record
 In ``host_stall`` the pool fell to 11 free pages and 258 segments closed early, and ``envelope`` closed 3,921 early.
 The workload never went below 58 free pages, so no segment closed early there.
 
+Lanes-west database
+-------------------
+
+Both scripts were run on K7_30's ``6_final.odb`` by ``make build/eco/layout/rap_ecoN/.../6_1_fill.odb
+ECO_START_ODB=...`` and ``make eco-layout-rap_ecoN``, and each revision was judged by ``signoff run
+signoff/rap_ecoN.toml -D frozen=... --only design,bench,equiv,frozen,goals,structure,placement,parasitics,slack,rtl
+-j 2`` (``build/signoff/eco1_k7`` and ``eco2_k7``). The frozen figures are those of K7_30's own sign-off run.
+
+Routing the ECO's nets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stand-in's route step did not carry over. On K7_30 the detailed router stopped at once:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2629.82, 1301.33) end=(2630.74, 1300.5), layer met4 on net clock_read_port_32_net
+
+The wire is not diagonal. Where a path turns at a point that carries an extension, the router's reader pairs the
+start of one segment with the end of the next. 862 nets of K7_30 have such a turn. With those nets routed again, the
+router read the database, but it then routed the whole die afresh from the new global route, and its first round
+ended with 629,485 violations, against 49,374 after the first round of K7_30's own route:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 629485.
+   Short            78140      1 275964      7  82818      5  30141
+
+The ECO's nets are therefore routed in a copy of the database in which every other routed net is a special net of the
+same shapes (``eco/held_routes.py``, ``eco/route_held.tcl``). Both routers leave special nets alone and take them as
+obstacles, so only the new nets and those whose pins changed are routed, in eight rounds. The routed wires come back
+into the ECO's own database as encoder calls. Reading the routed DEF back whole was tried first and left 26,373 nets
+open, because OpenROAD's DEF reader keeps the upper layer after a via that a path takes downwards. The other wires of
+K7_30 are not touched, the turns with an extension included.
+
+ECO 1
+~~~~~
+
+The stand-in script joined the early close with the update's new fill, taken from the D pins of
+``bypass_newer_word[21:19]``, and fed the joined flag to every load of the end-of-read flag. On K7_30 the new fill
+reaches those pins 8.30 to 10.02 ns into the cycle at ss (lanes 0, 2 and 3, from K7_30's extracted parasitics), while
+the end-of-read flag leaves its register at 5.29 ns and the close's own inputs arrive at 6.99 to 7.40 ns. The flag
+goes on through the stall logic to the switch's clock gate, whose frozen slack is already -1.219 ns, so the joint
+would have put 3 ns or more on paths that already miss, as it did on the stand-in.
+
+The close already has the eight-page term ``open && fill == 6 && pages == 7``, formed from factors of the bypassed
+word in one gate of each lane. ``eco/close_term.py`` finds that gate in the netlist by simulating the gates on random
+words, and names the pins through which the pages bits enter it. Those pins move to ``pages == 7 || pool_low`` from an
+``a31o_2`` (and its ``a31oi_2`` complement where a pages factor enters inverted), whose inputs are the pages bits at
+the bypass mux. So the close cause, the replay buffer and every other load stay as they were, and the only new gate
+sits on the pages bits, which reach the term ahead of the fill bits. Each lane keeps its own copy of ``pool_low``
+beside the term, on the allocator's clock root and in the nearest scan chain of that root.
+
+============  ============  =================  ====================================  =======================
+lane          term gate     pins moved         slack through the gate, frozen (ss)   inverted pins moved
+============  ============  =================  ====================================  =======================
+0             ``nand3_1``   B                  -0.825 ns                             C of the ``nor3`` at A
+1             ``nand4_1``   A                  +0.599 ns                             -
+2             ``nand4_1``   C, D               -0.533 ns                             -
+3             ``nand4_1``   B, D               -1.001 ns                             -
+============  ============  =================  ====================================  =======================
+
+The slacks are from our own timing of K7_30 with its sign-off parasitics, and every one of those paths ends at the
+switch's clock gate. In lane 1 the pages factor was a ``nor3`` of its own, which then drove nothing and was removed.
+The script adds 15 cells: the comparison (2), and in each lane the register, a buffer halfway to it and the
+``a31o_2``, with the ``a31oi_2`` in lane 0. On the patched synthesis, where no gate forms the old term,
+``close_term.py`` stops with ``lane 0: 0 gates compute the eight-page term``.
+
 ECO 2
------
+~~~~~
+
+Two changes were needed on K7_30. Its synthesis keeps every register of the RTL, and so it keeps ``s1_entry``'s
+quantized bit, which always loads 0 and which the stand-in's synthesis had removed. The equivalence check takes each
+register as a free input, so the raw test, which took a new event in s1 as raw, differed from the patched RTL on all
+28 code registers:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 284 s
+           fail registers: 28 of 8754 registers' next states differ from the synthesised netlist: g_lane[0].u_well_pipe.s2_record[10], ...
+
+Where that register exists, the raw test is now the inverted quantized bit of the entry that the read stage takes
+(a ``mux2i_1`` on ``s1_valid`` in place of the ``or2b_1``).
+
+On K7_30 lane 2's truncated ``m1`` reaches ``s2_record[8]`` with 2.04 ns of slack at ss, since a placement buffer
+drives 375 fF of wire on its way. The stand-in's increment put a buffer and two ``and4`` ahead of the XOR of the top
+bits, and lane 2's ``s2_record[13]`` then missed setup by 0.412 ns (``[12]`` by 0.354 and ``[11]`` by 0.013 ns):
+
+.. code-block:: text
+
+     1  374.5936    2.8494    1.9466   13.0524 ^ place12214/X (sky130_fd_sc_hd__buf_2)
+     1    4.9964    0.4826    1.2729   14.3253 v _34170_/Y (sky130_fd_sc_hd__a21oi_1)
+     4   69.6787    0.3068    0.6750   15.0003 v eco2_lane2_code1_buffer/X (sky130_fd_sc_hd__buf_2)
+     3   14.1302    0.1609    0.6159   15.6162 v eco2_lane2_low_four_and/X (sky130_fd_sc_hd__and4_1)
+     1   38.1587    0.3487    0.6781   16.2943 v eco2_lane2_carry6_and/X (sky130_fd_sc_hd__and4_1)
+     1    3.6393    0.1757    0.4025   16.6967 v eco2_lane2_sum6/X (sky130_fd_sc_hd__xor2_1)
+
+The script now times the truncated code at ``s2_record[13:7]`` when the start database has its parasitics beside it
+(``6_final.spef``). A code bit with less than 3 ns of slack is buffered by a ``buf_4`` and enters each carry last, in
+an ``and2`` beside the sum, so it passes two gates after its buffer. The other bits' products come first, the first
+four of them in one shared gate. On K7_30 only lane 2's ``m1`` qualifies (2.315 ns with the flow's parasitics), which
+costs three more cells, and lane 2's ``s2_record[13]`` meets setup by 0.415 ns.
+
+Results
+~~~~~~~
+
+Both revisions pass design, bench (all twelve runs), structure, placement, frozen, equivalence and rtl, and goals
+but for the die area of the outline, which both keep from K7_30. The frozen check finds no change to the clock tree
+but ECO 1's four new sinks, none to the pins, their order, the outline or met5, and no moved cell:
+
+.. code-block:: text
+
+   rap_eco1  PASS  equiv   6 of 6 items passed   cells_added 15, cells_moved 0, cells_removed 1, nets_rerouted 56
+   rap_eco2  PASS  equiv   6 of 6 items passed   cells_added 175, cells_moved 0, cells_removed 0, nets_rerouted 311
+
+=====================================  ================  ================  ================
+figure                                 K7_30             ``rap_eco1``      ``rap_eco2``
+=====================================  ================  ================  ================
+cells added, removed                   -                 15, 1             175, 0
+cells moved, resized                   -                 0, 0              0, 0
+nets rerouted                          -                 56                311
+router violations on the ECO's nets    -                 73                526
+setup WNS, ss (endpoints that miss)    -1.884 ns (4)     -1.885 ns (4)     -1.884 ns (4)
+setup WNS, tt and ff                   +3.125, +3.916    +3.125, +3.916    +3.124, +3.916
+setup at the switch's clock gate, ss   -1.219 ns         -1.242 ns         -1.226 ns
+setup at lane 2's clock gate, ss       -0.247 ns         -0.247 ns         -0.275 ns
+worst rounded code, ss                 -                 -                 +0.415 ns
+hold WNS, ss                           -0.177 ns (9)     -0.177 ns (9)     -0.177 ns (9)
+hold WNS, tt                           -0.208 ns (20)    -0.208 ns (20)    -0.208 ns (20)
+hold WNS, ff                           -0.139 ns (22)    -0.139 ns (22)    -0.139 ns (22)
+removal WNS, tt                        -0.012 ns (1)     -0.012 ns (1)     -0.012 ns (1)
+setup WNS, shift mode, ss              +0.846 ns         +0.833 ns         +0.842 ns
+=====================================  ================  ================  ================
+
+No endpoint misses setup, hold or removal in either revision that K7_30 does not miss, at any corner or in either
+mode. Three of K7_30's own misses are deeper, all on paths that the ECOs do not touch. Lane 3's pair signal on the
+path to the switch's clock gate carries 0.93 fF more in ECO 1 (50.22 against 49.29 fF), where the held copy routed
+lane 1's new ``pool_low`` wire beside it with 1.34 fF of coupling, which costs 23 ps. In ECO 2 lane 2's clock gate
+enable (``ing2_valid`` through a ``nand4_1``) gains 0.7 fF and 28 ps. The router violations are those that the
+held copy's route ends with after eight rounds (55 shorts and 18 spacing in ECO 1, 418 and 108 in ECO 2), every one
+on an ECO net. K7_30's own 1,026 are not counted again.
+
+Free sites for the ECOs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_sites.tcl`` keeps sites for about 60 cells beside the allocator, each lane's update and each pulse-width
+quantizer (design review R29). It runs after global placement, as the hook ahead of the resizer, and places a box of
+six rows at the centroid of each group's registers: all of the allocator's, the update stage's (``s3_*``, the bypass
+words and the read word) for ECO 1, and the quantizer's output ``s2_record[13:7]`` for ECO 2, since the quantizer has
+no register of its own. A box that would meet a macro, its halo, a blockage or another box moves outwards in steps
+of half its width and two rows. The boxes are held by fixed ``fill`` cells, because a placement blockage over the
+taps inside it fails the placement check, and the box list stays in the block's property ``eco_sites``. Every
+later legalization takes fixed cells as obstacles, so the boxes should stay free until an ECO's ``remove_fillers``
+frees them with the rest of the fill, but only the first legalization was run here. ``place_new_cells`` then starts
+each new cell of a group at the nearest point of that group's box.
+
+The width comes from the design's own cells: logic cells average 4.85 sites, so 60 of them with a quarter more for
+the spread of widths and the taps in the box take 61 sites in each of six rows (28.1 x 16.32 um, 366 sites). The
+script ran on a copy of K5_30's ``3_place.odb`` (A4 at 30%, the placement that K7_30 was routed from), followed by
+the detailed placement of the flow:
+
+========================  =================  ========================  ============
+group                     box (um)           from the centroid (um)    sites held
+========================  =================  ========================  ============
+allocator                 1078.7, 633.8      2.5                       359
+lane 0 update             410.3, 786.1       1.2                       360
+lane 0 pulse quantizer    305.9, 748.0       0.3                       360
+lane 1 update             452.6, 538.6       0.6                       357
+lane 1 pulse quantizer    280.6, 573.9       0.8                       360
+lane 2 update             983.5, 952.0       0.6                       360
+lane 2 pulse quantizer    852.8, 829.6       27.6                      296
+lane 3 update             965.5, 359.0       0.6                       357
+lane 3 pulse quantizer    727.3, 584.8       0.6                       360
+========================  =================  ========================  ============
+
+The sites held are those of the box less the taps in it. Lane 2's quantizer box had to move 27.6 um to clear an
+obstacle, and holds fewer. The placement check passed, no cell but taps overlapped a box, and the legalizer moved 587 cells by 6.0 um
+on average and 18.2 um at most, which raised the wire length estimate by 1.2% (2,153,913 to 2,180,243 um). The flow
+does not run the script yet. It needs this line in the placement settings of ``flow/config.mk``, and
+``flow/eco_sites.tcl`` in the inputs of the place stage's key in ``flow/flow.mk``:
+
+.. code-block:: make
+
+   export PRE_RESIZE_TCL = $(FLOW_DIR)/eco_sites.tcl
+
+K7_30 has no kept sites, so the ECO scripts placed their cells at their anchors there. With the box list of K5_30's
+placement given to ECO 1 on K7_30 in a placement-only run, 11 of its 15 cells started in their boxes, the four
+halfway buffers being the others.
+
+Stand-in database
+-----------------
+
+These runs were made before the lanes-west database existed, on the first full pass's ``6_final.odb``, with the
+scripts as they were then. ECO 1's script of these runs joined the early close with the update's new fill, and the
+section Lanes-west database gives why that misses and the script that replaced it.
+
+ECO 2
+~~~~~
 
 The script adds 43 cells in each lane: the round bit and the top code of both sources of the read stage (ten cells
 each), a buffer of ``s1_valid``, the two source muxes, the raw-entry gate and the increment enable, four buffers of
@@ -90,7 +286,7 @@ registers and eight mask pins as the frozen database does (``u_link_port.write_d
 no other difference. Structure, placement, design and bench pass.
 
 ECO 1
------
+~~~~~
 
 ECO 1 first let the early close carry a cause of its own (3). The close cause and the close path are shared in the
 netlist, so the patch keeps cause 1 and the host tells an early close by its count, which leaves the change to the
@@ -141,7 +337,7 @@ hold WNS, ss                        -0.306 ns   -0.308 ns   -0.308 ns     -0.309
 placement, design and bench. The rtl check fails on the frozen database's own two registers and eight mask pins.
 
 Detailed route
---------------
+~~~~~~~~~~~~~~
 
 =====================  ================  ==========  ==========
 router violations      frozen route      round 0     round 1
@@ -158,7 +354,9 @@ default is one round after the first. The increases of 1,749 and 592 violations 
 What was not run
 ----------------
 
-The routing, antenna, DRC, LVS, clocks, electrical, power and IR checks, gatesim, coverage and mutants were not run
-on either revision, and neither was ``make signoff``. ``make scan-sim`` was not run on ECO 1's database, whose four
-new registers lengthen four scan chains. Each revision's timing is that of the stand-in database, whose own route
-and timing are not closed.
+The routing, antenna, DRC, LVS, clocks, electrical, power and IR checks, gatesim, coverage and mutants were not run on
+either revision, on either database, and neither was ``make signoff``. The router's count in the held copy says that
+the ECOs' nets end with shorts (55 for ECO 1 and 418 for ECO 2, on top of K7_30's
+own), so LVS would fail on them; they have not been traced further. ``make scan-sim`` was not run on ECO 1's
+database, whose four new registers each lengthen a scan chain ahead of a link-port flop. The kept sites were tried
+on a placement copy only, and no revision has yet been placed in them.

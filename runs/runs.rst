@@ -46,6 +46,8 @@ A4 channels capped 30%         global route     +0.061 ns*  0.00 ns    +0.095 ns
 A4 met1/met2 0.35  30%         route stopped    +0.061 ns*  0.00 ns    +0.095 ns  1,125       -        565,607
 A4 ten rounds      30%         GDS, 10 rounds   -1.884 ns   -3.93 ns   -0.139 ns  1,125       2,468    545,732
 A4 clones, enables 30%         global route     -0.196 ns   -13.61 ns  -0.223 ns  1,037       -        566,075
+ECO 1 on A4        30%         GDS, 8 rounds    -1.885 ns   -3.96 ns   -0.139 ns  -           -        545,949
+ECO 2 on A4        30%         GDS, 8 rounds    -1.884 ns   -3.96 ns   -0.139 ns  -           -        547,320
 =================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage. The rows from "channels open" on carry the second stitching
@@ -68,6 +70,8 @@ Records:
 - Clock structure: the trunk, taps and local trees against the stock tree on the lanes-west placement at 36%, and
   three attempts at the skew and insertion targets on the 30% placement: the structure as it was, read capture on
   the read data path, and cloned root gates with parallel arms, which meets both.
-- ECO revisions: both ECOs as patches, benches and netlist scripts, tried on the first full pass's database.
+- ECO revisions: both ECOs as patches, benches and netlist scripts, on the first full pass's database and on the
+  lanes-west database K7_30, the route of the ECOs' nets with the frozen routes held, ECO 1's early close at the
+  close's own term, and the free sites that the placement can keep for ECOs.
 - Routing trials: the spread placement, the SRAM obstructions, the designed tree, the placer's routability mode,
   the capped channels and the global router's met1 and met2 capacity on A4 at 30%.
