@@ -156,6 +156,7 @@ cells added, removed                   -                 15, 1             175, 
 cells moved, resized                   -                 0, 0              0, 0
 nets rerouted                          -                 56                311
 router violations on the ECO's nets    -                 73                526
+routing markers, nets shorted          2,548, 106        2,615, 133        2,933, 297
 setup WNS, ss (endpoints that miss)    -1.884 ns (4)     -1.885 ns (4)     -1.884 ns (4)
 setup WNS, tt and ff                   +3.125, +3.916    +3.125, +3.916    +3.124, +3.916
 setup at the switch's clock gate, ss   -1.219 ns         -1.242 ns         -1.226 ns
@@ -174,7 +175,19 @@ path to the switch's clock gate carries 0.93 fF more in ECO 1 (50.22 against 49.
 lane 1's new ``pool_low`` wire beside it with 1.34 fF of coupling, which costs 23 ps. In ECO 2 lane 2's clock gate
 enable (``ing2_valid`` through a ``nand4_1``) gains 0.7 fF and 28 ps. The router violations are those that the
 held copy's route ends with after eight rounds (55 shorts and 18 spacing in ECO 1, 418 and 108 in ECO 2), every one
-on an ECO net. K7_30's own 1,026 are not counted again.
+on an ECO net. K7_30's own 1,026 are not counted again. ``signoff``'s routing check, run on its own on each
+revision (``build/signoff/eco1_k7_routing`` and ``eco2_k7_routing``), finds no open net in either, and 67 and 385
+markers more than on K7_30, nearly all of them met1 and met2 shorts where the new wires cross K7_30's own crowded
+channels:
+
+.. code-block:: text
+
+   rap_eco1  fail shorts: 133 shorts: _05988_ to eco1_lane1_pool_low on met1 at 538.200 566.610 um, ...
+   rap_eco2  fail shorts: 297 shorts: eco2_lane1_new_round to net19820 on met1 at 204.010 569.330 um, ...
+
+``make scan-sim NETLIST=...`` passes on both revisions' netlists: every chain shifts its bits through in order, with
+8,752 flops in ECO 1, whose four copies of ``pool_low`` lengthen chains 1 and 2 by two flops each (to 1,242 and
+1,244), and 8,748 in ECO 2.
 
 Free sites for the ECOs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,9 +367,7 @@ default is one round after the first. The increases of 1,749 and 592 violations 
 What was not run
 ----------------
 
-The routing, antenna, DRC, LVS, clocks, electrical, power and IR checks, gatesim, coverage and mutants were not run on
-either revision, on either database, and neither was ``make signoff``. The router's count in the held copy says that
-the ECOs' nets end with shorts (55 for ECO 1 and 418 for ECO 2, on top of K7_30's
-own), so LVS would fail on them; they have not been traced further. ``make scan-sim`` was not run on ECO 1's
-database, whose four new registers each lengthen a scan chain ahead of a link-port flop. The kept sites were tried
-on a placement copy only, and no revision has yet been placed in them.
+The antenna, DRC, LVS, clocks, electrical, power and IR checks, gatesim, coverage and mutants were not run on either
+revision, on either database, and neither was ``make signoff``. The routing check ran on K7_30's revisions only. Its
+27 and 191 new shorts would fail LVS, and their cause has not been traced beyond the crowded channels that the new
+wires cross. The kept sites were tried on a placement copy only, and no revision has yet been placed in them.

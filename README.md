@@ -49,7 +49,7 @@ written in the commit.
 | idle power | at most 15% of sustained | 13.55% at tt with the extracted parasitics (SRAM loads an estimate) | `make idle-power` |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; mutants 28 of 30 and 15 of 20 | `signoff` coverage, mutants |
 | netlist against RTL | every register | passes on the routed netlist, and so do the equivalence and structure checks | `signoff` rtl, equiv, structure |
-| both revisions | ECO 1 and ECO 2 signed off | open: both made as patches and netlist ECOs on `K7_30`'s database (A4 at 30%, not clean): benches pass, each netlist is proved equal to its patched RTL, the frozen parts are unchanged, and no endpoint misses that `K7_30` does not (setup -1.885 and -1.884 ns at ss on its own 4 endpoints); three of its own misses are 7 to 28 ps deeper, and the route of the ECOs' nets ends with 55 and 418 shorts | run record ECO revisions |
+| both revisions | ECO 1 and ECO 2 signed off | open: both made as patches and netlist ECOs on `K7_30`'s database (A4 at 30%, not clean): benches pass, each netlist is proved equal to its patched RTL, the frozen parts are unchanged, and no endpoint misses that `K7_30` does not (setup -1.885 and -1.884 ns at ss on its own 4 endpoints); three of its own misses are 7 to 28 ps deeper, and the routing check finds 27 and 191 more shorted nets than on `K7_30` (106) | run record ECO revisions |
 
 The design is flat, so timing needs no separate flat analysis across a hierarchy.
 
