@@ -508,7 +508,13 @@ Every channel under 90 um carries a soft placement blockage, so it holds wires a
 lanes, the strips at the east edge and the 20 um gap between banks 2 and 3. Each macro is moved by up to seven sites
 so that its side edges cut the global router's 6.9 um grid with at least 4.6 um free outside, where the routes to
 that edge's pins run. The placer's target density is 0.70, with its routability mode on, and the global router
-counts 65% of the met1 tracks, 75% of met2 and 90% of met3 and met4. With these, the global route at 30% overflows by
-1,125, mostly where the band between the bank rows meets the hub channel, against 5,405 for the first route at that
-outline (run record Routing trials).
+counts 65% of the met1 tracks, 75% of met2 and 90% of met3 and met4. With these and the cloned-gate clock tree, the
+global route overflows by 1,037 at 30%, where the band between the bank rows meets the hub channel, and by 127, 89
+and 104 at 27%, 25% and 23%, only along the pin edges of the south row. The outline is 25% (2,803.24 x 1,400.80 um),
+whose hub channel and band are 99 um and 46 um wider than at 30% (run record Routing trials).
+
+A turned SRAM's met4 pins cross its side edges as stubs of 1.06 x 0.38 um, across met4's direction. Beside each such
+edge a met4 blockage 1.5 um deep keeps the router from running met4 along the edge, open for 0.5 um above and below
+each pin, and the SRAM views' met3 obstruction is cut back from 0.62 um to 1.36 um inside those edges, where the
+GDS's own met3 begins, so that a via from met3 fits at each pin's end.
 

@@ -14,6 +14,21 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Supply pins of dont_touch cells
+# global_connect passes over dont_touch cells, so the tree stage's read-capture delay cells had no supply
+# pins joined (888 pins on A4 at 25%). They are joined here, on both paths through this stage.
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+
 # Nets named as an instance
 # The clock structure's own cells gave their output nets their own names until the tree stage was
 # corrected, and a netlist cannot hold a wire and an instance of one name, so Yosys could not read the

@@ -218,3 +218,26 @@ timing closed at global route with the least overflow.
 
 .. image:: img/m4_25_overflow.png
    :width: 100%
+
+Pins across the turned SRAMs' edges
+-----------------------------------
+
+``M4_25``'s first detailed route left 36,620, 17,744, 15,662, 3,022, 707, 593, 577, 560 and 558 violations in its
+first nine rounds, the last four rounds taking off almost nothing. 390 of the 558 were NS Metal on met4, all at
+seven x positions, each the side edge of a turned SRAM (x = 87.40, 484.69, 563.50, 960.79 for the lanes, 1,371.72,
+1,840.92 and 2,310.12 for the link table and banks 0 and 1), and 121 more were met4 spacing errors on the same
+edges. ``K5_30`` and ``K7_30`` had the same 394, which the router's report lists and the kit's deck counts as m4.1.
+A turned SRAM's met4 pins cross its side edge as stubs of 1.06 x 0.38 um, across met4's direction, and the
+router reached each one by a vertical met4 wire on the edge:
+
+.. code-block:: text
+
+   met4 pin  g_lane[1].u_lane_sram.u_macro/din0[6]   (483.84, 362.44) - (484.90, 362.82)
+   met4 wire                                         (484.69, 362.63) - (484.99, 365.65)
+   violation type: NS Metal   bbox = (484.6900, 362.6300) - (484.9000, 362.8200) on Layer met4
+
+A met4 blockage 1 um wide outside each such edge took the NS Metal markers from 415 to 1 after the first round,
+but the router then reached the pins by vias at their outer ends, whose met4 ran into the blockage and whose met3
+into the macro's own met3 obstruction 0.62 um inside the edge: 917 violations after nine rounds, 700 of them met3
+and met4 shorts at the same edges. The blockage is now open for 0.5 um above and below each pin, so that every pin
+keeps a straight exit and room for the via at its end, while a wire along the edge is still blocked.
