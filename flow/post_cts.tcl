@@ -133,6 +133,24 @@ foreach pin $::sram_clock_pins {
   set leaf [clock_cell ${name}_[incr ::clock_leaf_count] sky130_fd_sc_hd__clkbuf_16 $x $y [clock_output $head] [list $iterm]]
   lappend own_leaves [[output_net $leaf] getName]
   lappend macro_leaves [list $leaf $iterm]
+
+  # Repeaters toward the pin
+  # The pin can stand 500 to 1,000 um from the head, round its macro, and such a wire gave up to 1.2 ns of slew
+  # at ss at the pin. A clkbuf_8 every 350 um along the line to the pin keeps each stretch short.
+  set pin_box [$iterm getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set stretches [expr { int(ceil(double(abs($pin_x - $x) + abs($pin_y - $y)) / [to_dbu 350])) }]
+  set core [$block getCoreArea]
+  set core_box [list [$core xMin] [$core yMin] [expr { [$core xMax] - [to_dbu 10] }] [expr { [$core yMax] - [to_dbu 10] }]]
+  for { set step 1 } { $step < $stretches } { incr step } {
+    set along [expr { double($step) / $stretches }]
+    lassign [free_point [expr { round($x + ($pin_x - $x) * $along) }] [expr { round($y + ($pin_y - $y) * $along) }] \
+      $core_box [to_dbu 5]] repeater_x repeater_y
+    set repeater [clock_cell ${name}_[incr ::clock_leaf_count] sky130_fd_sc_hd__clkbuf_8 $repeater_x $repeater_y \
+      [$iterm getNet] [list $iterm]]
+    lappend own_leaves [[output_net $repeater] getName]
+  }
   puts [format "clock: %s/%s on a leaf of its own, the nearest leaf of its tree being %.0f um away" [$macro getName] \
     [[$iterm getMTerm] getName] [to_um $best_distance]]
 }
