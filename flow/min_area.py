@@ -2,7 +2,8 @@
 #
 # The detailed router leaves short met3 jogs between a via from met2 and a via to met4 (0.585 x 0.33 um, 0.19 um2
 # against the rule's 0.24) and never patches them. Each such island gets a rectangle of the same net, widened
-# along met3 until it has the area, as a special wire of that net, where its spacing to every other shape allows.
+# along met3 until it has the area, as a patch in that net's route, where its spacing to every other shape allows.
+# A special wire of the net would not do: the router's checker leaves special wires out of the area.
 
 import os
 import sys
@@ -14,6 +15,7 @@ LAYER = "met3"
 SPACING = 300
 TARGET = 245000
 BUCKET = 5000
+GRID = 5
 
 
 def via_boxes(shape, point, layer):
@@ -37,6 +39,25 @@ def wire_rects(wire, layer):
             elif shape.getTechLayer() == layer:
                 rects.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
     return rects
+
+
+def add_patch(net, layer, rect):
+    x = (rect[0] + rect[2]) // 2 // GRID * GRID
+    y = (rect[1] + rect[3]) // 2 // GRID * GRID
+    encoder = odb.dbWireEncoder()
+    encoder.append(net.getWire())
+    encoder.newPath(layer, "ROUTED")
+    encoder.addPoint(x, y)
+    encoder.addRect(rect[0] - x, rect[1] - y, rect[2] - x, rect[3] - y)
+    encoder.end()
+
+
+def floor_grid(value):
+    return value // GRID * GRID
+
+
+def ceil_grid(value):
+    return -(-value // GRID) * GRID
 
 
 def touching(a, b):
@@ -172,13 +193,11 @@ def main(path_in, path_out):
             x2 = max(r[2] for r in group)
             y2 = max(r[3] for r in group)
             need = -(-TARGET // (y2 - y1)) - (x2 - x1)
-            need += need % 10
-            # Both ends, then either one
+            # Both ends, then either one, on the manufacturing grid
             for left in (need // 2, 0, need):
-                patch = (x1 - left, y1, x2 + need - left, y2)
+                patch = (floor_grid(x1 - left), floor_grid(y1), ceil_grid(x2 + need - left), ceil_grid(y2))
                 if index.clear(patch, name):
-                    swire = odb.dbSWire_create(net, "ROUTED")
-                    odb.dbSBox_create(swire, layer, *patch, "NONE")
+                    add_patch(net, layer, patch)
                     index.add(patch, name)
                     patched += 1
                     break
