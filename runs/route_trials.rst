@@ -241,3 +241,60 @@ but the router then reached the pins by vias at their outer ends, whose met4 ran
 into the macro's own met3 obstruction 0.62 um inside the edge: 917 violations after nine rounds, 700 of them met3
 and met4 shorts at the same edges. The blockage is now open for 0.5 um above and below each pin, so that every pin
 keeps a straight exit and room for the via at its end, while a wire along the edge is still blocked.
+
+With the blockage opened in front of each pin, ``M4_25``'s third route (the tree stage of commit ``a4ddebb``, which
+gives distant leaf registers buffers of their own) left 36,524, 17,447, 15,813, 2,741, 531 and 278 violations in its
+first six rounds and 244 after sixteen, then rose to 327 by the thirtieth as the router's later rounds traded
+shorts for spacing. NS Metal fell from 390 to 84, and what is left (met3 spacing to the macro's own obstruction, met4
+NS Metal and shorts) still sits on the same edges. The SRAM views frame every macro with a met3 obstruction 0.62 um
+inside its edge, where the macros' GDS has no met3 closer than 1.36 um, so a via onto a pin's end had no room for its
+met3. The views now have that frame cut back to 1.36 um, and the floorplan, which copies them into its database, is
+keyed on them (``M6_25``, not finished at this writing).
+
+Sign-off of the 25% route (``M4_25``)
+-------------------------------------
+
+``M4_25`` ended with 327 router violations, so the hold stage passed it unchanged, and it went through the finish
+and a whole ``signoff`` run (``build/signoff/rap_m4``, six threads), built from the sources of commit ``a4ddebb``
+with ``flow/pre_grt.tcl`` of ``005322b``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rap (not signed off): 19 passed; failed: grid, ir, slack, clocks, record; open: routing, antenna, drc,
+   lvs, electrical, goals
+
+``slack`` and ``clocks`` failed only because their rows in ``signoff/pending`` had nothing left to list: every setup,
+hold, recovery and removal check passes at every corner in both modes, and so do port skew and clock pin slew.
+``grid`` and ``ir`` failed on 888 supply pins of the tree stage's 222 read-capture delay cells, which are dont_touch,
+so ``global_connect`` had passed over them. The hold stage now joins them on both of its paths.
+
+==============================  ==============================  ==============================
+figure                          ten rounds at 30% (``K7_30``)   25% (``M4_25``)
+==============================  ==============================  ==============================
+global-route overflow           1,125                           82
+router violations (own count)   1,026 after 10 rounds           327 after 30 rounds
+router markers (signoff)        2,548                           1,457 (1,192 met3 area)
+DRC markers (KLayout deck)      2,468                           1,386 (1,192 m3.6, 178 m4.1,
+                                                                16 m4.2)
+LVS shorts                      35                              5 (at lane SRAM pin edges)
+antenna nets                    717                             631 (no repair: route not clean)
+setup WNS, ss / tt / ff         -1.884 / +3.125 / +3.916 ns     +0.139 / +3.188 / +4.104 ns
+hold WNS, ss / tt / ff          -0.177 / -0.208 / -0.139 ns     +0.372 / +0.132 / +0.077 ns
+removal, worst (shift, ff)      -0.012 ns (tt)                  +0.009 ns
+port skew, ss                   0.763 ns (3 registers)          0.191 ns (none over)
+clock pin slew, tt              714 ps (252 pins)               122 ps (none over)
+clk skew / insertion, ss        2.000 / 5.673 ns                0.657 / 3.700 ns
+clk skew / insertion, tt        1.181 / 3.268 ns                0.444 / 2.172 ns
+clk skew / insertion, ff        0.847 / 2.269 ns                0.362 / 1.553 ns
+slew over 0.75 ns at ss         1,274 pins                      288 pins
+power, workload, tt             164.1 mW                        165.8 mW
+cell area without fill          545,732 um2                     559,880 um2
+==============================  ==============================  ==============================
+
+The skew and insertion figures are ``scripts/check_clock_tree.tcl`` on the final database with its SPEF, one corner a
+session. At ss both are set by bank 3's read clock (3.700 ns against registers from 3.043 ns), whose leaf of its own
+stood beside its tree's head, 530 um from the pin and round the macro: 0.30 pF of wire and 1.195 ns of slew at the
+pin, the worst of the 288 slew misses. Such leaves now get a clkbuf_8 every 350 um toward the pin. The 1,192 m3.6
+markers are met3 jogs between a via from met2 and a via to met4 (0.585 x 0.33 um, 0.19 um2 against 0.24), which the
+router neither counts nor patches; ``flow/min_area.py`` finds 1,193 of them in this database and patches 1,191 within
+spacing (two have no room). ``make scan-sim`` and ``make four-state`` pass on this netlist.

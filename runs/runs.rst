@@ -48,6 +48,10 @@ A4 ten rounds      30%         GDS, 10 rounds   -1.884 ns   -3.93 ns   -0.139 ns
 A4 clones, enables 30%         global route     -0.196 ns   -13.61 ns  -0.223 ns  1,037       -        566,075
 ECO 1 on A4        30%         GDS, 8 rounds    -1.885 ns   -3.96 ns   -0.139 ns  -           -        545,949
 ECO 2 on A4        30%         GDS, 8 rounds    -1.884 ns   -3.96 ns   -0.139 ns  -           -        547,320
+A4 grown, tree     27%         global route     -0.286 ns   -12.89 ns  +0.044 ns  127         -        570,926
+A4 grown, tree     25%         global route     +0.056 ns   0.00 ns    +0.100 ns  89          -        583,817
+A4 grown, tree     23%         global route     +0.068 ns   0.00 ns    +0.101 ns  104         -        582,728
+A4 25%, met4 open  25%         GDS, 30 rounds   +0.139 ns   0.00 ns    +0.077 ns  82          1,386    559,880
 =================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage. The rows from "channels open" on carry the second stitching
@@ -76,4 +80,6 @@ Records:
   lanes-west database K7_30, the route of the ECOs' nets with the frozen routes held, ECO 1's early close at the
   close's own term, and the free sites that the placement can keep for ECOs.
 - Routing trials: the spread placement, the SRAM obstructions, the designed tree, the placer's routability mode,
-  the capped channels and the global router's met1 and met2 capacity on A4 at 30%.
+  the capped channels and the global router's met1 and met2 capacity on A4 at 30%, the outline grown to 27%, 25%
+  and 23% with the cloned-gate tree, the met4 pins across the turned SRAMs' edges, and the sign-off of the 25%
+  route.

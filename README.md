@@ -5,19 +5,20 @@ sensor quadrant, 1,024 wells), quantizes each event into a 16-bit record, collec
 segments of up to 64 records in nine on-chip SRAMs, and sends each closed segment to the host link framer as a
 packet with a header and a CRC-32. It is written in SystemVerilog and built flat in sky130hd at 80 MHz.
 
-![Routed layout of arrangement A4 at 30% starting utilization](runs/img/layout.png)
+![Routed layout of arrangement A4 at 25% starting utilization](runs/img/layout.png)
 
 **Status: not signed off.** The RTL is frozen (below). The lanes-west floorplan (A4: lane SRAMs in the west, banks
-and link table in the east, the logic that joins them in a hub channel) has been taken to a GDS at 30% starting
-utilization and through a whole `signoff` run in both modes. The verdict is SIGNOFF OPEN (open: routing, antenna,
-drc, lvs, slack, clocks, electrical and the die-area goal): every miss stands in `signoff/pending` with its figure. The
-layout is not clean yet. With the placer's routability mode, soft blockages on every channel under 90 um and more
-met1 and met2 capacity for the global router, global routing overflows by 1,125 at 30% (5,405 for the first A4
-route), and the detailed route was stopped after its tenth round with 1,026 violations, so antennas, DRC and LVS
-follow from an unfinished route. The figures below come from run record Routing trials (database `K7_30`, built
-from the sources of commit `93851e2`, with the clock structure of that commit) unless another record is named. The
-clock structure now in the flow (cloned gates, read capture on the data path) meets its targets on the placement and
-is not yet routed (run record Clock structure).
+and link table in the east, the logic that joins them in a hub channel) has been taken to a GDS at 25% starting
+utilization and through a whole `signoff` run in both modes. On that database every setup, hold, recovery and removal
+check passes at every corner, and so do port skew and clock pin slew. The verdict is SIGNOFF FAIL: the grid and IR
+checks failed on supply pins that the flow had left unjoined (fixed in the flow since), and routing, antenna, DRC,
+LVS, electrical and the die-area goal are open, each in `signoff/pending` with its figure. The layout is not clean:
+global routing overflows by 82, and the detailed route ends with 327 violations, all at the pin edges of the turned
+SRAMs, plus 1,192 met3 jogs under the minimum area that the router does not count. The figures below come from run
+record Routing trials (database `M4_25`, built from the sources of commit `a4ddebb` with the global-route hook of
+`005322b`) unless another record is named. The flow now also cuts the SRAM views' met3 frame back to the macros' own
+metal, repeats the SRAM clock leaves and patches the met3 jogs; a run with those (`M6_25`) had not finished at this
+writing.
 
 ## RTL freeze
 
@@ -30,22 +31,22 @@ written in the commit.
 | synthesized standard cells | 36,302 (run record Constant registers) |
 | synthesized standard-cell area (before scan, taps, tree and repair) | 384,185 um2 (376,915 um2 before synthesis kept the constant registers) |
 | die outline at 46% starting utilization, 2:1 | 2,534.14 x 1,264.80 um (3,205,180 um2), core 2,484.46 x 1,215.84 um |
-| working outline (30%) | 2,704.34 x 1,354.56 um, core 2,654.66 x 1,305.60 um (the first full pass ran at 34%, 2,643.16 x 1,319.20 um, on the netlist before the constant registers were kept) |
+| working outline (25%) | 2,803.24 x 1,400.80 um, core 2,753.56 x 1,351.84 um (the first full pass ran at 34%, 2,643.16 x 1,319.20 um, on the netlist before the constant registers were kept; K7_30 at 30%, 2,704.34 x 1,354.56 um) |
 
 ## Targets
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 80 MHz (12.5 ns) | open: setup WNS -1.884 ns at ss on 4 of 24,566 endpoints (TNS -3.93 ns), root gate enables (lane 3's completion queue to the drainer's gate); +3.125 ns at tt and +3.916 ns at ff (extracted, 5% derates, 0.4 ns uncertainty; SRAM timing an estimate) | run record Routing trials |
-| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes timed by `signoff`; shift setup +0.846 ns at ss; open: removal -0.012 ns at tt on one census register | run record Routing trials |
-| hold | ss and ff, 50 ps uncertainty | open: -0.177 ns at ss, -0.208 ns at tt and -0.139 ns at ff, on 9 to 22 endpoints (scan inputs of the census snapshot, the drainer's read address); the hold stage adds its delay cells only on a route that ends clean | run record Routing trials |
+| core clock | 80 MHz (12.5 ns) | met: setup WNS +0.139 ns at ss (lane 0's well pipe to the switch's clock gate), +3.188 ns at tt and +4.104 ns at ff (extracted, 5% derates, 0.4 ns uncertainty; SRAM timing an estimate) | run record Routing trials |
+| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes timed by `signoff` and met; shift setup +4.241 ns at ss, removal +0.009 ns at ff | run record Routing trials |
+| hold | ss and ff, 50 ps uncertainty | met: +0.372 ns at ss, +0.132 ns at tt and +0.077 ns at ff (functional mode), after the repair at global route (the hold stage edits only a route that ends clean, so it passed this one unchanged) | run record Routing trials |
 | sustained rate | 3 events per 4 cycles on every lane | 750 per 1,000 cycles on the slowest lane, in RTL, and the bench passes on the synthesized and the routed netlist from every start (`signoff` gatesim, 24 of 24) | bench `test=workload` |
-| cells | about 35,000 | 36,302 synthesized with `CQ_DEPTH` = 25 (384,185 um2); 44,735 placed cells (545,732 um2 without fill, 44.2% of the free core) after the route at 30% | run records Constant registers, Routing trials |
-| outline | 2:1 at 46% starting utilization | open: no lanes-west arrangement passes its cut table at 46%; the working outline is 30% (2,704.34 x 1,354.56 um, 3,663,191 um2, aspect 1.996) against the die-area goal of 3,190,000 um2, where global route overflows by 1,125 | run records Lanes-west floorplan, Routing trials |
-| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; open: port skew 0.763 ns at ss on 3 of 442 port registers, against 0.5 | `signoff` clocks |
+| cells | about 35,000 | 36,302 synthesized with `CQ_DEPTH` = 25 (384,185 um2); 45,669 placed cells (559,880 um2 without fill) after the route at 25% | run records Constant registers, Routing trials |
+| outline | 2:1 at 46% starting utilization | open: no lanes-west arrangement passes its cut table at 46%; the working outline is 25% (2,803.24 x 1,400.80 um, 3,926,779 um2, aspect 2.001) against the die-area goal of 3,190,000 um2, the smallest of 27%, 25% and 23% whose timing closed at global route (overflow 82 to 127) | run records Lanes-west floorplan, Routing trials |
+| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew 0.191 ns at ss, within 0.5 | `signoff` clocks |
 | layers | signals met1 to met4, grid met4 and met5 | as set, and held by `scripts/check_floorplan.tcl` in CI | CI |
-| static IR drop | 3% per rail, SRAMs at 6 mW | 0.50% (9.1 mV) at the workload's power (164.1 mW) | `signoff` ir |
-| clock skew, insertion | 0.6 ns, 3.5 ns | open on the routed database (one gate and tap per unit): 2.000 ns skew and 5.673 ns insertion at ss (1.181 and 3.268 ns at tt, 0.847 and 2.269 ns at ff), read capture -0.024 ns at ff; the structure now in the flow gives 0.579 and 3.331 ns at ss, 0.364 and 1.921 ns at tt and 0.258 and 1.323 ns at ff on the placement, with read capture met, not yet routed | `make clock-check`; run record Clock structure |
+| static IR drop | 3% per rail, SRAMs at 6 mW | open: not computed on `M4_25`, whose 222 read-capture delay cells had no supply net (0.50% on `K7_30`); power 165.8 mW at tt on the workload | `signoff` ir, power |
+| clock skew, insertion | 0.6 ns, 3.5 ns | open at ss: 0.657 ns and 3.700 ns, both set by bank 3's read clock at the end of a 530 um leaf wire; met at tt (0.444 and 2.172 ns) and ff (0.362 and 1.553 ns), with read capture met at every corner; clock pin slew 122 ps at tt (at most 150) | `make clock-check` script on `M4_25`; run record Routing trials |
 | idle power | at most 15% of sustained | 13.55% at tt with the extracted parasitics (SRAM loads an estimate) | `make idle-power` |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; mutants 28 of 30 and 15 of 20 | `signoff` coverage, mutants |
 | netlist against RTL | every register | passes on the routed netlist, and so do the equivalence and structure checks | `signoff` rtl, equiv, structure |
@@ -53,12 +54,13 @@ written in the commit.
 
 The design is flat, so timing needs no separate flat analysis across a hierarchy.
 
-Every miss stands in `signoff/pending` with its figure. The main open work is a route that ends clean: what is left
-of the global route's overflow sits where the band between the bank rows meets the hub, and a route bounded at 30
-rounds still had 720 violations after fourteen. Then come the antenna repair and the hold stage on that route, the
-clock structure now in the flow routed, and the two ECO revisions on the final database, whose own route leaves
-shorts on the ECOs' nets. The hand-off views are built by `make views` from any final database
-(Read assembly and kinetic packer: integration notes).
+Every miss stands in `signoff/pending` with its figure. The main open work is a route that ends clean. What is
+left sits at the pin edges of the turned SRAMs, where the macros' met4 pins cross the edge across met4's direction,
+and in met3 jogs under the minimum area that the router leaves; the flow now has a fix for each that a full run has
+not yet confirmed. Then come the antenna repair on that route, the clock skew and insertion at ss (bank 3's read
+clock), the grid and IR checks, and the two ECO revisions on the final database, whose own route leaves shorts on the
+ECOs' nets. The hand-off views are built by `make views` from any final database (Read assembly and kinetic packer:
+integration notes).
 
 ## Layout of the repository
 
