@@ -297,4 +297,8 @@ stood beside its tree's head, 530 um from the pin and round the macro: 0.30 pF o
 pin, the worst of the 288 slew misses. Such leaves now get a clkbuf_8 every 350 um toward the pin. The 1,192 m3.6
 markers are met3 jogs between a via from met2 and a via to met4 (0.585 x 0.33 um, 0.19 um2 against 0.24), which the
 router neither counts nor patches; ``flow/min_area.py`` finds 1,193 of them in this database and patches 1,191 within
-spacing (two have no room). ``make scan-sim`` and ``make four-state`` pass on this netlist.
+spacing (two have no room); ``signoff``'s routing check on that patched copy counts 1 met3 area marker where it
+counted 1,192, and the same spacing and short markers as before. ``make scan-sim`` and ``make four-state`` pass on
+this netlist, and ``make idle-power`` passes at 14.93% (idle cells 11.66 mW against 78.14 mW sustained, at tt with
+the extracted parasitics), 0.07 points under the limit and 1.38 over ``K7_30``'s, the cost of the cloned gates'
+and split leaves' clock buffers that run in idle too.

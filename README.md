@@ -47,7 +47,7 @@ written in the commit.
 | layers | signals met1 to met4, grid met4 and met5 | as set, and held by `scripts/check_floorplan.tcl` in CI | CI |
 | static IR drop | 3% per rail, SRAMs at 6 mW | open: not computed on `M4_25`, whose 222 read-capture delay cells had no supply net (0.50% on `K7_30`); power 165.8 mW at tt on the workload | `signoff` ir, power |
 | clock skew, insertion | 0.6 ns, 3.5 ns | open at ss: 0.657 ns and 3.700 ns, both set by bank 3's read clock at the end of a 530 um leaf wire; met at tt (0.444 and 2.172 ns) and ff (0.362 and 1.553 ns), with read capture met at every corner; clock pin slew 122 ps at tt (at most 150) | `make clock-check` script on `M4_25`; run record Routing trials |
-| idle power | at most 15% of sustained | 13.55% at tt with the extracted parasitics (SRAM loads an estimate) | `make idle-power` |
+| idle power | at most 15% of sustained | 14.93% at tt on `M4_25` with its extracted parasitics (idle cells 11.66 mW against 78.14 mW sustained; SRAM loads an estimate), 0.07 points under the limit (13.55% on `K7_30`) | `make idle-power` |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; mutants 28 of 30 and 15 of 20 | `signoff` coverage, mutants |
 | netlist against RTL | every register | passes on the routed netlist, and so do the equivalence and structure checks | `signoff` rtl, equiv, structure |
 | both revisions | ECO 1 and ECO 2 signed off | open: both made as patches and netlist ECOs on `K7_30`'s database (A4 at 30%, not clean): benches pass, each netlist is proved equal to its patched RTL, the frozen parts are unchanged, and no endpoint misses that `K7_30` does not (setup -1.885 and -1.884 ns at ss on its own 4 endpoints); three of its own misses are 7 to 28 ps deeper, and the routing check finds 27 and 191 more shorted nets than on `K7_30` (106) | run record ECO revisions |
