@@ -57,7 +57,7 @@ endef
 # Their met3 obstruction frames the macro 0.62 um inside its edge, where the GDS has no met3 closer than
 # 1.36 um to the edges that carry the met4 pins. The frame left no room for the met3 of a via onto those pins
 # (met3 spacing errors at every turned SRAM), so met3 obstructions are cut back to 1.36 um from those edges.
-# The floorplan copies the views into its database, so its key holds them.
+# Synthesis writes the views into its database, which every later stage reads, so its key holds them.
 flow-views: $(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m).lef $(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib)
 
 $(FLOW_BUILD)/views/%.lef: $(SRAM_DIR)/lef/%.lef flow/flow.mk
@@ -90,7 +90,7 @@ SYNTH_COMMANDS = $(ORFS) WORK_HOME=$(abspath $(SYNTH_WORK)) do-yosys-canonicaliz
 		openroad -no_splash -exit flow/scan_replace.tcl,$(SYNTH_WORK)/scan_replace.log)
 
 synth: flow-views
-	$(call keyed_stage,synth,$(SYNTH_WORK)/synth.key,$(call stage_key,,$(RTL_LIST) $(FLOW_SDC) flow/synth.tcl scripts/check_registers.py flow/outline.tcl flow/scan_replace.tcl,Sources Constraints SRAM_macros Corners Synthesis,$(CQ_DEPTH) $(START_UTILIZATION)),$(SYNTH_COMMANDS))
+	$(call keyed_stage,synth,$(SYNTH_WORK)/synth.key,$(call stage_key,,$(RTL_LIST) $(FLOW_SDC) flow/synth.tcl scripts/check_registers.py flow/outline.tcl flow/scan_replace.tcl $(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m).lef),Sources Constraints SRAM_macros Corners Synthesis,$(CQ_DEPTH) $(START_UTILIZATION)),$(SYNTH_COMMANDS))
 
 # Every RTL register bit that is read keeps a flop of its name in the synthesized netlist
 register-check: synth
@@ -109,7 +109,7 @@ register-check-fail: synth
 
 floorplan: synth
 	@mkdir -p $(RUN_WORK)/$(ORFS_RESULTS)
-	$(call keyed_stage,floorplan,$(RUN_WORK)/floorplan.key,$(call stage_key,$(SYNTH_WORK)/synth.key,$(SYNTH_WORK)/outline.mk flow/macro_place.tcl flow/fences.tcl flow/tapcell.tcl flow/pdn.tcl $(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m).lef),Floorplan,$(FLOORPLAN_ARRANGEMENT) $(UNIT_FENCES)),\
+	$(call keyed_stage,floorplan,$(RUN_WORK)/floorplan.key,$(call stage_key,$(SYNTH_WORK)/synth.key,$(SYNTH_WORK)/outline.mk flow/macro_place.tcl flow/fences.tcl flow/tapcell.tcl flow/pdn.tcl,Floorplan,$(FLOORPLAN_ARRANGEMENT) $(UNIT_FENCES)),\
 		cp $(SYNTH_WORK)/outline.mk $(RUN_WORK)/outline.mk && \
 		cp $(SYNTH_WORK)/$(ORFS_RESULTS)/1_synth.odb $(SYNTH_WORK)/$(ORFS_RESULTS)/1_synth.sdc $(RUN_WORK)/$(ORFS_RESULTS)/ && \
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-floorplan && \
