@@ -67,13 +67,12 @@ window_power = POWER_ODB=$(ODB) POWER_SDC=$(POWER_SDC) POWER_LIBS="$(POWER_LIBS)
 	POWER_VCD=$(2)/$(1).vcd POWER_SCOPE=$(POWER_SCOPE) POWER_WINDOW=$(1) POWER_RESULT=$(2)/$(1).power \
 	openroad -no_splash -threads 1 -exit power/window_power.tcl > $(2)/$(1).log 2>&1
 
-# $(1) folder, $(2) figures of the idle window: cut both windows, take their power side by side, then the ratio
+# $(1) folder, $(2) figures of the idle window: cut both windows, take their power one after the other, then the ratio
 idle_power_check = mkdir -p $(1) && rm -f $(1)/sustained.power $(1)/idle.power $(1)/idle_power.txt && \
 	{ test -f $(ODB) || { echo "idle-power: no database $(ODB)"; false; }; } && \
 	$(PYTHON_EXE) power/vcd_windows.py --vcd $(POWER_BUILD)/workload.vcd --log $(POWER_BUILD)/workload.log \
 		--scope $(POWER_SCOPE) --window sustained=sustained_start_ns:sustained_end_ns --window idle=$(2) --out $(1) && \
-	{ $(call window_power,sustained,$(1)) & sustained=$$!; $(call window_power,idle,$(1)); idle=$$?; \
-		wait $$sustained; sustained=$$?; \
+	{ $(call window_power,sustained,$(1)); sustained=$$?; $(call window_power,idle,$(1)); idle=$$?; \
 		grep -h -E '^(FAIL|sustained:|idle:|\[ERROR|\[WARNING STA-145)' $(1)/sustained.log $(1)/idle.log; \
 		test $$sustained -eq 0 -a $$idle -eq 0 && ! grep -q 'WARNING STA-145' $(1)/sustained.log $(1)/idle.log; } && \
 	$(PYTHON_EXE) power/idle_ratio.py --sustained $(1)/sustained.power --idle $(1)/idle.power \
