@@ -84,8 +84,8 @@ POWER_VIEWS = $(foreach m,$(POWER_SRAMS),$(POWER_BUILD)/models/$(m)_power.lib)
 idle-power: power-activity $(POWER_VIEWS)
 	@$(call idle_power_check,$(POWER_BUILD),idle_start_ns:idle_end_ns)
 
-# The same check on two bad inputs, each of which must fail it: the sustained window taken as the idle one, and a
-# workload log that stops before its idle window
+# The same check on three bad inputs, each of which must fail it: the sustained window taken as the idle one, a
+# window result without one of its classes, and a workload log that stops before its idle window
 idle-power-fail: power-activity $(POWER_VIEWS)
 	@if ( $(call idle_power_check,$(POWER_BUILD)/bad,sustained_start_ns:sustained_end_ns) ) > $(POWER_BUILD)/bad.log 2>&1; then \
 		echo "idle-power passed the sustained window as the idle one"; exit 1; \
@@ -94,6 +94,15 @@ idle-power-fail: power-activity $(POWER_VIEWS)
 	else \
 		grep '^ratio' $(POWER_BUILD)/bad/idle_power.txt; \
 		echo "idle-power failed with the sustained window as the idle one, as it must"; \
+	fi
+	@grep -v '^class logic ' $(POWER_BUILD)/bad/idle.power > $(POWER_BUILD)/bad/idle_without_logic.power
+	@if $(PYTHON_EXE) power/idle_ratio.py --sustained $(POWER_BUILD)/bad/sustained.power \
+		--idle $(POWER_BUILD)/bad/idle_without_logic.power --windows $(POWER_BUILD)/bad/windows.txt --netlist $(NETLIST) \
+		--run "$(POWER_RUN)" --limit-pct $(IDLE_POWER_LIMIT_PCT) --out $(POWER_BUILD)/bad/idle_without_logic.txt \
+		2>&1 | grep -q 'no class logic'; then \
+		echo "idle_ratio failed on a window result without its logic class, as it must"; \
+	else \
+		echo "idle_ratio took a window result without its logic class"; exit 1; \
 	fi
 	@if $(PYTHON_EXE) power/vcd_windows.py --vcd $(POWER_BUILD)/workload.vcd --log tests/cases/power_no_idle_window.log \
 		--scope $(POWER_SCOPE) --window idle=idle_start_ns:idle_end_ns --out $(POWER_BUILD)/bad; then \

@@ -45,8 +45,11 @@ report_activity_annotation
 
 # Activity sources: the VCD, or the SDC's clock on the free-running trees, where the VCD's figure is the same
 array set origins {}
+set pin_origins {}
 foreach pin [get_pins -hierarchical *] {
-  incr origins([lindex [get_property $pin activity] 2])
+  set origin [lindex [get_property $pin activity] 2]
+  incr origins($origin)
+  lappend pin_origins [get_full_name $pin] $origin
 }
 puts "pins by activity source: [array get origins]"
 set pins 0
@@ -59,7 +62,8 @@ foreach origin {vcd clock} {
     incr annotated $origins($origin)
   }
 }
-if { $annotated < 0.95 * $pins } {
+set annotation_bar 0.95
+if { $annotated < $annotation_bar * $pins } {
   fail "only $annotated of $pins pins have activity from $::env(POWER_VCD) or a clock"
 }
 
@@ -94,6 +98,8 @@ foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"] {
   lappend gates $row
 }
 
+source [file join [file dirname [info script]] power_classes.tcl]
+
 set out [open $::env(POWER_RESULT) w]
 puts $out "window $::env(POWER_WINDOW)"
 puts $out "vcd $::env(POWER_VCD)"
@@ -105,6 +111,12 @@ puts $out "macro [join $macro]"
 puts $out "cells [join $cells]"
 foreach row $gates {
   puts $out "gate [join $row]"
+}
+foreach row $class_rows {
+  puts $out "class [join $row]"
+}
+foreach row $groups {
+  puts $out "group [join $row]"
 }
 close $out
 puts [format "%s: standard cells %.3f mW, SRAMs %.3f mW, %d of %d pins annotated" $::env(POWER_WINDOW) \
