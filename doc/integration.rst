@@ -213,7 +213,9 @@ their timing or power is therefore an estimate:
   (link table, first full pass)
 * the SRAMs' 88.6 mW of the 166.9 mW that ``signoff`` power gives for the workload at tt (first full pass)
 * the static drop above, with each SRAM taken as 6 mW
-* the idle-power ratio of 14.84% (``make idle-power``, first full pass), whose SRAM loads come from the same view
+* the idle-power ratio of ``make idle-power``, whose SRAM loads come from the same view: 14.84% on the first full
+  pass and 14.93% on A4 at 25% (``M4_25``, idle cells 11.663 mW against 78.143 mW, broken down by class in the run
+  record Clock structure)
 
 No path from an input port ends at a macro, and none from a macro reaches an output port (a query on the A3
 database at tt), so the Liberty files rest on the SRAM views only through the loads of their clock pins.

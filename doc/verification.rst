@@ -155,8 +155,10 @@ target                   what it does
 ``make idle-power``      The workload run on the netlist in Verilator, with the sustained and idle windows that it
                          reports cut from its VCD. Each window's power is taken at the typical corner with the
                          database's parasitics, and the idle window's standard-cell power must be at most 15% of
-                         the sustained one's. The bad inputs are a log cut before the idle window, and the
-                         sustained window given as the idle one.
+                         the sustained one's. Both windows are also split by class of instance and by clock group,
+                         and the check fails if a class is empty, has under 95% of its pins annotated, or the
+                         classes do not add up to the total. The bad inputs are a log cut before the idle window,
+                         the sustained window given as the idle one, and a window result without its logic class.
 ``make register-check``  Every register bit of the RTL that is read must have a flop of its name in the synthesized
                          netlist. It runs in the synthesis stage too. The bad input is the netlist with the flop of
                          ``u_link_port.first_data[49]`` taken out.

@@ -425,3 +425,75 @@ Not run or not checked:
   its own load, or a far load that is not a register.
 - The SRAM clock pins on leaves of their own are up to 0.838 ns at tt on the global route and set skew and
   insertion there. ``signoff``'s slew check leaves macro pins out, but the targets count them.
+
+Idle power on the 25% route
+---------------------------
+
+``make idle-power`` gives 14.93% on ``M4_25``'s final database with its extracted SPEF (idle cells 11.663 mW
+against 78.143 mW sustained, at tt), 0.07 points under the specification's limit. The check now also splits each
+window's standard-cell power by class of instance (``power/power_classes.tcl``, in the same OpenSTA session and on
+the same annotation as the ratio). The clock network is found by walking down from the ``clk`` and ``reg_clk`` nets
+to the register clock pins and the SRAMs, and each cell on it is labelled with the root gate or free-running
+branch above it. Cells hanging directly on the trunk's nets (delay cells, dummy loads and SRAM leaves) count with
+their own class in the first table and with the trunk in the second. The run reused the workload simulation of the
+main build, whose model key (``7cede315f741fa33``) is the one that this checkout and ``M4_25``'s netlist give, so
+only the two windows' power was taken again (about 3 minutes). Every pin of both windows is annotated. The SRAMs
+have a typical view only, so the figures are estimates.
+
+=============================  =======  ==============  ==============  =============
+class                          cells    sustained (mW)  idle (mW)       share of idle
+=============================  =======  ==============  ==============  =============
+clk trunk and taps             39       1.373           1.373           11.8%
+root gates and clones          24       0.191           0.053           0.5%
+trees below the gates          849      16.612          0.000           0.0%
+free-running branches          154      4.071           4.071           34.9%
+delay cells in the trees       70       0.343           0.233           2.0%
+CTS dummy loads                775      2.359           0.361           3.1%
+SRAM clock leaves              13       0.726           0.077           0.7%
+``reg_clk`` tree               16       0.063           0.063           0.5%
+registers on gated trees       7,728    23.435          0.026           0.2%
+registers, free-running        955      4.433           4.094           35.1%
+registers on ``reg_clk``       65       0.063           0.062           0.5%
+read capture delay cells       222      0.299           0.000           0.0%
+hold buffers                   117      0.054           0.019           0.2%
+other logic                    34,642   24.124          1.233           10.6%
+standard cells                          78.143          11.663          100%
+=============================  =======  ==============  ==============  =============
+
+Leakage is 0.195 uW of the idle figure at tt (0.107 uW of it in the logic), so it does not matter here. By clock
+group, in idle:
+
+============================================================  =========  =========  ==============
+group                                                         registers  tree (mW)  registers (mW)
+============================================================  =========  =========  ==============
+link port and allocator (``clock_free_link``, 9 parts)        639        2.870      2.474
+lanes' ingest (``clock_free_lane0`` to ``clock_free_lane3``)  292        1.328      1.530
+register block (``clock_free_regs``, 3 parts)                 24         0.321      0.090
+``reg_clk``                                                   65         0.063      0.062
+trunk, with the cells on its nets                             0          1.597      0
+the eleven gates with their clones                            7,728      0.053      0.026
+============================================================  =========  =========  ==============
+
+What dominates is the free-running part of ``clk``. Its branches and the 955 registers on them take 8.165 mW, 70% of
+the idle figure, and the link port and allocator alone 5.344 mW. The trunk runs as long as any branch does and adds
+1.373 mW. Every gate is shut through the idle window, so the gated trees, their registers and the read capture cells
+cost nothing, the SRAM clock leaves take 0.077 mW, and the gates and their clones draw only what their own clock pins
+take (0.053 mW for all 24). Whether the 1.38 points over ``K7_30`` come from the parts and split leaves of the
+free-running branches cannot be said, since ``K7_30`` was not broken down.
+
+A gate on the link port and allocator's branch, shut while the lanes are empty and no segment is being freed, would
+remove up to 5.3 mW and bring the ratio to about 8.1% if the sustained figure stayed as it is. Moving the lanes'
+ingest registers behind the lane gates would remove up to 2.9 mW (11.3%). Both change the RTL and the clock plan and
+need the same review as the plan. The SRAM clock leaves offer nothing in idle.
+
+Not checked or weak:
+
+- Register clock pins are not split from the rest of the registers' power. OpenSTA gives no power by pin, a
+  ``set_power_activity`` of 0 on the register clock pins left the registers' power unchanged, and
+  ``set_case_analysis 0`` on them crashed OpenROAD (signal 11 in ``Power::findActivity``). In idle the free-running
+  registers' outputs barely move (0.113 mW switching), so nearly all of their 4.094 mW is clock-pin internal power.
+- The 1.233 mW of other logic in idle (0.864 mW of it switching) was not broken down further.
+- The idle window is 2.5 us, about 200 ``clk`` cycles.
+- The classes of the SRAM leaves, dummy loads, delay, read capture and hold cells rest on the names that the flow
+  gives them. The check fails when a class is empty, but a renamed cell would only move to another class.
+- The workload simulation was not run again for this record.

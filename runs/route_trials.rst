@@ -300,5 +300,5 @@ router neither counts nor patches; ``flow/min_area.py`` finds 1,193 of them in t
 spacing (two have no room); ``signoff``'s routing check on that patched copy counts 1 met3 area marker where it
 counted 1,192, and the same spacing and short markers as before. ``make scan-sim`` and ``make four-state`` pass on
 this netlist, and ``make idle-power`` passes at 14.93% (idle cells 11.66 mW against 78.14 mW sustained, at tt with
-the extracted parasitics), 0.07 points under the limit and 1.38 over ``K7_30``'s. Its cause has not been broken
-down by class yet (free-running tree, register port, leakage).
+the extracted parasitics), 0.07 points under the limit and 1.38 over ``K7_30``'s. The free-running branches and
+their registers take 70% of the idle figure (run record Clock structure, Idle power on the 25% route).
