@@ -67,13 +67,12 @@ window_power = POWER_ODB=$(ODB) POWER_SDC=$(POWER_SDC) POWER_LIBS="$(POWER_LIBS)
 	POWER_VCD=$(2)/$(1).vcd POWER_SCOPE=$(POWER_SCOPE) POWER_WINDOW=$(1) POWER_RESULT=$(2)/$(1).power \
 	openroad -no_splash -threads 1 -exit power/window_power.tcl > $(2)/$(1).log 2>&1
 
-# $(1) folder, $(2) figures of the idle window: cut both windows, take their power side by side, then the ratio
+# $(1) folder, $(2) figures of the idle window: cut both windows, take their power one after the other, then the ratio
 idle_power_check = mkdir -p $(1) && rm -f $(1)/sustained.power $(1)/idle.power $(1)/idle_power.txt && \
 	{ test -f $(ODB) || { echo "idle-power: no database $(ODB)"; false; }; } && \
 	$(PYTHON_EXE) power/vcd_windows.py --vcd $(POWER_BUILD)/workload.vcd --log $(POWER_BUILD)/workload.log \
 		--scope $(POWER_SCOPE) --window sustained=sustained_start_ns:sustained_end_ns --window idle=$(2) --out $(1) && \
-	{ $(call window_power,sustained,$(1)) & sustained=$$!; $(call window_power,idle,$(1)); idle=$$?; \
-		wait $$sustained; sustained=$$?; \
+	{ $(call window_power,sustained,$(1)); sustained=$$?; $(call window_power,idle,$(1)); idle=$$?; \
 		grep -h -E '^(FAIL|sustained:|idle:|\[ERROR|\[WARNING STA-145)' $(1)/sustained.log $(1)/idle.log; \
 		test $$sustained -eq 0 -a $$idle -eq 0 && ! grep -q 'WARNING STA-145' $(1)/sustained.log $(1)/idle.log; } && \
 	$(PYTHON_EXE) power/idle_ratio.py --sustained $(1)/sustained.power --idle $(1)/idle.power \
@@ -85,8 +84,8 @@ POWER_VIEWS = $(foreach m,$(POWER_SRAMS),$(POWER_BUILD)/models/$(m)_power.lib)
 idle-power: power-activity $(POWER_VIEWS)
 	@$(call idle_power_check,$(POWER_BUILD),idle_start_ns:idle_end_ns)
 
-# The same check on two bad inputs, each of which must fail it: the sustained window taken as the idle one, and a
-# workload log that stops before its idle window
+# The same check on three bad inputs, each of which must fail it: the sustained window taken as the idle one, a
+# window result without one of its classes, and a workload log that stops before its idle window
 idle-power-fail: power-activity $(POWER_VIEWS)
 	@if ( $(call idle_power_check,$(POWER_BUILD)/bad,sustained_start_ns:sustained_end_ns) ) > $(POWER_BUILD)/bad.log 2>&1; then \
 		echo "idle-power passed the sustained window as the idle one"; exit 1; \
@@ -95,6 +94,15 @@ idle-power-fail: power-activity $(POWER_VIEWS)
 	else \
 		grep '^ratio' $(POWER_BUILD)/bad/idle_power.txt; \
 		echo "idle-power failed with the sustained window as the idle one, as it must"; \
+	fi
+	@grep -v '^class logic ' $(POWER_BUILD)/bad/idle.power > $(POWER_BUILD)/bad/idle_without_logic.power
+	@if $(PYTHON_EXE) power/idle_ratio.py --sustained $(POWER_BUILD)/bad/sustained.power \
+		--idle $(POWER_BUILD)/bad/idle_without_logic.power --windows $(POWER_BUILD)/bad/windows.txt --netlist $(NETLIST) \
+		--run "$(POWER_RUN)" --limit-pct $(IDLE_POWER_LIMIT_PCT) --out $(POWER_BUILD)/bad/idle_without_logic.txt \
+		2>&1 | grep -q 'no class logic'; then \
+		echo "idle_ratio failed on a window result without its logic class, as it must"; \
+	else \
+		echo "idle_ratio took a window result without its logic class"; exit 1; \
 	fi
 	@if $(PYTHON_EXE) power/vcd_windows.py --vcd $(POWER_BUILD)/workload.vcd --log tests/cases/power_no_idle_window.log \
 		--scope $(POWER_SCOPE) --window idle=idle_start_ns:idle_end_ns --out $(POWER_BUILD)/bad; then \
