@@ -302,3 +302,57 @@ counted 1,192, and the same spacing and short markers as before. ``make scan-sim
 this netlist, and ``make idle-power`` passes at 14.93% (idle cells 11.66 mW against 78.14 mW sustained, at tt with
 the extracted parasitics), 0.07 points under the limit and 1.38 over ``K7_30``'s. The free-running branches and
 their registers take 70% of the idle figure (run record Clock structure, Idle power on the 25% route).
+
+Sign-off of ``M6_25``
+---------------------
+
+``M6_25`` is ``M4_25``'s synthesis and floorplan again, with the SRAM clock leaves' repeaters in the tree stage
+(commit ``1823296``) and the supply pins of dont_touch cells joined in the hold stage (``9d96c93``). Its make had
+started before the met3 patches joined the hold stage's recipe, so it has none, and its SRAM views were the ones
+that synthesis had written into its database, so the met3 frame was still 0.62 um: synthesis is now keyed on the
+views, and ``M7_25`` runs from synthesis with both. The route went as ``M4_25``'s (36,773 after the first round,
+242 after seventeen, 327 after thirty, 83 NS Metal on met4). A whole ``signoff`` run with ``--record``
+(``build/signoff/rap_m6``, eight threads) wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rap (not signed off): 21 passed; failed: grid; open: routing, antenna, ir, drc, lvs, electrical,
+   goals
+
+``grid`` failed only on its stale pending row (its supply pins are all joined now). ``ir`` could not run: the feed
+points in ``signoff/rap.sources.toml`` were those of the 30% outline's straps. Written again from the 25% floorplan,
+they give 0.50% (8.94 mV) on vccd1 and 0.48% on vssd1, worst at the link table, in a run of ``grid`` and ``ir``
+alone on the same database (``build/signoff/rap_m6_ir``, both pass).
+
+==============================  ==============================  ==============================
+figure                          ``M4_25``                       ``M6_25``
+==============================  ==============================  ==============================
+router markers (signoff)        1,457 (1,192 met3 area)         1,420 (1,153 met3 area)
+DRC markers (KLayout deck)      1,386                           1,347 (1,153 m3.6, 176 m4.1,
+                                                                18 m4.2)
+LVS shorts                      5                               4
+antenna nets                    631                             629
+supply pins on no net           888                             0
+setup WNS, ss / tt / ff         +0.139 / +3.188 / +4.104 ns     +0.027 / +3.178 / +4.087 ns
+hold WNS, ss / tt / ff          +0.372 / +0.132 / +0.077 ns     +0.409 / +0.155 / +0.075 ns
+removal, worst (shift, ff)      +0.009 ns                       +0.011 ns
+port skew, ss                   0.191 ns                        0.194 ns
+clock pin slew, tt              122 ps                          120 ps
+clk skew / insertion, ss        0.657 / 3.700 ns                0.604 / 3.648 ns
+clk skew / insertion, tt        0.444 / 2.172 ns                0.342 / 2.069 ns
+clk skew / insertion, ff        0.362 / 1.553 ns                0.233 / 1.419 ns
+read capture, worst at ff       met                             -0.003 ns (bank 0)
+slew over 0.75 ns at ss         288 pins                        318 pins (worst a repair
+                                                                buffer's input, 1.047 ns)
+capacitance over, ss            0                               1 (lane 1 dout1[9], 29.09 fF)
+power, workload, tt             165.8 mW                        165.9 mW
+cell area without fill          559,880 um2                     560,158 um2
+==============================  ==============================  ==============================
+
+The repeaters took bank 3's read clock off the latest arrival, and at ss the latest is now bank 3's write clock
+(3.648 ns), so skew and insertion at ss are still just over. Bank 0's read clock now arrives 3 ps too early at ff
+for its earliest read register, which the read-capture step had met at the placement. The slew misses at ss are
+now mostly the inputs of repair buffers on long nets (72 ``place`` and 22 ``wire`` cells among the worst), which
+the routed database's parasitics make slower than the global route's estimate, and which no repair after the route
+treats yet. ``make scan-sim`` and ``make four-state`` pass on this netlist; ``make clock-check`` (both modes, every
+corner) fails read capture at ff and is open on skew and insertion at ss.
