@@ -8,12 +8,12 @@ one supply pair (``vccd1``, ``vssd1``). Signals are routed on met1 to met4 insid
 joins it. The ingest lanes face the base caller on the west edge, the host beats face the framer on the east edge,
 and the register port, the test pins, ``clk`` and ``rst_n`` are on the south edge.
 
-The pin tables (Pins by edge) are generated from the routed database of arrangement A4 at 30% starting utilization
-(run record Lanes-west floorplan), whose die is 2,704.34 x 1,354.56 um. Every other figure below still comes from the
-first full pass, arrangement A3 at 34% (run record First full pass), and none of the two databases is signed off.
-On A4 ``make clock-check`` reads 2.988 ns of skew and 6.756 ns of insertion at ss (1.813 and 3.966 ns at tt, 1.294 and
-2.771 ns at ff), the Liberty view at ss gives ``clk`` a tree path of 3.562 to 6.540 ns, and ``signoff`` gives 0.49% of
-IR drop. The rest of these notes will take the figures of the final database.
+The pin tables (Pins by edge) are generated from the routed database of arrangement A4 at 25% starting utilization
+(run ``M6_25``, run record Routing trials), whose die is 2,803.24 x 1,400.80 um. On that database the script of
+``make clock-check`` reads 0.604 ns of skew and 3.648 ns of insertion at ss (0.342 and 2.069 ns at tt, 0.233 and
+1.419 ns at ff), and ``signoff`` gives 0.50% of IR drop with the chip's grid feeding both ends of every met5 strap.
+Figures further below that name the first full pass (arrangement A3 at 34%) have not been measured again, and no
+database is signed off yet.
 
 Views
 -----
