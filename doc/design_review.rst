@@ -230,3 +230,27 @@ specification (or the reason for none), and the test or run that covers it. Benc
        data path from the macro.
      - ``make clock-check``; ``make clock-check-fail`` (the placed database without a tree); the check seen to fail
        on the tree with its delay cells taken out (run record Clock structure)
+   * - R32
+     - A turned SRAM's met4 pins cross its side edge as stubs of 1.06 x 0.38 um, across met4's direction. The router
+       reached them by met4 wires along the edge that overlapped each pin by a sliver (390 NS Metal markers, m4.1 in
+       the deck), and the views' met3 frame 0.62 um inside the edge, where the GDS has no met3 nearer than 1.36 um,
+       left no room for a via's met3 at the pin's end.
+     - high
+     - A met4 blockage 1.5 um deep outside each such edge, open 0.5 um above and below each pin, and the views' met3
+       obstruction cut back to 1.36 um from those edges; synthesis, which writes the views into its database, is
+       keyed on them.
+     - the router's violation count and signoff's routing and DRC checks on the 25% routes (run record Routing
+       trials)
+   * - R33
+     - The router leaves met3 jogs between a via from met2 and a via to met4 at 0.19 um2, under the 0.24 um2 minimum
+       area, and neither counts nor patches them (1,153 to 1,192 on each 25% route).
+     - high
+     - ``flow/min_area.py`` patches each such island after the hold stage, in the net's own route and on the 5 nm
+       grid, where spacing allows.
+     - signoff's routing check on a patched copy of ``M4_25`` (1,192 markers to 1); signoff's DRC check (m3.6)
+   * - R34
+     - An SRAM clock pin whose leaf stood beside its tree's head ended a wire of 500 to 1,000 um round its macro
+       (bank 3's read clock on ``M4_25``: 0.30 pF, 1.195 ns of slew at ss, the latest clock arrival).
+     - medium
+     - A ``clkbuf_8`` every 350 um along the line from the leaf to the pin.
+     - ``make clock-check``; signoff's electrical check (run record Routing trials)
