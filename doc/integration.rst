@@ -9,9 +9,9 @@ joins it. The ingest lanes face the base caller on the west edge, the host beats
 and the register port, the test pins, ``clk`` and ``rst_n`` are on the south edge.
 
 The pin tables (Pins by edge) are generated from the routed database of arrangement A4 at 25% starting utilization
-(run ``M6_25``, run record Routing trials), whose die is 2,803.24 x 1,400.80 um. On that database the script of
-``make clock-check`` reads 0.604 ns of skew and 3.648 ns of insertion at ss (0.342 and 2.069 ns at tt, 0.233 and
-1.419 ns at ff), and ``signoff`` gives 0.50% of IR drop with the chip's grid feeding both ends of every met5 strap.
+(run ``M7_25``, run record Routing trials), whose die is 2,803.24 x 1,400.80 um. On that database ``make
+clock-check`` reads 0.962 ns of skew and 3.765 ns of insertion at ss (0.539 and 2.127 ns at tt, 0.361 and 1.449 ns
+at ff), and ``signoff`` gives 0.49% of IR drop with the chip's grid feeding both ends of every met5 strap.
 Figures further below that name the first full pass (arrangement A3 at 34%) have not been measured again, and no
 database is signed off yet.
 

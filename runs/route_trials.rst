@@ -356,3 +356,56 @@ now mostly the inputs of repair buffers on long nets (72 ``place`` and 22 ``wire
 the routed database's parasitics make slower than the global route's estimate, and which no repair after the route
 treats yet. ``make scan-sim`` and ``make four-state`` pass on this netlist; ``make clock-check`` (both modes, every
 corner) fails read capture at ff and is open on skew and insertion at ss.
+
+Sign-off of ``M7_25``
+---------------------
+
+``M7_25`` ran from synthesis with the views' met3 frame cut back to 1.36 um and the met3 patches after the hold
+stage (commit ``c5f4f6a``), everything else as ``M6_25``. Its global route overflowed by 58, and its detailed route
+left 37,585, 18,187, 16,453, 3,397, 382, 114 and 89 violations in its first seven rounds, 71 at its best and 108
+after its thirtieth round, all on met4: no met3 spacing error is left at the pin edges. What remains is 74 NS Metal
+and 33 spacing errors against the met4 blockage, most on the west edges of the turned macros. The hold stage passed
+the route unchanged, and ``min_area.py`` patched all 1,173 met3 islands. A whole ``signoff`` run with ``--record``
+(``build/signoff/rap_m7``, twelve threads) wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rap (not signed off): 21 passed; failed: macros, slack; open: routing, antenna, drc, lvs, electrical,
+   goals
+
+``macros`` failed because ``build/flow/views`` still held the SRAM views written before the met3 frame was cut back,
+while the database had the new ones; with the views written again, a run of ``macros`` alone passes
+(``build/signoff/rap_m7_macros``). ``slack`` failed on one endpoint at ss.
+
+==============================  ==============================  ==============================
+figure                          ``M6_25``                       ``M7_25``
+==============================  ==============================  ==============================
+global-route overflow           109                             58
+router violations (own count)   327                             108
+router markers (signoff)        1,420 (1,153 met3 area)         109 (74 NS Metal, 33 spacing)
+DRC markers (KLayout deck)      1,347                           158 (152 m4.1, 4 m4.2, 2 m1.1)
+LVS shorts                      4                               1
+antenna nets                    629                             629
+setup WNS, ss / tt / ff         +0.027 / +3.178 / +4.087 ns     -0.058 / +3.159 / +4.133 ns
+hold WNS, ss / tt / ff          +0.409 / +0.155 / +0.075 ns     +0.412 / +0.194 / +0.096 ns
+removal, worst (shift, ff)      +0.011 ns                       +0.016 ns
+port skew, ss                   0.194 ns                        0.262 ns
+clock pin slew, tt              120 ps                          137 ps
+clk skew / insertion, ss        0.604 / 3.648 ns                0.962 / 3.765 ns
+clk skew / insertion, tt        0.342 / 2.069 ns                0.539 / 2.127 ns
+clk skew / insertion, ff        0.233 / 1.419 ns                0.361 / 1.449 ns
+read capture, worst at ff       -0.003 ns (bank 0)              -0.030 ns (bank 0)
+IR drop                         0.50%                           0.49%
+slew over 0.75 ns at ss         318 pins                        341 pins
+power, workload, tt             165.9 mW                        164.5 mW
+idle power                      14.94%                          14.45%
+cell area without fill          560,158 um2                     555,052 um2
+==============================  ==============================  ==============================
+
+The setup miss (-0.058 ns) is lane 0's well pipe to the switch's clock gate, the path that was the worst with
+margin on the earlier databases; no setup repair runs after the route yet. The clock figures at ss got worse: the
+SRAM read clocks' own leaves with their repeater chains now span 2.803 ns (bank 0) to 3.765 ns (link table), since
+the tree stage balanced them on placement parasitics and the routed chains came out 0.1 to 0.2 ns apart from that,
+which also takes bank 0's read clock 30 ps too early for read capture at ff. ``make scan-sim``, ``make four-state``
+and ``make idle-power`` (14.45%) pass on this netlist; ``make clock-check`` fails read capture at ff and is open on
+skew and insertion at ss.

@@ -53,6 +53,7 @@ A4 grown, tree     25%         global route     +0.056 ns   0.00 ns    +0.100 ns
 A4 grown, tree     23%         global route     +0.068 ns   0.00 ns    +0.101 ns  104         -        582,728
 A4 25%, met4 open  25%         GDS, 30 rounds   +0.139 ns   0.00 ns    +0.077 ns  82          1,386    559,880
 A4 25%, repeaters  25%         GDS, 30 rounds   +0.027 ns   0.00 ns    +0.075 ns  109         1,347    560,158
+A4 25%, met3 frame 25%         GDS, 30 rounds   -0.058 ns   -0.06 ns   +0.096 ns  58          158      555,052
 =================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage. The rows from "channels open" on carry the second stitching

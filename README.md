@@ -9,16 +9,14 @@ packet with a header and a CRC-32. It is written in SystemVerilog and built flat
 
 **Status: not signed off.** The RTL is frozen (below). The lanes-west floorplan (A4: lane SRAMs in the west, banks
 and link table in the east, the logic that joins them in a hub channel) has been taken to a GDS at 25% starting
-utilization and through a whole `signoff` run in both modes. On that database every setup, hold, recovery and
-removal check passes at every corner, and so do port skew, clock pin slew and the supply grid. The verdict is
-SIGNOFF FAIL, because the grid check's pending row was stale; routing, antenna, IR, DRC, LVS, electrical and the
-die-area goal are open, each in `signoff/pending` with its figure. The layout is not clean: global routing overflows
-by 109, and the detailed route ends with 327 violations, all at the pin edges of the turned SRAMs, plus 1,153 met3
-jogs under the minimum area that the router does not count. The figures below come from run record Routing trials
-(database `M6_25`, built from the sources of commit `1823296` with the hold stage of `9d96c93`) unless another
-record is named. The flow has since added the met3 patches (tried on a copy of the previous database: 1,192 of
-1,193 patched) and SRAM views whose met3 frame matches the macros' own metal; run `M7_25` with both had not finished
-at this writing.
+utilization and through a whole `signoff` run in both modes. The verdict is SIGNOFF FAIL: setup misses by 0.058 ns
+at ss on one endpoint, and routing, antenna, DRC, LVS, electrical and the die-area goal are open, each in
+`signoff/pending` with its figure (the macros check failed on a stale copy of the SRAM views and passes alone on the
+same database). Hold, recovery and removal pass at every corner in both modes, and so do port skew, clock pin slew,
+the supply grid and IR. The layout is nearly clean: global routing overflows by 58, and the detailed route ends with
+108 violations, all at the met4 pin edges of the turned SRAMs (158 DRC markers, 1 LVS short). The figures below come
+from run record Routing trials (database `M7_25`, built by the flow of commit `c5f4f6a`) unless another record is
+named.
 
 ## RTL freeze
 
@@ -37,30 +35,29 @@ written in the commit.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 80 MHz (12.5 ns) | met: setup WNS +0.027 ns at ss (lane 0's well pipe to the switch's clock gate), +3.178 ns at tt and +4.087 ns at ff (extracted, 5% derates, 0.4 ns uncertainty; SRAM timing an estimate) | run record Routing trials (`M6_25`) |
-| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes timed by `signoff` and met; shift setup +4.275 ns at ss, removal +0.011 ns at ff | run record Routing trials |
-| hold | ss and ff, 50 ps uncertainty | met: +0.409 ns at ss, +0.155 ns at tt and +0.075 ns at ff (functional mode) after the repair at global route (the hold stage edits only a route that ends clean, so it passed this one unchanged) | run record Routing trials |
+| core clock | 80 MHz (12.5 ns) | open: setup WNS -0.058 ns at ss on 1 of 24,580 endpoints (lane 0's well pipe to the switch's clock gate), +3.159 ns at tt and +4.133 ns at ff (extracted, 5% derates, 0.4 ns uncertainty; SRAM timing an estimate); +0.027 ns at ss on `M6_25` | run record Routing trials (`M7_25`) |
+| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes timed by `signoff` and met; shift setup +4.893 ns at ss, removal +0.016 ns at ff | run record Routing trials |
+| hold | ss and ff, 50 ps uncertainty | met: +0.412 ns at ss, +0.194 ns at tt and +0.096 ns at ff (functional mode) after the repair at global route (the hold stage edits only a route that ends clean, so it passed this one unchanged) | run record Routing trials |
 | sustained rate | 3 events per 4 cycles on every lane | 750 per 1,000 cycles on the slowest lane, in RTL, and the bench passes on the synthesized and the routed netlist from every start (`signoff` gatesim, 24 of 24) | bench `test=workload` |
-| cells | about 35,000 | 36,302 synthesized with `CQ_DEPTH` = 25 (384,185 um2); 45,678 placed cells (560,158 um2 without fill) after the route at 25% | run records Constant registers, Routing trials |
-| outline | 2:1 at 46% starting utilization | open: no lanes-west arrangement passes its cut table at 46%; the working outline is 25% (2,803.24 x 1,400.80 um, 3,926,779 um2, aspect 2.001) against the die-area goal of 3,190,000 um2, the smallest of 27%, 25% and 23% whose timing closed at global route (overflow 82 to 127) | run records Lanes-west floorplan, Routing trials |
-| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew 0.194 ns at ss, within 0.5 | `signoff` clocks |
+| cells | about 35,000 | 36,302 synthesized with `CQ_DEPTH` = 25 (384,185 um2); 45,267 placed cells (555,052 um2 without fill) after the route at 25% | run records Constant registers, Routing trials |
+| outline | 2:1 at 46% starting utilization | open: no lanes-west arrangement passes its cut table at 46%; the working outline is 25% (2,803.24 x 1,400.80 um, 3,926,779 um2, aspect 2.001) against the die-area goal of 3,190,000 um2, the smallest of 27%, 25% and 23% whose timing closed at global route (overflow 58 on `M7_25`) | run records Lanes-west floorplan, Routing trials |
+| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew 0.262 ns at ss, within 0.5 | `signoff` clocks |
 | layers | signals met1 to met4, grid met4 and met5 | as set, and held by `scripts/check_floorplan.tcl` in CI | CI |
-| static IR drop | 3% per rail, SRAMs at 6 mW | 0.50% (8.94 mV) on vccd1 and 0.48% on vssd1 at the workload's power (165.9 mW), fed at both ends of every met5 strap (the whole run could not read the feed points of the 30% outline; this figure is a separate `--only grid,ir` run on the same database) | `signoff` ir, `build/signoff/rap_m6_ir` |
-| clock skew, insertion | 0.6 ns, 3.5 ns | open at ss: 0.604 ns and 3.648 ns, set by bank 3's write clock; met at tt (0.342 and 2.069 ns) and ff (0.233 and 1.419 ns); read capture -0.003 ns at ff for bank 0 (met on `M4_25`, before the SRAM clock repeaters); clock pin slew 120 ps at tt (at most 150) | `make clock-check` on `M6_25`; run record Routing trials |
-| idle power | at most 15% of sustained | 14.94% at tt on `M6_25` with its extracted parasitics, 0.06 points under the limit (13.55% on `K7_30`); on `M4_25` the free-running branches and their registers took 8.2 of the 11.7 idle mW | `make idle-power`; run record Clock structure |
+| static IR drop | 3% per rail, SRAMs at 6 mW | 0.49% (8.87 mV) at the workload's power (164.5 mW), fed at both ends of every met5 strap | `signoff` ir |
+| clock skew, insertion | 0.6 ns, 3.5 ns | open at ss: 0.962 ns and 3.765 ns, set by the SRAM read clocks' own leaves (bank 0 at 2.803 ns, the link table at 3.765 ns); met at tt (0.539 and 2.127 ns) and ff (0.361 and 1.449 ns); read capture -0.030 ns at ff for bank 0; clock pin slew 137 ps at tt (at most 150). `M6_25` read 0.604 and 3.648 ns at ss | `make clock-check` on `M7_25`; run record Routing trials |
+| idle power | at most 15% of sustained | 14.45% at tt on `M7_25` with its extracted parasitics (14.94% on `M6_25`); on `M4_25` the free-running branches and their registers took 8.2 of the 11.7 idle mW | `make idle-power`; run record Clock structure |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; mutants 28 of 30 and 15 of 20 | `signoff` coverage, mutants |
 | netlist against RTL | every register | passes on the routed netlist, and so do the equivalence and structure checks | `signoff` rtl, equiv, structure |
 | both revisions | ECO 1 and ECO 2 signed off | open: both made as patches and netlist ECOs on `K7_30`'s database (A4 at 30%, not clean): benches pass, each netlist is proved equal to its patched RTL, the frozen parts are unchanged, and no endpoint misses that `K7_30` does not (setup -1.885 and -1.884 ns at ss on its own 4 endpoints); three of its own misses are 7 to 28 ps deeper, and the routing check finds 27 and 191 more shorted nets than on `K7_30` (106) | run record ECO revisions |
 
 The design is flat, so timing needs no separate flat analysis across a hierarchy.
 
-Every miss stands in `signoff/pending` with its figure. The main open work is a route that ends clean. What is
-left sits at the pin edges of the turned SRAMs, where the macros' met4 pins cross the edge across met4's direction,
-and in met3 jogs under the minimum area that the router leaves; the flow now has a fix for each that a full run has
-not yet confirmed. Then come the antenna repair on that route, the clock skew and insertion at ss (bank 3's read
-clock), the grid and IR checks, and the two ECO revisions on the final database, whose own route leaves shorts on the
-ECOs' nets. The hand-off views are built by `make views` from any final database (Read assembly and kinetic packer:
-integration notes).
+Every miss stands in `signoff/pending` with its figure. The main open work is a route that ends clean: what is left
+sits at the met4 pin edges of the turned SRAMs, mostly on their west edges, where the macros' met4 pins cross the
+edge across met4's direction. Then come the antenna repair and the hold stage on that route, a setup repair after
+the route (none exists yet: -0.058 ns at ss), slew on the repair buffers of long nets, the clock skew and insertion at
+ss set by the SRAM clocks' own leaves, and the two ECO revisions on the final database. The hand-off views are built
+by `make views` from any final database (Read assembly and kinetic packer: integration notes).
 
 ## Layout of the repository
 
