@@ -368,6 +368,9 @@ and 33 spacing errors against the met4 blockage, most on the west edges of the t
 the route unchanged, and ``min_area.py`` patched all 1,173 met3 islands. A whole ``signoff`` run with ``--record``
 (``build/signoff/rap_m7``, twelve threads) wrote ``runs/signoff.csv``.
 
+.. image:: img/m7_25_overflow.png
+   :width: 100%
+
 .. code-block:: text
 
    SIGNOFF FAIL rap (not signed off): 21 passed; failed: macros, slack; open: routing, antenna, drc, lvs, electrical,
