@@ -77,6 +77,9 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+# Free sites for the ECO revisions, held by fixed fill beside the allocator, each lane's update and each
+# pulse-width quantizer, once global placement has put their registers (flow/eco_sites.tcl)
+export PRE_RESIZE_TCL = $(FLOW_DIR)/eco_sites.tcl
 # Target density a tenth of the way from the design's own utilization to full, so that the cells spread
 # over the channels as well as the spine. With unit fences the placer's uniform density cannot be computed,
 # and each fence holds 50 to 60% of its free area at synthesis, so the target is set directly.
@@ -123,6 +126,10 @@ RAP_GRT_REPAIR ?= 0
 export SKIP_INCREMENTAL_REPAIR = $(if $(filter 1,$(RAP_GRT_REPAIR)),0,1)
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+# Margins of that repair, in percent of the slew and capacitance limits and in ns of setup (flow/pre_grt.tcl)
+export RAP_GRT_SLEW_MARGIN = 30
+export RAP_GRT_CAP_MARGIN = 20
+export RAP_GRT_SETUP_MARGIN = 0.15
 
 # Detailed route
 # A closed route (ROUTE_CLOSED = 1) runs up to 30 rounds: the lanes-west trials left a few thousand

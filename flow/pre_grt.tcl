@@ -11,18 +11,30 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Margins of the repair at the global route
+# On M7_25 the extracted route was slower than the global route's estimate: 341 pins over the 0.75 ns slew
+# limit at ss, mostly inputs of repair buffers on long nets, an SRAM read-data pin over its capacitance limit,
+# and the switch gate's enable 0.125 ns short of the figure that the stage reported. The repair here holds
+# back that much. Only this stage's repair reads these margins; placement and the tree keep config.mk's.
+set ::env(SLEW_MARGIN) $::env(RAP_GRT_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(RAP_GRT_CAP_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(RAP_GRT_SETUP_MARGIN)
+
 # met4 beside the turned SRAMs
 # A turned SRAM's met4 pins cross its side edges as stubs of 1.06 x 0.38 um, across met4's direction. The
 # detailed router reached them by vertical met4 wires along the edge, each overlapping its pin by a sliver:
 # on A4 that left 390 NS Metal markers (m4.1 in the kit's deck) and over a hundred met4 spacing errors that no
-# round removed. A met4 blockage 1.5 um wide outside each such edge, open for 0.5 um above and below each pin,
-# leaves every pin a straight exit and the via from met3 at its end. Closed along the whole edge, the blockage
-# caught the vias' met4 at the pins' ends instead.
+# round removed. A met4 blockage 1.5 um wide outside each such edge, open beside each pin, leaves every pin a
+# straight exit and the via from met3 at its end. Closed along the whole edge, the blockage caught the vias'
+# met4 at the pins' ends instead. Opened 0.5 um above and below each pin (M7_25), it still left room for a
+# vertical met4 wire from the pin's end and a jog along the opening: 74 NS Metal and 33 spacing markers there
+# after 30 rounds. Opened 0.3 um, the via's met4 (0.33 um tall on a 0.38 um pin) and a straight 0.3 um wire
+# keep the 0.3 um met4 spacing to the blockage, and a vertical wire from the pin's end does not.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set met4 [[[ord::get_db] getTech] findLayer met4]
 set depth [expr { round(1.5 * $dbu) }]
-set opening [expr { round(0.5 * $dbu) }]
+set opening [expr { round(0.3 * $dbu) }]
 set present [dict create]
 foreach obstruction [$block getObstructions] {
   set area [$obstruction getBBox]
