@@ -20,6 +20,27 @@ set ::env(SLEW_MARGIN) $::env(RAP_GRT_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(RAP_GRT_CAP_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(RAP_GRT_SETUP_MARGIN)
 
+# Read-capture delay cells open to the slew and capacitance repair
+# The tree stage keeps its read-capture delay cells from the timing repair (dont_touch). That also stopped the
+# capacitance repair from buffering an SRAM's read data ahead of them (RSZ-3006 on lane 3's read data). They are
+# opened for repair_design alone and held again before the timing repair.
+if { [info commands ::orfs_repair_design_helper] == "" && [info commands ::repair_design_helper] != "" } {
+  rename ::repair_design_helper ::orfs_repair_design_helper
+  proc ::repair_design_helper { } {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [$inst isDoNotTouch] } {
+        $inst setDoNotTouch 0
+        lappend held $inst
+      }
+    }
+    ::orfs_repair_design_helper
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # met4 beside the turned SRAMs
 # A turned SRAM's met4 pins cross its side edges as stubs of 1.06 x 0.38 um, across met4's direction. The
 # detailed router reached them by vertical met4 wires along the edge, each overlapping its pin by a sliver:
