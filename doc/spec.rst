@@ -514,7 +514,7 @@ and 104 at 27%, 25% and 23%, only along the pin edges of the south row. The outl
 whose hub channel and band are 99 um and 46 um wider than at 30% (run record Routing trials).
 
 A turned SRAM's met4 pins cross its side edges as stubs of 1.06 x 0.38 um, across met4's direction. Beside each such
-edge a met4 blockage 1.5 um deep keeps the router from running met4 along the edge, open for 0.5 um above and below
+edge a met4 blockage 1.5 um deep keeps the router from running met4 along the edge, open for 0.3 um above and below
 each pin, and the SRAM views' met3 obstruction is cut back from 0.62 um to 1.36 um inside those edges, where the
 GDS's own met3 begins, so that a via from met3 fits at each pin's end.
 

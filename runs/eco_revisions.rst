@@ -225,12 +225,8 @@ lane 3 pulse quantizer    727.3, 584.8       0.6                       360
 The sites held are those of the box less the taps in it. Lane 2's quantizer box had to move 27.6 um to clear an
 obstacle, and holds fewer. The placement check passed, no cell but taps overlapped a box, and the legalizer moved 587 cells by 6.0 um
 on average and 18.2 um at most, which raised the wire length estimate by 1.2% (2,153,913 to 2,180,243 um). The flow
-does not run the script yet. It needs this line in the placement settings of ``flow/config.mk``, and
-``flow/eco_sites.tcl`` in the inputs of the place stage's key in ``flow/flow.mk``:
-
-.. code-block:: make
-
-   export PRE_RESIZE_TCL = $(FLOW_DIR)/eco_sites.tcl
+now runs the script as the hook ahead of the placement's resizer (``PRE_RESIZE_TCL`` in ``flow/config.mk``), and the
+place stage's key holds it.
 
 K7_30 has no kept sites, so the ECO scripts placed their cells at their anchors there. With the box list of K5_30's
 placement given to ECO 1 on K7_30 in a placement-only run, 11 of its 15 cells started in their boxes, the four
