@@ -12,8 +12,8 @@ set spine_uy [$core yMax]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set box [$inst getBBox]
-    if { [$box yMin] == [$core yMin] } { set spine_ly [expr { max($spine_ly, [$box yMax]) }] }
-    if { [$box yMax] == [$core yMax] } { set spine_uy [expr { min($spine_uy, [$box yMin]) }] }
+    if { [$box yMin] - [$core yMin] < 1000 } { set spine_ly [expr { max($spine_ly, [$box yMax]) }] }
+    if { [$core yMax] - [$box yMax] < 1000 } { set spine_uy [expr { min($spine_uy, [$box yMin]) }] }
   }
 }
 

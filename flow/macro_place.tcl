@@ -127,6 +127,35 @@ proc gcell_align { inst x y orient } {
   return [list $best_x $y]
 }
 
+# Move in y that puts a turned macro's met4 side pins on the met3 tracks, and the track pitch, in database
+# units; 0 for a macro with no such pins or with them on the tracks
+proc track_shift { inst } {
+  set block [$inst getBlock]
+  set met3 [[[$inst getDb] getTech] findLayer met3]
+  set met4 [[[$inst getDb] getTech] findLayer met4]
+  lassign [[$block findTrackGrid $met3] getGridPatternY 0] origin count pitch
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if { [$pin xMin] != [$box xMin] && [$pin xMax] != [$box xMax] } {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if { [$shape getTechLayer] == $met4 } {
+          set centre [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+          set off [expr { ($centre - $origin) % $pitch }]
+          return [expr { $off == 0 ? 0 : [list [expr { -$off }] $pitch] }]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc place_at { inst x y orient } {
   set x [expr { 0.46 * floor($x / 0.46 + 1e-6) }]
   if { [lsearch {A4 A5 A6} $::env(FLOORPLAN_ARRANGEMENT)] >= 0 } {
@@ -135,9 +164,29 @@ proc place_at { inst x y orient } {
   set dbu [[$inst getBlock] getDbUnitsPerMicron]
   $inst setOrient $orient
   $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  set core [[$inst getBlock] getCoreArea]
+
+  # Side pins on the met3 tracks
+  # A turned SRAM's side pins on met4 stand at the met3 pitch (0.68 um), but 0.15 um off the tracks when the
+  # macro is flush with the core's edge. The via from met3 at a pin's end then overhung the pin toward its
+  # neighbour, and the last router violations of the 25% route lay at the dense address pins. The macro
+  # moves by less than a track, away from the core's edge.
+  set shift [track_shift $inst]
+  if { $shift != 0 } {
+    set box [$inst getBBox]
+    set pitch [lindex $shift 1]
+    set shift [lindex $shift 0]
+    if { [$box yMax] + $shift > [$core yMax] } {
+      set shift [expr { $shift - $pitch }]
+    } elseif { [$box yMin] + $shift < [$core yMin] } {
+      set shift [expr { $shift + $pitch }]
+    }
+    lassign [$inst getLocation] location_x location_y
+    $inst setLocation $location_x [expr { $location_y + $shift }]
+    set y [expr { double($location_y + $shift) / $dbu }]
+  }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  set core [[$inst getBlock] getCoreArea]
   if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
     utl::error FLW 5 "[$inst getName] lies outside the core"
   }
