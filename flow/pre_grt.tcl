@@ -16,9 +16,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # limit at ss, mostly inputs of repair buffers on long nets, an SRAM read-data pin over its capacitance limit,
 # and the switch gate's enable 0.125 ns short of the figure that the stage reported. The repair here holds
 # back that much. Only this stage's repair reads these margins; placement and the tree keep config.mk's.
-set ::env(SLEW_MARGIN) $::env(RAP_GRT_SLEW_MARGIN)
-set ::env(CAP_MARGIN) $::env(RAP_GRT_CAP_MARGIN)
-set ::env(SETUP_SLACK_MARGIN) $::env(RAP_GRT_SETUP_MARGIN)
+# The ECO scripts source this file outside the flow and repair nothing, so they go without these margins.
+if { [info exists ::env(RAP_GRT_SLEW_MARGIN)] } {
+  set ::env(SLEW_MARGIN) $::env(RAP_GRT_SLEW_MARGIN)
+  set ::env(CAP_MARGIN) $::env(RAP_GRT_CAP_MARGIN)
+  set ::env(SETUP_SLACK_MARGIN) $::env(RAP_GRT_SETUP_MARGIN)
+}
 
 # met4 beside the turned SRAMs
 # A turned SRAM's met4 pins cross its side edges as stubs of 1.06 x 0.38 um, across met4's direction. The
