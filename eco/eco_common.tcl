@@ -136,17 +136,101 @@ proc move_pin {iterm net} {
   $iterm connect $net
 }
 
-# The point of a box nearest the given one
-proc nearest_in_box {x y box} {
+# Each new cell of a group is packed into the free sites of that group's box, at the free span nearest the point
+# that it wants. The legalizer alone would take the nearest free site to that point, which at a low utilization
+# lies just outside the box as often as inside it.
+proc pack_in_box {box wanted} {
   lassign $box x1 y1 x2 y2
-  return [list [expr { min(max($x, $x1), $x2) }] [expr { min(max($y, $y1), $y2) }]]
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set packed [lmap item $wanted { lindex $item 0 }]
+
+  # Free sites of each row in the box
+  set rows [list]
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if { [$bounds yMin] < $y1 || [$bounds yMax] > $y2 } {
+      continue
+    }
+    set from [expr { max($x1, [$bounds xMin]) }]
+    set to [expr { min($x2, [$bounds xMax]) }]
+    if { $to - $from < $site_width } {
+      continue
+    }
+    set count [expr { ($to - $from) / $site_width }]
+    lappend rows [list $row $from [$bounds yMin] [$bounds yMax] [lrepeat $count 1]]
+  }
+  foreach inst [$block getInsts] {
+    if { ![$inst isPlaced] || [lsearch -exact $packed $inst] >= 0 } {
+      continue
+    }
+    set cell [$inst getBBox]
+    if { [$cell xMax] <= $x1 || [$cell xMin] >= $x2 || [$cell yMax] <= $y1 || [$cell yMin] >= $y2 } {
+      continue
+    }
+    set index 0
+    foreach entry $rows {
+      lassign $entry row from low high free
+      if { [$cell yMin] < $high && [$cell yMax] > $low } {
+        set first [expr { max(0, ([$cell xMin] - $from) / $site_width) }]
+        set last [expr { min([llength $free], ([$cell xMax] - $from + $site_width - 1) / $site_width) - 1 }]
+        for { set site $first } { $site <= $last } { incr site } {
+          lset free $site 0
+        }
+        lset rows $index 4 $free
+      }
+      incr index
+    }
+  }
+
+  # Widest cells first, each at the free span nearest its point
+  set left_out 0
+  foreach item [lsort -decreasing -integer -index 3 [lmap item $wanted {
+    concat $item [[[lindex $item 0] getMaster] getWidth]
+  }]] {
+    lassign $item inst x y width
+    set sites [expr { ($width + $site_width - 1) / $site_width }]
+    set best ""
+    set best_distance -1
+    set index 0
+    foreach entry $rows {
+      lassign $entry row from low high free
+      set run 0
+      for { set site 0 } { $site < [llength $free] } { incr site } {
+        set run [expr { [lindex $free $site] ? $run + 1 : 0 }]
+        if { $run >= $sites } {
+          set start [expr { $site - $sites + 1 }]
+          set distance [expr { abs($from + $start * $site_width - $x) + abs($low - $y) }]
+          if { $best_distance < 0 || $distance < $best_distance } {
+            set best [list $index $start]
+            set best_distance $distance
+          }
+        }
+      }
+      incr index
+    }
+    if { $best == "" } {
+      $inst setLocation [expr { min(max($x, $x1), $x2) }] [expr { min(max($y, $y1), $y2) }]
+      incr left_out
+      continue
+    }
+    lassign $best index start
+    lassign [lindex $rows $index] row from low high free
+    for { set site $start } { $site < $start + $sites } { incr site } {
+      lset free $site 0
+    }
+    lset rows $index 4 $free
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr { $from + $start * $site_width }] $low
+  }
+  return $left_out
 }
 
 # Each new cell starts at its anchor, else at the centre of where its signals come from and go to: the drivers of its
 # inputs, and the registers and new cells that its output feeds. Other loads of a net (scan links, far branches) are
 # left out, so the cell stays beside its unit. Where the placement kept sites for the cell's group
-# (flow/eco_sites.tcl), it starts at the nearest point of that box instead. The legalizer then moves only the new
-# cells, with every other instance locked.
+# (flow/eco_sites.tcl), the cell is packed into that box instead. The legalizer then moves only the new cells, with
+# every other instance locked.
 proc place_new_cells {} {
   set boxes [dict create]
   set property [odb::dbStringProperty_find [ord::get_db_block] eco_sites]
@@ -155,57 +239,57 @@ proc place_new_cells {} {
       dict set boxes [lindex $entry 0] [lrange $entry 1 4]
     }
   }
-  set in_boxes 0
+  set wanted [dict create]
   foreach inst $::eco_cells {
     set site [expr { [dict exists $::eco_cell_sites $inst] ? [dict get $::eco_cell_sites $inst] : "" }]
     if { [dict exists $::eco_anchors $inst] } {
       set location [dict get $::eco_anchors $inst]
-      if { [dict exists $boxes $site] } {
-        set location [nearest_in_box {*}$location [dict get $boxes $site]]
-        incr in_boxes
-      }
-      $inst setLocation {*}$location
-      $inst setPlacementStatus PLACED
-      continue
-    }
-    set x_sum 0
-    set y_sum 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if { $other_inst == $inst || ![$other_inst isPlaced] } {
+    } else {
+      set x_sum 0
+      set y_sum 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
           continue
         }
-        if { [$iterm isOutputSignal] } {
-          set wanted [expr {[lsearch -exact $::eco_cells $other_inst] >= 0 || [[$other_inst getMaster] isSequential]}]
-        } else {
-          set wanted [$other isOutputSignal]
-        }
-        if { $wanted } {
-          lassign [$other_inst getLocation] x y
-          incr x_sum $x
-          incr y_sum $y
-          incr count
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if { $other_inst == $inst || ![$other_inst isPlaced] } {
+            continue
+          }
+          if { [$iterm isOutputSignal] } {
+            set want [expr {[lsearch -exact $::eco_cells $other_inst] >= 0 || [[$other_inst getMaster] isSequential]}]
+          } else {
+            set want [$other isOutputSignal]
+          }
+          if { $want } {
+            lassign [$other_inst getLocation] x y
+            incr x_sum $x
+            incr y_sum $y
+            incr count
+          }
         }
       }
-    }
-    if { $count == 0 } {
-      error "eco: [$inst getName] connects to no placed cell"
-    }
-    set location [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
-    if { [dict exists $boxes $site] } {
-      set location [nearest_in_box {*}$location [dict get $boxes $site]]
-      incr in_boxes
+      if { $count == 0 } {
+        error "eco: [$inst getName] connects to no placed cell"
+      }
+      set location [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
     }
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
+    if { [dict exists $boxes $site] } {
+      dict lappend wanted $site [concat $inst $location]
+    }
   }
-  puts "eco: [dict size $boxes] groups of kept sites, $in_boxes new cells placed in them"
+  set in_boxes 0
+  set left_out 0
+  dict for {site items} $wanted {
+    incr left_out [pack_in_box [dict get $boxes $site] $items]
+    incr in_boxes [llength $items]
+  }
+  set in_boxes [expr { $in_boxes - $left_out }]
+  puts "eco: [dict size $boxes] groups of kept sites, $in_boxes new cells packed in them, $left_out without room"
 
   set unlocked [list]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -219,6 +303,27 @@ proc place_new_cells {} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  # Cells that the legalizer left outside their group's box
+  dict for {unit box} $boxes {
+    lassign $box x1 y1 x2 y2
+    set inside 0
+    set outside [list]
+    dict for {inst site} $::eco_cell_sites {
+      if { $site != $unit } {
+        continue
+      }
+      set bounds [$inst getBBox]
+      if { [$bounds xMin] >= $x1 && [$bounds yMin] >= $y1 && [$bounds xMax] <= $x2 && [$bounds yMax] <= $y2 } {
+        incr inside
+      } else {
+        lappend outside [$inst getName]
+      }
+    }
+    if { $inside + [llength $outside] > 0 } {
+      puts "eco: box $unit holds $inside of [expr { $inside + [llength $outside] }] new cells $outside"
+    }
+  }
 }
 
 proc net_loads {net} {
@@ -277,6 +382,13 @@ proc remove_dead_cells {} {
 # a copy where every other route is a special net, and their wires are then encoded here.
 proc finish_eco {} {
   set removed [remove_dead_cells]
+
+  # Trials of the placement alone stop here, before the fill and the route
+  if { [info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY) } {
+    write_db $::env(ECO_RESULT_ODB)
+    puts "eco: [llength $::eco_cells] cells added, $removed cells removed, placed and not routed"
+    return
+  }
   set nets [list]
   foreach net [concat $::eco_new_nets [dict values $::eco_changed_nets]] {
     set wire [$net getWire]
