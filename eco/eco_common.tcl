@@ -414,8 +414,26 @@ proc finish_eco {} {
   set file [open $::env(ECO_NETS) w]
   puts $file [join $nets "\n"]
   close $file
+  set file [open $reports/eco_cells.txt w]
+  foreach inst $::eco_cells {
+    set bounds [$inst getBBox]
+    puts $file "[$inst getName] [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]"
+  }
+  close $file
   exec $::env(PYTHON_EXE) $::eco_dir/held_routes.py hold --def $reports/eco_start.def --nets $::env(ECO_NETS) \
-    --tech-lef [lindex $::env(ECO_LEFS) 0] --out $::env(ECO_HELD_DEF) >@ stdout 2>@ stderr
+    --cells $reports/eco_cells.txt --tech-lef [lindex $::env(ECO_LEFS) 0] --out $::env(ECO_HELD_DEF) \
+    >@ stdout 2>@ stderr
+
+  # Nets released from over the new cells lose their frozen wires here
+  set file [open $::env(ECO_NETS)]
+  set nets [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $nets {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
   exec openroad -no_splash -exit $::eco_dir/route_held.tcl >@ stdout 2>@ stderr
   exec $::env(PYTHON_EXE) $::eco_dir/held_routes.py wires --nets $::env(ECO_NETS) --routed $::env(ECO_ROUTED_DEF) \
     --out $reports/eco_wires.tcl >@ stdout 2>@ stderr

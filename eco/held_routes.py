@@ -5,6 +5,9 @@ import argparse
 import re
 import sys
 
+# The layer through which the router reaches a cell's pins
+ACCESS_LAYER = "met1"
+
 
 def read_tech(path):
     layers = []
@@ -140,11 +143,68 @@ def held_entry(entry, layers, widths, vias):
     return "\n".join(lines) + " ;"
 
 
+# Rectangles of a routed net on one layer: each segment at its width, each via as a square of that width
+def layer_rects(entry, wanted, widths, vias):
+    tokens = entry.split()
+    start = next(i for i, token in enumerate(tokens) if token in ("ROUTED", "FIXED", "COVER"))
+    end = next((i for i in range(start, len(tokens)) if tokens[i] == "+"), len(tokens) - 1)
+    wiring = tokens[start + 1:end]
+    half = widths[wanted] // 2
+    layer = None
+    last = None
+    i = 0
+    while i < len(wiring):
+        token = wiring[i]
+        if token == "NEW":
+            layer, last = wiring[i + 1], None
+            i += 2
+        elif token == "(":
+            close = wiring.index(")", i)
+            values = wiring[i + 1:close]
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            if layer == wanted:
+                x0, y0 = last if last else (x, y)
+                yield (min(x, x0) - half, min(y, y0) - half, max(x, x0) + half, max(y, y0) + half)
+            last = (x, y)
+            i = close + 1
+        elif token == "RECT":
+            close = wiring.index(")", i)
+            dx1, dy1, dx2, dy2 = (int(value) for value in wiring[i + 2:close])
+            if layer == wanted:
+                yield (last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2)
+            i = close + 1
+        elif i == 0:
+            layer = token
+            i += 1
+        else:
+            if token in vias and wanted in vias[token]:
+                yield (last[0] - half, last[1] - half, last[0] + half, last[1] + half)
+            if token in vias and layer in vias[token]:
+                lower, upper = vias[token]
+                layer = upper if layer == lower else lower
+            i += 1
+
+
+def unrouted_entry(entry):
+    tokens = entry.split()
+    start = next(i for i, token in enumerate(tokens) if token in ("ROUTED", "FIXED", "COVER"))
+    end = next((i for i in range(start, len(tokens)) if tokens[i] == "+"), len(tokens) - 1)
+    return " ".join(tokens[: start - 1] + tokens[end:-1]) + " ;"
+
+
 def hold(arguments):
     layers, widths, tech_vias = read_tech(arguments.tech_lef)
     text = open(arguments.def_file).read()
     vias = via_table(text, tech_vias, layers)
-    eco_nets = set(open(arguments.nets).read().split())
+    eco_nets = open(arguments.nets).read().split()
+
+    # A frozen route over a new cell blocks the access to its pins, so on the lanes-west database at 25% 305 of ECO
+    # 2's 355 router violations lay over new cells. Nets whose met1 crosses a new cell are routed again with the ECO's.
+    cells = []
+    if arguments.cells:
+        cells = [tuple(int(value) for value in line.split()[1:5]) for line in open(arguments.cells) if line.strip()]
+    released = []
 
     nets = sections(text, "NETS")
     kept = []
@@ -152,11 +212,19 @@ def hold(arguments):
     for entry in entries(nets.group(2)):
         special = None
         if entry_name(entry) not in eco_nets and re.search(r"\+ (ROUTED|FIXED|COVER) ", entry):
+            if any(x1 < cx2 and x2 > cx1 and y1 < cy2 and y2 > cy1
+                   for x1, y1, x2, y2 in layer_rects(entry, ACCESS_LAYER, widths, vias)
+                   for cx1, cy1, cx2, cy2 in cells):
+                released.append(entry_name(entry))
+                kept.append(unrouted_entry(entry))
+                continue
             special = held_entry(entry, layers, widths, vias)
         if special is None:
             kept.append(entry)
         else:
             held.append(special)
+    if released:
+        open(arguments.nets, "w").write("\n".join(eco_nets + released) + "\n")
 
     special_nets = sections(text, "SPECIALNETS")
     special_body = special_nets.group(2) + "".join(f"{entry}\n" for entry in held)
@@ -166,7 +234,8 @@ def hold(arguments):
             + text[special_nets.end():nets.start()] + f"NETS {len(kept)} ;\n{net_body}END NETS\n"
             + text[nets.end():])
     open(arguments.out, "w").write(text)
-    print(f"held_routes: {len(held)} nets held as special nets, {len(kept)} left to route")
+    print(f"held_routes: {len(held)} nets held as special nets, {len(kept)} left to route, {len(released)} of them"
+          " released from over the new cells")
 
 
 # The routed nets go back as encoder calls rather than as DEF, since OpenROAD's DEF reader keeps the upper layer
@@ -222,6 +291,7 @@ def main():
     parser.add_argument("--nets", required=True)
     parser.add_argument("--tech-lef")
     parser.add_argument("--routed")
+    parser.add_argument("--cells")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     hold(arguments) if arguments.action == "hold" else wires(arguments)
