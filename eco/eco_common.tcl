@@ -239,6 +239,11 @@ proc place_new_cells {} {
       dict set boxes [lindex $entry 0] [lrange $entry 1 4]
     }
   }
+  # A cell whose point lies farther than this from its group's box stays at its point. ECO 1's term gates lie 100
+  # to 240 um from the centroid of their lane's update registers on M7_25's placement, and a gate moved into the box
+  # would take the pages bits there and back on the update's slowest path.
+  set box_reach [expr { 50 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  set far 0
   set wanted [dict create]
   foreach inst $::eco_cells {
     set site [expr { [dict exists $::eco_cell_sites $inst] ? [dict get $::eco_cell_sites $inst] : "" }]
@@ -279,7 +284,14 @@ proc place_new_cells {} {
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
     if { [dict exists $boxes $site] } {
-      dict lappend wanted $site [concat $inst $location]
+      lassign [dict get $boxes $site] x1 y1 x2 y2
+      lassign $location x y
+      set distance [expr { max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2) }]
+      if { $distance <= $box_reach } {
+        dict lappend wanted $site [concat $inst $location]
+      } else {
+        incr far
+      }
     }
   }
   set in_boxes 0
@@ -289,7 +301,8 @@ proc place_new_cells {} {
     incr in_boxes [llength $items]
   }
   set in_boxes [expr { $in_boxes - $left_out }]
-  puts "eco: [dict size $boxes] groups of kept sites, $in_boxes new cells packed in them, $left_out without room"
+  puts "eco: [dict size $boxes] groups of kept sites, $in_boxes new cells packed in them, $left_out without room,\
+    $far too far from their box"
 
   set unlocked [list]
   foreach inst [[ord::get_db_block] getInsts] {
