@@ -20,17 +20,22 @@ puts [exec $::env(PYTHON_EXE) [file join [file dirname [info script]] close_term
 set close_term [dict create]
 source $::env(ECO_REPORTS)/close_term.tcl
 
-# The net that a chain of buffers starts from
+# The net that a chain of buffers and clock delay cells starts from. Every free-running leaf of the core clock
+# traces back to the clock port this way, and a gated leaf to its gate.
 proc buffered_source {net} {
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [regexp {__(buf|clkbuf)_} [[[$iterm getInst] getMaster] getName]] } {
+    if { [$iterm isOutputSignal] && [regexp {__(buf|clkbuf|clkdlybuf4s\d+)_} [[[$iterm getInst] getMaster] getName]] } {
       return [buffered_source [[[$iterm getInst] findITerm A] getNet]]
     }
   }
   return $net
 }
 
-# The scan flop nearest the current anchor whose clock comes from the same root as the given register's
+# The scan flop nearest the current anchor whose clock comes from the same root as the given register's. The
+# allocator's registers are free-running, so a lane's copy joins the nearest free-running leaf and scan chain
+# beside the lane. On the lanes-west database at 25% the copies first went on the allocator's own leaves, up to
+# 700 um away: the leaf's clock slowed, removal failed at its flops (-0.072 ns at ss), and the scan enable and scan
+# data nets reached 1.7 and 2.0 ns of slew.
 proc nearest_scan_flop {clock_of} {
   set root [buffered_source [[$clock_of findITerm CLK] getNet]]
   lassign $::eco_anchor x0 y0
@@ -85,8 +90,13 @@ set ::eco_site allocator
 anchor_at $count_registers
 set count_upper [new_net eco1_free_count_upper]
 set pool_next [new_net eco1_pool_low_next]
+set pool_low_nor [new_net eco1_pool_low_nor_out]
 new_cell or4_1 eco1_free_count_upper_or [list A $f9 B $f8 C $f7 D $f6 X $count_upper]
-new_cell nor2_4 eco1_pool_low_nor [list A $count_upper B $f5 Y $pool_next]
+new_cell nor2_4 eco1_pool_low_nor [list A $count_upper B $f5 Y $pool_low_nor]
+
+# The comparison feeds all four lanes, about 1,100 um of wire on the 25% outline, where the nor alone gave 1.7 ns of
+# slew at ss
+new_cell buf_12 eco1_pool_low_driver [list A $pool_low_nor X $pool_next]
 # Bit 5 of the count resets to 0, as pool_low does
 set count_register [lindex $count_registers 4]
 set reset [buffered_source [[$count_register findITerm RESET_B] getNet]]
@@ -126,9 +136,17 @@ foreach lane {0 1 2 3} {
       move_pin [netlist_pin $item] $early
     }
   }
+  # Where the term takes the pages factor both ways, the complement is an inverter on the new gate's output. A
+  # second gate on the pages bits loaded them with 4.5 fF more, and in lane 0 on the lanes-west database at 25% the
+  # bypass mux of a pages bit (an o21ai_0) then reached 0.96 ns of slew and made the term the latest input of the
+  # switch's clock gate (-0.285 ns at ss, against the frozen -0.058 ns through the fill bits).
   if { [llength [dict get $term negative]] > 0 } {
     set early_low [new_net ${prefix}_pages_or_pool_low_n]
-    new_cell a31oi_2 ${prefix}_pages_or_pool_low_n_gate [concat $connections [list Y $early_low]]
+    if { [llength [dict get $term positive]] > 0 } {
+      new_cell inv_1 ${prefix}_pages_or_pool_low_inv [list A $early Y $early_low]
+    } else {
+      new_cell a31oi_2 ${prefix}_pages_or_pool_low_n_gate [concat $connections [list Y $early_low]]
+    }
     foreach item [dict get $term negative] {
       move_pin [netlist_pin $item] $early_low
     }
