@@ -10,6 +10,26 @@ set ::eco_anchor ""
 set ::eco_site ""
 set ::eco_cell_sites [dict create]
 
+# The flow's routing settings, without the met4 blockages that they add beside the turned SRAMs. The routed
+# database keeps the blockages that it was routed with. A later version of them, added here, would stand against
+# its wires (376 met4 spacing markers on M7_25, routed with openings of 0.5 um where the script now leaves 0.3 um).
+proc source_route_settings {} {
+  set block [ord::get_db_block]
+  set kept [list]
+  foreach obstruction [$block getObstructions] {
+    lappend kept $obstruction
+  }
+  uplevel #0 [list source $::env(ECO_FLOW_DIR)/pre_grt.tcl]
+  set added 0
+  foreach obstruction [$block getObstructions] {
+    if { [lsearch -exact $kept $obstruction] < 0 } {
+      odb::dbObstruction_destroy $obstruction
+      incr added
+    }
+  }
+  puts "eco: $added blockages of the current routing settings left out, [llength $kept] of the database kept"
+}
+
 # A register by its RTL name, with the copies that repair cloned. The netlist escapes the brackets and appends the
 # flop's type.
 proc find_registers {name} {

@@ -6,7 +6,7 @@ set_thread_count $::env(ECO_THREADS)
 read_db $::env(ECO_START_ODB)
 
 remove_fillers
-source $::env(ECO_FLOW_DIR)/pre_grt.tcl
+source_route_settings
 
 # The gate of the eight-page term in each lane
 # The close already forms open && fill == 6 && pages == 7 in one gate from factors of the bypassed word. Only the

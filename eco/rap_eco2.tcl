@@ -32,7 +32,7 @@ if { $timed } {
 
 # Free sites for the new cells
 remove_fillers
-source $::env(ECO_FLOW_DIR)/pre_grt.tcl
+source_route_settings
 
 foreach lane {0 1 2 3} {
   set pipe "g_lane\[$lane\].u_well_pipe"
