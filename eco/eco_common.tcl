@@ -259,9 +259,9 @@ proc place_new_cells {} {
       dict set boxes [lindex $entry 0] [lrange $entry 1 4]
     }
   }
-  # A cell whose point lies farther than this from its group's box stays at its point. ECO 1's term gates lie 100
-  # to 240 um from the centroid of their lane's update registers on M7_25's placement, and a gate moved into the box
-  # would take the pages bits there and back on the update's slowest path.
+  # A cell whose point lies farther than this from its group's box stays at its point. ECO 1's term gates lie 110
+  # to 240 um from their lane's update box on M7_25's placement, and a gate moved into the box would take the pages
+  # bits there and back on the update's slowest path.
   set box_reach [expr { 50 * [[ord::get_db_block] getDbUnitsPerMicron] }]
   set far 0
   set wanted [dict create]

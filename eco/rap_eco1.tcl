@@ -139,7 +139,7 @@ foreach lane {0 1 2 3} {
   # Where the term takes the pages factor both ways, the complement is an inverter on the new gate's output. A
   # second gate on the pages bits loaded them with 4.5 fF more, and in lane 0 on the lanes-west database at 25% the
   # bypass mux of a pages bit (an o21ai_0) then reached 0.96 ns of slew and made the term the latest input of the
-  # switch's clock gate (-0.285 ns at ss, against the frozen -0.058 ns through the fill bits).
+  # switch's clock gate (-0.285 ns at ss, against M7_25's own -0.058 ns).
   if { [llength [dict get $term negative]] > 0 } {
     set early_low [new_net ${prefix}_pages_or_pool_low_n]
     if { [llength [dict get $term positive]] > 0 } {

@@ -2,10 +2,10 @@ ECO revisions
 =============
 
 Both ECOs were taken through their patches, their benches and their netlist scripts. The scripts first ran on the
-first full pass's database (A3 at 34%) as a stand-in, and then on the lanes-west database of run K7_30 (A4 at 30%,
-ten detailed-route rounds), which is the best routed database so far. Neither route is clean, and K7_30 ends with
-1,026 router violations of its own, so the router figures below say only what the ECOs add. The benches and the
-stand-in runs used three threads, the runs on K7_30 two.
+first full pass's database (A3 at 34%) as a stand-in, then on the lanes-west database of run K7_30 (A4 at 30%), and
+last on ``M7_25`` (A4 at 25%), which is the best routed database so far. No route is clean, and M7_25 ends with 108
+router violations of its own, so the router figures below say only what the ECOs add. The benches and the
+stand-in runs used three threads, the runs on K7_30 two and those on M7_25 four.
 
 Benches
 -------
@@ -35,8 +35,213 @@ the case expects 32``) and one of 200 (``1828 packets of cause 1 below 64 record
 In ``host_stall`` the pool fell to 11 free pages and 258 segments closed early, and ``envelope`` closed 3,921 early.
 The workload never went below 58 free pages, so no segment closed early there.
 
-Lanes-west database
--------------------
+Lanes-west database at 25%
+--------------------------
+
+Both revisions were made again on ``M7_25``, A4 at 25% (2,803.24 x 1,400.80 um), which is now the best routed
+database. Its route ended with 108 router violations at the turned SRAMs' met4 pin edges, and its own sign-off run
+(``rap_m7``) misses setup at ss by 0.058 ns on one endpoint and fails DRC (158 markers), LVS (1 short) and antennas
+(629 nets). Each revision was made by ``make build/eco/layout/rap_ecoN/.../6_1_fill.odb ECO_START_ODB=...`` and
+``make eco-layout-rap_ecoN`` with ``ECO_THREADS=4``, and judged by a whole ``signoff run signoff/rap_ecoN.toml -D
+frozen=... -j 4`` (``build/signoff/eco1_m7`` and ``eco2_m7``). The M7_25 column below is that database's own
+sign-off run and own checks.
+
+What broke on this database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both scripts stopped at their first step:
+
+.. code-block:: text
+
+   Error: rap_eco1.tcl, 9 can't read "::env(RAP_GRT_SLEW_MARGIN)": no such variable
+
+The global route's settings now hand that stage's repair margins over from the flow's environment, which the ECO
+scripts do not have. The margins are now set only where the flow gives them.
+
+ECO 1's lane copies of ``pool_low`` went on leaves of the allocator's own clock branch, as on K7_30. On the wider
+outline a copy stood up to 700 um from its leaf, so the leaf's wire slowed the clock of the allocator's registers
+on it, and the copies' scan enable and scan data reached across the die:
+
+.. code-block:: text
+
+   fail removal/func/ss_100C_1v60: -0.072176 ns (at least 0), u_core_reset.stage3$_DFF_P_/Q to u_allocator.prefetch_count[2]$_DFF_PN0_/RESET_B
+   fail slew/func/ss_100C_1v60: 411 pins over; worst eco1_lane1_pool_low_reg/SCD 2.027 ns (at most 0.75)
+
+The allocator's registers are free-running, so a copy may join any free-running leaf of ``clk``. The script now
+traces a leaf's root through the tree's delay cells as well as its buffers, so that every free-running leaf leads
+back to the clock port, and each copy joins the nearest such leaf and scan chain beside its lane (flops of
+``u_link_port``, ``g_lane[2].u_ingest`` and ``u_regs``). The comparison's ``nor2_4`` drove about 1,100 um of wire
+to the four halfway buffers at 1.7 ns of slew, and it now drives a ``buf_12`` beside it, the sixteenth cell.
+
+Lane 0's term takes the pages factor both true and inverted, and the script had put an ``a31oi_2`` on the pages
+bits for the inverted one beside the ``a31o_2``. With both gates on it, the bypass mux of a pages bit (an
+``o21ai_0``) drove 16.8 fF, and the pages bits became the latest input of the switch's clock gate:
+
+.. code-block:: text
+
+     3   16.8396    0.9624    0.9312    6.1547 ^ _48763_/Y (sky130_fd_sc_hd__o21ai_0)
+     1    3.5832    0.1995    0.4494    6.6041 v eco1_lane0_pages_or_pool_low_n_gate/Y (sky130_fd_sc_hd__a31oi_2)
+     1    2.5598    0.2471    0.2749    6.8790 ^ _48829_/Y (sky130_fd_sc_hd__nor3_1)
+     1    3.2600    0.1417    0.2213    7.1003 v _48830_/Y (sky130_fd_sc_hd__nand3_1)
+
+On M7_25 the term's output arrived at 6.879 ns, by way of another of its inputs. The inverted factor is now an
+``inv_1`` on the ``a31o_2``'s output, so each pages bit gains one gate input of 2.4 fF.
+
+The route left its violations over the new cells. The held copy keeps every other wire where it is, and a frozen
+met1 wire across a new cell shuts off that cell's pins: 305 of ECO 2's 355 violations after eight rounds lay over a
+new cell, and 30 rounds still ended with 288. The frozen nets whose met1 crosses a new cell are now routed again
+with the ECO's own (``eco/held_routes.py``), 255 nets in ECO 2 and 28 in ECO 1. The route then ends with 146 and 9
+violations, none of them over a new cell. Four more rounds took ECO 2 on to 118, but the default stays at eight.
+
+The scripts sourced the flow's current routing settings, which add met4 blockages beside the turned SRAMs' pins. M7_25
+was routed with openings of 0.5 um beside each pin, and the current settings leave 0.3 um, so 517 more blockages went
+into each revision and ``signoff``'s routing check found 376 met4 spacing markers against them in both (33 on M7_25).
+The blockages are not in the GDS, so DRC and LVS do not see them. The scripts now keep the database's own blockages
+and leave the new ones out. Made that way, each revision's database has the same netlist and the same router
+violations, and its routing check is in the table below.
+
+ECO 1 on this database:
+
+=====================================  ===============  ====================  ===============
+figure                                 first run        leaves by the lane    inverter
+=====================================  ===============  ====================  ===============
+cells added                            15               16                    16
+setup WNS, ss (endpoints that miss)    -0.300 ns (2)    -0.285 ns (2)         -0.207 ns (1)
+removal WNS, ss                        -0.072 ns (2)    met                   met
+pins over the slew limit, ss           411              345                   344
+router violations on the ECO's nets    12               11                    9
+=====================================  ===============  ====================  ===============
+
+Results
+~~~~~~~
+
+The frozen check finds no change to the clock tree but ECO 1's four new sinks, and none to the pins, their order, the
+outline or met5. Both revisions pass design, structure, crossings, frozen, placement, grid, macros, parasitics,
+corners, clocks, sdc, constrained, exceptions, power, IR (0.49% on vccd1, as on M7_25), bench, coverage, mutants,
+equivalence, gatesim and rtl, where 89 of about 27,000 compare points rest on random cycles
+(``u_link_port.first_data``). Neither moves nor resizes a cell. ECO 1 removes the two cells that fed
+only lane 1's old pages factor (``_50071_``, a ``nor3_1``, and the buffer ahead of it).
+
+=====================================  ===================  ===================  ===================
+figure                                 M7_25                ``rap_eco1``         ``rap_eco2``
+=====================================  ===================  ===================  ===================
+cells added, removed                   -                    16, 2                172, 0
+cells moved, resized                   -                    0, 0                 0, 0
+nets routed again                      -                    86                   553
+router violations on the ECO's nets    108 (its own)        9                    146
+setup WNS, ss (endpoints that miss)    -0.058 ns (1)        -0.207 ns (1)        -0.058 ns (1)
+setup WNS, tt and ff                   +3.159, +4.133 ns    +3.159, +4.133 ns    +3.158, +4.132 ns
+hold WNS, ss, tt and ff                +0.412, +0.194,      +0.412, +0.194,      +0.412, +0.191,
+                                       +0.096 ns            +0.096 ns            +0.096 ns
+shift mode, setup at ss, hold at ff    +4.893, +0.016 ns    +4.898, +0.016 ns    +4.893, +0.016 ns
+worst rounded code, ss                 -                    -                    +1.891 ns
+pins over the slew limit, ss           341                  344                  368
+routing markers, shorts                109, 1               112, 3               169, 26
+DRC markers                            158                  159                  172
+LVS shorts                             1                    2                    21
+nets over the antenna ratio            629                  631                  631
+=====================================  ===================  ===================  ===================
+
+The hold figures are the least slack of the hold and removal checks. No endpoint misses hold or removal in either
+revision at any corner or in either mode. ECO 2 keeps M7_25's one setup miss, within 1 ps. ECO 1 takes that
+endpoint 149 ps deeper: lane 0's pages bit still leaves its ``o21ai_0`` at 0.57 ns of slew with the ``a31o_2``
+behind it, and the term's output arrives at 7.022 ns against 6.879 ns on M7_25.
+
+.. code-block:: text
+
+     2    9.2021    0.5662    0.3387    5.9570 ^ _48763_/Y (sky130_fd_sc_hd__o21ai_0)
+     2    6.1217    0.0982    0.5409    6.4979 ^ eco1_lane0_pages_or_pool_low_gate/X (sky130_fd_sc_hd__a31o_2)
+     1    2.9970    0.0422    0.0848    6.5827 v eco1_lane0_pages_or_pool_low_inv/Y (sky130_fd_sc_hd__inv_1)
+     1    2.5615    0.2472    0.2188    6.8015 ^ _48829_/Y (sky130_fd_sc_hd__nor3_1)
+     1    3.2172    0.1409    0.2205    7.0221 v _48830_/Y (sky130_fd_sc_hd__nand3_1)
+
+ECO 2's extra pins over the slew limit are its own cells' inputs and the nets that feed them, worst in lane 3,
+whose source registers are spread out. There ``s1_entry[23]`` (the source's bit 11) drives the round logic's
+``or4``, ``mux2`` select and ``and4`` with 108.6 fF against a limit of 102.5 fF, and those pins see 1.58 ns at ss.
+``s1_entry[14]`` reaches 1.33 ns, and the unbuffered code bits ``e2`` and ``e0`` reach 1.49 and 1.09 ns at their
+carry and sum gates. In lanes 0 to 2 the same code bits reach 0.79 to 0.95 ns. ECO 1's three extra pins are one net,
+lane 3's pages bit (``_48228_``) with the new ``a31o_2`` on it, at 0.768 ns. The LVS shorts that the revisions add
+are the router's own shorts on the ECO's nets (one short of three nets in ECO 1, 20 in ECO 2).
+The routing markers and shorts in the table come from the routing check on each revision made without the new
+blockages (``build/signoff/eco1_m7_fixed_routing`` and ``eco2_m7_fixed_routing``). The whole runs counted 481 and
+538 markers on the first databases, 376 of them met4 spacing against those blockages. ECO 1's route left 7
+spacing violations and 2 shorts on met1, and ECO 2's 96 spacing and 49 shorts, mostly on met1. ECO 2's whole run
+was killed when the machine ran out of memory after gatesim, and its frozen, goals, DRC, rtl and mutants checks
+were run again on their own (``build/signoff/eco2_m7_rest``), where cells added (172) and moved (0) pass their goals.
+The record check fails on both revisions with an error, since ``runs/signoff.csv`` has no row for ``rap_eco1`` or
+``rap_eco2`` yet.
+
+Own checks
+~~~~~~~~~~
+
+Each own check ran on the revision's final netlist, database and SPEF, with its own build folder (``make scan-sim
+NETLIST=... NETSIM_BUILD=...``, ``make four-state``, ``make -o cts clock-check RUN_WORK=... CLOCK_CHECK_ODB=...
+CLOCK_CHECK_SPEF=...`` and ``make idle-power NETLIST=... ODB=... SPEF=... POWER_BUILD=... POWER_BENCH_FILES=...``).
+The ``-o cts`` keeps ``make`` from building the frozen flow's own tree first, and the power bench is the
+revision's own, from its patched copy. M7_25's idle power was run again the same way
+(``build/power_m7``), and its clock figures are its own ``make clock-check`` logs.
+
+==================================  ====================  ====================  ====================
+check                               M7_25                 ``rap_eco1``          ``rap_eco2``
+==================================  ====================  ====================  ====================
+scan-sim (flops, chains)            pass (8,748, 8)       pass (8,752, 8)       pass (8,748, 8)
+four-state                          pass                  pass                  pass
+clk skew / insertion, ss            0.962 / 3.765 ns      0.962 / 3.765 ns      0.962 / 3.765 ns
+clk skew / insertion, tt            0.539 / 2.127 ns      0.540 / 2.127 ns      0.540 / 2.127 ns
+clk skew / insertion, ff            0.361 / 1.449 ns      0.361 / 1.449 ns      0.361 / 1.449 ns
+read capture, worst at ff           -0.030 ns (bank 0)    -0.030 ns (bank 0)    -0.030 ns (bank 0)
+idle cells / sustained cells, tt    11.114 / 76.937 mW    11.147 / 76.978 mW    11.122 / 77.048 mW
+idle power                          14.45%                14.48%                14.43%
+==================================  ====================  ====================  ====================
+
+ECO 1's four copies lengthen chains 1, 2 and 3 to 1,242, 1,243 and 1,241 flops. Every read capture margin is within 2
+ps of M7_25's. The idle-power check ran the workload (``+test=workload``) on the netlist, took the sustained window
+from 33,794 to 183,844 ns and the idle window from 195,986 to 198,498 ns that the run prints, and timed both at tt
+with the extracted SPEF. Every pin was annotated from the windows' activity (163,612 of 163,612 on M7_25, 163,670 of
+163,670 on ECO 1 and 164,244 of 164,244 on ECO 2). The SRAM power in those figures rests on typical-only views and is
+an estimate.
+
+
+Kept sites on M7_25's placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_sites.tcl`` was run on a copy of M7_25's ``3_place.odb``, followed by a detailed placement with the flow's
+padding, since the placed cells inside the boxes must move out (``build/eco/sites_m7``). Logic cells average 4.90
+sites, so each box is 62 sites by six rows (28.5 x 16.32 um). The legalizer moved 530 cells by 6.7 um on average
+and 20.6 um at most, which raised the wire length estimate by 1.2% (2,198,136 to 2,224,193 um).
+
+========================  ================  ========================  ============
+group                     box (um)          from the centroid (um)    sites held
+========================  ================  ========================  ============
+allocator                 1096.6, 655.5     1.9                       366
+lane 0 update             438.8, 837.8      0.8                       363
+lane 0 pulse quantizer    221.3, 775.2      2.6                       366
+lane 1 update             354.2, 535.8      2.3                       366
+lane 1 pulse quantizer    189.5, 595.7      2.2                       366
+lane 2 update             1008.3, 1044.5    0.4                       366
+lane 2 pulse quantizer    1072.3, 1003.7    1.8                       366
+lane 3 update             1018.4, 369.9     2.5                       366
+lane 3 pulse quantizer    1047.9, 364.5     15.5                      366
+========================  ================  ========================  ============
+
+Each revision's script then ran on that copy as far as its placement (``ECO_PLACE_ONLY=1``, which stops before the
+fill and the route). Every box was free after ``remove_fillers``, and each cell went to its own group's box. Left to
+the legalizer from the nearest point of the box, as the script first did, 6 of ECO 1's 11 boxed cells and 51 of ECO
+2's 172 ended outside their boxes, because at 25% there is free room just outside a box as often as inside it. The
+script now packs each group's cells into the box's free sites, nearest the point that each cell wants, and then
+all 11 and all 172 lay inside.
+
+That dry run also showed that ECO 1's boxes are in the wrong places for its cells. Each lane's term gate lies 110 to
+240 um from its lane's update box (lane 0's at 702.9, 856.8 um, its box at 438.8, 837.8 um), and the free-count bits
+that the comparison reads lie about 480 um from the allocator's box. Packed into the boxes, the ``a31o_2`` gates
+would have taken the pages bits there and back on the update's slowest path. A cell whose point lies more than 50 um
+from its box now stays at its point. With that rule ECO 1 places none of its cells in the boxes, and ECO 2 packs 118
+of its 172 (33 in each of lanes 0 to 2 and 19 in lane 3). The rest are the round logic beside each lane's
+``s1_entry`` registers, and in lane 3 also that beside ``replay_slot`` and four sums whose code registers are spread
+out. No dry run was timed, and no revision has been routed from a database with the boxes.
+
+Lanes-west database at 30%
+--------------------------
 
 Both scripts were run on K7_30's ``6_final.odb`` by ``make build/eco/layout/rap_ecoN/.../6_1_fill.odb
 ECO_START_ODB=...`` and ``make eco-layout-rap_ecoN``, and each revision was judged by ``signoff run
@@ -241,7 +446,7 @@ Stand-in database
 
 These runs were made before the lanes-west database existed, on the first full pass's ``6_final.odb``, with the
 scripts as they were then. ECO 1's script of these runs joined the early close with the update's new fill, and the
-section Lanes-west database gives why that misses and the script that replaced it.
+section Lanes-west database at 30% gives why that misses and the script that replaced it.
 
 ECO 2
 ~~~~~
@@ -367,7 +572,7 @@ default is one round after the first. The increases of 1,749 and 592 violations 
 What was not run
 ----------------
 
-The antenna, DRC, LVS, clocks, electrical, power and IR checks, gatesim, coverage and mutants were not run on either
-revision, on either database, and neither was ``make signoff``. The routing check ran on K7_30's revisions only. Its
-27 and 191 new shorts would fail LVS, and their cause has not been traced beyond the crowded channels that the new
-wires cross. The kept sites were tried on a placement copy only, and no revision has yet been placed in them.
+On M7_25 every check of ``signoff`` ran on both revisions, and so did the project's own checks. No dry run of the
+kept sites was timed, no revision has been routed from a database that carries them, and ``make signoff`` has not
+run the revisions. On K7_30 and the stand-in the antenna, DRC, LVS, clocks, electrical, power and IR checks,
+gatesim, coverage and mutants were not run.
