@@ -10,6 +10,26 @@ set ::eco_anchor ""
 set ::eco_site ""
 set ::eco_cell_sites [dict create]
 
+# The flow's routing settings, without the met4 blockages that they add beside the turned SRAMs. The routed
+# database keeps the blockages that it was routed with. A later version of them, added here, would stand against
+# its wires (376 met4 spacing markers on M7_25, routed with openings of 0.5 um where the script now leaves 0.3 um).
+proc source_route_settings {} {
+  set block [ord::get_db_block]
+  set kept [list]
+  foreach obstruction [$block getObstructions] {
+    lappend kept $obstruction
+  }
+  uplevel #0 [list source $::env(ECO_FLOW_DIR)/pre_grt.tcl]
+  set added 0
+  foreach obstruction [$block getObstructions] {
+    if { [lsearch -exact $kept $obstruction] < 0 } {
+      odb::dbObstruction_destroy $obstruction
+      incr added
+    }
+  }
+  puts "eco: $added blockages of the current routing settings left out, [llength $kept] of the database kept"
+}
+
 # A register by its RTL name, with the copies that repair cloned. The netlist escapes the brackets and appends the
 # flop's type.
 proc find_registers {name} {
@@ -136,17 +156,101 @@ proc move_pin {iterm net} {
   $iterm connect $net
 }
 
-# The point of a box nearest the given one
-proc nearest_in_box {x y box} {
+# Each new cell of a group is packed into the free sites of that group's box, at the free span nearest the point
+# that it wants. The legalizer alone would take the nearest free site to that point, which at a low utilization
+# lies just outside the box as often as inside it.
+proc pack_in_box {box wanted} {
   lassign $box x1 y1 x2 y2
-  return [list [expr { min(max($x, $x1), $x2) }] [expr { min(max($y, $y1), $y2) }]]
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set packed [lmap item $wanted { lindex $item 0 }]
+
+  # Free sites of each row in the box
+  set rows [list]
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if { [$bounds yMin] < $y1 || [$bounds yMax] > $y2 } {
+      continue
+    }
+    set from [expr { max($x1, [$bounds xMin]) }]
+    set to [expr { min($x2, [$bounds xMax]) }]
+    if { $to - $from < $site_width } {
+      continue
+    }
+    set count [expr { ($to - $from) / $site_width }]
+    lappend rows [list $row $from [$bounds yMin] [$bounds yMax] [lrepeat $count 1]]
+  }
+  foreach inst [$block getInsts] {
+    if { ![$inst isPlaced] || [lsearch -exact $packed $inst] >= 0 } {
+      continue
+    }
+    set cell [$inst getBBox]
+    if { [$cell xMax] <= $x1 || [$cell xMin] >= $x2 || [$cell yMax] <= $y1 || [$cell yMin] >= $y2 } {
+      continue
+    }
+    set index 0
+    foreach entry $rows {
+      lassign $entry row from low high free
+      if { [$cell yMin] < $high && [$cell yMax] > $low } {
+        set first [expr { max(0, ([$cell xMin] - $from) / $site_width) }]
+        set last [expr { min([llength $free], ([$cell xMax] - $from + $site_width - 1) / $site_width) - 1 }]
+        for { set site $first } { $site <= $last } { incr site } {
+          lset free $site 0
+        }
+        lset rows $index 4 $free
+      }
+      incr index
+    }
+  }
+
+  # Widest cells first, each at the free span nearest its point
+  set left_out 0
+  foreach item [lsort -decreasing -integer -index 3 [lmap item $wanted {
+    concat $item [[[lindex $item 0] getMaster] getWidth]
+  }]] {
+    lassign $item inst x y width
+    set sites [expr { ($width + $site_width - 1) / $site_width }]
+    set best ""
+    set best_distance -1
+    set index 0
+    foreach entry $rows {
+      lassign $entry row from low high free
+      set run 0
+      for { set site 0 } { $site < [llength $free] } { incr site } {
+        set run [expr { [lindex $free $site] ? $run + 1 : 0 }]
+        if { $run >= $sites } {
+          set start [expr { $site - $sites + 1 }]
+          set distance [expr { abs($from + $start * $site_width - $x) + abs($low - $y) }]
+          if { $best_distance < 0 || $distance < $best_distance } {
+            set best [list $index $start]
+            set best_distance $distance
+          }
+        }
+      }
+      incr index
+    }
+    if { $best == "" } {
+      $inst setLocation [expr { min(max($x, $x1), $x2) }] [expr { min(max($y, $y1), $y2) }]
+      incr left_out
+      continue
+    }
+    lassign $best index start
+    lassign [lindex $rows $index] row from low high free
+    for { set site $start } { $site < $start + $sites } { incr site } {
+      lset free $site 0
+    }
+    lset rows $index 4 $free
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr { $from + $start * $site_width }] $low
+  }
+  return $left_out
 }
 
 # Each new cell starts at its anchor, else at the centre of where its signals come from and go to: the drivers of its
 # inputs, and the registers and new cells that its output feeds. Other loads of a net (scan links, far branches) are
 # left out, so the cell stays beside its unit. Where the placement kept sites for the cell's group
-# (flow/eco_sites.tcl), it starts at the nearest point of that box instead. The legalizer then moves only the new
-# cells, with every other instance locked.
+# (flow/eco_sites.tcl), the cell is packed into that box instead. The legalizer then moves only the new cells, with
+# every other instance locked.
 proc place_new_cells {} {
   set boxes [dict create]
   set property [odb::dbStringProperty_find [ord::get_db_block] eco_sites]
@@ -155,57 +259,70 @@ proc place_new_cells {} {
       dict set boxes [lindex $entry 0] [lrange $entry 1 4]
     }
   }
-  set in_boxes 0
+  # A cell whose point lies farther than this from its group's box stays at its point. ECO 1's term gates lie 110
+  # to 240 um from their lane's update box on M7_25's placement, and a gate moved into the box would take the pages
+  # bits there and back on the update's slowest path.
+  set box_reach [expr { 50 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  set far 0
+  set wanted [dict create]
   foreach inst $::eco_cells {
     set site [expr { [dict exists $::eco_cell_sites $inst] ? [dict get $::eco_cell_sites $inst] : "" }]
     if { [dict exists $::eco_anchors $inst] } {
       set location [dict get $::eco_anchors $inst]
-      if { [dict exists $boxes $site] } {
-        set location [nearest_in_box {*}$location [dict get $boxes $site]]
-        incr in_boxes
-      }
-      $inst setLocation {*}$location
-      $inst setPlacementStatus PLACED
-      continue
-    }
-    set x_sum 0
-    set y_sum 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if { $other_inst == $inst || ![$other_inst isPlaced] } {
+    } else {
+      set x_sum 0
+      set y_sum 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
           continue
         }
-        if { [$iterm isOutputSignal] } {
-          set wanted [expr {[lsearch -exact $::eco_cells $other_inst] >= 0 || [[$other_inst getMaster] isSequential]}]
-        } else {
-          set wanted [$other isOutputSignal]
-        }
-        if { $wanted } {
-          lassign [$other_inst getLocation] x y
-          incr x_sum $x
-          incr y_sum $y
-          incr count
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if { $other_inst == $inst || ![$other_inst isPlaced] } {
+            continue
+          }
+          if { [$iterm isOutputSignal] } {
+            set want [expr {[lsearch -exact $::eco_cells $other_inst] >= 0 || [[$other_inst getMaster] isSequential]}]
+          } else {
+            set want [$other isOutputSignal]
+          }
+          if { $want } {
+            lassign [$other_inst getLocation] x y
+            incr x_sum $x
+            incr y_sum $y
+            incr count
+          }
         }
       }
-    }
-    if { $count == 0 } {
-      error "eco: [$inst getName] connects to no placed cell"
-    }
-    set location [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
-    if { [dict exists $boxes $site] } {
-      set location [nearest_in_box {*}$location [dict get $boxes $site]]
-      incr in_boxes
+      if { $count == 0 } {
+        error "eco: [$inst getName] connects to no placed cell"
+      }
+      set location [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
     }
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
+    if { [dict exists $boxes $site] } {
+      lassign [dict get $boxes $site] x1 y1 x2 y2
+      lassign $location x y
+      set distance [expr { max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2) }]
+      if { $distance <= $box_reach } {
+        dict lappend wanted $site [concat $inst $location]
+      } else {
+        incr far
+      }
+    }
   }
-  puts "eco: [dict size $boxes] groups of kept sites, $in_boxes new cells placed in them"
+  set in_boxes 0
+  set left_out 0
+  dict for {site items} $wanted {
+    incr left_out [pack_in_box [dict get $boxes $site] $items]
+    incr in_boxes [llength $items]
+  }
+  set in_boxes [expr { $in_boxes - $left_out }]
+  puts "eco: [dict size $boxes] groups of kept sites, $in_boxes new cells packed in them, $left_out without room,\
+    $far too far from their box"
 
   set unlocked [list]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -219,6 +336,27 @@ proc place_new_cells {} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  # Cells that the legalizer left outside their group's box
+  dict for {unit box} $boxes {
+    lassign $box x1 y1 x2 y2
+    set inside 0
+    set outside [list]
+    dict for {inst site} $::eco_cell_sites {
+      if { $site != $unit } {
+        continue
+      }
+      set bounds [$inst getBBox]
+      if { [$bounds xMin] >= $x1 && [$bounds yMin] >= $y1 && [$bounds xMax] <= $x2 && [$bounds yMax] <= $y2 } {
+        incr inside
+      } else {
+        lappend outside [$inst getName]
+      }
+    }
+    if { $inside + [llength $outside] > 0 } {
+      puts "eco: box $unit holds $inside of [expr { $inside + [llength $outside] }] new cells $outside"
+    }
+  }
 }
 
 proc net_loads {net} {
@@ -277,6 +415,13 @@ proc remove_dead_cells {} {
 # a copy where every other route is a special net, and their wires are then encoded here.
 proc finish_eco {} {
   set removed [remove_dead_cells]
+
+  # Trials of the placement alone stop here, before the fill and the route
+  if { [info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY) } {
+    write_db $::env(ECO_RESULT_ODB)
+    puts "eco: [llength $::eco_cells] cells added, $removed cells removed, placed and not routed"
+    return
+  }
   set nets [list]
   foreach net [concat $::eco_new_nets [dict values $::eco_changed_nets]] {
     set wire [$net getWire]
@@ -302,8 +447,26 @@ proc finish_eco {} {
   set file [open $::env(ECO_NETS) w]
   puts $file [join $nets "\n"]
   close $file
+  set file [open $reports/eco_cells.txt w]
+  foreach inst $::eco_cells {
+    set bounds [$inst getBBox]
+    puts $file "[$inst getName] [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]"
+  }
+  close $file
   exec $::env(PYTHON_EXE) $::eco_dir/held_routes.py hold --def $reports/eco_start.def --nets $::env(ECO_NETS) \
-    --tech-lef [lindex $::env(ECO_LEFS) 0] --out $::env(ECO_HELD_DEF) >@ stdout 2>@ stderr
+    --cells $reports/eco_cells.txt --tech-lef [lindex $::env(ECO_LEFS) 0] --out $::env(ECO_HELD_DEF) \
+    >@ stdout 2>@ stderr
+
+  # Nets released from over the new cells lose their frozen wires here
+  set file [open $::env(ECO_NETS)]
+  set nets [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $nets {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
   exec openroad -no_splash -exit $::eco_dir/route_held.tcl >@ stdout 2>@ stderr
   exec $::env(PYTHON_EXE) $::eco_dir/held_routes.py wires --nets $::env(ECO_NETS) --routed $::env(ECO_ROUTED_DEF) \
     --out $reports/eco_wires.tcl >@ stdout 2>@ stderr
