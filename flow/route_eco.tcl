@@ -79,7 +79,12 @@ if { $::env(ROUTE_ECO) == 0 || $route_violations > 0 } {
   exit
 }
 
-remove_fillers
+# Fill out, but for the ECO sites' boxes, which must stay free of the cells added here
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "CORE_SPACER" && ![string match eco_site_* [$inst getName]] } {
+    odb::dbInst_destroy $inst
+  }
+}
 source $::env(FLOW_DIR)/pre_grt.tcl
 global_route -start_incremental
 
