@@ -1,8 +1,8 @@
-# Written by signoff/power_sources.tcl from build/flow/A4/results/sky130hd/rap/base/2_floorplan.odb, and again whenever the grid moves
+# Written by signoff/power_sources.tcl from build/flow2/M9_25/results/sky130hd/rap/base/2_floorplan.odb, and again whenever the grid moves
 [power]
 sources.vccd1 = [
-  ["met5", 25.840, 33.240],
-  ["met5", 2777.400, 33.240],
+  ["met5", 25.840, 33.390],
+  ["met5", 2777.400, 33.390],
   ["met5", 25.840, 65.280],
   ["met5", 2777.400, 65.280],
   ["met5", 25.840, 92.480],
@@ -35,8 +35,8 @@ sources.vccd1 = [
   ["met5", 2777.400, 446.080],
   ["met5", 25.840, 473.280],
   ["met5", 2777.400, 473.280],
-  ["met5", 25.840, 495.500],
-  ["met5", 2777.400, 495.500],
+  ["met5", 25.840, 495.650],
+  ["met5", 2777.400, 495.650],
   ["met5", 25.840, 527.680],
   ["met5", 2777.400, 527.680],
   ["met5", 25.840, 554.880],
@@ -49,8 +49,8 @@ sources.vccd1 = [
   ["met5", 2777.400, 636.480],
   ["met5", 25.840, 663.680],
   ["met5", 2777.400, 663.680],
-  ["met5", 25.840, 701.980],
-  ["met5", 2777.400, 701.980],
+  ["met5", 25.840, 701.830],
+  ["met5", 2777.400, 701.830],
   ["met5", 25.840, 718.080],
   ["met5", 2777.400, 718.080],
   ["met5", 25.840, 745.280],
@@ -65,8 +65,8 @@ sources.vccd1 = [
   ["met5", 2777.400, 854.080],
   ["met5", 25.840, 881.280],
   ["met5", 2777.400, 881.280],
-  ["met5", 25.840, 905.300],
-  ["met5", 2777.400, 905.300],
+  ["met5", 25.840, 905.150],
+  ["met5", 2777.400, 905.150],
   ["met5", 25.840, 935.680],
   ["met5", 2777.400, 935.680],
   ["met5", 25.840, 962.880],
@@ -99,12 +99,12 @@ sources.vccd1 = [
   ["met5", 2777.400, 1316.480],
   ["met5", 25.840, 1343.680],
   ["met5", 2777.400, 1343.680],
-  ["met5", 25.840, 1367.560],
-  ["met5", 2777.400, 1367.560],
+  ["met5", 25.840, 1367.410],
+  ["met5", 2777.400, 1367.410],
 ]
 sources.vssd1 = [
-  ["met5", 25.840, 23.580],
-  ["met5", 2777.400, 23.580],
+  ["met5", 25.840, 23.730],
+  ["met5", 2777.400, 23.730],
   ["met5", 25.840, 51.680],
   ["met5", 2777.400, 51.680],
   ["met5", 25.840, 78.880],
@@ -139,8 +139,8 @@ sources.vssd1 = [
   ["met5", 2777.400, 459.680],
   ["met5", 25.840, 486.880],
   ["met5", 2777.400, 486.880],
-  ["met5", 25.840, 505.160],
-  ["met5", 2777.400, 505.160],
+  ["met5", 25.840, 505.310],
+  ["met5", 2777.400, 505.310],
   ["met5", 25.840, 514.080],
   ["met5", 2777.400, 514.080],
   ["met5", 25.840, 541.280],
@@ -155,8 +155,8 @@ sources.vssd1 = [
   ["met5", 2777.400, 650.080],
   ["met5", 25.840, 677.280],
   ["met5", 2777.400, 677.280],
-  ["met5", 25.840, 692.320],
-  ["met5", 2777.400, 692.320],
+  ["met5", 25.840, 692.170],
+  ["met5", 2777.400, 692.170],
   ["met5", 25.840, 731.680],
   ["met5", 2777.400, 731.680],
   ["met5", 25.840, 758.880],
@@ -169,8 +169,8 @@ sources.vssd1 = [
   ["met5", 2777.400, 840.480],
   ["met5", 25.840, 867.680],
   ["met5", 2777.400, 867.680],
-  ["met5", 25.840, 895.640],
-  ["met5", 2777.400, 895.640],
+  ["met5", 25.840, 895.490],
+  ["met5", 2777.400, 895.490],
   ["met5", 25.840, 922.080],
   ["met5", 2777.400, 922.080],
   ["met5", 25.840, 949.280],
@@ -205,6 +205,6 @@ sources.vssd1 = [
   ["met5", 2777.400, 1330.080],
   ["met5", 25.840, 1357.280],
   ["met5", 2777.400, 1357.280],
-  ["met5", 25.840, 1377.220],
-  ["met5", 2777.400, 1377.220],
+  ["met5", 25.840, 1377.070],
+  ["met5", 2777.400, 1377.070],
 ]
