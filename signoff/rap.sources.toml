@@ -1,4 +1,4 @@
-# Written by signoff/power_sources.tcl from build/flow2/M9_25/results/sky130hd/rap/base/2_floorplan.odb, and again whenever the grid moves
+# Written by signoff/power_sources.tcl from build/flow/A4/results/sky130hd/rap/base/2_floorplan.odb, and again whenever the grid moves
 [power]
 sources.vccd1 = [
   ["met5", 25.840, 33.390],
