@@ -412,3 +412,125 @@ the tree stage balanced them on placement parasitics and the routed chains came 
 which also takes bank 0's read clock 30 ps too early for read capture at ff. ``make scan-sim``, ``make four-state``
 and ``make idle-power`` (14.45%) pass on this netlist; ``make clock-check`` fails read capture at ff and is open on
 skew and insertion at ss.
+
+Repairs on ``M7_25``'s routed database
+--------------------------------------
+
+The route-eco stage (``flow/route_eco.tcl``) now also balances the SRAM clock pins on leaves of their own against
+the registers on the extracted route (``flow/sram_clocks.tcl``), and can run the resizer's slew, capacitance and
+setup repair there. It was tried on a copy of ``M7_25``'s ``5_route_drt.odb`` with ``ROUTE_ECO_FORCE`` = 1, since
+that route ended with 108 violations, at four threads. Run ``E1`` had the resizer's repair on, run ``E2`` ran the
+stage as it now stands, without it. Figures come from ``signoff run signoff/rap.toml --only slack,electrical,clocks``
+on the stage's database (``build/signoff/eco_m7_before``, ``eco_m7_after`` and ``eco_m7_e2``) and from the clock
+check's script on the database with the stage's own SPEF, one corner a session. The SRAMs have a typical view
+only, so every figure here is an estimate.
+
+The route
+~~~~~~~~~
+
+The first attempt routed the changed nets in place. The router stopped with DRT-1010 on 70 nets within its first
+round, on wires that are orthogonal in the database, which is the reader fault that the ECO revisions met on
+``K7_30``. With every net that holds a wire extension routed again as well (992 more), it read the database and then
+routed the whole die afresh::
+
+   [INFO DRT-0199]   Number of violations = 489666.
+   Short                0      0  71351      5 222707      2  53796      3  18132
+
+The stage now routes the changed nets as the ECO revisions do, in a copy where every other route is a special net,
+and encodes their wires into its database. In ``E1`` the 1,638 changed nets ended the copy's eight rounds with 825
+violations (16,543 after the first). Making the nets whose met1 or met2 wires pass within a micron of a moved cell
+routable as well (4,151 more) was worse at every round (35,908 after the first, 1,503 after the seventh, against
+931), so it was taken out again.
+
+The antenna repair then met the route's own 611 antenna nets, which ``post_drt.tcl`` never repaired on this
+unfinished route. ``repair_antennas`` stopped in the global router (GRT-0232), and its diodes were legalized with the
+wider reach. Two more held routes (611 and 31 nets) left 7 nets over the antenna rule.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+Fifteen of the eighteen SRAM clock pins are on leaves of their own. The other three share a leaf with registers
+and are left alone. On the extracted route the registers of ``clk`` lie within 2.893 to 3.357 ns at ss,
+so each pin is kept within 2.807 to 3.443 ns. Five pins were moved, the same in both runs:
+
+=============================  ======================  ==========================================================
+pin                            before (ss, ff margin)  change
+=============================  ======================  ==========================================================
+bank 0 ``clk1``                2.806 ns, -0.031 ns     ``clkdlybuf4s15_1`` ahead of the leaf
+lane 0 ``clk1``                3.109 ns, +0.044 ns     ``clkbuf_1`` ahead of the leaf
+lane 1 ``clk1``                3.158 ns, +0.031 ns     ``clkbuf_2`` ahead of the leaf
+lane 2 ``clk1``                3.218 ns, +0.041 ns     ``clkbuf_2`` ahead of the leaf
+link table ``clk1``            3.768 ns, +0.496 ns     three repeaters to ``clkbuf_16`` (3.443 + 0.084 ns), then
+                                                       the leaf driven from ``clock_tap_link_1_net``, ahead of
+                                                       ``clock_free_link_1`` and its two delay cells, and a
+                                                       ``clkdlybuf4s15_1`` ahead of it
+=============================  ======================  ==========================================================
+
+The link table's read clock has no delay cells of its own, and upsizing its repeaters took it only to 3.527 ns. The
+three delay stages that it shared with the link port's registers cost 0.96 ns at ss, so its leaf now takes the tap
+ahead of them and gets 0.43 ns back from a cell of its own.
+
+The resizer
+~~~~~~~~~~~
+
+In the stage's session the resizer ran to the end on the extracted parasitics, with none of the earlier stops. It
+added 142 buffers and resized 400 cells, and the stage's own timing read setup +0.113 ns and 47 pins over the slew
+limit before the route. Once routed and extracted, ``E1`` read -1.366 ns and 379 pins. The buffers that
+``repair_design`` puts on long nets are sized for pins alone, since their new nets have no parasitics until the route
+(EST-0027), and placement estimates under the extracted ones stop the resizer (EST-0104)::
+
+   wire20599/X                             0.08    0.21   -0.12 (VIOLATED)
+   g_bank[3].u_bank_sram.u_macro/addr0[6]    0.75    5.07   -4.32 (VIOLATED)
+
+Of the 379 slew misses, 194 are pins of such ``wire`` buffers and 32 of ``load_slew`` ones. The repair therefore
+stays off unless ``ROUTE_ECO_RESIZE`` = 1.
+
+Figures
+~~~~~~~
+
+``E2`` put in the five delay cells above, upsized three repeaters and changed 15 nets, which its held route left
+with 5 violations. Its antenna repair then met the route's own 628 antenna nets, as in ``E1``, and left 12. The
+stage took 995 s in ``E2`` and 3,404 s in ``E1``.
+
+=====================================  ===================  ===================  ===================
+figure                                 ``M7_25`` route      ``E1`` (resizer)     ``E2`` (stage)
+=====================================  ===================  ===================  ===================
+setup WNS (TNS) at ss, signoff         -0.063 (-0.063) ns   -0.749 (-9.974) ns   -0.070 (-0.070) ns
+endpoints missing setup at ss          1                    65                   1
+slew over 0.75 ns at ss, signoff       355 pins             389 pins             632 pins
+capacitance over at ss, signoff        0                    106                  4
+clk skew, ss / tt / ff                 0.962 / 0.539 /      0.598 / 0.339 /      0.555 / 0.310 /
+                                       0.361 ns             0.230 ns             0.214 ns
+clk insertion, ss / tt / ff            3.768 / 2.129 /      3.465 / 1.975 /      3.415 / 1.942 /
+                                       1.450 ns             1.354 ns             1.336 ns
+read capture, worst, ss / tt / ff      +0.141 / +0.009 /    +0.328 / +0.106 /    +0.328 / +0.106 /
+                                       -0.031 ns            +0.032 ns            +0.032 ns
+read capture at ff, own leaves only    -0.031 ns (bank 0)   +0.077 ns (lane 1)   +0.064 ns (lane 1)
+cells added / resized                  --                   147 / 400            5 / 3
+nets routed again (changed, antenna)   --                   1,638, 611, 31       15, 628, 45
+router violations of the held routes   108 (the route)      825, 324, 51         5, 256, 54
+antenna nets (check_antennas)          628                  7                    12
+=====================================  ===================  ===================  ===================
+
+The clock check passes at every corner in both runs, in both modes. Its worst read capture after the stage is lane 3
+at ff (+0.032 ns), whose read clock shares a leaf with registers. In ``E1`` the skew at ss is 2 ps inside its limit:
+bank 3's write clock, which the stage left at 3.405 ns, reads 3.465 ns once routed and extracted, and
+``u_packer.slot_data[479]`` moved from 2.893 to 2.867 ns. In ``E2`` the same pins read 3.415 and 2.860 ns.
+
+The setup miss of ``E2`` is the route's own (lane 0's well pipe to the switch's clock gate), 7 ps worse. Of its
+632 slew misses, 337 are the ``DIODE`` pins of the antenna repair's diodes, which sit on the slow nets and each count
+as one more pin. The stage's own timing counts 245 other pins, against 250 before. Lane 2's ``dout1[22]`` went over
+its capacitance limit (41.79 fF) through the antenna repair's rerouting.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Neither run is a clean route, so the antenna repair worked on the route's own 628 nets, which ``post_drt.tcl``
+  repairs on a route that ends clean. The held routes' violations are counted in their own sessions only. The
+  routing, DRC, LVS and antenna checks of ``signoff`` were not run on either database.
+- The stage sourced ``pre_grt.tcl`` of the main line, whose met4 openings beside the SRAM pins are narrower than those
+  that ``M7_25`` was routed with, so the copy carries both sets of blockages.
+- Hold was read only in the stage's own timing (+0.066 ns at ff in ``E2``), with the flow's functional SDC.
+- The tt read-capture estimate that the stage uses was not compared with the check beyond these two runs.
+- No fix for the resizer's buffers was tried: a wire-load model for the new nets, sizing alone, or buffers made in
+  the database with an estimate of their wires.
