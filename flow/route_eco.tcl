@@ -91,16 +91,15 @@ read_parasitics $::env(RESULTS_DIR)/5_route_drt.spef
 eco_slack "before"
 eco_limits "before,"
 
-# A route that did not end clean passes unchanged, hold misses and all
+# Router violations left by the route
+# The changed nets are routed in a copy where every other route is held, so a route that did not end clean
+# is repaired too: its own violations stay as they were, and the repairs still reach its clock, hold and
+# antenna misses.
 set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 set route_violations [regexp -all -line {^violation type:} [read $report]]
 close $report
-if { $route_violations > 0 } {
-  puts "route_eco: the route ended with $route_violations violations"
-}
-# ROUTE_ECO_FORCE = 1 runs the repair on such a route all the same. It is off in the flow and serves to try
-# the stage on a copy of a route that did not end clean.
-if { $::env(ROUTE_ECO) == 0 || ($route_violations > 0 && ![env_var_equals ROUTE_ECO_FORCE 1]) } {
+puts "route_eco: the route ended with $route_violations violations"
+if { $::env(ROUTE_ECO) == 0 } {
   puts "route_eco: the database passes unchanged"
   write_db $::env(RESULTS_DIR)/5_route.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
