@@ -54,6 +54,7 @@ A4 grown, tree     23%         global route     +0.068 ns   0.00 ns    +0.101 ns
 A4 25%, met4 open  25%         GDS, 30 rounds   +0.139 ns   0.00 ns    +0.077 ns  82          1,386    559,880
 A4 25%, repeaters  25%         GDS, 30 rounds   +0.027 ns   0.00 ns    +0.075 ns  109         1,347    560,158
 A4 25%, met3 frame 25%         GDS, 30 rounds   -0.058 ns   -0.06 ns   +0.096 ns  58          158      555,052
+A4 25%, clean run  25%         GDS, 30 rounds   -0.072 ns   -0.11 ns   +0.047 ns  57          11       573,152
 =================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage. The rows from "channels open" on carry the second stitching
@@ -85,3 +86,5 @@ Records:
   the capped channels and the global router's met1 and met2 capacity on A4 at 30%, the outline grown to 27%, 25%
   and 23% with the cloned-gate tree, the met4 pins across the turned SRAMs' edges, and the sign-off of the 25%
   route.
+- Full run from a clean checkout: ``make signoff`` from a fresh clone, its stage times, and what the route, the hold
+  stage and the ECO revisions showed.
