@@ -360,13 +360,28 @@ for { set round 1 } { $round <= 3 } { incr round } {
     puts "route_eco: antenna repair stopped ($message), legalizing its diodes with a wider reach"
     detailed_placement -max_displacement {2000 400}
   }
+
+  # New diodes legalized with the padding round conb_1
+  # repair_antennas places its diodes without the placement padding, and on the clean-checkout run's route one
+  # ended inside a conb_1's padding, which stopped the stage at its placement check (DPL-0011).
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && [dict exists $state_before [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   lassign [changed_since $state_before [placement_state $block]] nets counts
   route_held [dict keys $nets] antenna_$round
 }
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement
+check_placement -verbose
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route_eco.spef
