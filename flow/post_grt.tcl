@@ -20,16 +20,6 @@ if { $violations > 0 } {
   }
   puts "post_grt: $diodes diodes, check_antennas returns [check_antennas] after the repair"
 
-  # Slew on the nets that took diodes
-  # The diodes load nets that the stage's repair had already sized for their gates alone: after the route of
-  # the first run with this repair, 84 of the 108 pins over the slew limit at ss were diode pins. The repair
-  # runs again, with the stage's margins, as the stock stage runs it.
-  estimate_parasitics -global_routing
-  repair_design_helper
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
 }
 check_placement -verbose
 write_guides $::env(RESULTS_DIR)/route.guide
