@@ -69,7 +69,8 @@ What it showed
   off the met3 tracks: the via at each pin's end overhangs the pin toward its neighbour. The turned macros now move by
   0.15 um onto the tracks (``flow/macro_place.tcl``).
 - 84 of the 114 slew misses are diode pins on nets that the global route's antenna repair loaded after its slew
-  repair. The slew repair now runs again after the antenna repair.
+  repair. A second slew repair after the antenna repair stopped the resizer on the global route's parasitics
+  (EST-0104, inconsistent parasitics state), so those nets are left to the hold stage on the routed database.
 - The hold stage, which would have balanced the SRAM read clocks and repaired the antennas that the route left, passed
   the database through because the route had not ended clean. It now runs on such a route too, since it routes its
   changed nets with every other route held.
