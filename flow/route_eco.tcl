@@ -294,7 +294,7 @@ proc changed_since { before after } {
 # 2,483 nets changed, its first round ended with 489,666 violations. The changed nets are therefore routed as
 # the ECO revisions' are, in a session of their own on a DEF in which every other route is a special net of
 # the same shapes, and their wires are then encoded here. Nets that end with no wire are reported.
-proc route_held { net_names stem } {
+proc route_held { net_names stem before } {
   set block [ord::get_db_block]
   set names {}
   foreach name [lsort -unique $net_names] {
@@ -313,11 +313,38 @@ proc route_held { net_names stem } {
   close $list
   write_def $work/start.def
 
+  # New and moved cells, so that held wires over their pins are routed again too
+  # On the clean-checkout run's route, the held routes left met1 shorts and spacing errors where held wires
+  # crossed the new diodes and delay cells.
+  set cells [open $work/cells.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] } {
+      continue
+    }
+    set bounds [$inst getBBox]
+    puts $cells "$name [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]"
+  }
+  close $cells
+
   set eco_dir [file normalize $::env(FLOW_DIR)/../eco]
   exec $::env(PYTHON_EXE) $eco_dir/held_routes.py hold --def $work/start.def --nets $work/nets.txt \
-    --tech-lef $::env(TECH_LEF) --out $work/held.def >@ stdout 2>@ stderr
+    --cells $work/cells.txt --tech-lef $::env(TECH_LEF) --out $work/held.def >@ stdout 2>@ stderr
+
+  # Nets released from over those cells lose their wires here
+  set list [open $work/nets.txt]
+  set names [split [string trim [read $list]] "\n"]
+  close $list
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  # Up to 30 rounds: after eight, the clean-checkout run's held routes still had 4 and 15 violations
   exec env ECO_LEFS=[concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] ECO_THREADS=$::env(NUM_CORES) \
-    ECO_HELD_DEF=$work/held.def ECO_FLOW_DIR=$::env(FLOW_DIR) ECO_ROUTE_ITERATIONS=7 ECO_REPORTS=$work \
+    ECO_HELD_DEF=$work/held.def ECO_FLOW_DIR=$::env(FLOW_DIR) ECO_ROUTE_ITERATIONS=29 ECO_REPORTS=$work \
     ECO_ROUTED_DEF=$work/routed.def openroad -no_splash -exit $eco_dir/route_held.tcl >@ stdout 2>@ stderr
   exec $::env(PYTHON_EXE) $eco_dir/held_routes.py wires --nets $work/nets.txt --routed $work/routed.def \
     --out $work/wires.tcl >@ stdout 2>@ stderr
@@ -346,7 +373,7 @@ puts "route_eco: [dict get $counts added] cells added ([llength $leaf_cells] clo
   clock delay cells), [dict get $counts resized] resized, [dict get $counts removed] removed,\
   [dict size $nets] nets routed again"
 global_route -end_incremental
-route_held [dict keys $nets] changed
+route_held [dict keys $nets] changed $state_before
 
 # The new wires get the antenna repair too, and the nets of its diodes and of any cell it moved are routed again
 for { set round 1 } { $round <= 3 } { incr round } {
@@ -376,7 +403,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
     $inst setPlacementStatus PLACED
   }
   lassign [changed_since $state_before [placement_state $block]] nets counts
-  route_held [dict keys $nets] antenna_$round
+  route_held [dict keys $nets] antenna_$round $state_before
 }
 
 filler_placement $::env(FILL_CELLS)
