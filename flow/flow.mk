@@ -143,11 +143,16 @@ route: grt
 ROUTE_ECO ?= 1
 ROUTE_ECO_HOLD_MARGIN ?= 0.05
 ROUTE_ECO_RESIZE ?= 0
+ROUTE_ECO_SIZE ?= 1
+ROUTE_ECO_SETUP_MARGIN ?= 0.2
+ROUTE_ECO_SLEW_MARGIN ?= 10
 ROUTE_ECO_LOG = $(RUN_WORK)/logs/sky130hd/rap/base/5_4_route_eco.log
 route-eco: route
-	$(call keyed_stage,route-eco,$(RUN_WORK)/route_eco.key,$(call stage_key,$(RUN_WORK)/route.key,flow/route_eco.tcl flow/clock_leaves.tcl flow/sram_clocks.tcl flow/clock_procs.tcl flow/pre_grt.tcl eco/held_routes.py eco/route_held.tcl flow/min_area.py,,$(ROUTE_ECO) $(ROUTE_ECO_HOLD_MARGIN) $(ROUTE_ECO_RESIZE)),\
+	$(call keyed_stage,route-eco,$(RUN_WORK)/route_eco.key,$(call stage_key,$(RUN_WORK)/route.key,flow/route_eco.tcl flow/route_sizing.tcl flow/clock_leaves.tcl flow/sram_clocks.tcl flow/clock_procs.tcl flow/pre_grt.tcl eco/held_routes.py eco/route_held.tcl flow/min_area.py,,$(ROUTE_ECO) $(ROUTE_ECO_HOLD_MARGIN) $(ROUTE_ECO_RESIZE) $(ROUTE_ECO_SIZE) $(ROUTE_ECO_SETUP_MARGIN) $(ROUTE_ECO_SLEW_MARGIN)),\
 		rm -f $(ROUTE_ECO_LOG) && \
-		env ROUTE_ECO=$(ROUTE_ECO) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) ROUTE_ECO_RESIZE=$(ROUTE_ECO_RESIZE) $(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) \
+		env ROUTE_ECO=$(ROUTE_ECO) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) ROUTE_ECO_RESIZE=$(ROUTE_ECO_RESIZE) \
+			ROUTE_ECO_SIZE=$(ROUTE_ECO_SIZE) ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) \
+			ROUTE_ECO_SLEW_MARGIN=$(ROUTE_ECO_SLEW_MARGIN) $(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) \
 			NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco > /dev/null && \
 		grep '^route_eco:' $(ROUTE_ECO_LOG) && grep -q '^route_eco: written' $(ROUTE_ECO_LOG) && \
 		$(call logged,env MIN_AREA_IN=$(RUN_WORK)/$(ORFS_RESULTS)/5_route.odb MIN_AREA_OUT=$(RUN_WORK)/$(ORFS_RESULTS)/5_route.odb \

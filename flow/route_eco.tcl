@@ -3,10 +3,10 @@
 # Reads the routed database (5_route_drt.odb), times it with extracted parasitics at both corners, gives the
 # registers of any clock leaf over the clock-pin slew limit buffers of their own (clock_leaves.tcl), repairs
 # slew, capacitance and setup with the resizer where asked, balances the SRAM clock pins on leaves of their own
-# against the registers (sram_clocks.tcl), and puts a delay cell ahead of every endpoint that misses hold by the margin,
-# where setup allows. Only the new and resized cells move, every net whose pins changed or moved is routed
-# again, and the result is written as 5_route.odb for the final stage. ROUTE_ECO = 0 copies the database
-# unchanged.
+# against the registers (sram_clocks.tcl), upsizes cells for setup, slew and capacitance (route_sizing.tcl), and
+# puts a delay cell ahead of every endpoint that misses hold by the margin, where setup allows. Only the new and
+# resized cells move, every net whose pins changed or moved is routed again, and the result is written as
+# 5_route.odb for the final stage. ROUTE_ECO = 0 copies the database unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_drt.odb 5_route_drt.sdc
@@ -155,6 +155,11 @@ if { [env_var_equals ROUTE_ECO_RESIZE 1] } {
 
 # SRAM clock pins on leaves of their own
 source $::env(FLOW_DIR)/sram_clocks.tcl
+
+# Setup, slew and capacitance by sizing
+if { $::env(ROUTE_ECO_SIZE) == 1 } {
+  source $::env(FLOW_DIR)/route_sizing.tcl
+}
 
 # Delay cells ahead of hold endpoints
 # One cell an endpoint a round, the larger where the endpoint misses by more than 0.1 ns. A cell costs about
