@@ -534,3 +534,111 @@ Not run or not checked
 - The tt read-capture estimate that the stage uses was not compared with the check beyond these two runs.
 - No fix for the resizer's buffers was tried: a wire-load model for the new nets, sizing alone, or buffers made in
   the database with an estimate of their wires.
+
+Sizing on the clean-checkout run's route
+----------------------------------------
+
+On the route of the clean-checkout run (run record Full run from a clean checkout) ``signoff`` found setup at ss
+missed by 0.078 ns at the switch's clock gate and 114 pins over the 0.75 ns slew limit at ss. The route-eco stage
+now repairs both by sizing alone (``flow/route_sizing.tcl``, ``ROUTE_ECO_SIZE`` = 1 by default), between the SRAM
+clocks and the hold cells. No net is made, so the extracted parasitics stay valid for every net that the repair
+times, which the resizer's buffers broke in ``E1`` above. Runs ``S1`` to ``S3`` each took a copy of that route's
+``5_route_drt.odb`` and ran the stage with the sizing at four threads, then ``flow/min_area.py`` as ``make
+route-eco`` does (but for ``S1``). ``S1`` ran an earlier draft that took only the pins over the slew limit, and
+``S2`` and ``S3`` the script as committed. The column "stage alone" is the stage without sizing, as the main line
+ran it on the same route. The figures come from ``signoff run signoff/rap.toml --only
+slack,electrical,clocks,routing`` on each result (``build/signoff/r1_before``, ``r1_base``, ``r1_size1``,
+``r1_size2`` and ``r1_size3``). The SRAMs have a typical view only, so every timing figure here is an estimate.
+
+Setup
+~~~~~
+
+The stage's own timing reads the route faster than ``signoff``: the clock gate's path read +0.041 ns there, and
+-0.078 ns in ``signoff``. With ``test_mode`` and ``scan_en`` free, as the flow's SDC leaves them, the stage's worst
+path was ``test_mode``'s recovery path into the packer's reset pins (-0.181 ns), which no mode of sign-off times.
+The setup repair therefore holds both pins low, as the functional mode does, and aims at 0.2 ns. ``repair_timing``
+with the size-up move alone upsized two cells (``_50108_`` from ``nand2_4`` to ``nand2_8``) and read +0.224 ns::
+
+   route_eco: setup sizing, 2 cells upsized, setup 0.041 to 0.224 ns at ss (functional)
+
+A probe in a session of its own read the same slack again after reading the SPEF anew, so the resizer kept the
+extracted parasitics of the resized cells' nets.
+
+Slew
+~~~~
+
+``S1`` upsized the drivers of the pins over the limit itself, as the stage counts them (85 pins, 15 drivers).
+``signoff`` then still found 46 pins over, since its extraction reads slower. ``S3`` takes every pin over 90% of the
+limit (0.675 ns), 306 pins on 29 drivers, and each driver took one step::
+
+   route_eco: slew round 1, 306 pins over 0.675 ns or the capacitance limit, 29 drivers, 29 steps up
+   route_eco: slew round 2, 26 pins over 0.675 ns or the capacitance limit, 1 drivers, 0 steps up
+
+The 306 pins include the antenna diodes on these nets, up to 55 on one SRAM address net. Sizing cannot meet these:
+
+- ``u_packer.slot_data[420]``'s scan input and the 11 diodes on its net (``net20092``, 1.05 ns in ``signoff``) are
+  driven by ``wire20094``, already a ``buf_16``, from about 930 um away. The wire's own delay sets the slew, so a
+  buffer on the net is needed.
+- ``input193/A`` and the 12 diodes on ``ing1_valid``'s net (0.718 ns in the stage) are driven from the port.
+- Three SRAM address pins went over after the sizing, because the stage's antenna repair comes later and routes the
+  route's own antenna nets again: bank 3's ``addr0[2]`` got 11 diodes there, and ``addr0[5]`` (55 diodes, ``buf_12``)
+  rose from 0.708 to 0.929 ns. Lane 2's ``addr1[1]`` fell from 0.882 to 0.766 ns after its driver went from
+  ``buf_4`` to ``buf_6``.
+
+Figures
+~~~~~~~
+
+``S2`` ran the same script as ``S3`` but for the stage's closing list of pins, and its figures were equal to the
+last digit. ``signoff`` reads ``slack`` as failed on ``S1`` and ``S3`` only because nothing fails under the pending
+row for the route's setup miss any more.
+
+=====================================  ===============  ===============  ===============  ===============
+figure                                 route            stage alone      ``S1``           ``S3``
+=====================================  ===============  ===============  ===============  ===============
+slew pins taken by the sizing          --               --               over 0.75 ns     over 0.675 ns
+setup WNS (TNS) at ss                  -0.078           -0.081           +0.051 ns        +0.056 ns
+                                       (-0.123) ns      (-0.134) ns
+endpoints missing setup at ss          2                2                0                0
+setup WNS at tt / ff                   +3.072 /         +3.069 /         +3.070 /         +3.069 /
+                                       +4.080 ns        +4.055 ns        +4.055 ns        +4.054 ns
+hold WNS at ss / tt / ff (func)        +0.377 / +0.142  +0.377 / +0.136  +0.377 / +0.140  +0.377 / +0.136
+                                       / +0.047 ns      / +0.044 ns      / +0.046 ns      / +0.044 ns
+hold WNS at ff (shift)                 +0.023 ns        +0.023 ns        +0.023 ns        +0.023 ns
+pins over the slew limit at ss         114              210              46               15
+pins over capacitance at ss            0                0                0                0
+cells resized by the sizing            --               --               16               30
+nets routed again (changed, antenna)   --               15, 128, 4       48, 128, 4       76, 129, 3
+router violations of the held routes   15 (the route)   4, 15, 0         12, 16, 0        18, 14, 0
+router markers (signoff)               14               25               33 (met3 area    31
+                                                                         left out)
+shorts (signoff)                       1                5                9                11
+clk skew / insertion at ss             0.447 / 3.080    0.440 / 3.074    0.434 / 3.076    0.440 / 3.075
+                                       ns               ns               ns               ns
+stage run time                         --               --               846 s            842 s
+=====================================  ===============  ===============  ===============  ===============
+
+The stage alone, with its antenna repair of the route's own 128 antenna nets, nearly doubled the slew misses of
+the route (114 to 210). The sizing runs ahead of that repair and still took them to 15. Setup, hold and the
+clocks are met at every corner in ``S3``, and the capacitance worst stays an SRAM output pin (lane 1's
+``dout1[25]``, 25.4 of 27.56 fF), which no sizing reaches.
+
+The cost is in the route. The 61 more nets of the resized cells left 18 violations in their held route against 4,
+and ``signoff`` finds 11 met1 shorts against 4 for the stage alone. Eight of them are new, and each has a net of
+that route (``_02997_``, ``net18126`` twice, ``_11222_``, ``bank_write_addr[13]`` twice, ``net19370`` and
+``g_lane[1].u_well_pipe.s3_valid``).
+
+The stage's closing figure at ss reads -0.453 to -0.455 ns in all three runs of the stage. It is a path from ``rst_n``
+through the test-mode reset bypass to a diode that the stage's antenna repair put on the packer's reset net
+(``ANTENNA_3421``), an endpoint of the SDC's bound on ``rst_n``. Both pins are free in the flow's SDC; in
+``signoff`` the functional mode blocks that path and shift mode met it.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The shorts that the held route leaves on the resized cells' nets are not repaired. A second held route of the
+  nets with violations, or sizing that keeps a cell in place, were not tried.
+- The sizing runs before the antenna repair, which then loaded three SRAM address nets again. Sizing after the
+  antenna repair would need another legalization and held route, and was not tried.
+- DRC, LVS, antenna, power and IR were not run on these databases, and ``make clock-check`` was not run.
+- The stage's own extraction reads 0.113 ns faster than ``signoff``'s at the clock gate, and the setup margin of
+  0.2 ns rests on that one path. The cause of the gap was not found.
