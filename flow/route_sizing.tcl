@@ -1,10 +1,8 @@
 # Setup, slew and capacitance repair on the routed database by sizing alone
-#
-# Cells are only swapped for a larger drive of the same function, so no net is made and the extracted
-# parasitics stay valid for every net. Functional timing is what is repaired: test_mode and scan_en are held
-# low as sign-off's functional mode holds them, since with them free the worst path is test_mode's recovery
-# path to the packer's reset pins, which no mode of sign-off times.
 
+# Functional timing
+# test_mode and scan_en are held low here, as sign-off's functional mode holds them. Left free, they make
+# test_mode's recovery path into the packer's reset pins the worst path, and no mode of sign-off times it.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Drive strengths of each function
@@ -48,8 +46,9 @@ proc setup_slack {} {
 }
 
 # Setup at ss
-# The resizer sizes up the cells of the failing paths and does nothing else. Its margin also covers the gap
-# between the stage's extraction and sign-off's, 0.113 ns at the switch's clock gate on the full run's route.
+# The resizer only sizes up cells on the failing paths. A new net would have no parasitics until the route, so
+# it must make none. Its margin also covers the gap between the stage's extraction and sign-off's, 0.113 ns
+# at the switch's clock gate on the full run's route.
 set sized_before [dict create]
 foreach inst [$block getInsts] {
   dict set sized_before [$inst getName] [[$inst getMaster] getName]
