@@ -254,3 +254,19 @@ specification (or the reason for none), and the test or run that covers it. Benc
      - medium
      - A ``clkbuf_8`` every 350 um along the line from the leaf to the pin.
      - ``make clock-check``; signoff's electrical check (run record Routing trials)
+   * - R35
+     - A turned SRAM's side pins stand at the met3 pitch (0.68 um) but 0.15 um off the met3 tracks when the macro is
+       flush with the core's edge, so the via from met3 at a pin's end overhangs the pin toward its neighbour. The
+       last 15 router violations of the clean-checkout run sat at such dense address and data pins.
+     - high
+     - Each turned macro moves by less than a track, away from the core edge, so that its side pins sit on the
+       tracks (``flow/macro_place.tcl``); the IR feed points follow the moved met5 pairs.
+     - the router's violation count and signoff's routing, DRC and LVS checks on ``M9_25`` and ``M9n_25`` (run record
+       Routing trials)
+   * - R36
+     - The repairs on the routed database route their nets with every other route held, and on a clean route those
+       held routes left 27 violations (met1 shorts and spacing, a clock net off the grid).
+     - medium
+     - The stage's repairs are off by default, so the recorded database keeps its clean route; the SRAM clock
+       balancing, sizing and hold cells wait for an in-place route of their nets.
+     - signoff's routing and LVS checks on ``M9_25`` against ``M9n_25`` (run record Routing trials)

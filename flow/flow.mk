@@ -140,7 +140,10 @@ route: grt
 
 # Timing repair on the routed database (flow/route_eco.tcl): reads 5_route_drt.odb, writes 5_route.odb, which
 # flow/min_area.py then patches for met3 islands under the minimum area
-ROUTE_ECO ?= 1
+# The repairs are off by default. Their nets are routed with every other route held, and on M9_25, whose route had
+# ended clean, those routes left 27 violations (shorts and spacing on met1, a clock net off the grid), while the
+# database without them met setup and hold at every corner. ROUTE_ECO = 1 runs them.
+ROUTE_ECO ?= 0
 ROUTE_ECO_HOLD_MARGIN ?= 0.05
 ROUTE_ECO_RESIZE ?= 0
 ROUTE_ECO_SIZE ?= 1

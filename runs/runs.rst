@@ -55,6 +55,7 @@ A4 25%, met4 open  25%         GDS, 30 rounds   +0.139 ns   0.00 ns    +0.077 ns
 A4 25%, repeaters  25%         GDS, 30 rounds   +0.027 ns   0.00 ns    +0.075 ns  109         1,347    560,158
 A4 25%, met3 frame 25%         GDS, 30 rounds   -0.058 ns   -0.06 ns   +0.096 ns  58          158      555,052
 A4 25%, clean run  25%         GDS, 30 rounds   -0.072 ns   -0.11 ns   +0.047 ns  57          11       573,152
+A4 25%, on tracks  25%         GDS, 9 rounds    +0.068 ns   0.00 ns    +0.081 ns  0           0        574,008
 =================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage. The rows from "channels open" on carry the second stitching
