@@ -9,14 +9,14 @@ packet with a header and a CRC-32. It is written in SystemVerilog and built flat
 
 **Status: not signed off.** The RTL is frozen (below). The lanes-west floorplan (A4: lane SRAMs in the west, banks
 and link table in the east, the logic that joins them in a hub channel) has been taken to a GDS at 25% starting
-utilization and through a whole `signoff` run in both modes. The verdict is SIGNOFF FAIL: setup misses by 0.058 ns
-at ss on one endpoint, and routing, antenna, DRC, LVS, electrical and the die-area goal are open, each in
-`signoff/pending` with its figure (the macros check failed on a stale copy of the SRAM views and passes alone on the
-same database). Hold, recovery and removal pass at every corner in both modes, and so do port skew, clock pin slew,
-the supply grid and IR. The layout is nearly clean: global routing overflows by 58, and the detailed route ends with
-108 violations, all at the met4 pin edges of the turned SRAMs (158 DRC markers, 1 LVS short). The figures below come
-from run record Routing trials (database `M7_25`, built by the flow of commit `c5f4f6a`) unless another record is
-named.
+utilization and through a whole `signoff` run in both modes (database `M9n_25`, flow of commit `6a3b66f`, run
+`rap_m9n`, recorded in `runs/signoff.csv`). The route is clean: global routing has no overflow, the detailed route
+ends with no violation, and DRC, LVS, routing, grid, IR, macros, clocks, setup, hold, recovery and removal pass at
+every corner in both modes. The verdict is SIGNOFF FAIL only because four pending rows of the earlier database
+(routing, DRC, LVS, slack) now match nothing and were removed after the run; what remains open is antenna (2 SRAM
+address nets), slew at ss (246 pins) and the die-area goal, each in `signoff/pending` with its figure. `make
+clock-check` fails on bank 0's read capture at ff (-0.007 ns) and is open on skew and insertion at ss. The figures
+below come from run record Routing trials (`M9n_25`) unless another record is named.
 
 ## RTL freeze
 
@@ -35,29 +35,28 @@ written in the commit.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 80 MHz (12.5 ns) | open: setup WNS -0.058 ns at ss on 1 of 24,580 endpoints (lane 0's well pipe to the switch's clock gate), +3.159 ns at tt and +4.133 ns at ff (extracted, 5% derates, 0.4 ns uncertainty; SRAM timing an estimate); +0.027 ns at ss on `M6_25` | run record Routing trials (`M7_25`) |
-| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes timed by `signoff` and met; shift setup +4.893 ns at ss, removal +0.016 ns at ff | run record Routing trials |
-| hold | ss and ff, 50 ps uncertainty | met: +0.412 ns at ss, +0.194 ns at tt and +0.096 ns at ff (functional mode) after the repair at global route (the hold stage edits only a route that ends clean, so it passed this one unchanged) | run record Routing trials |
+| core clock | 80 MHz (12.5 ns) | met: setup WNS +0.068 ns at ss, +3.386 ns at tt and +4.145 ns at ff (extracted, 5% derates, 0.4 ns uncertainty; SRAM timing an estimate) | run record Routing trials (`M9n_25`) |
+| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes timed by `signoff` and met; removal in shift mode +0.023 ns at ff | run record Routing trials |
+| hold | ss and ff, 50 ps uncertainty | met: +0.318 ns at ss, +0.134 ns at tt and +0.081 ns at ff (functional mode), from the repair at global route; the hold stage on the routed database is off by default | run record Routing trials |
 | sustained rate | 3 events per 4 cycles on every lane | 750 per 1,000 cycles on the slowest lane, in RTL, and the bench passes on the synthesized and the routed netlist from every start (`signoff` gatesim, 24 of 24) | bench `test=workload` |
-| cells | about 35,000 | 36,302 synthesized with `CQ_DEPTH` = 25 (384,185 um2); 45,267 placed cells (555,052 um2 without fill) after the route at 25% | run records Constant registers, Routing trials |
-| outline | 2:1 at 46% starting utilization | open: no lanes-west arrangement passes its cut table at 46%; the working outline is 25% (2,803.24 x 1,400.80 um, 3,926,779 um2, aspect 2.001) against the die-area goal of 3,190,000 um2, the smallest of 27%, 25% and 23% whose timing closed at global route (overflow 58 on `M7_25`) | run records Lanes-west floorplan, Routing trials |
-| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew 0.262 ns at ss, within 0.5 | `signoff` clocks |
+| cells | about 35,000 | 36,302 synthesized with `CQ_DEPTH` = 25 (384,185 um2); 49,681 placed cells (574,008 um2 without fill) after the route at 25%, against about 500,000 um2 asked by design review R26 | run records Constant registers, Routing trials |
+| outline | 2:1 at 46% starting utilization | open: no lanes-west arrangement passes its cut table at 46%; the working outline is 25% (2,803.24 x 1,400.80 um, 3,926,779 um2, aspect 2.001) against the die-area goal of 3,190,000 um2, the smallest of 27%, 25% and 23% whose timing closed at global route (overflow 0 on `M9_25`) | run records Lanes-west floorplan, Routing trials |
+| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew 0.158 ns at ss, within 0.5 | `signoff` clocks |
 | layers | signals met1 to met4, grid met4 and met5 | as set, and held by `scripts/check_floorplan.tcl` in CI | CI |
-| static IR drop | 3% per rail, SRAMs at 6 mW | 0.49% (8.87 mV) at the workload's power (164.5 mW), fed at both ends of every met5 strap | `signoff` ir |
-| clock skew, insertion | 0.6 ns, 3.5 ns | open at ss: 0.962 ns and 3.765 ns, set by the SRAM read clocks' own leaves (bank 0 at 2.803 ns, the link table at 3.765 ns); met at tt (0.539 and 2.127 ns) and ff (0.361 and 1.449 ns); read capture -0.030 ns at ff for bank 0; clock pin slew 137 ps at tt (at most 150). `M6_25` read 0.604 and 3.648 ns at ss | `make clock-check` on `M7_25`; run record Routing trials |
-| idle power | at most 15% of sustained | 14.45% at tt on `M7_25` with its extracted parasitics (14.94% on `M6_25`); on `M4_25` the free-running branches and their registers took 8.2 of the 11.7 idle mW | `make idle-power`; run record Clock structure |
+| static IR drop | 3% per rail, SRAMs at 6 mW | 0.50% at the workload's power (165.8 mW), fed at both ends of every met5 strap | `signoff` ir |
+| clock skew, insertion | 0.6 ns, 3.5 ns | open at ss: 0.786 ns and 3.572 ns, set by the SRAM read clocks' own leaves; read capture -0.007 ns at ff for bank 0; met at tt and ff; clock pin slew 133 ps at tt (at most 150). The hold stage balances those leaves on the routed parasitics (clock check met at every corner on a copy of `M7_25`), but is off by default | `make clock-check` on `M9n_25`; run record Routing trials |
+| idle power | at most 15% of sustained | 14.90% at tt on `M9n_25` with its extracted parasitics (workload run `+test=workload`, sustained window 33,794 to 183,844 ns, idle window 195,986 to 198,498 ns, 163,905 of 168,161 pins annotated; SRAM power an estimate); 14.45% on `M7_25`; on `M4_25` the free-running branches and their registers took 8.2 of the 11.7 idle mW | `make idle-power`; run record Clock structure |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; mutants 28 of 30 and 15 of 20 | `signoff` coverage, mutants |
 | netlist against RTL | every register | passes on the routed netlist, and so do the equivalence and structure checks | `signoff` rtl, equiv, structure |
 | both revisions | ECO 1 and ECO 2 signed off | open: both made as patches and netlist ECOs on `K7_30`'s database (A4 at 30%, not clean): benches pass, each netlist is proved equal to its patched RTL, the frozen parts are unchanged, and no endpoint misses that `K7_30` does not (setup -1.885 and -1.884 ns at ss on its own 4 endpoints); three of its own misses are 7 to 28 ps deeper, and the routing check finds 27 and 191 more shorted nets than on `K7_30` (106) | run record ECO revisions |
 
 The design is flat, so timing needs no separate flat analysis across a hierarchy.
 
-Every miss stands in `signoff/pending` with its figure. The main open work is a route that ends clean: what is left
-sits at the met4 pin edges of the turned SRAMs, mostly on their west edges, where the macros' met4 pins cross the
-edge across met4's direction. Then come the antenna repair and the hold stage on that route, a setup repair after
-the route (none exists yet: -0.058 ns at ss), slew on the repair buffers of long nets, the clock skew and insertion at
-ss set by the SRAM clocks' own leaves, and the two ECO revisions on the final database. The hand-off views are built
-by `make views` from any final database (Read assembly and kinetic packer: integration notes).
+Every miss stands in `signoff/pending` with its figure. The main open work is the antenna ratio on two SRAM
+address inputs, slew at ss on diode-loaded and long nets, the SRAM read clocks' balance on the routed database (the
+hold stage does it, but its held routes break the clean route, so its nets need an in-place route), the cell area
+against R26, and the die-area goal. The hand-off views are built by `make views` from any final database (Read
+assembly and kinetic packer: integration notes).
 
 ## Layout of the repository
 
