@@ -572,3 +572,41 @@ On M7_25 every check of ``signoff`` ran on both revisions, and so did the projec
 kept sites was timed, no revision has been routed from a database that carries them, and ``make signoff`` has not
 run the revisions. On K7_30 and the stand-in the antenna, DRC, LVS, clocks, electrical, power and IR checks,
 gatesim, coverage and mutants were not run.
+
+Revisions on the clean 25% database (``M9n_25``)
+------------------------------------------------
+
+Both revisions were made by ``make eco-signoff-rap_eco1`` and ``-rap_eco2`` from ``M9n_25``'s final database, the
+first with a clean route and with the ECO site boxes (run record Routing trials), at ``ECO_THREADS`` = 3 and side by
+side. ``signoff`` ran on each (runs ``rap_eco1`` and ``rap_eco2``), and again with ``--record`` after the pending rows
+were brought to these figures (``rap_eco1_rec``, ``rap_eco2_rec``).
+
+ECO 2 packed 132 of its 172 cells into the quantizer boxes (33 of 43 in each lane's), and left 40 at their own points,
+more than 50 um from a box. ECO 1 packed none: its lane term gates and its comparison lie more than 50 um from the
+update and allocator boxes, which are placed by those units' registers and not by the cells that ECO 1 changes.
+
+=========================================  ======================  ======================  ======================
+figure                                     ``M9n_25``              ``rap_eco1``            ``rap_eco2``
+=========================================  ======================  ======================  ======================
+cells added / removed / moved              --                      16 / 1 / 0              172 / 0 / 0
+nets routed (the ECO's and released)       --                      56                      308
+setup at ss / tt / ff                      +0.068 / +3.386 /       +0.003 / +3.386 /       +0.067 / +3.386 /
+                                           +4.145 ns               +4.145 ns               +4.145 ns
+hold at ss / tt / ff                       +0.318 / +0.134 /       +0.318 / +0.134 /       +0.318 / +0.134 /
+                                           +0.081 ns               +0.081 ns               +0.081 ns
+equiv, rtl, frozen, bench                  pass                    pass                    pass
+router markers (shorts)                    0                       3 (1)                   37 (12)
+DRC markers                                0                       0                       11 (m1.2, m2.2)
+LVS shorts                                 0                       1                       12
+antenna nets                               2                       4                       6
+pins over slew at ss                       246                     252                     263
+=========================================  ======================  ======================  ======================
+
+Every other ``signoff`` check passes on both, and both keep the clock tree, the pins, their order, the outline and
+the met5 layer of ``M9n_25``. ECO 1's setup at ss is 3 ps: its new gate sits on lane 3's update path to the switch's
+clock gate, 65 ps deeper than ``M9n_25``'s own worst. What the revisions add on top of ``M9n_25``'s own open items comes
+from their held routes: met1 shorts and spacing beside the new cells, which the frozen routes held as special nets
+crowd, and antenna ratios on nets that the ECO scripts route after the antenna repair without repairing them.
+
+``make scan-sim`` and ``make four-state`` pass on both revisions (ECO 1 has 8,752 flops), and ``make clock-check``
+gives ``M9n_25``'s own figures (skew 0.785 ns and insertion 3.572 ns at ss, bank 0's read capture -0.007 ns at ff).
