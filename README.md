@@ -48,7 +48,7 @@ written in the commit.
 | idle power | at most 15% of sustained | 14.90% at tt on `M9n_25` with its extracted parasitics (workload run `+test=workload`, sustained window 33,794 to 183,844 ns, idle window 195,986 to 198,498 ns, 163,905 of 168,161 pins annotated; SRAM power an estimate); 14.45% on `M7_25`; on `M4_25` the free-running branches and their registers took 8.2 of the 11.7 idle mW | `make idle-power`; run record Clock structure |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; mutants 28 of 30 and 15 of 20 | `signoff` coverage, mutants |
 | netlist against RTL | every register | passes on the routed netlist, and so do the equivalence and structure checks | `signoff` rtl, equiv, structure |
-| both revisions | ECO 1 and ECO 2 signed off | open: both made as patches and netlist ECOs on `K7_30`'s database (A4 at 30%, not clean): benches pass, each netlist is proved equal to its patched RTL, the frozen parts are unchanged, and no endpoint misses that `K7_30` does not (setup -1.885 and -1.884 ns at ss on its own 4 endpoints); three of its own misses are 7 to 28 ps deeper, and the routing check finds 27 and 191 more shorted nets than on `K7_30` (106) | run record ECO revisions |
+| both revisions | ECO 1 and ECO 2 signed off | open: both made by `make eco-signoff-rap_ecoN` from `M9n_25`'s database (16 and 172 cells added, none moved); benches pass, each netlist is proved equal to its patched RTL, the frozen parts are unchanged, setup and hold are met at every corner (ECO 1 +0.003 ns at ss); the held routes of their nets leave 3 and 37 router markers, 1 and 12 LVS shorts and 11 DRC markers on ECO 2, and 4 and 6 antenna nets | run record ECO revisions |
 
 The design is flat, so timing needs no separate flat analysis across a hierarchy.
 
