@@ -9,9 +9,10 @@ joins it. The ingest lanes face the base caller on the west edge, the host beats
 and the register port, the test pins, ``clk`` and ``rst_n`` are on the south edge.
 
 The pin tables (Pins by edge) are generated from the routed database of arrangement A4 at 25% starting utilization
-(run ``M7_25``, run record Routing trials), whose die is 2,803.24 x 1,400.80 um. On that database ``make
-clock-check`` reads 0.962 ns of skew and 3.765 ns of insertion at ss (0.539 and 2.127 ns at tt, 0.361 and 1.449 ns
-at ff), and ``signoff`` gives 0.49% of IR drop with the chip's grid feeding both ends of every met5 strap.
+(run ``M9n_25``, run record Routing trials), whose die is 2,803.24 x 1,400.80 um and whose route, DRC and LVS are
+clean. On that database ``make clock-check`` reads 0.786 ns of skew and 3.572 ns of insertion at ss (0.436 and
+2.021 ns at tt, 0.301 and 1.391 ns at ff), and ``signoff`` gives 0.50% of IR drop with the chip's grid feeding both
+ends of every met5 strap.
 Figures further below that name the first full pass (arrangement A3 at 34%) have not been measured again, and no
 database is signed off yet.
 
@@ -80,20 +81,20 @@ pin to every register and macro clock pin, and the skew over them, as ``make clo
 database with the flow's extracted parasitics (maximum rules) and the SDC's derates. Both modes read the same.
 
 =============  ===========  ==============  =========  ==========================
-corner         clock        insertion (ns)  skew (ns)  mean register arrival (ns)
+corner         clock        insertion (ns)  skew (ns)  mean port-register arrival
 =============  ===========  ==============  =========  ==========================
-ss 100 C 1.60  clk          4.410 to 7.187  2.776      4.948
-tt 25 C 1.80   clk          2.557 to 4.312  1.755      2.764
-ff -40 C 1.95  clk          1.778 to 3.064  1.287      1.807
-ss 100 C 1.60  ``reg_clk``  0.835 to 0.841  0.006      0.813
-tt 25 C 1.80   ``reg_clk``  0.482 to 0.486  0.004      0.458
-ff -40 C 1.95  ``reg_clk``  0.333 to 0.336  0.003      0.307
+ss 100 C 1.60  clk          2.786 to 3.572  0.786      3.073
+tt 25 C 1.80   clk          1.585 to 2.021  0.436      1.707
+ff -40 C 1.95  clk          1.090 to 1.391  0.301      1.132
+ss 100 C 1.60  ``reg_clk``  0.745 to 0.766  0.021      0.727
+tt 25 C 1.80   ``reg_clk``  0.427 to 0.442  0.015      0.412
+ff -40 C 1.95  ``reg_clk``  0.296 to 0.308  0.012      0.281
 =============  ===========  ==============  =========  ==========================
 
-The mean register arrival is the ``signoff`` figure from which the port budgets count. The specification's limits
-are 0.6 ns of skew and 3.5 ns of insertion, so ``clk`` misses both at ss and tt, and skew at ff as well (open item
-``clock_tree``). The latest pins are the SRAM read clocks, which lie after their read registers on purpose. The
-register-port clock meets both.
+The mean port-register arrival is the ``signoff`` figure from which the port budgets count. The specification's
+limits are 0.6 ns of skew and 3.5 ns of insertion, so ``clk`` misses both at ss by 0.186 and 0.072 ns and meets both at
+tt and ff (open item ``clock_tree``). The latest pins are SRAM clocks on leaves of their own (the link table's read
+clock at ss). The register-port clock meets both.
 
 The Liberty files carry the same latencies as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin,
 computed from the corner's own extraction and without derates:
