@@ -608,5 +608,12 @@ clock gate, 65 ps deeper than ``M9n_25``'s own worst. What the revisions add on 
 from their held routes: met1 shorts and spacing beside the new cells, which the frozen routes held as special nets
 crowd, and antenna ratios on nets that the ECO scripts route after the antenna repair without repairing them.
 
+With the pending rows at these figures, both recorded runs give SIGNOFF OPEN: ECO 1 with routing, antenna, LVS,
+electrical and the die-area goal open, ECO 2 with DRC as well.
+
 ``make scan-sim`` and ``make four-state`` pass on both revisions (ECO 1 has 8,752 flops), and ``make clock-check``
 gives ``M9n_25``'s own figures (skew 0.785 ns and insertion 3.572 ns at ss, bank 0's read capture -0.007 ns at ff).
+``make idle-power`` on each revision's extracted layout at tt, with the revision's own bench and the workload run's
+windows (sustained 33,794 to 183,844 ns, idle 195,986 to 198,498 ns), gives 14.94% on ECO 1 and 14.90% on ECO 2
+(``M9n_25`` 14.90%, limit 15%); ECO 1's run annotated 163,965 of 168,221 pins. The SRAM power in these ratios is an
+estimate.

@@ -12,9 +12,11 @@ and link table in the east, the logic that joins them in a hub channel) has been
 utilization and through a whole `signoff` run in both modes (database `M9n_25`, flow of commit `6a3b66f`, run
 `rap_m9n`, recorded in `runs/signoff.csv`). The route is clean: global routing has no overflow, the detailed route
 ends with no violation, and DRC, LVS, routing, grid, IR, macros, clocks, setup, hold, recovery and removal pass at
-every corner in both modes. The verdict is SIGNOFF FAIL only because four pending rows of the earlier database
-(routing, DRC, LVS, slack) now match nothing and were removed after the run; what remains open is antenna (2 SRAM
-address nets), slew at ss (246 pins) and the die-area goal, each in `signoff/pending` with its figure. `make
+every corner in both modes. That run's verdict was SIGNOFF FAIL only because four pending rows of the earlier
+database (routing, DRC, LVS, slack) matched nothing; with them removed, a run of those checks passes them all
+(`rap_m9n_check`). What remains open is antenna (2 SRAM address nets), slew at ss (246 pins) and the die-area goal,
+each in `signoff/pending` with its figure. Both ECO revisions, made from `M9n_25`, give SIGNOFF OPEN (runs
+`rap_eco1_rec` and `rap_eco2_rec`, recorded). `make
 clock-check` fails on bank 0's read capture at ff (-0.007 ns) and is open on skew and insertion at ss. The figures
 below come from run record Routing trials (`M9n_25`) unless another record is named.
 
