@@ -617,3 +617,7 @@ gives ``M9n_25``'s own figures (skew 0.785 ns and insertion 3.572 ns at ss, bank
 windows (sustained 33,794 to 183,844 ns, idle 195,986 to 198,498 ns), gives 14.94% on ECO 1 and 14.90% on ECO 2
 (``M9n_25`` 14.90%, limit 15%); ECO 1's run annotated 163,965 of 168,221 pins. The SRAM power in these ratios is an
 estimate.
+
+``make views`` built the hand-off views of ``M9n_25`` and, with ``VIEWS_DESIGN`` and ``VIEWS_ODB``, of both revisions
+(GDS, LEF abstract, netlists, Liberty and SPEF at each corner, the SDC of each mode), and its read-back check passed
+the LEF and each corner's Liberty on all three.
