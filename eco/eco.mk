@@ -40,6 +40,9 @@ eco-bench: eco-copies
 # final stage then writes its 6_final database, netlist, SPEF and GDS in build/eco/layout/<revision>/.
 ECO_START_ODB ?= $(RUN_WORK)/$(ORFS_RESULTS)/6_final.odb
 ECO_ROUTE_ITERATIONS ?= 7
+# Held routes: the ECO's nets first, then the nets that each pass's violations name, while their count falls
+ECO_ROUTE_PASSES ?= 5
+ECO_RETRY_ITERATIONS ?= 29
 ECO_LAYOUT = $(ECO_BUILD)/layout
 ECO_REPORTS = reports/sky130hd/rap/base
 ECO_LOGS = logs/sky130hd/rap/base
@@ -59,7 +62,8 @@ $(ECO_LAYOUT)/%/$(ORFS_RESULTS)/6_1_fill.odb: eco/%.tcl eco/eco_common.tcl eco/c
 		eco/route_held.tcl $(ECO_START_ODB) | flow-views
 	@mkdir -p $(ECO_LAYOUT)/$*/$(ORFS_RESULTS) $(ECO_LAYOUT)/$*/$(ECO_REPORTS) $(ECO_LAYOUT)/$*/$(ECO_LOGS)
 	env ECO_START_ODB=$(ECO_START_ODB) ECO_RESULT_ODB=$@ ECO_REPORTS=$(ECO_LAYOUT)/$*/$(ECO_REPORTS) \
-		ECO_THREADS=$(ECO_THREADS) ECO_FLOW_DIR=flow ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_LEFS="$(ECO_LEFS)" ECO_LIBS="$(ECO_LIBS)" \
+		ECO_THREADS=$(ECO_THREADS) ECO_FLOW_DIR=flow ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+		ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_RETRY_ITERATIONS=$(ECO_RETRY_ITERATIONS) ECO_LEFS="$(ECO_LEFS)" ECO_LIBS="$(ECO_LIBS)" \
 		openroad -no_splash -exit eco/$*.tcl > $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log 2>&1 \
 		|| { tail -n 30 $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log; rm -f $@; exit 1; }
 	grep '^eco:' $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log

@@ -409,6 +409,55 @@ proc remove_dead_cells {} {
   return $removed
 }
 
+# One held route: the named nets lose their wires and are routed in a copy where every other route is a special
+# net, and their wires are encoded here. Returns the route's violation count and the nets that they name.
+proc held_pass { nets pass cells } {
+  set reports $::env(ECO_REPORTS)
+  if { $pass == 2 } {
+    set ::env(ECO_ROUTE_ITERATIONS) $::env(ECO_RETRY_ITERATIONS)
+  }
+  set ::env(ECO_NETS) $reports/eco_nets_$pass.txt
+  set ::env(ECO_HELD_DEF) $reports/eco_held.def
+  set ::env(ECO_ROUTED_DEF) $reports/eco_routed.def
+  foreach name $nets {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  write_def $reports/eco_start.def
+  set file [open $::env(ECO_NETS) w]
+  puts $file [join $nets "\n"]
+  close $file
+  exec $::env(PYTHON_EXE) $::eco_dir/held_routes.py hold --def $reports/eco_start.def --nets $::env(ECO_NETS) \
+    --cells $cells --tech-lef [lindex $::env(ECO_LEFS) 0] --out $::env(ECO_HELD_DEF) >@ stdout 2>@ stderr
+
+  # Nets released from over the new cells lose their frozen wires here
+  set file [open $::env(ECO_NETS)]
+  set nets [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $nets {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  exec openroad -no_splash -exit $::eco_dir/route_held.tcl >@ stdout 2>@ stderr
+  exec $::env(PYTHON_EXE) $::eco_dir/held_routes.py wires --nets $::env(ECO_NETS) --routed $::env(ECO_ROUTED_DEF) \
+    --out $reports/eco_wires.tcl >@ stdout 2>@ stderr
+  source $reports/eco_wires.tcl
+  file copy -force $reports/eco_route_drc.rpt $reports/eco_route_drc_$pass.rpt
+
+  set file [open $reports/eco_route_drc.rpt]
+  set text [read $file]
+  close $file
+  set violations [regexp -all -line {^violation type:} $text]
+  set named [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
+  set named [lmap name $named { string range $name 4 end }]
+  puts "eco: held route $pass of [llength $nets] nets, $violations violations naming [llength $named] nets"
+  return [list $violations $named]
+}
+
 # Route the changed and new nets with every other route held, and write the revision's database. The detailed
 # router rips up and routes the whole die again when it is given a routed database, and on the unfinished route of
 # the lanes-west database that gave 629,485 violations after its first round. The ECO's nets are therefore routed in
@@ -439,38 +488,36 @@ proc finish_eco {} {
     [llength $nets] nets to route"
 
   # Held copy, its route, and the routed wires
-  set reports $::env(ECO_REPORTS)
-  set ::env(ECO_NETS) $reports/eco_nets.txt
-  set ::env(ECO_HELD_DEF) $reports/eco_held.def
-  set ::env(ECO_ROUTED_DEF) $reports/eco_routed.def
-  write_def $reports/eco_start.def
-  set file [open $::env(ECO_NETS) w]
-  puts $file [join $nets "\n"]
-  close $file
-  set file [open $reports/eco_cells.txt w]
+  # The first pass routes the ECO's nets and the frozen nets across its new cells. On M9n_25 it left 3 markers
+  # in ECO 1 and 37 in ECO 2 (run record ECO revisions), each between a net that it routed and a held one that
+  # it could not move. Later passes route again every net that the previous pass's violations name, the held
+  # ones with them, with all else held, while the count falls. They are small, so they get more rounds.
+  set cells $::env(ECO_REPORTS)/eco_cells.txt
+  set file [open $cells w]
   foreach inst $::eco_cells {
     set bounds [$inst getBBox]
     puts $file "[$inst getName] [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]"
   }
   close $file
-  exec $::env(PYTHON_EXE) $::eco_dir/held_routes.py hold --def $reports/eco_start.def --nets $::env(ECO_NETS) \
-    --cells $reports/eco_cells.txt --tech-lef [lindex $::env(ECO_LEFS) 0] --out $::env(ECO_HELD_DEF) \
-    >@ stdout 2>@ stderr
-
-  # Nets released from over the new cells lose their frozen wires here
-  set file [open $::env(ECO_NETS)]
-  set nets [split [string trim [read $file]] "\n"]
-  close $file
-  foreach name $nets {
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
+  set all_nets $nets
+  set best -1
+  for { set pass 1 } { $pass <= $::env(ECO_ROUTE_PASSES) } { incr pass } {
+    lassign [held_pass $nets $pass $cells] violations named
+    lappend all_nets {*}$named
+    if { $violations == 0 || ($best >= 0 && $violations >= $best) } {
+      break
     }
+    set best $violations
+    set nets [list]
+    foreach name $named {
+      set net [[ord::get_db_block] findNet $name]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        lappend nets $name
+      }
+    }
+    set cells /dev/null
   }
-  exec openroad -no_splash -exit $::eco_dir/route_held.tcl >@ stdout 2>@ stderr
-  exec $::env(PYTHON_EXE) $::eco_dir/held_routes.py wires --nets $::env(ECO_NETS) --routed $::env(ECO_ROUTED_DEF) \
-    --out $reports/eco_wires.tcl >@ stdout 2>@ stderr
-  source $reports/eco_wires.tcl
+  set nets [lsort -unique $all_nets]
 
   set unrouted [list]
   foreach name $nets {

@@ -131,31 +131,35 @@ grt: cts
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=5_1_grt && \
 		$(FLOW_MAKE) flow-images)
 
-route: grt
-	$(call keyed_stage,route,$(RUN_WORK)/route.key,$(call stage_key,$(RUN_WORK)/grt.key,flow/post_drt.tcl,Detailed_route,$(ROUTE_CLOSED) $(ROUTE_END_ITERATION)),\
-		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
-		cp $(RUN_WORK)/$(ORFS_RESULTS)/5_route.odb $(RUN_WORK)/$(ORFS_RESULTS)/5_route_drt.odb && \
-		cp $(RUN_WORK)/$(ORFS_RESULTS)/5_route.sdc $(RUN_WORK)/$(ORFS_RESULTS)/5_route_drt.sdc && \
-		$(FLOW_MAKE) flow-summary FLOW_STAGE=5_route)
-
-# Timing repair on the routed database (flow/route_eco.tcl): reads 5_route_drt.odb, writes 5_route.odb, which
-# flow/min_area.py then patches for met3 islands under the minimum area
-# The repairs are off by default. Their nets are routed with every other route held, and on M9_25, whose route had
-# ended clean, those routes left 27 violations (shorts and spacing on met1, a clock net off the grid), while the
-# database without them met setup and hold at every corner. ROUTE_ECO = 1 runs them.
-ROUTE_ECO ?= 0
+# Repairs on the detailed route (flow/route_repairs.tcl), in the route stage's own session after its antenna
+# rounds, with their nets routed in place; ROUTE_ECO = 0 leaves them out
+ROUTE_ECO ?= 1
 ROUTE_ECO_HOLD_MARGIN ?= 0.05
 ROUTE_ECO_RESIZE ?= 0
 ROUTE_ECO_SIZE ?= 1
 ROUTE_ECO_SETUP_MARGIN ?= 0.2
 ROUTE_ECO_SLEW_MARGIN ?= 10
+ROUTE_ECO_SETTINGS = ROUTE_ECO=$(ROUTE_ECO) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) ROUTE_ECO_RESIZE=$(ROUTE_ECO_RESIZE) \
+	ROUTE_ECO_SIZE=$(ROUTE_ECO_SIZE) ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) ROUTE_ECO_SLEW_MARGIN=$(ROUTE_ECO_SLEW_MARGIN)
+ROUTE_SCRIPTS = flow/post_drt.tcl flow/route_repairs.tcl flow/route_sizing.tcl flow/route_repeaters.tcl flow/clock_leaves.tcl flow/sram_clocks.tcl \
+	flow/clock_procs.tcl flow/pre_grt.tcl flow/regroup.tcl
+route: grt
+	$(call keyed_stage,route,$(RUN_WORK)/route.key,$(call stage_key,$(RUN_WORK)/grt.key,$(ROUTE_SCRIPTS),Detailed_route,$(ROUTE_CLOSED) $(ROUTE_END_ITERATION) $(ROUTE_ECO_SETTINGS)),\
+		env $(ROUTE_ECO_SETTINGS) $(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) NUM_CORES=$(ROUTE_THREADS) \
+			do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		cp $(RUN_WORK)/$(ORFS_RESULTS)/5_route.odb $(RUN_WORK)/$(ORFS_RESULTS)/5_route_drt.odb && \
+		cp $(RUN_WORK)/$(ORFS_RESULTS)/5_route.sdc $(RUN_WORK)/$(ORFS_RESULTS)/5_route_drt.sdc && \
+		grep -h '^route_eco:\|^antenna:\|^route_repairs:' $(RUN_WORK)/logs/sky130hd/rap/base/5_2_route.log && \
+		$(FLOW_MAKE) flow-summary FLOW_STAGE=5_route)
+
+# The routed database made ready for the finish (flow/route_eco.tcl): supply pins of dont_touch cells joined and
+# nets named apart from cells; reads 5_route_drt.odb, writes 5_route.odb, which flow/min_area.py then patches
+# for met3 islands under the minimum area
 ROUTE_ECO_LOG = $(RUN_WORK)/logs/sky130hd/rap/base/5_4_route_eco.log
 route-eco: route
-	$(call keyed_stage,route-eco,$(RUN_WORK)/route_eco.key,$(call stage_key,$(RUN_WORK)/route.key,flow/route_eco.tcl flow/route_sizing.tcl flow/clock_leaves.tcl flow/sram_clocks.tcl flow/clock_procs.tcl flow/pre_grt.tcl eco/held_routes.py eco/route_held.tcl flow/min_area.py,,$(ROUTE_ECO) $(ROUTE_ECO_HOLD_MARGIN) $(ROUTE_ECO_RESIZE) $(ROUTE_ECO_SIZE) $(ROUTE_ECO_SETUP_MARGIN) $(ROUTE_ECO_SLEW_MARGIN)),\
+	$(call keyed_stage,route-eco,$(RUN_WORK)/route_eco.key,$(call stage_key,$(RUN_WORK)/route.key,flow/route_eco.tcl flow/min_area.py,,),\
 		rm -f $(ROUTE_ECO_LOG) && \
-		env ROUTE_ECO=$(ROUTE_ECO) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) ROUTE_ECO_RESIZE=$(ROUTE_ECO_RESIZE) \
-			ROUTE_ECO_SIZE=$(ROUTE_ECO_SIZE) ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) \
-			ROUTE_ECO_SLEW_MARGIN=$(ROUTE_ECO_SLEW_MARGIN) $(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) \
+		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) \
 			NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco > /dev/null && \
 		grep '^route_eco:' $(ROUTE_ECO_LOG) && grep -q '^route_eco: written' $(ROUTE_ECO_LOG) && \
 		$(call logged,env MIN_AREA_IN=$(RUN_WORK)/$(ORFS_RESULTS)/5_route.odb MIN_AREA_OUT=$(RUN_WORK)/$(ORFS_RESULTS)/5_route.odb \

@@ -76,9 +76,9 @@ puts [format "route_eco: setup sizing, %d cells upsized, setup %.3f to %.3f ns a
 # net's driver is upsized one drive at a time until the net's worst slew meets the target, and a step is
 # taken back when it leaves the net no faster, takes an input of the driver over the limit, or costs setup
 # below the margin.
-set sdc [open $::env(RESULTS_DIR)/5_route_drt.sdc]
+set sdc [open $::route_repair_sdc]
 if { ![regexp -line {^set_max_transition ([0-9.]+) \[current_design\]} [read $sdc] -> slew_limit] } {
-  error "route_eco: no design slew limit in 5_route_drt.sdc"
+  error "route_eco: no design slew limit in $::route_repair_sdc"
 }
 close $sdc
 set slew_target [expr { $slew_limit * (1 - $::env(ROUTE_ECO_SLEW_MARGIN) / 100.0) }]

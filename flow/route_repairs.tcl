@@ -1,0 +1,289 @@
+# Clock, timing and hold repair on the detailed route, routed in place
+#
+# Sourced at the top level by post_drt.tcl, in the route stage's session, once the route and its antenna rounds
+# have ended clean, with ROUTE_ECO = 1. It times the route with extracted parasitics at both corners, gives the
+# registers of any clock leaf over the clock-pin slew limit buffers of their own (clock_leaves.tcl), repairs
+# slew, capacitance and setup with the resizer where asked, balances the SRAM clock pins on leaves of their own
+# against the registers (sram_clocks.tcl), upsizes cells for setup, slew and capacitance (route_sizing.tcl), puts
+# a repeater on each long net that sizing leaves over the slew target (route_repeaters.tcl), and puts a delay
+# cell ahead of every endpoint that misses hold by the margin, where setup allows. Only the new and resized
+# cells move; every net whose pins changed or moved loses its wires and is routed again by the global
+# and detailed routers of this session, which keep every other wire as it is. The antenna rounds then run on
+# the new wires. The stage's SDC is the global route's.
+
+set block [ord::get_db_block]
+set ::route_repair_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+proc eco_slack { label } {
+  set setup [expr { 1e9 * [sta::worst_slack_scene slow max] }]
+  set hold [expr { 1e9 * [sta::worst_slack_scene fast min] }]
+  set hold_slow [expr { 1e9 * [sta::worst_slack_scene slow min] }]
+  puts [format "route_eco: %s setup %.3f ns (slow), hold %.3f ns (fast), %.3f ns (slow)" $label $setup $hold $hold_slow]
+}
+
+proc read_parasitics { spef } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Pins over the SDC's slew and capacitance limits at the slow corner
+proc limit_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -scenes slow
+  set text [sta::redirect_string_end]
+  set counts [dict create slew 0 capacitance 0]
+  set kind ""
+  foreach line [split $text "\n"] {
+    if { [regexp {^max (slew|capacitance)} $line -> kind] } {
+      continue
+    }
+    if { $kind != "" && [string match "*(VIOLATED)*" $line] } {
+      dict incr counts $kind
+    }
+  }
+  return $counts
+}
+
+proc eco_limits { label } {
+  set counts [limit_misses]
+  puts [format "route_eco: %s %d pins over the slew limit and %d over the capacitance limit at ss" $label \
+    [dict get $counts slew] [dict get $counts capacitance]]
+}
+
+# Extracted parasitics
+# No estimates are made: with placement estimates under the extracted ones, the resizer stopped
+# (EST-0104, inconsistent parasitics state). Nets that the repairs make or change therefore count their pins
+# alone until the finish stage extracts them.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+read_parasitics $::env(RESULTS_DIR)/5_2_route_repair.spef
+eco_slack "before"
+eco_limits "before,"
+
+# Fill, of which the route stage has none until after this file, but for the ECO sites' boxes, which must stay
+# free of the cells added here
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "CORE_SPACER" && ![string match eco_site_* [$inst getName]] } {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# The global route's settings: layer adjustments, the met4 blockages (kept as they are), the wrappers
+source $::env(FLOW_DIR)/pre_grt.tcl
+global_route -start_incremental
+
+# Master, place and nets of every cell, to find what the repairs changed
+proc placement_state { block } {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        lappend nets [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $state
+}
+set state_before [placement_state $block]
+
+# Clock leaves over the slew limit
+set new_cells {}
+set changed_nets [dict create]
+source $::env(FLOW_DIR)/clock_leaves.tcl
+
+# Slew, capacitance and setup
+# The resizer works on the extracted parasitics. Slew is held 20% and setup 0.1 ns inside the limits. It runs
+# only with ROUTE_ECO_RESIZE = 1. The nets that it makes have no parasitics until the finish, so it sizes its
+# buffers for their pins alone: on M7_25's copy its 142 buffers and 400 resized cells took setup at ss from
+# -0.013 to -1.366 ns and the slew misses from 250 to 379 pins once routed and extracted.
+if { [env_var_equals ROUTE_ECO_RESIZE 1] } {
+  set cells_before [llength [$block getInsts]]
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+  puts "route_eco: the resizer's repair added [expr { [llength [$block getInsts]] - $cells_before }] cells"
+  eco_slack "resizer repair,"
+  eco_limits "resizer repair,"
+}
+
+# SRAM clock pins on leaves of their own
+source $::env(FLOW_DIR)/sram_clocks.tcl
+
+# Setup, slew and capacitance by sizing, then repeaters on the long nets that sizing leaves over the slew target
+set repeaters {}
+if { $::env(ROUTE_ECO_SIZE) == 1 } {
+  source $::env(FLOW_DIR)/route_sizing.tcl
+  source $::env(FLOW_DIR)/route_repeaters.tcl
+}
+
+# Delay cells ahead of hold endpoints
+# One cell an endpoint a round, the larger where the endpoint misses by more than 0.1 ns. A cell costs about
+# three times its fast-corner delay at ss, so an endpoint keeps its cell only while its setup slack stays
+# above that. New nets have no parasitics until the finish stage extracts them.
+set margin $::env(ROUTE_ECO_HOLD_MARGIN)
+set skipped [dict create]
+set core [$block getCoreArea]
+for { set round 1 } { $round <= 4 } { incr round } {
+  # Path ends go stale once the netlist changes, so every figure is read first
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    lappend misses [list [get_full_name [$path_end pin]] [expr { 1e9 * [$path_end slack] }]]
+  }
+  set candidates {}
+  foreach miss $misses {
+    lassign $miss pin_name slack
+    set pin [get_pins $pin_name]
+    lappend candidates [list $pin_name $slack [get_property $pin slack_max]]
+  }
+
+  set inserted 0
+  foreach candidate $candidates {
+    lassign $candidate pin_name slack setup
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if { $iterm == "NULL" || [dict exists $skipped $pin_name] } {
+      continue
+    }
+    set missing [expr { $margin - $slack }]
+    set master [expr { $missing > 0.1 ? "sky130_fd_sc_hd__dlygate4sd3_1" : "sky130_fd_sc_hd__dlygate4sd1_1" }]
+    set cost [expr { $missing > 0.1 ? 1.2 : 0.6 }]
+    if { $setup < $cost + $::env(SETUP_SLACK_MARGIN) } {
+      dict set skipped $pin_name [format "hold %.3f ns, setup %.3f ns" $slack $setup]
+      continue
+    }
+
+    set net [$iterm getNet]
+    set name "route_eco_hold_[llength $new_cells]"
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $delayed setSigType SIGNAL
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $delayed
+    $iterm disconnect
+    $iterm connect $delayed
+    dict set changed_nets [$net getName] $net
+
+    # At the endpoint's pin, kept inside the core; the legalizer finds the nearest free site
+    set box [$iterm getBBox]
+    set x [expr { max([$core xMin], min([$core xMax] - 10000, ([$box xMin] + [$box xMax]) / 2)) }]
+    set y [expr { max([$core yMin], min([$core yMax] - 10000, ([$box yMin] + [$box yMax]) / 2)) }]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend new_cells $cell
+    incr inserted
+  }
+  puts "route_eco: hold round $round, [llength $misses] endpoints under $margin ns, $inserted delay cells added"
+  if { $inserted == 0 } {
+    break
+  }
+}
+dict for {pin_name reason} $skipped {
+  puts "route_eco: not repaired $pin_name ($reason)"
+}
+global_connect
+
+# Only new and resized cells move
+set movable [dict create]
+foreach inst $new_cells {
+  dict set movable [$inst getName] 1
+}
+set state_edited [placement_state $block]
+dict for {name entry} $state_edited {
+  if { ![dict exists $state_before $name] || [lindex [dict get $state_before $name] 0] != [lindex $entry 0] } {
+    dict set movable $name 1
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $movable [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins were joined, left, resized or moved
+proc changed_since { before after } {
+  set nets [dict create]
+  set counts [dict create added 0 resized 0 removed 0]
+  dict for {name entry} $after {
+    if { ![dict exists $before $name] } {
+      dict incr counts added
+      foreach {pin net} [lindex $entry 3] {
+        dict set nets $net 1
+      }
+      continue
+    }
+    set old [dict get $before $name]
+    if { $old eq $entry } {
+      continue
+    }
+    if { [lindex $old 0] != [lindex $entry 0] } {
+      dict incr counts resized
+    }
+    set moved [expr { [lrange $old 0 2] ne [lrange $entry 0 2] }]
+    set old_nets [dict create {*}[lindex $old 3]]
+    set new_nets [dict create {*}[lindex $entry 3]]
+    foreach pin [lsort -unique [concat [dict keys $old_nets] [dict keys $new_nets]]] {
+      set old_net [expr { [dict exists $old_nets $pin] ? [dict get $old_nets $pin] : "" }]
+      set new_net [expr { [dict exists $new_nets $pin] ? [dict get $new_nets $pin] : "" }]
+      if { $moved || $old_net ne $new_net } {
+        foreach net [list $old_net $new_net] {
+          if { $net ne "" } {
+            dict set nets $net 1
+          }
+        }
+      }
+    }
+  }
+  dict for {name entry} $before {
+    if { ![dict exists $after $name] } {
+      dict incr counts removed
+      foreach {pin net} [lindex $entry 3] {
+        dict set nets $net 1
+      }
+    }
+  }
+  return [list $nets $counts]
+}
+
+set state_after [placement_state $block]
+lassign [changed_since $state_before $state_after] nets counts
+foreach name [dict keys $changed_nets] {
+  dict set nets $name 1
+}
+
+# The changed nets lose their wires, and both routers of this session route them again
+set destroyed 0
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "route_eco: [dict get $counts added] cells added ([llength $leaf_cells] clock buffers, [llength $sram_cells] SRAM\
+  clock delay cells, [llength $repeaters] repeaters), [dict get $counts resized] resized, [dict get $counts removed] removed,\
+  [dict size $nets] nets changed, $destroyed of them unrouted"
+global_route -end_incremental
+route_again
+puts "route_eco: the in-place route ended with [route_violations] violations"
+antenna_rounds "repairs" 5
+puts "route_eco: after the antenna rounds, [route_violations] router violations"
+
+# Figures on the new route
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+read_parasitics $::env(RESULTS_DIR)/5_2_route_repair.spef
+eco_slack "after"
+eco_limits "after,"
+puts [format "route_eco: after, %d register clock pins over %.3f ns at ss" [llength [slow_clock_pins $leaf_slew_limit]] \
+  $leaf_slew_limit]
