@@ -458,6 +458,102 @@ proc held_pass { nets pass cells } {
   return [list $violations $named]
 }
 
+# Antenna diodes on the nets that the ECO routed
+# The ECO's routes get no repair from the flow: on M9n_25 ECO 1's route of lane 3's free-running clock leaf read a
+# met3 ratio of 434 against 400 (run record ECO revisions). Each pin that such a net leaves over the ratio gets a
+# diode beside it, legalized with every other cell locked, and the net is routed again held. Two rounds at most.
+# Returns the diodes' nets.
+proc antenna_diodes { routed } {
+  set block [ord::get_db_block]
+  set reports $::env(ECO_REPORTS)
+  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set ours [dict create]
+  foreach name $routed {
+    dict set ours $name 1
+  }
+  set repaired [list]
+  for { set round 1 } { $round <= 2 } { incr round } {
+    check_antennas -report_file $reports/eco_antenna_$round.rpt
+    set file [open $reports/eco_antenna_$round.rpt]
+    set net ""
+    set pin ""
+    set violated [dict create]
+    foreach line [split [read $file] "\n"] {
+      if { [regexp {^Net: (\S+)} $line -> net] } {
+        continue
+      }
+      regexp {^\s+Pin:\s+(\S+)} $line -> pin
+      if { [string match "*VIOLATED*" $line] && [dict exists $ours $net] } {
+        dict set violated [list $net $pin] 1
+      }
+    }
+    close $file
+    puts "eco: antenna round $round, [dict size $violated] pins of the ECO's nets over the ratio"
+    if { [dict size $violated] == 0 } {
+      break
+    }
+
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getType] == "CORE_SPACER" && ![string match eco_site_* [$inst getName]] } {
+        odb::dbInst_destroy $inst
+      }
+    }
+    set diodes [list]
+    set diode_nets [list]
+    foreach key [dict keys $violated] {
+      lassign $key net_name pin_name
+      set split [string last / $pin_name]
+      set target [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
+      set net [$block findNet $net_name]
+      if { $target == "NULL" || $net == "NULL" } {
+        error "eco: antenna pin $pin_name of $net_name not found"
+      }
+      set iterm [$target findITerm [string range $pin_name [expr { $split + 1 }] end]]
+      if { $iterm == "NULL" } {
+        error "eco: antenna pin $pin_name not found"
+      }
+      set box [$iterm getBBox]
+      set diode [odb::dbInst_create $block $diode_master "eco_antenna_[llength $::eco_cells]"]
+      [$diode findITerm DIODE] connect $net
+      $diode setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      $diode setPlacementStatus PLACED
+      lappend ::eco_cells $diode
+      lappend diodes $diode
+      lappend diode_nets $net_name
+    }
+    set locked [list]
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $diodes $inst] < 0 } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+    global_connect
+
+    set cells $reports/eco_diodes_$round.txt
+    set file [open $cells w]
+    foreach inst $diodes {
+      set bounds [$inst getBBox]
+      puts $file "[$inst getName] [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]"
+    }
+    close $file
+    lassign [held_pass [lsort -unique $diode_nets] antenna_$round $cells] violations named
+    lappend repaired {*}$diode_nets
+    foreach name [split [string trim [read [set file [open $::env(ECO_NETS)]]]] "\n"] {
+      lappend repaired $name
+      dict set ours $name 1
+    }
+    close $file
+  }
+  return [lsort -unique $repaired]
+}
+
 # Route the changed and new nets with every other route held, and write the revision's database. The detailed
 # router rips up and routes the whole die again when it is given a routed database, and on the unfinished route of
 # the lanes-west database that gave 629,485 violations after its first round. The ECO's nets are therefore routed in
@@ -518,6 +614,7 @@ proc finish_eco {} {
     set cells /dev/null
   }
   set nets [lsort -unique $all_nets]
+  set nets [concat $nets [antenna_diodes $nets]]
 
   set unrouted [list]
   foreach name $nets {
