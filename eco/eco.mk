@@ -42,7 +42,7 @@ ECO_START_ODB ?= $(RUN_WORK)/$(ORFS_RESULTS)/6_final.odb
 ECO_ROUTE_ITERATIONS ?= 7
 # Held routes: the ECO's nets first, then the nets that each pass's violations name, while their count falls
 ECO_ROUTE_PASSES ?= 5
-ECO_RETRY_ITERATIONS ?= 29
+ECO_RETRY_ITERATIONS ?= 7
 ECO_LAYOUT = $(ECO_BUILD)/layout
 ECO_REPORTS = reports/sky130hd/rap/base
 ECO_LOGS = logs/sky130hd/rap/base

@@ -587,7 +587,9 @@ proc finish_eco {} {
   # The first pass routes the ECO's nets and the frozen nets across its new cells. On M9n_25 it left 3 markers
   # in ECO 1 and 37 in ECO 2 (run record ECO revisions), each between a net that it routed and a held one that
   # it could not move. Later passes route again every net that the previous pass's violations name, the held
-  # ones with them, with all else held, while the count falls. They are small, so they get more rounds.
+  # ones with them, with all else held, while the count falls. On M9n_25, ECO 2's second pass went from 82 to 31
+  # violations within its first eight rounds and to 26 after 21 more, each few rounds taking 5 minutes over the whole
+  # die, so later passes keep eight rounds (ECO_RETRY_ITERATIONS).
   set cells $::env(ECO_REPORTS)/eco_cells.txt
   set file [open $cells w]
   foreach inst $::eco_cells {
