@@ -461,8 +461,9 @@ proc held_pass { nets pass cells } {
 # Antenna diodes on the nets that the ECO routed
 # The ECO's routes get no repair from the flow: on M9n_25 ECO 1's route of lane 3's free-running clock leaf read a
 # met3 ratio of 434 against 400 (run record ECO revisions). Each pin that such a net leaves over the ratio gets a
-# diode beside it, legalized with every other cell locked, and the net is routed again held. Two rounds at most.
-# Returns the diodes' nets.
+# diode beside it, legalized with every other cell locked, and the net is routed again held. Up to three rounds,
+# and a last check after the last route: on the release database ECO 1's second round left one released net over the
+# ratio (net409, 418 against 400), which nothing checked. Returns the diodes' nets.
 proc antenna_diodes { routed } {
   set block [ord::get_db_block]
   set reports $::env(ECO_REPORTS)
@@ -472,7 +473,7 @@ proc antenna_diodes { routed } {
     dict set ours $name 1
   }
   set repaired [list]
-  for { set round 1 } { $round <= 2 } { incr round } {
+  for { set round 1 } { $round <= 4 } { incr round } {
     check_antennas -report_file $reports/eco_antenna_$round.rpt
     set file [open $reports/eco_antenna_$round.rpt]
     set net ""
@@ -490,6 +491,10 @@ proc antenna_diodes { routed } {
     close $file
     puts "eco: antenna round $round, [dict size $violated] pins of the ECO's nets over the ratio"
     if { [dict size $violated] == 0 } {
+      break
+    }
+    if { $round == 4 } {
+      puts "eco: antenna left over the ratio after three rounds: [dict keys $violated]"
       break
     }
 

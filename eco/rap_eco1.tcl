@@ -131,7 +131,10 @@ foreach lane {0 1 2 3} {
   set connections [list A1 $pages0 A2 $pages1 A3 $pages2 B1 $pool_low]
   if { [llength [dict get $term positive]] > 0 } {
     set early [new_net ${prefix}_pages_or_pool_low]
-    new_cell a31o_2 ${prefix}_pages_or_pool_low_gate [concat $connections [list X $early]]
+    # An a31o_1: its smaller inputs load the pages bits less. With the a31o_2, lane 3's gate made the switch's
+    # clock-gate enable 0.033 ns late at ss on the release database; swapped for an a31o_1 on all four lanes
+    # with the same parasitics, the worst setup slack read +0.012 ns (a timing query of the project's own).
+    new_cell a31o_1 ${prefix}_pages_or_pool_low_gate [concat $connections [list X $early]]
     foreach item [dict get $term positive] {
       move_pin [netlist_pin $item] $early
     }
