@@ -606,11 +606,7 @@ proc finish_eco {} {
   set best -1
   for { set pass 1 } { $pass <= $::env(ECO_ROUTE_PASSES) } { incr pass } {
     lassign [held_pass $nets $pass $cells] violations named
-    lappend all_nets {*}$named
-    if { $violations == 0 || ($best >= 0 && $violations >= $best) } {
-      break
-    }
-    set best $violations
+    # A violation may name a supply net, which has no regular wire: only signal nets are routed again
     set nets [list]
     foreach name $named {
       set net [[ord::get_db_block] findNet $name]
@@ -618,6 +614,11 @@ proc finish_eco {} {
         lappend nets $name
       }
     }
+    lappend all_nets {*}$nets
+    if { $violations == 0 || ($best >= 0 && $violations >= $best) } {
+      break
+    }
+    set best $violations
     set cells /dev/null
   }
   set nets [lsort -unique $all_nets]
