@@ -410,7 +410,8 @@ proc remove_dead_cells {} {
 }
 
 # One held route: the named nets lose their wires and are routed in a copy where every other route is a special
-# net, and their wires are encoded here. Returns the route's violation count and the nets that they name.
+# net, and their wires are encoded here. Returns the route's violation count, the nets that they name, and the nets
+# routed, those released from over the new cells among them.
 proc held_pass { nets pass cells } {
   set reports $::env(ECO_REPORTS)
   if { $pass == 2 } {
@@ -455,7 +456,7 @@ proc held_pass { nets pass cells } {
   set named [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
   set named [lmap name $named { string range $name 4 end }]
   puts "eco: held route $pass of [llength $nets] nets, $violations violations naming [llength $named] nets"
-  return [list $violations $named]
+  return [list $violations $named $nets]
 }
 
 # Antenna diodes on the nets that the ECO routed
@@ -605,7 +606,10 @@ proc finish_eco {} {
   set all_nets $nets
   set best -1
   for { set pass 1 } { $pass <= $::env(ECO_ROUTE_PASSES) } { incr pass } {
-    lassign [held_pass $nets $pass $cells] violations named
+    lassign [held_pass $nets $pass $cells] violations named routed
+    # The released nets are the ECO's routes too, and the antenna check below must see them: on the release database
+    # ECO 1's first pass released net409, whose new route read 418 against 400 in signoff and went unchecked
+    lappend all_nets {*}$routed
     # A violation may name a supply net, which has no regular wire: only signal nets are routed again
     set nets [list]
     foreach name $named {
