@@ -267,6 +267,16 @@ specification (or the reason for none), and the test or run that covers it. Benc
      - The repairs on the routed database route their nets with every other route held, and on a clean route those
        held routes left 27 violations (met1 shorts and spacing, a clock net off the grid).
      - medium
-     - The stage's repairs are off by default, so the recorded database keeps its clean route; the SRAM clock
-       balancing, sizing and hold cells wait for an in-place route of their nets.
-     - signoff's routing and LVS checks on ``M9_25`` against ``M9n_25`` (run record Routing trials)
+     - The repairs run in the route stage's own session after its antenna rounds, and the session's own routers
+       route their nets in place (``flow/route_repairs.tcl``, on by default); the held routes are left to the ECO
+       revisions, which route again, held, the nets that each pass's violations name.
+     - signoff's routing, DRC and LVS checks on ``M9r_25`` and on the release run's database (run records Routing
+       trials, Full run from a clean checkout); on the revisions, the same checks (run record ECO revisions)
+   * - R37
+     - Of the 239 pins over the slew limit at ss on ``M9n_25`` outside the SRAM pins, most lay on 15 long wires of 0.5
+       to 1 mm to one far pin and its antenna diodes, where the far end read 0.85 ns behind a driver whose own output
+       read under 0.1 ns; no drive helps a wire's resistance.
+     - medium
+     - A net that sizing leaves over the slew target gets a repeater halfway to its farthest pin, routed in place
+       (``flow/route_repeaters.tcl``).
+     - signoff's electrical check (246 pins to 19 on ``M9r_25``; run record Routing trials)

@@ -8,43 +8,45 @@ one supply pair (``vccd1``, ``vssd1``). Signals are routed on met1 to met4 insid
 joins it. The ingest lanes face the base caller on the west edge, the host beats face the framer on the east edge,
 and the register port, the test pins, ``clk`` and ``rst_n`` are on the south edge.
 
-The pin tables (Pins by edge) are generated from the routed database of arrangement A4 at 25% starting utilization
-(run ``M9n_25``, run record Routing trials), whose die is 2,803.24 x 1,400.80 um and whose route, DRC and LVS are
-clean. On that database ``make clock-check`` reads 0.786 ns of skew and 3.572 ns of insertion at ss (0.436 and
-2.021 ns at tt, 0.301 and 1.391 ns at ff), and ``signoff`` gives 0.50% of IR drop with the chip's grid feeding both
-ends of every met5 strap.
-Figures further below that name the first full pass (arrangement A3 at 34%) have not been measured again, and no
-database is signed off yet.
+The figures here come from the database of release 1.0: arrangement A4 at 25% starting utilization, built by
+``make signoff`` from a clean checkout (run record Full run from a clean checkout), whose die is 2,803.24 x
+1,400.80 um and whose route, DRC, LVS and antenna check are clean. ``signoff`` gives it SIGNOFF OPEN, with slew at ss
+(19 pins) and the die-area goal open. On that database ``make clock-check`` reads 0.831 ns of skew and 3.605 ns of
+insertion at ss (0.482 and 2.059 ns at tt, 0.335 and 1.420 ns at ff), and ``signoff`` gives 0.50% of IR drop with
+the chip's grid feeding both ends of every met5 strap. The pin tables were generated from ``M9n_25``, whose pins the
+release database keeps: its own pin table differs from them only in the run named in the header. Figures further
+below that name the first full pass (arrangement A3 at 34%) have not been measured again.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the flow's final database into ``build/views/<design>/`` and then
 reads them back (see Read-back below). For the frozen design the database is the one that the flow's Makefile
-variables name (``RUN_WORK`` and ``ORFS_RESULTS``). A revision gives its own name and database, for example
-``make views VIEWS_DESIGN=rap_eco1 VIEWS_ODB=build/eco/rap_eco1/6_final.odb``. The cell keeps the name ``rap`` in
-every revision (``VIEWS_CELL``), so either revision can take the place of the other, and the Liberty libraries carry
+variables name (``RUN_WORK`` and ``ORFS_RESULTS``). A revision gives its name, and its database is the ECO flow's
+final one, for example ``make views VIEWS_DESIGN=rap_eco1``, which reads
+``build/eco/layout/rap_eco1/results/sky130hd/rap/base/6_final.odb`` (``VIEWS_ODB`` names another). The cell keeps
+the name ``rap`` in every revision (``VIEWS_CELL``), so either revision can take the place of the other, and the Liberty libraries carry
 the revision's name. The target needs a finished flow and does not start one.
 
-The sizes are those of the views of A3.
+The sizes are those of the release database's views.
 
 =========================  ================================================================  ============
 file                       contents                                                          size (bytes)
 =========================  ================================================================  ============
-``rap.gds``                the flow's GDS, with the SRAM macros merged in                    103,076,956
-``rap.lef``                abstract (``write_abstract_lef -bloat_occupied_layers``)          52,526
-``rap.v``                  netlist without supplies, fill, taps and antenna diodes           6,796,431
-``rap.pg.v``               netlist with supply connections, taps and diodes (fill left out)  11,408,247
-``rap_ss_100C_1v60.lib``   timing model at ss, 100 C, 1.60 V                                 221,000
-``rap_tt_025C_1v80.lib``   timing model at tt, 25 C, 1.80 V                                  220,941
-``rap_ff_n40C_1v95.lib``   timing model at ff, -40 C, 1.95 V                                 220,941
-``rap_ss_100C_1v60.spef``  parasitics, OpenRCX with the kit's maximum rules                  78,855,172
-``rap_tt_025C_1v80.spef``  parasitics, nominal rules                                         77,394,056
-``rap_ff_n40C_1v95.spef``  parasitics, minimum rules                                         76,234,759
+``rap.gds``                the flow's GDS, with the SRAM macros merged in                    99,030,492
+``rap.lef``                abstract (``write_abstract_lef -bloat_occupied_layers``)          53,012
+``rap.v``                  netlist without supplies, fill, taps and antenna diodes           6,977,378
+``rap.pg.v``               netlist with supply connections, taps and diodes (fill left out)  12,530,616
+``rap_ss_100C_1v60.lib``   timing model at ss, 100 C, 1.60 V                                 220,926
+``rap_tt_025C_1v80.lib``   timing model at tt, 25 C, 1.80 V                                  220,934
+``rap_ff_n40C_1v95.lib``   timing model at ff, -40 C, 1.95 V                                 220,935
+``rap_ss_100C_1v60.spef``  parasitics, OpenRCX with the kit's maximum rules                  67,776,227
+``rap_tt_025C_1v80.spef``  parasitics, nominal rules                                         66,800,453
+``rap_ff_n40C_1v95.spef``  parasitics, minimum rules                                         66,070,001
 ``rap_func.sdc``           the block's constraints, functional mode                          6,904
 ``rap_shift.sdc``          the block's constraints, scan shift                               4,792
-``rap_pins.csv``           every signal pin with its edge, layer and shape                   19,148
-``rap_pins.rst``           the pin tables of this document                                   17,158
+``rap_pins.csv``           every signal pin with its edge, layer and shape                   19,384
+``rap_pins.rst``           the pin tables of this document                                   17,283
 =========================  ================================================================  ============
 
 The plain netlist equals the flow's own final netlist byte for byte.
@@ -56,7 +58,7 @@ slow corner's clock-to-output and hide hold misses at the chip. The sessions rea
 so that the chip's own on-chip variation applies to the arcs once. ``test_mode`` and ``scan_en`` are held low by
 case analysis, as in operation. The tool writes the supply ports as plain inputs and the cell area as the sum of the
 cells, so the script turns the supplies into ``pg_pin`` groups (as in the kit's SRAM views) and sets the area to the
-die's, 3,486,856.672 um2.
+die's, 3,926,778.592 um2.
 
 The two SDC files are the block's constraints as committed. They source the sign-off command's helper for the port
 budgets (``at_mean_arrival``), so they are read on a machine where that command is installed.
@@ -65,8 +67,9 @@ Pins
 ----
 
 The pin placer puts each group of ports inside its edge's region, and within a region it orders the pins by
-wire length, not by bit. At A3 the four ingest lanes are interleaved over 34 to 597 um of the west edge and every bus
-is scattered, as the tables show. The base caller abuts the west edge, so the order must be agreed with it and fixed
+wire length, not by bit. On A4 each ingest lane keeps a span of its own on the west edge (lanes 1 and 3 from 454.58
+to 553.86 um, lanes 2 and 0 from 846.26 to 945.54 um), and within each span every bus is scattered, as the tables
+show. The base caller abuts the west edge, so the order must be agreed with it and fixed
 in the pin script before closure (see Open items).
 
 .. include:: integration_pins.rst
@@ -83,18 +86,19 @@ database with the flow's extracted parasitics (maximum rules) and the SDC's dera
 =============  ===========  ==============  =========  ==========================
 corner         clock        insertion (ns)  skew (ns)  mean port-register arrival
 =============  ===========  ==============  =========  ==========================
-ss 100 C 1.60  clk          2.786 to 3.572  0.786      3.073
-tt 25 C 1.80   clk          1.585 to 2.021  0.436      1.707
-ff -40 C 1.95  clk          1.090 to 1.391  0.301      1.132
-ss 100 C 1.60  ``reg_clk``  0.745 to 0.766  0.021      0.727
+ss 100 C 1.60  clk          2.774 to 3.605  0.831      3.072
+tt 25 C 1.80   clk          1.577 to 2.059  0.482      1.707
+ff -40 C 1.95  clk          1.085 to 1.420  0.335      1.131
+ss 100 C 1.60  ``reg_clk``  0.744 to 0.765  0.021      0.727
 tt 25 C 1.80   ``reg_clk``  0.427 to 0.442  0.015      0.412
-ff -40 C 1.95  ``reg_clk``  0.296 to 0.308  0.012      0.281
+ff -40 C 1.95  ``reg_clk``  0.295 to 0.307  0.012      0.281
 =============  ===========  ==============  =========  ==========================
 
 The mean port-register arrival is the ``signoff`` figure from which the port budgets count. The specification's
-limits are 0.6 ns of skew and 3.5 ns of insertion, so ``clk`` misses both at ss by 0.186 and 0.072 ns and meets both at
-tt and ff (open item ``clock_tree``). The latest pins are SRAM clocks on leaves of their own (the link table's read
-clock at ss). The register-port clock meets both.
+limits are 0.6 ns of skew and 3.5 ns of insertion, so ``clk`` misses both at ss by 0.231 and 0.105 ns and meets both at
+tt and ff (open item ``clock_tree``). The latest pin is bank 3's write clock (``clk0``), which shares its leaf with
+registers, and the earliest is one register of lane 3's completion queue, 0.125 ns ahead of the next. The
+register-port clock meets both.
 
 The Liberty files carry the same latencies as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin,
 computed from the corner's own extraction and without derates:
@@ -102,9 +106,9 @@ computed from the corner's own extraction and without derates:
 =============  ==============  ================
 corner         ``clk`` (ns)    ``reg_clk`` (ns)
 =============  ==============  ================
-ss 100 C 1.60  4.054 to 6.875  0.583 to 0.589
-tt 25 C 1.80   2.276 to 3.893  0.335 to 0.339
-ff -40 C 1.95  1.506 to 2.528  0.230 to 0.233
+ss 100 C 1.60  2.619 to 3.360  0.568 to 0.589
+tt 25 C 1.80   1.449 to 1.866  0.327 to 0.340
+ff -40 C 1.95  0.965 to 1.212  0.225 to 0.234
 =============  ==============  ================
 
 For balancing with the neighbouring slices and with the base caller and framer, the chip should clock the block's
@@ -134,8 +138,8 @@ every port, scan shift                              own domain   16 (40% of 40) 
 
 Both resets are asynchronous at their pins. Each has a bound of 12.5 ns from its pin to the first stage of its
 synchronizer and no hold check. The register port's crossings into and out of ``clk`` are bounded the same way
-inside the block and need nothing from the chip. Port skew over the 443 port registers of ``clk`` is 0.878 ns at ss
-against 0.5 ns (open item ``rap:clocks``), so some of each budget is lost inside the block.
+inside the block and need nothing from the chip. Port skew over the 442 port registers of ``clk`` is 0.159 ns at ss
+against 0.5 ns (``signoff`` clocks), so little of each budget is lost inside the block.
 
 What the chip sees at the pins comes from the Liberty files. The figures below are the ones that the read-back
 prints, with each clock at the pin at time zero, the clocks propagated, and 10 fF on every output. "Setup" and
@@ -144,47 +148,46 @@ prints, with each clock at the pin at time zero, the clocks propagated, and 10 f
 =============  ===========  ==========  =========  ====================
 corner         clock        setup (ns)  hold (ns)  clock to output (ns)
 =============  ===========  ==========  =========  ====================
-ss 100 C 1.60  clk          3.013       3.970      5.290 to 8.199
-tt 25 C 1.80   clk          1.474       2.293      2.908 to 4.505
-ff -40 C 1.95  clk          0.846       1.528      1.903 to 2.894
-ss 100 C 1.60  ``reg_clk``  1.919       -0.029     1.804 to 2.251
-tt 25 C 1.80   ``reg_clk``  1.115       0.034      0.967 to 1.191
-ff -40 C 1.95  ``reg_clk``  0.559       0.046      0.639 to 0.778
+ss 100 C 1.60  clk          2.241       2.401      4.115 to 5.900
+tt 25 C 1.80   clk          1.030       1.365      2.253 to 3.219
+ff -40 C 1.95  clk          0.614       0.917      1.472 to 2.077
+ss 100 C 1.60  ``reg_clk``  2.073       -0.140     1.716 to 2.097
+tt 25 C 1.80   ``reg_clk``  1.196       0.002      0.909 to 1.121
+ff -40 C 1.95  ``reg_clk``  0.607       0.030      0.596 to 0.728
 =============  ===========  ==========  =========  ====================
 
-The largest setup requirements are on the lanes' valid inputs (3.013 ns on ``ing3_valid`` at ss, read from the ss
-Liberty), because each lane's ``ingN_valid`` drives the enable of its root clock gate, whose clock runs ahead of
-the registers. Counted from the mean arrival, ``ing3_valid`` needs 3.013 + 4.948 = 7.96 ns before the next edge,
-where its budget leaves 12.5 - 5.5 = 7.0 ns, so it is about 0.96 ns short at ss before uncertainty. This is the same
-cause as the open setup misses on the clock-gate enables (``rap:slack``). The lanes' data and ``host_ready`` need at
-most -0.55 and -0.75 ns at the pin, well inside their budgets.
+The largest setup requirement of ``clk`` is on a lane's valid input (2.241 ns on ``ing0_valid`` at ss, read from the
+ss Liberty by a script over its setup arcs), because each lane's ``ingN_valid`` drives the enable of its root clock
+gate, whose clock runs ahead of the registers. Counted from the mean arrival, ``ing0_valid`` needs 2.241 + 3.072 =
+5.31 ns before the next edge, where its budget leaves 12.5 - 5.5 = 7.0 ns, so it has about 1.69 ns to spare at ss
+before uncertainty. The largest hold requirement of ``clk`` is on ``scan_in[2]`` at ss (2.401 ns) and on
+``ing1_data[1]`` at tt and ff.
 
 For example, if the chip clocked the block's pin and the base caller's registers at the same time, the base caller's
-data would have to hold for 3.97 ns after the edge at ss, which no direct path does. That hold requirement is the
-block's insertion delay seen from outside. With the pin clocked 4.95 ns ahead, by the mean arrival, it falls to
-about -1 ns.
+data would have to hold for up to 2.40 ns after the edge at ss. That hold requirement is the block's insertion delay
+seen from outside. With the pin clocked 3.07 ns ahead, by the mean arrival, it falls to about -0.67 ns.
 
 Supplies and power grid
 -----------------------
 
-The block has one supply, ``vccd1`` at 1.8 V, and one ground, ``vssd1``. Both are pins on met5 in the LEF, 47 shapes
-each. They are the block's horizontal met5 straps, 1.6 um wide at a pitch of 27.2 um, and two straps of 8 um for
-each net over the supply strips of the turned banks and link table (``vssd1`` at y = 606.72 and 1,291.62 um,
-``vccd1`` at y = 616.38 and 1,281.96 um, lower edges). Every strap runs from x = 24.84 um to x = 2,618.32 um, the
-core's west and east edges, so it stops 24.84 um inside the die's edge. The abstract obstructs met5 over the whole
-block, so the chip's grid joins the block only on these pin shapes.
+The block has one supply, ``vccd1`` at 1.8 V, and one ground, ``vssd1``. Both are pins on met5 in the LEF, 50
+shapes for ``vccd1`` and 52 for ``vssd1``. They are the block's horizontal met5 straps, 1.6 um wide at a pitch of
+27.2 um, and five straps of 8 um for each net over the supply strips of the turned banks and link table (``vccd1``
+at y = 29.39, 491.65, 697.83, 901.15 and 1,363.41 um, ``vssd1`` at y = 19.73, 501.31, 688.17, 891.49 and 1,373.07 um,
+lower edges). Every strap runs from x = 24.84 um to x = 2,778.40 um, the core's west and east edges, so it stops
+24.84 um inside the die's edge. The abstract obstructs met5 over the whole block, so the chip's grid joins the block
+only on these pin shapes.
 
 The static drop of the block is taken with the grid fed at both ends of every met5 strap, where the chip's grid
-meets the slice. ``signoff/rap.sources.toml`` holds those 94 points for each net, written from a floorplan of A3 by
-``signoff/power_sources.tcl``. At the west end they lie 1 um inside the straps' ends (x = 25.84 um). At the east end
-they lie at x = 2,616.40 and 2,616.51 um, 1.8 to 1.9 um inside the final straps' ends, so the file was not written
-from the final database.
+meets the slice. ``signoff/rap.sources.toml`` holds those points, 100 for ``vccd1`` and 104 for ``vssd1``, 1 um
+inside the straps' ends (x = 25.84 and 2,777.40 um), written by ``signoff/power_sources.tcl`` from the floorplan of
+A4 at 25%, whose grid the release database keeps.
 
-With each SRAM at 6 mW and the standard cells at the workload's activity (typical corner), the worst drop is 10.1 mV
-on ``vssd1`` and 10.0 mV on ``vccd1``, 0.56% of 1.8 V, at lane SRAM 1 (``signoff`` ir, first full pass). The
-specification's limit of 3% per rail covers the block and the chip together, since their drops add. At A3 that
-leaves the chip's grid up to the strap ends about 2.44%, or 44 mV. Because the SRAMs' share is an assumed figure,
-the block's drop is an estimate.
+With the SRAMs at what their views and ``power.macro_mw`` give and the standard cells at the workload's activity
+(typical corner), the worst drop is 8.93 mV on ``vccd1`` and 8.56 mV on ``vssd1``, 0.50% of 1.8 V, at the link
+table's SRAM (``signoff`` ir, release run). The specification's limit of 3% per rail covers the block and the chip
+together, since their drops add, which leaves the chip's grid up to the strap ends about 2.5%, or 45 mV. Because the
+SRAMs' share is an assumed figure, the block's drop is an estimate.
 
 Resets
 ------
@@ -210,13 +213,12 @@ their timing or power is therefore an estimate:
 
 * the SRAM paths inside the block at every corner, for which the block's own timing doubles the derate on the
   macros (10%)
-* the SRAM read capture margins of ``make clock-check``, worst +0.266 ns at ss, +0.099 ns at tt and +0.037 ns at ff
-  (link table, first full pass)
-* the SRAMs' 88.6 mW of the 166.9 mW that ``signoff`` power gives for the workload at tt (first full pass)
-* the static drop above, with each SRAM taken as 6 mW
-* the idle-power ratio of ``make idle-power``, whose SRAM loads come from the same view: 14.84% on the first full
-  pass and 14.93% on A4 at 25% (``M4_25``, idle cells 11.663 mW against 78.143 mW, broken down by class in the run
-  record Clock structure)
+* the SRAM read capture margins of ``make clock-check``, worst +0.039 ns at ff (lane 0's SRAM, release run)
+* the SRAMs' 87.9 mW of the 165.8 mW that ``signoff`` power gives for the workload at tt (release run)
+* the static drop above
+* the idle-power ratio of ``make idle-power``, whose SRAM loads come from the same view: 14.93% on the release
+  database (idle standard cells 11.677 mW against 78.209 mW sustained, SRAMs 4.545 against 33.909 mW; broken down by
+  class and clock group in the run record Full run from a clean checkout)
 
 No path from an input port ends at a macro, and none from a macro reaches an output port (a query on the A3
 database at tt), so the Liberty files rest on the SRAM views only through the loads of their clock pins.
@@ -229,11 +231,12 @@ OpenROAD session of its own. The LEF is read with the platform's technology LEF 
 ``scripts/pin_table.tcl`` writes from the database. The Liberty is read, its pins are held to the same list, its
 arcs are counted by clock pin, and the cell is then linked as one instance in a small wrapper netlist and timed, which
 gives the figures of Port timing. ``make views-check-fail`` runs the same checks on a LEF without ``clk`` and on a
-Liberty without ``host_ready``, and passes only if both fail. On A3 the first passes and the second fails as it must:
+Liberty without ``host_ready``, and passes only if both fail. On A3 the first passes and the second fails as it must
+(the first line is the release database's, whose read-back passed as well):
 
 .. code-block:: text
 
-   ok    lef: size 2643.160 x 1319.200 um, die 2643.160 x 1319.200 um
+   ok    lef: size 2803.240 x 1400.800 um, die 2803.240 x 1400.800 um
    ok    lef: 312 of 312 signal pins at their database shapes
    ok    lef: power pin vccd1, 47 shapes on met5
    ok    lef: obstructions on nwell pwell li1 met1 met2 met3 met4 met5
@@ -255,20 +258,15 @@ Open items
 
 Every item of ``signoff/pending`` applies to these views, since they come from the same database:
 
-=====================  ============================================================================================
-item                   at A3
-=====================  ============================================================================================
-``rap:routing``        9,239 router markers after six detailed-route rounds, since global route overflows by 48,521
-``rap:antenna``        316 nets over the antenna ratio
-``rap:drc``            34,776 markers of the dirty route
-``rap:lvs``            190 shorts, and wires that touch the SRAMs' inner met1
-``rap:slack``          setup -3.654 ns at ss, hold -0.306 ns at ss, removal -0.100 ns in shift mode
-``rap:clocks``         port skew 0.878 ns at ss, clock pin slew 449 ps at tt on 12 pins
-``rap:electrical``     slew and capacitance over on 2,783 and 204 pins at ss
-``rap:rtl``            2 registers and 8 bank mask inputs not paired with the RTL by the proof
-``clock_tree``         skew and insertion of ``clk`` over the specification's limits (Clocks)
-``start_utilization``  the outline is 34% (2,643.16 x 1,319.20 um) against the specification's 46%
-=====================  ============================================================================================
+========================  =========================================================================================
+item                      release 1.0
+========================  =========================================================================================
+``rap:electrical``        slew over 0.75 ns at ss on 19 pins: 18 on the root net of lane 1's cloned clock gate, and
+                          bank 3's ``addr0[6]``
+``clock_tree``            ``clk`` skew 0.831 ns and insertion 3.605 ns at ss, against 0.6 and 3.5 ns (Clocks)
+``rap:goals``             die area 3,926,779 um2 against the goal of 3,190,000 um2
+``start_utilization``     the outline is 25% (2,803.24 x 1,400.80 um) against the specification's 46%
+========================  =========================================================================================
 
 These come from the views themselves:
 
@@ -277,6 +275,5 @@ These come from the views themselves:
 * The met5 straps stop 24.84 um inside the die's edge, and the chip must reach them there (Supplies and power grid).
 * The Liberty files model functional mode only. In scan shift the block has the same arcs, except that the resets
   are timed as ordinary inputs and get hold arcs that the functional views leave out.
-* The chip's share of the drop (about 2.44%) and the clock figures rest on A3 and will move with the final floorplan.
-* The feed points of the drop analysis must be written again from the final database (Supplies and power grid).
+* The chip's share of the drop (about 2.5%) and the clock figures rest on the release database.
 * No chip-level run has read the views, and the GDS and SPEF files were not read back.
