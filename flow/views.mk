@@ -5,7 +5,7 @@
 
 VIEWS_DESIGN ?= rap
 VIEWS_CELL ?= rap
-VIEWS_ODB ?= $(if $(filter rap,$(VIEWS_DESIGN)),$(RUN_WORK)/$(ORFS_RESULTS)/6_final.odb,$(ECO_LAYOUT)/$(VIEWS_DESIGN)/$(ORFS_RESULTS)/6_final.odb)
+VIEWS_ODB ?= $(if $(filter rap,$(VIEWS_DESIGN)),$(RUN_WORK)/$(ORFS_RESULTS)/6_final.odb,build/eco/layout/$(VIEWS_DESIGN)/$(ORFS_RESULTS)/6_final.odb)
 VIEWS_GDS ?= $(basename $(VIEWS_ODB)).gds
 VIEWS_RUN ?= $(if $(filter rap,$(VIEWS_DESIGN)),$(FLOW_RUN),$(VIEWS_DESIGN))
 VIEWS_THREADS ?= 2
