@@ -1,16 +1,138 @@
 Full run from a clean checkout
 ==============================
 
-``make signoff`` ran once from a fresh clone with an empty build folder, on 26 December 2026 from 13:45 to 16:12 UTC
-(2 h 27 min). It builds every stage to GDS, runs ``signoff`` on the result, then the project's own checks and both ECO
-revisions, and fails if any of them does. The clone started at commit ``2da621a``. During placement its checkout was
+Release 1.0
+-----------
+
+``make signoff`` ran from a fresh clone with an empty build folder on 26 December 2026 from 19:12 to 22:16 UTC (3 h
+04 min), at 4 threads for the stages up to the global route, 12 for the route and 8 for ``signoff``, on a machine
+that was running one other route, a ``signoff`` run and ECO trials beside it for most of that time. It builds every
+stage to GDS, runs ``signoff`` on the result, then the project's own checks and both ECO revisions, and fails if any
+of them does. The clone started at commit ``c938864``, and its checkout was moved four times while it ran, each time
+before the next step that reads the files that changed:
+
+==============  ===================================  =====================================================
+moved to        when                                 what changed, and why the run stays a clean run
+==============  ===================================  =====================================================
+``a38331a``     19:47, during the global route       the route stage's repairs in place (``flow/``): the
+                                                     keys of synthesis to the global route are equal for
+                                                     both commits, and the route stage's key was computed
+                                                     at ``a38331a``
+``3bc4c18``     20:32, during the route              records, docs and ``signoff/pending`` only; no file
+                                                     of the route's key changed
+``75d906f``     21:10, during the own checks         ``eco/`` only (later held-route passes at 8 rounds)
+``e696284``     21:46, during ECO 1's ``signoff``    ``eco/`` only (ECO 1's gate, antenna rounds), before
+                                                     ECO 2's steps
+==============  ===================================  =====================================================
+
+A key computed in the clone after the run, from the checkout as it then stood, equals the key with which the route
+stage ran (``c15816f5d468fdad``). The frozen design is therefore the one that a clean checkout of ``e696284`` builds.
+
+The run failed on both revisions. ECO 1, made by the scripts of ``75d906f``, missed setup at ss by 0.033 ns and left
+one net over the antenna ratio; ECO 2 stopped in its ECO step, where a held route's violation had named ``vssd1``
+and the check for nets without a wire found it. Both were fixed (``e696284``, ``9d38602``), and each revision was
+made again by ``make eco-signoff-rap_ecoN`` in the same clone from the same frozen database (section Revisions,
+below).
+
+Stage times
+~~~~~~~~~~~
+
+===========  ========  =====================================================================
+stage        time (s)  note
+===========  ========  =====================================================================
+synth        55
+floorplan    37
+place        1,051
+cts          300
+grt          689       3,355 diodes at the global route, overflow 0
+route        3,492     9 rounds to 0 violations; 5 antenna rounds; the repairs and their
+                       in-place route; 3 antenna rounds on their nets
+route-eco    27        supply pins of dont_touch cells, net names
+final        154
+===========  ========  =====================================================================
+
+The stages took 97 min, ``signoff`` 13 min at ``-j 8`` (its DRC check 760 s), the own checks 31 min (idle-power most
+of it), and ECO 1's steps 25 min.
+
+Results
+~~~~~~~
+
+The route's first round had 39,019 violations, against 38,875 on ``M9_25``, whose stages up to the global route
+have the same keys and gave the same figures (diodes, slack, area and overflow at every stage); the cause of that
+difference was not found. The route still ended clean after its ninth round. The antenna rounds took 117, 25, 9, 1
+and 1 nets to 0. The repairs added 7 SRAM clock delay cells and 5 repeaters, upsized 40 cells and added no hold
+cell; their 97 nets were routed in place with 0 violations, and three antenna rounds took their 3 nets to 0.
+
+``signoff`` (run ``rap`` in the clone, both modes) gave SIGNOFF OPEN: 28 checks passed, electrical and the goals open.
+
+==============================  ===================================================
+figure                          release 1.0
+==============================  ===================================================
+setup at ss / tt / ff           +0.097 / +3.389 / +4.139 ns
+hold at ss / tt / ff            +0.324 / +0.136 / +0.082 ns
+removal in shift mode at ff     +0.024 ns
+router markers, DRC, LVS        0, 0 (236 rules), clean
+antenna nets                    0
+pins over slew at ss / tt       19 / 0 (open, ``rap:electrical``)
+port skew at ss                 0.159 ns (at most 0.5)
+clock pin slew at tt            133 ps (at most 150)
+placed cells, cell area         49,886, 574,796 um2
+IR drop                         0.50% (8.93 mV on ``vccd1``)
+power (workload, tt)            165.8 mW, 87.9 of it the SRAMs' (an estimate)
+clk skew / insertion at ss      0.831 / 3.605 ns (open, ``clock_tree``); tt 0.482 /
+                                2.059, ff 0.335 / 1.420
+read capture, worst             +0.039 ns (lane 0, ff)
+idle power ratio                14.93% (limit 15%)
+==============================  ===================================================
+
+``make clock-check`` passed with skew and insertion at ss open under ``clock_tree``, ``make scan-sim`` passed (8,748
+flops in 8 chains, 3,790 shifts) and so did ``make four-state`` (1,200 cycles after reset, 24 events and beats, 6
+register accesses). ``make idle-power`` read 14.93% at tt on the extracted layout, with the workload run
+``+test=workload``, its sustained window from 33,794 to 183,844 ns and its idle window from 195,986 to 198,498 ns,
+and 163,923 of 168,375 pins annotated. Of the idle power, the standard cells take 11.677 mW (of 78.209 mW sustained)
+and the SRAMs 4.545 mW (an estimate). Leakage is 0.2 uW in the cells and 0.127 mW in the SRAMs. By the report's
+clock groups, the clock that keeps running takes most of the cells' idle share: the trunk 1.391 mW, and the
+free-running branches with their registers 8.571 mW (the link table's 2.954 mW of tree and 2.474 mW of registers,
+the four lanes' 2.801 mW and the register block's 0.343 mW); the register-port clock takes 0.130 mW and each gated
+branch under 0.02 mW.
+
+Revisions
+~~~~~~~~~
+
+In the run itself, ECO 1 (scripts of ``75d906f``) gave SIGNOFF FAIL, with setup at ss -0.033 ns at the switch's
+clock-gate enable and one net over the antenna ratio, and ECO 2 stopped in its ECO step (``vssd1`` named by a held
+route's violation). After the three fixes of the ECO scripts (run record ECO revisions), ``make eco-signoff-rap_eco1``
+and ``make eco-signoff-rap_eco2`` made both again in the clean clone at ``7cc600c``, from the same frozen database, in
+about 40 and 55 minutes side by side, and each was signed off again with ``--record``:
+
+==========================  ==============================  ==============================
+figure                      ``rap_eco1``                    ``rap_eco2``
+==========================  ==============================  ==============================
+verdict                     OPEN (electrical, goals)        OPEN (routing, DRC, LVS,
+                                                            electrical, goals)
+setup at ss                 +0.008 ns                       +0.076 ns
+router markers, DRC, LVS    0, 0, clean                     8 (5 shorts), 1, 4 shorts
+pins over slew at ss        25                              36
+idle power ratio            14.96%                          14.92%
+scan-sim, four-state        pass (8,752 flops)              pass (8,748 flops)
+clock-check                 skew 0.829, insertion 3.605 ns  skew 0.831, insertion 3.605 ns
+                            at ss, open; met at tt and ff   at ss, open; met at tt and ff
+==========================  ==============================  ==============================
+
+``make views`` built and read back the views of the frozen design and of both revisions in the clean clone.
+
+Earlier run (``e5a349d``)
+-------------------------
+
+``make signoff`` ran once before from a fresh clone with an empty build folder, on 26 December 2026 from 13:45 to
+16:12 UTC (2 h 27 min). The clone started at commit ``2da621a``. During placement its checkout was
 moved to ``e5a349d``, whose only change is in ``flow/pre_grt.tcl`` (the read-capture delay cells opened to the global
 route's slew repair, without which a trial of ``2da621a`` stopped there with RSZ-3006). Only the global-route stage's
 key reads that file, and the synthesis, floorplan, placement and tree keys of the two commits are equal, so the run is
 the one that a clean checkout of ``e5a349d`` gives. The machine was shared with two other flow runs during the route.
 
 Stage times
------------
+~~~~~~~~~~~
 
 ===========  ========  =====================================================================
 stage        time (s)  note
@@ -28,7 +150,7 @@ final        189
 ``signoff`` took about 15 minutes at ``-j 8`` (its DRC check 856 s), the own checks about 12 minutes.
 
 Results
--------
+~~~~~~~
 
 The route ended after 30 rounds with 15 violations (37,475 after the first), all at the dense address and data pins of
 the south lane SRAMs' side edges (x = 484.9 and 563.5 um), against 108 on ``M7_25``. Global-route overflow was 57.
@@ -63,7 +185,7 @@ read the global route's margins from variables that only the flow sets (``can't 
 That is fixed on the main line, and the revisions were not run on this database.
 
 What it showed
---------------
+~~~~~~~~~~~~~~
 
 - The last router violations sit where the dense pins of a turned SRAM (0.68 um apart, the met3 pitch) are 0.15 um
   off the met3 tracks: the via at each pin's end overhangs the pin toward its neighbour. The turned macros now move by

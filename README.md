@@ -5,20 +5,24 @@ sensor quadrant, 1,024 wells), quantizes each event into a 16-bit record, collec
 segments of up to 64 records in nine on-chip SRAMs, and sends each closed segment to the host link framer as a
 packet with a header and a CRC-32. It is written in SystemVerilog and built flat in sky130hd at 80 MHz.
 
-![Routed layout of arrangement A4 at 25% starting utilization](runs/img/layout.png)
+![Routed layout of release 1.0: arrangement A4 at 25% starting utilization](runs/img/layout.png)
 
-**Status: not signed off.** The RTL is frozen (below). The lanes-west floorplan (A4: lane SRAMs in the west, banks
-and link table in the east, the logic that joins them in a hub channel) has been taken to a GDS at 25% starting
-utilization and through a whole `signoff` run in both modes (database `M9n_25`, flow of commit `6a3b66f`, run
-`rap_m9n`, recorded in `runs/signoff.csv`). The route is clean: global routing has no overflow, the detailed route
-ends with no violation, and DRC, LVS, routing, grid, IR, macros, clocks, setup, hold, recovery and removal pass at
-every corner in both modes. That run's verdict was SIGNOFF FAIL only because four pending rows of the earlier
-database (routing, DRC, LVS, slack) matched nothing; with them removed, a run of those checks passes them all
-(`rap_m9n_check`). What remains open is antenna (2 SRAM address nets), slew at ss (246 pins) and the die-area goal,
-each in `signoff/pending` with its figure. Both ECO revisions, made from `M9n_25`, give SIGNOFF OPEN (runs
-`rap_eco1_rec` and `rap_eco2_rec`, recorded). `make
-clock-check` fails on bank 0's read capture at ff (-0.007 ns) and is open on skew and insertion at ss. The figures
-below come from run record Routing trials (`M9n_25`) unless another record is named.
+**Release 1.0 at commit `RELCOMMIT`. Status: not signed off.** `signoff` gives the frozen design SIGNOFF OPEN and
+each revision SIGNOFF OPEN as well. Release 1.0 is the database that `make signoff` built from a clean checkout on 26 December 2026
+(run record Full run from a clean checkout): the lanes-west floorplan (A4: lane SRAMs in the west, banks and link
+table in the east, the logic that joins them in a hub channel) at 25% starting utilization, with the RTL frozen at
+`7358dd9`. Its global route has no overflow, its detailed route ends with no violation, and `signoff` passes DRC,
+LVS, routing, antenna, grid, IR, macros, clocks, setup, hold, recovery and removal at every corner in both modes,
+with 28 checks passed. Open on the frozen design are slew at ss (19 pins: one clock root and one SRAM pin) and the
+die-area goal, and `make clock-check` is open on skew and insertion at ss (0.831 and 3.605 ns against 0.6 and 3.5),
+each in `signoff/pending` with its figure, and the figures are recorded in `runs/signoff.csv` (`signoff run
+--record` on the release database). Both ECO revisions were made from that database by `make eco-signoff-rap_eco1` and `rap_eco2` and recorded with
+`--record`: ECO 1 passes routing, DRC, LVS, antenna and timing, with slew at ss (25 pins) and the die-area goal open;
+ECO 2 leaves 8 router markers, 1 DRC marker and 4 LVS shorts beside its packed quantizer boxes, with slew at ss (36
+pins) and the goal open. The flow's stages are those of a clean checkout of
+`a38331a` and of every later commit; those changed only the ECO scripts, records, docs, pending rows and the
+views target (run record Full run from a
+clean checkout).
 
 ## RTL freeze
 
@@ -35,30 +39,37 @@ written in the commit.
 
 ## Targets
 
-| target | specification | measured | from |
-|---|---|---|---|
-| core clock | 80 MHz (12.5 ns) | met: setup WNS +0.068 ns at ss, +3.386 ns at tt and +4.145 ns at ff (extracted, 5% derates, 0.4 ns uncertainty; SRAM timing an estimate) | run record Routing trials (`M9n_25`) |
-| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes timed by `signoff` and met; removal in shift mode +0.023 ns at ff | run record Routing trials |
-| hold | ss and ff, 50 ps uncertainty | met: +0.318 ns at ss, +0.134 ns at tt and +0.081 ns at ff (functional mode), from the repair at global route; the hold stage on the routed database is off by default | run record Routing trials |
-| sustained rate | 3 events per 4 cycles on every lane | 750 per 1,000 cycles on the slowest lane, in RTL, and the bench passes on the synthesized and the routed netlist from every start (`signoff` gatesim, 24 of 24) | bench `test=workload` |
-| cells | about 35,000 | 36,302 synthesized with `CQ_DEPTH` = 25 (384,185 um2); 49,681 placed cells (574,008 um2 without fill) after the route at 25%, against about 500,000 um2 asked by design review R26 | run records Constant registers, Routing trials |
-| outline | 2:1 at 46% starting utilization | open: no lanes-west arrangement passes its cut table at 46%; the working outline is 25% (2,803.24 x 1,400.80 um, 3,926,779 um2, aspect 2.001) against the die-area goal of 3,190,000 um2, the smallest of 27%, 25% and 23% whose timing closed at global route (overflow 0 on `M9_25`) | run records Lanes-west floorplan, Routing trials |
-| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew 0.158 ns at ss, within 0.5 | `signoff` clocks |
-| layers | signals met1 to met4, grid met4 and met5 | as set, and held by `scripts/check_floorplan.tcl` in CI | CI |
-| static IR drop | 3% per rail, SRAMs at 6 mW | 0.50% at the workload's power (165.8 mW), fed at both ends of every met5 strap | `signoff` ir |
-| clock skew, insertion | 0.6 ns, 3.5 ns | open at ss: 0.786 ns and 3.572 ns, set by the SRAM read clocks' own leaves; read capture -0.007 ns at ff for bank 0; met at tt and ff; clock pin slew 133 ps at tt (at most 150). The hold stage balances those leaves on the routed parasitics (clock check met at every corner on a copy of `M7_25`), but is off by default | `make clock-check` on `M9n_25`; run record Routing trials |
-| idle power | at most 15% of sustained | 14.90% at tt on `M9n_25` with its extracted parasitics (workload run `+test=workload`, sustained window 33,794 to 183,844 ns, idle window 195,986 to 198,498 ns, 163,905 of 168,161 pins annotated; SRAM power an estimate); 14.45% on `M7_25`; on `M4_25` the free-running branches and their registers took 8.2 of the 11.7 idle mW | `make idle-power`; run record Clock structure |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; mutants 28 of 30 and 15 of 20 | `signoff` coverage, mutants |
-| netlist against RTL | every register | passes on the routed netlist, and so do the equivalence and structure checks | `signoff` rtl, equiv, structure |
-| both revisions | ECO 1 and ECO 2 signed off | open: both made by `make eco-signoff-rap_ecoN` from `M9n_25`'s database (16 and 172 cells added, none moved); benches pass, each netlist is proved equal to its patched RTL, the frozen parts are unchanged, setup and hold are met at every corner (ECO 1 +0.003 ns at ss); the held routes of their nets leave 3 and 37 router markers, 1 and 12 LVS shorts and 11 DRC markers on ECO 2, and 4 and 6 antenna nets | run record ECO revisions |
+Figures of the frozen design come from the release run (`signoff` run `rap` and the own checks in the clean clone);
+those of the revisions from `make eco-signoff-rap_ecoN` on the same frozen database at commit `7cc600c`, recorded with `--record` (runs `rap_eco1_rec`, `rap_eco2_rec`; run record ECO revisions).
+Timing is extracted, with 5% derates and 0.4 ns of setup uncertainty; SRAM timing and power are estimates.
+
+| target | specification | `rap` (frozen) | `rap_eco1` | `rap_eco2` | from |
+|---|---|---|---|---|---|
+| core clock | 80 MHz (12.5 ns) | met: setup +0.097 ns at ss, +3.389 at tt, +4.139 at ff | met: +0.008 ns at ss, +3.389 at tt, +4.139 at ff | met: +0.076 ns at ss, +3.389 at tt, +4.139 at ff | `signoff` slack |
+| hold | ss and ff, 50 ps uncertainty | met: +0.324 ns at ss, +0.136 at tt, +0.082 at ff (functional) | met: +0.324 / +0.135 / +0.082 ns | met: +0.324 / +0.136 / +0.082 ns | `signoff` slack |
+| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes met; removal in shift mode +0.024 ns at ff | met; removal +0.024 ns at ff | met; removal +0.024 ns at ff | `signoff` slack |
+| route | clean | 0 router markers, DRC 0, LVS clean, antenna 0 nets | 0 markers, DRC 0, LVS clean, antenna 0 | open: 8 markers (5 shorts), DRC 1 (m2.2), LVS 4 shorts; antenna 0 | `signoff` routing, drc, lvs, antenna |
+| electrical | slew 0.75 ns, SRAM pins at the SDC's limits | open: 19 pins over at ss (lane 1's cloned clock root, 0.766 to 0.775 ns, and bank 3's `addr0[6]`, 0.779 ns); met at tt and ff | open: 25 pins at ss (the frozen 19, two pages bits into the new gates) | open: 36 pins at ss (the frozen 19, six mantissa bits into the quantizer boxes) | `signoff` electrical |
+| clock skew, insertion | 0.6 ns, 3.5 ns | open at ss: 0.831 and 3.605 ns, set by bank 3's write clock on a shared leaf; met at tt (0.482, 2.059) and ff (0.335, 1.420); read capture met at every corner (worst +0.039 ns, lane 0 at ff); clock pin slew 133 ps at tt (at most 150) | as frozen: 0.829 and 3.605 ns at ss, open | as frozen: 0.831 and 3.605 ns at ss, open | `make clock-check` |
+| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew 0.159 ns at ss, within 0.5 | as frozen | as frozen | `signoff` clocks |
+| idle power | at most 15% of sustained | 14.93% at tt (workload run `+test=workload`, sustained 33,794 to 183,844 ns, idle 195,986 to 198,498 ns, 163,923 of 168,375 pins annotated) | 14.96% (163,983 of 168,440 pins) | 14.92% (164,555 of 169,012 pins) | `make idle-power` |
+| static IR drop | 3% per rail | 0.50% (8.93 mV) at the workload's 165.8 mW, fed at both ends of every met5 strap | 0.50% | 0.50% | `signoff` ir |
+| sustained rate | 3 events per 4 cycles on every lane | 750 per 1,000 cycles on the slowest lane; the bench passes on the routed netlist from every start (`signoff` gatesim, 24 of 24) | 750; bench passes (gatesim 24 of 24) | 750; bench passes (gatesim 24 of 24) | bench `test=workload` |
+| cells | about 35,000 | 36,302 synthesized (384,185 um2); 49,886 placed (574,796 um2 without fill), against about 500,000 um2 asked by review R26 | 49,906 placed (575,032 um2) | 50,063 placed (576,380 um2) | `signoff` size, placement |
+| ECO goals | at most 200 cells added, 400 moved | - | met: 16 added, 1 removed, 0 moved | met: 172 added, 0 moved | `signoff` goals, frozen |
+| outline | 2:1 at 46% starting utilization | open: 25% (2,803.24 x 1,400.80 um, 3,926,779 um2, aspect 2.001) against the goal of 3,190,000 um2; no lanes-west arrangement passes its cut table at 46% | as frozen | as frozen | run records Lanes-west floorplan, Routing trials |
+| layers | signals met1 to met4, grid met4 and met5 | as set, and held by `scripts/check_floorplan.tcl` in CI | as frozen | as frozen | CI |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; mutants 28 of 30 and 15 of 20 | - | - | `signoff` coverage, mutants |
+| netlist against RTL | every register; each revision proved equal to its patched RTL | passes (rtl, equiv, structure) | proved equal to its patched RTL; frozen parts unchanged | proved equal to its patched RTL; frozen parts unchanged | `signoff` rtl, equiv |
+| scan, four-state | every chain shifts; no unknown after reset | pass (8,748 flops in 8 chains; 1,200 cycles) | pass (8,752 flops) | pass (8,748 flops) | `make scan-sim`, `make four-state` |
 
 The design is flat, so timing needs no separate flat analysis across a hierarchy.
 
-Every miss stands in `signoff/pending` with its figure. The main open work is the antenna ratio on two SRAM
-address inputs, slew at ss on diode-loaded and long nets, the SRAM read clocks' balance on the routed database (the
-hold stage does it, but its held routes break the clean route, so its nets need an in-place route), the cell area
-against R26, and the die-area goal. The hand-off views are built by `make views` from any final database (Read
-assembly and kinetic packer: integration notes).
+Every miss stands in `signoff/pending` with its figure. The open work is the clock structure at ss (a leaf of its
+own for bank 3's write clock and a split root for lane 1's cloned gate, both in the tree stage), the revisions' slew misses on the frozen nets that feed their new gates, ECO 2's route beside its packed
+quantizer boxes, the cell
+area against R26, and the die-area goal. The hand-off views are built by `make views` (Read assembly and kinetic
+packer: integration notes).
 
 ## Layout of the repository
 
