@@ -7,7 +7,7 @@ packet with a header and a CRC-32. It is written in SystemVerilog and built flat
 
 ![Routed layout of release 1.0: arrangement A4 at 25% starting utilization](runs/img/layout.png)
 
-**Release 1.0 at commit `RELCOMMIT`. Status: not signed off.** `signoff` gives the frozen design SIGNOFF OPEN and
+**Release 1.0 at commit `3c06919`. Status: not signed off.** `signoff` gives the frozen design SIGNOFF OPEN and
 each revision SIGNOFF OPEN as well. Release 1.0 is the database that `make signoff` built from a clean checkout on 26 December 2026
 (run record Full run from a clean checkout): the lanes-west floorplan (A4: lane SRAMs in the west, banks and link
 table in the east, the logic that joins them in a hub channel) at 25% starting utilization, with the RTL frozen at
