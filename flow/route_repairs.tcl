@@ -116,6 +116,7 @@ source $::env(FLOW_DIR)/sram_clocks.tcl
 
 # Setup, slew and capacitance by sizing, then repeaters on the long nets that sizing leaves over the slew target
 set repeaters {}
+set clock_repeaters {}
 if { $::env(ROUTE_ECO_SIZE) == 1 } {
   source $::env(FLOW_DIR)/route_sizing.tcl
   source $::env(FLOW_DIR)/route_repeaters.tcl
@@ -270,8 +271,9 @@ foreach name [dict keys $nets] {
     incr destroyed
   }
 }
-puts "route_eco: [dict get $counts added] cells added ([llength $leaf_cells] clock buffers, [llength $sram_cells] SRAM\
-  clock delay cells, [llength $repeaters] repeaters), [dict get $counts resized] resized, [dict get $counts removed] removed,\
+puts "route_eco: [dict get $counts added] cells added ([llength $leaf_cells] clock buffers, [llength $early_cells]\
+  early-leaf and [llength $sram_cells] SRAM clock delay cells, [llength $repeaters] repeaters, [llength $clock_repeaters]\
+  clock repeaters), [dict get $counts resized] resized, [dict get $counts removed] removed,\
   [dict size $nets] nets changed, $destroyed of them unrouted"
 global_route -end_incremental
 route_again

@@ -67,8 +67,18 @@ proc repeater_point { from to } {
   return {}
 }
 
+# A name that no instance or net has yet, from the given stem and count
+proc free_repeater_name { stem count } {
+  set block [ord::get_db_block]
+  while { [$block findInst ${stem}_$count] != "NULL" || [$block findNet ${stem}_${count}_net] != "NULL" } {
+    incr count
+  }
+  return ${stem}_$count
+}
+
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set repeater_nets [dict create]
+set clock_repeater_nets [dict create]
 foreach name [limit_pins $slew_target] {
   set net [pin_net $name]
   if { $net == "" } {
@@ -77,6 +87,8 @@ foreach name [limit_pins $slew_target] {
   set db_net [sta::sta_to_db_net $net]
   if { $db_net != "NULL" && [$db_net getSigType] == "SIGNAL" } {
     dict set repeater_nets [$db_net getName] $db_net
+  } elseif { $db_net != "NULL" && [$db_net getSigType] == "CLOCK" } {
+    dict set clock_repeater_nets [$db_net getName] $db_net
   }
 }
 unset_case_analysis [get_ports {test_mode scan_en}]
@@ -127,7 +139,7 @@ dict for {net_name net} $repeater_nets {
     continue
   }
 
-  set name "route_eco_repeater_[llength $repeaters]"
+  set name [free_repeater_name route_eco_repeater [llength $repeaters]]
   set cell [odb::dbInst_create $block $repeater_master $name]
   set out_net [odb::dbNet_create $block ${name}_net]
   $out_net setSigType SIGNAL
@@ -148,3 +160,85 @@ dict for {net_name net} $repeater_nets {
     [expr { $far_length / 1000.0 }] [llength $loads]]
 }
 puts "route_eco: [llength $repeaters] repeaters on [dict size $repeater_nets] nets over [format %.3f $slew_target] ns at ss"
+
+# Clock nets
+# On the release run's database 18 pins of lane 1's cloned gate's root net read 0.766 to 0.775 ns at ss in
+# sign-off: its clkbuf_16 drives 16 clkbuf_16 within 150 um and, 790 um away, one split buffer for a single
+# register, whose wire is about half the net's load. A repeater there must not put a stage ahead of the near
+# leaves, so on a clock net it takes only the far branch: the loads more than half the farthest load's way from
+# the driver and over far_clock away, with the diodes beyond that point, and only where they are at most a
+# quarter of the net's loads. It is a clkbuf_16 halfway along the way to the farthest of them. The far
+# registers gain its delay and lose the long wire's; the near leaves gain from the lighter net.
+set clock_repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set far_clock [expr { round(300 * [$block getDbUnitsPerMicron]) }]
+set clock_repeaters {}
+dict for {net_name net} $clock_repeater_nets {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || [llength [$net getBTerms]] > 0 } {
+    puts "route_eco: clock net $net_name left without a repeater (no driving cell)"
+    continue
+  }
+  if { [regexp {^clock_(pin|west_[0-9]+|east_[0-9]+|tap_.*)$} [[$driver getInst] getName]] } {
+    # A stage on the trunk or at a tap would move a whole unit's registers
+    puts "route_eco: clock net $net_name left without a repeater (trunk or tap)"
+    continue
+  }
+  set from [box_centre [$driver getBBox]]
+  set loads {}
+  set far_length -1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [box_centre [$iterm getBBox]] x y
+    set length [expr { abs($x - [lindex $from 0]) + abs($y - [lindex $from 1]) }]
+    set diode [string match *diode* [[[$iterm getInst] getMaster] getName]]
+    lappend loads [list $iterm $length $diode $x $y]
+    if { !$diode && $length > $far_length } {
+      set far_length $length
+      set far [list $x $y]
+    }
+  }
+  set threshold [expr { max($far_clock, $far_length / 2) }]
+  set far_loads {}
+  set far_count 0
+  set count 0
+  foreach load $loads {
+    lassign $load iterm length diode
+    incr count [expr { !$diode }]
+    if { $length > $threshold } {
+      lappend far_loads $iterm
+      incr far_count [expr { !$diode }]
+    }
+  }
+  if { $far_count == 0 || 4 * $far_count > $count } {
+    puts [format "route_eco: clock net %s left without a repeater (%d of its %d loads beyond %.0f um)" $net_name \
+      $far_count $count [expr { $threshold / 1000.0 }]]
+    continue
+  }
+  set point [repeater_point $from $far]
+  if { [llength $point] == 0 } {
+    puts "route_eco: clock net $net_name left without a repeater (no place clear of the macros)"
+    continue
+  }
+  set name [free_repeater_name route_eco_clock_repeater [llength $clock_repeaters]]
+  set cell [odb::dbInst_create $block $clock_repeater_master $name]
+  set out_net [odb::dbNet_create $block ${name}_net]
+  $out_net setSigType CLOCK
+  foreach iterm $far_loads {
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $out_net
+  $cell setLocation [lindex $point 0] [lindex $point 1]
+  $cell setPlacementStatus PLACED
+  lappend new_cells $cell
+  lappend clock_repeaters $cell
+  dict set changed_nets $net_name $net
+  dict set changed_nets [$out_net getName] $out_net
+  puts [format "route_eco: clock net %s gets %s at %.1f, %.1f um for its %d loads beyond %.0f um (farthest %.0f um)" \
+    $net_name $name [expr { [lindex $point 0] / 1000.0 }] [expr { [lindex $point 1] / 1000.0 }] $far_count \
+    [expr { $threshold / 1000.0 }] [expr { $far_length / 1000.0 }]]
+}
+puts "route_eco: [llength $clock_repeaters] repeaters on [dict size $clock_repeater_nets] clock nets over [format %.3f $slew_target] ns at ss"

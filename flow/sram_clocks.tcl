@@ -20,13 +20,26 @@ set fast_scale 0.38
 set typical_weight 0.2
 set typical_scale 0.5
 
+# Pins of a net other than antenna diodes
+# The antenna rounds put diodes on the long nets of an SRAM pin's own chain (the release run's database had
+# twelve on bank 0's write leaf), and a chain was taken for a shared leaf while they counted.
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { ![string match *__diode_* [[[$iterm getInst] getMaster] getName]] } {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
 # A pin on a leaf of its own: the pin, its leaf and its repeaters, from the pin back
 proc own_leaf { iterm } {
   set repeaters {}
   set net [$iterm getNet]
   while { $net != "NULL" && [$net getFirstOutput] != "NULL" } {
     set cell [[$net getFirstOutput] getInst]
-    if { ![regexp {^clock_(read|write)_[0-9]+$} [$cell getName]] || [llength [$net getITerms]] != 2 } {
+    if { ![regexp {^clock_(read|write)_[0-9]+$} [$cell getName]] || [llength [net_pins $net]] != 2 } {
       return {}
     }
     if { [[$cell getMaster] getName] == "sky130_fd_sc_hd__clkbuf_16" } {
@@ -42,7 +55,7 @@ proc own_leaf { iterm } {
 proc own_delays { leaf } {
   set cells {}
   foreach cell [delay_chain $leaf] {
-    if { [llength [[output_net $cell] getITerms]] != 2 } {
+    if { [llength [net_pins [output_net $cell]]] != 2 } {
       break
     }
     lappend cells $cell
@@ -105,6 +118,62 @@ foreach pin [all_registers -clock clk -clock_pins] {
     set sram_late [expr { max($sram_late, $arrival) }]
   }
 }
+
+# Early leaves
+# One leaf of lane 3's completion queue came 0.1 ns before every other register on the release run's database
+# (2.773 ns at ss against 2.881), and the earliest register sets the window's top, which bank 3's write clock,
+# four clock buffers and 1.2 mm from the switch's gate, did not reach. A leaf whose registers all arrive more
+# than register_spread before the latest register gets delay cells ahead of its buffer up to that point, which
+# leaves the SRAM pins 0.15 ns of the skew limit. A leaf short of it by 0.05 ns or more gets at least a clkbuf_1
+# (0.16 ns), since an early leaf that overshoots by that much still lies 0.34 ns inside the latest register;
+# one short by less stays as it is. A leaf driven by a gate is left as it is.
+set register_spread 0.45
+set early_least 0.05
+set leaf_range [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+    continue
+  }
+  set name [[$iterm getNet] getName]
+  set arrival [get_property $pin arrival_max_rise]
+  if { [dict exists $leaf_range $name] } {
+    lassign [dict get $leaf_range $name] early late
+    dict set leaf_range $name [list [expr { min($early, $arrival) }] [expr { max($late, $arrival) }]]
+  } else {
+    dict set leaf_range $name [list $arrival $arrival]
+  }
+}
+set early_floor [expr { $sram_late - $register_spread }]
+set early_cells {}
+set lifted_early 1e9
+dict for {name range} $leaf_range {
+  lassign $range early late
+  if { $late >= $early_floor - $early_least } {
+    set lifted_early [expr { min($lifted_early, $early) }]
+    continue
+  }
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![regexp {__clk(buf|dlybuf)} [[[$driver getInst] getMaster] getName]] } {
+    puts [format "route_eco: leaf %s at %.3f ns is early and left as it is (not driven by a clock buffer)" $name $late]
+    set lifted_early [expr { min($lifted_early, $early) }]
+    continue
+  }
+  set added [add_delay [$driver getInst] [expr { max(0.13, $early_floor - $late) }] early_leaf]
+  set nominal 0.0
+  foreach cell $added {
+    set nominal [expr { $nominal + [dict get $::clock_delay_cells [[$cell getMaster] getName]] }]
+  }
+  lappend new_cells {*}$added
+  lappend early_cells {*}$added
+  set lifted_early [expr { min($lifted_early, $early + $nominal) }]
+  puts [format "route_eco: leaf %s at %.3f ns, %.3f ns before the latest register, %d delay cells (%.2f ns nominal) ahead of %s" \
+    $name $late [expr { $sram_late - $late }] [llength $added] $nominal [[$driver getInst] getName]]
+}
+# The earliest register once the early leaves are lifted, by their cells' nominal delay
+set sram_early $lifted_early
+
 set window_low [expr { $sram_late - $sram_skew_limit + $sram_spare }]
 set window_high [expr { min($sram_early + $sram_skew_limit, $sram_insertion_limit) - $sram_spare }]
 puts [format "route_eco: registers of clk at %.3f to %.3f ns at ss, SRAM clock pins kept within %.3f to %.3f ns" \
