@@ -9,6 +9,7 @@ set ::eco_anchors [dict create]
 set ::eco_anchor ""
 set ::eco_site ""
 set ::eco_cell_sites [dict create]
+set ::eco_resized [list]
 
 # The flow's routing settings, without the met4 blockages that they add beside the turned SRAMs. The routed
 # database keeps the blockages that it was routed with. A later version of them, added here, would stand against
@@ -324,9 +325,13 @@ proc place_new_cells {} {
   puts "eco: [dict size $boxes] groups of kept sites, $in_boxes new cells packed in them, $left_out without room,\
     $far too far from their box"
 
+  set resized [size_eco_drivers]
+  set ::eco_resized $resized
+
   set unlocked [list]
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $::eco_cells $inst] < 0 } {
+    if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $::eco_cells $inst] < 0 \
+      && [lsearch -exact $resized $inst] < 0 } {
       $inst setPlacementStatus LOCKED
       lappend unlocked $inst
     }
@@ -357,6 +362,87 @@ proc place_new_cells {} {
       puts "eco: box $unit holds $inside of [expr { $inside + [llength $outside] }] new cells $outside"
     }
   }
+}
+
+# Frozen drivers of the nets that the new cells read
+# On the release database the revisions' new gates took pages and mantissa bits from o21ai_0 cells 6 to 45 um away
+# and from an a21oi_2 145 um away, and those outputs read 0.80 to 0.94 ns of slew at ss in signoff against 0.75
+# (run record ECO revisions). A combinational driver of such a net is sized up: a size 0 to size 1, which has the
+# same footprint and stays in place, and a gate other than a buffer or inverter whose farthest new load lies over
+# eco_far away to twice its size, at least 2, which the legalizer then places with the new cells. Buffers up to
+# 200 um from new loads read under the limit there. Flops, clock cells and macros keep their size. Every net of a
+# sized cell is routed again, since the pins of the larger cell lie elsewhere. Returns the sized cells.
+set ::eco_far_um 100
+proc size_eco_drivers {} {
+  set block [ord::get_db_block]
+  set far [expr { $::eco_far_um * [$block getDbUnitsPerMicron] }]
+  set drivers [dict create]
+  foreach inst $::eco_cells {
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net == "NULL" || [$net isSpecial] || [$net getSigType] != "SIGNAL" } {
+        continue
+      }
+      set output [$net getFirstOutput]
+      if { $output == "NULL" } {
+        continue
+      }
+      set driver [$output getInst]
+      set master [$driver getMaster]
+      if { [lsearch -exact $::eco_cells $driver] >= 0 || [$master isBlock] || [$master isSequential] \
+        || [$driver isDoNotTouch] || [regexp {__(clk|dly|diode|conb)} [$master getName]] } {
+        continue
+      }
+      lassign [$driver getLocation] dx dy
+      set distance [expr { abs($x - $dx) + abs($y - $dy) }]
+      if { ![dict exists $drivers $driver] || $distance > [dict get $drivers $driver] } {
+        dict set drivers $driver $distance
+      }
+    }
+  }
+  set resized [list]
+  dict for {driver distance} $drivers {
+    set name [[$driver getMaster] getName]
+    if { ![regexp {^(sky130_fd_sc_hd__.+)_([0-9]+)$} $name -> family size] } {
+      continue
+    }
+    set want [expr { $size == 0 ? 1 : $size }]
+    if { $distance > $far && ![regexp {__(buf|inv)_} $name] } {
+      set want [expr { max(2, 2 * $size) }]
+    }
+    if { $want <= $size } {
+      continue
+    }
+    set chosen "NULL"
+    foreach step {1 2 3 4 6 8 12 16} {
+      if { $step >= $want } {
+        set chosen [[ord::get_db] findMaster ${family}_$step]
+        if { $chosen != "NULL" } {
+          break
+        }
+      }
+    }
+    if { $chosen == "NULL" } {
+      puts "eco: [$driver getName] ($name) has no larger size"
+      continue
+    }
+    set width_before [[$driver getMaster] getWidth]
+    $driver swapMaster $chosen
+    lappend resized $driver
+    foreach iterm [$driver getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set ::eco_changed_nets [$net getName] $net
+      }
+    }
+    puts [format "eco: %s sized from %s to %s, its farthest new load %.0f um away%s" [$driver getName] \
+      [string map {sky130_fd_sc_hd__ {}} $name] [string map {sky130_fd_sc_hd__ {}} [$chosen getName]] \
+      [expr { $distance / double([$block getDbUnitsPerMicron]) }] \
+      [expr { [$chosen getWidth] > $width_before ? ", placed again by the legalizer" : "" }]]
+  }
+  puts "eco: [llength $resized] frozen drivers of the new cells' inputs sized up"
+  return $resized
 }
 
 proc net_loads {net} {
@@ -457,6 +543,23 @@ proc held_pass { nets pass cells } {
   set named [lmap name $named { string range $name 4 end }]
   puts "eco: held route $pass of [llength $nets] nets, $violations violations naming [llength $named] nets"
   return [list $violations $named $nets]
+}
+
+# The wires that the given nets had in a DEF written earlier in this session, encoded again
+proc restore_wires { names def } {
+  set reports $::env(ECO_REPORTS)
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set file [open $reports/eco_restore_nets.txt w]
+  puts $file [join $names "\n"]
+  close $file
+  exec $::env(PYTHON_EXE) $::eco_dir/held_routes.py wires --nets $reports/eco_restore_nets.txt --routed $def \
+    --out $reports/eco_restore.tcl >@ stdout 2>@ stderr
+  source $reports/eco_restore.tcl
 }
 
 # Antenna diodes on the nets that the ECO routed
@@ -598,7 +701,7 @@ proc finish_eco {} {
   # die, so later passes keep eight rounds (ECO_RETRY_ITERATIONS).
   set cells $::env(ECO_REPORTS)/eco_cells.txt
   set file [open $cells w]
-  foreach inst $::eco_cells {
+  foreach inst [concat $::eco_cells $::eco_resized] {
     set bounds [$inst getBBox]
     puts $file "[$inst getName] [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]"
   }
@@ -606,6 +709,9 @@ proc finish_eco {} {
   set all_nets $nets
   set best -1
   for { set pass 1 } { $pass <= $::env(ECO_ROUTE_PASSES) } { incr pass } {
+    # The wires as they stand before the pass, which a pass that ends worse than the best gives back
+    set before $::env(ECO_REPORTS)/eco_before_$pass.def
+    write_def $before
     lassign [held_pass $nets $pass $cells] violations named routed
     # The released nets are the ECO's routes too, and the antenna check below must see them: on the release database
     # ECO 1's first pass released net409, whose new route read 418 against 400 in signoff and went unchecked
@@ -619,6 +725,11 @@ proc finish_eco {} {
       }
     }
     lappend all_nets {*}$nets
+    if { $best >= 0 && $violations > $best } {
+      restore_wires $routed $before
+      puts "eco: held route $pass ended with $violations violations against $best, its nets' wires from before it restored"
+      break
+    }
     if { $violations == 0 || ($best >= 0 && $violations >= $best) } {
       break
     }
