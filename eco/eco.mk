@@ -40,8 +40,9 @@ eco-bench: eco-copies
 # final stage then writes its 6_final database, netlist, SPEF and GDS in build/eco/layout/<revision>/.
 ECO_START_ODB ?= $(RUN_WORK)/$(ORFS_RESULTS)/6_final.odb
 ECO_ROUTE_ITERATIONS ?= 7
-# Held routes: the ECO's nets first, then the nets that each pass's violations name, while their count falls
-ECO_ROUTE_PASSES ?= 5
+# Held routes: the ECO's nets first, then the nets that each pass's violations name, while their count falls (on M9c_25
+# ECO 2 went 104, 79, 30, 15 and 3 in five passes)
+ECO_ROUTE_PASSES ?= 8
 ECO_RETRY_ITERATIONS ?= 7
 ECO_LAYOUT = $(ECO_BUILD)/layout
 ECO_REPORTS = reports/sky130hd/rap/base

@@ -500,7 +500,7 @@ proc remove_dead_cells {} {
 # routed, those released from over the new cells among them.
 proc held_pass { nets pass cells } {
   set reports $::env(ECO_REPORTS)
-  if { $pass == 2 } {
+  if { $pass != 1 } {
     set ::env(ECO_ROUTE_ITERATIONS) $::env(ECO_RETRY_ITERATIONS)
   }
   set ::env(ECO_NETS) $reports/eco_nets_$pass.txt
@@ -560,6 +560,44 @@ proc restore_wires { names def } {
   exec $::env(PYTHON_EXE) $::eco_dir/held_routes.py wires --nets $reports/eco_restore_nets.txt --routed $def \
     --out $reports/eco_restore.tcl >@ stdout 2>@ stderr
   source $reports/eco_restore.tcl
+}
+
+# Held passes on the signal nets that the last pass's violations name, while their count falls, up to count passes
+# labelled prefix first, prefix first+1 and so on. A pass that ends worse than the best gives its nets' wires back.
+# Returns the violations left and the nets routed.
+proc named_passes { violations named prefix first count } {
+  set best $violations
+  set all_routed [list]
+  for { set pass $first } { $pass < $first + $count && $violations > 0 } { incr pass } {
+    # A violation may name a supply net, which has no regular wire: only signal nets are routed again
+    set nets [list]
+    foreach name $named {
+      set net [[ord::get_db_block] findNet $name]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        lappend nets $name
+      }
+    }
+    if { [llength $nets] == 0 } {
+      break
+    }
+    # The wires as they stand before the pass
+    set before $::env(ECO_REPORTS)/eco_before_$prefix$pass.def
+    write_def $before
+    lassign [held_pass $nets $prefix$pass /dev/null] violations named routed
+    lappend all_routed {*}$routed
+    if { $violations > $best } {
+      restore_wires $routed $before
+      puts "eco: held route $prefix$pass ended with $violations violations against $best, its nets' wires from before it\
+        restored"
+      set violations $best
+      break
+    }
+    if { $violations == $best } {
+      break
+    }
+    set best $violations
+  }
+  return [list $violations $all_routed]
 }
 
 # Antenna diodes on the nets that the ECO routed
@@ -652,13 +690,15 @@ proc antenna_diodes { routed } {
       puts $file "[$inst getName] [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]"
     }
     close $file
-    lassign [held_pass [lsort -unique $diode_nets] antenna_$round $cells] violations named
+    lassign [held_pass [lsort -unique $diode_nets] antenna_$round $cells] violations named routed
     lappend repaired {*}$diode_nets
-    foreach name [split [string trim [read [set file [open $::env(ECO_NETS)]]]] "\n"] {
+    # The diodes' route can leave violations of its own (one on ECO 2's test on M9c_25), which no later pass met
+    lassign [named_passes $violations $named antenna_${round}_ 1 [expr { $::env(ECO_ROUTE_PASSES) - 1 }]] \
+      violations retried
+    foreach name [concat $routed $retried] {
       lappend repaired $name
       dict set ours $name 1
     }
-    close $file
   }
   return [lsort -unique $repaired]
 }
@@ -707,35 +747,12 @@ proc finish_eco {} {
   }
   close $file
   set all_nets $nets
-  set best -1
-  for { set pass 1 } { $pass <= $::env(ECO_ROUTE_PASSES) } { incr pass } {
-    # The wires as they stand before the pass, which a pass that ends worse than the best gives back
-    set before $::env(ECO_REPORTS)/eco_before_$pass.def
-    write_def $before
-    lassign [held_pass $nets $pass $cells] violations named routed
-    # The released nets are the ECO's routes too, and the antenna check below must see them: on the release database
-    # ECO 1's first pass released net409, whose new route read 418 against 400 in signoff and went unchecked
-    lappend all_nets {*}$routed
-    # A violation may name a supply net, which has no regular wire: only signal nets are routed again
-    set nets [list]
-    foreach name $named {
-      set net [[ord::get_db_block] findNet $name]
-      if { $net != "NULL" && ![$net isSpecial] } {
-        lappend nets $name
-      }
-    }
-    lappend all_nets {*}$nets
-    if { $best >= 0 && $violations > $best } {
-      restore_wires $routed $before
-      puts "eco: held route $pass ended with $violations violations against $best, its nets' wires from before it restored"
-      break
-    }
-    if { $violations == 0 || ($best >= 0 && $violations >= $best) } {
-      break
-    }
-    set best $violations
-    set cells /dev/null
-  }
+  lassign [held_pass $nets 1 $cells] violations named routed
+  # The released nets are the ECO's routes too, and the antenna check below must see them: on the release database
+  # ECO 1's first pass released net409, whose new route read 418 against 400 in signoff and went unchecked
+  lappend all_nets {*}$routed
+  lassign [named_passes $violations $named "" 2 [expr { $::env(ECO_ROUTE_PASSES) - 1 }]] violations routed
+  lappend all_nets {*}$routed
   set nets [lsort -unique $all_nets]
   set nets [concat $nets [antenna_diodes $nets]]
 
