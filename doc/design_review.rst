@@ -280,3 +280,21 @@ specification (or the reason for none), and the test or run that covers it. Benc
      - A net that sizing leaves over the slew target gets a repeater halfway to its farthest pin, routed in place
        (``flow/route_repeaters.tcl``).
      - signoff's electrical check (246 pins to 19 on ``M9r_25``; run record Routing trials)
+   * - R38
+     - On the release 1.0 database the clock check missed skew and insertion at ss (0.831 and 3.605 ns): the route
+       repairs took bank 0's and bank 3's write-clock chains for shared leaves because the antenna rounds had put
+       diodes on them, and one leaf of lane 3's completion queue stood 0.1 ns before every other register, which
+       narrowed the window left to the SRAM pins.
+     - high
+     - Diodes do not count as loads of an SRAM pin's chain, and a register leaf more than 0.45 ns before the latest
+       register gets delay cells ahead of its buffer (``flow/sram_clocks.tcl``).
+     - ``make clock-check`` on ``M9c_25`` (skew 0.559, insertion 3.432 ns at ss) and on the clean run's database (run
+       records Routing trials, Full run from a clean checkout)
+   * - R39
+     - The 19 slew pins left on the release 1.0 database were a clock root with one branch 786 um away, which the
+       repairs did not treat since they size and buffer signal nets only, and an SRAM address pin that the stage's
+       extraction read 11% under ``signoff``'s.
+     - medium
+     - A clock net over the slew target gets a ``clkbuf_16`` on its far branch only, and the repairs' slew target is
+       82% of the limit (``flow/route_repeaters.tcl``, ``ROUTE_ECO_SLEW_MARGIN``).
+     - signoff's electrical check (19 pins to 0 on ``M9c_25``; run record Routing trials)
