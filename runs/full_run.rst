@@ -1,6 +1,134 @@
 Full run from a clean checkout
 ==============================
 
+Release 1.1
+-----------
+
+``make signoff`` ran from a fresh clone with an empty build folder on 27 December 2026 from 01:34 to 05:23 UTC
+(3 h 49 min), at 4 threads for the stages up to the global route, 12 for the route, 8 for ``signoff`` and 3 for the
+revisions' steps, on a machine that ran ECO trials, their ``signoff`` runs, the frozen design's views and its
+``--record`` run beside it. The clone started at commit ``d9a25a1``, and its checkout was moved once, at 02:56 during
+the route, to ``5245986``, which changed only ``eco/eco_common.tcl``, ``eco/eco.mk``, ``signoff/pending`` (ECO 2's
+rows), a run record and the review table: no file of a flow stage's key, and the ECO scripts and pending rows are
+read only by the revisions' steps, which began after the move. The frozen design is therefore the one that a clean
+checkout of ``d9a25a1`` or of any later commit up to the release builds.
+
+The flow's stages up to the global route have the same keys as release 1.0's (synthesis ``4d5a6f16b55e68f2``, global
+route ``d207ac6edc4d4708``). The route stage's key is ``7d7af793955f654b``, and its violation counts, antenna rounds
+and repairs equal those of ``M9c_25`` round for round (run record Routing trials), and so do its final DEF and netlist,
+byte for byte.
+
+Stage times
+~~~~~~~~~~~
+
+===========  ========  =====================================================================
+stage        time (s)  note
+===========  ========  =====================================================================
+synth        74
+floorplan    54
+place        1,176
+cts          309
+grt          817       overflow 0
+route        3,941     the route to 0 violations; 5 antenna rounds; the repairs (17 cells
+                       added, 95 resized, 211 nets routed again in place with 0 violations);
+                       2 antenna rounds on their nets
+route-eco    35        supply pins of dont_touch cells, net names
+final        220
+===========  ========  =====================================================================
+
+The stages took 110 min. The frozen design's ``signoff`` run took about 18 min (03:27 to 03:45), the own checks
+20 min (03:46 to 04:06), ECO 1's steps with its ``signoff`` run and own checks 49 min (04:06 to 04:55) and ECO 2's
+28 min after that (04:55 to 05:23), its ECO step having been started at 04:12.
+
+Results
+~~~~~~~
+
+``signoff`` (run ``rap`` in the clone, both modes) gave SIGNOFF OPEN: 29 checks passed and only the die-area goal
+open. The figures equal those of ``rap_m9c`` on ``M9c_25``, whose database this one equals.
+
+==============================  ===================================================
+figure                          release 1.1
+==============================  ===================================================
+setup at ss / tt / ff           +0.095 / +3.391 / +4.140 ns
+hold at ss / tt / ff            +0.221 / +0.077 / +0.034 ns
+removal in shift mode at ff     +0.024 ns
+router markers, DRC, LVS        0, 0, clean
+antenna nets                    0
+pins over slew at ss / tt       0 / 0
+port skew at ss                 0.279 ns (at most 0.5)
+clock pin slew at tt            133 ps (at most 150)
+placed cells, cell area         49,910, 575,195 um2
+IR drop                         0.50% (8.94 mV on ``vccd1``)
+power (workload, tt)            165.9 mW, 87.9 of it the SRAMs' (an estimate)
+clk skew / insertion at ss      0.559 / 3.432 ns; tt 0.322 / 1.949, ff 0.225 / 1.337
+read capture, worst             +0.052 ns (lane 1, ff)
+idle power ratio                14.93% (limit 15%)
+==============================  ===================================================
+
+Cells added after synthesis, by class (``scripts/cell_classes.tcl`` on the release database's stages; "synthesized"
+holds the synthesized cells at their final sizes, scan the area that the scan swap added to them, and "other" the
+cells that the tree and route repairs name apart, among them the route's repeaters and early-leaf delay cells):
+
+===========  ==============  ==============  ==============  ==============  ==============
+class        floorplan       placement       tree            global route    final
+===========  ==============  ==============  ==============  ==============  ==============
+synthesized  36,412 cells    34,447          34,457          34,457          34,457
+             384,615 um2     404,809         405,369         409,155         409,190
+scan         54,740 um2      52,269          52,269          52,106          52,100
+taps         19,312 cells    19,312          19,312          19,312          19,312
+             24,163 um2      24,163          24,163          24,163          24,163
+tree         0               0               1,883 cells     1,883           1,887
+                                             34,303 um2      34,303          34,390
+hold         0               0               75 cells, 751   97, 961         97, 961
+diodes       0               0               0               3,355, 8,396    4,485, 11,223
+ports        0               265, 2,556      265, 2,561      265, 2,459      265, 2,461
+repair       0               8,075, 54,156   8,125, 54,774   8,545, 62,968   8,545, 63,312
+other        8, 30           539, 4,084      683, 5,345      692, 5,418      705, 5,612
+total        463,548 um2     542,037         579,535         599,928         603,412
+===========  ==============  ==============  ==============  ==============  ==============
+
+The total is the class script's, over every placed standard cell but fill; ``signoff``'s cell area figure is 575,195
+um2, counted its own way. Repair buffers (63,312 um2)
+and the tree (34,390 um2) are the largest additions; the cell area stays about 75,000 um2 over the 500,000 that
+review R26 asked for.
+
+``make clock-check`` passed at every corner in both modes, ``make scan-sim`` passed (8,748 flops in 8 chains, 3,790
+shifts) and so did ``make four-state`` (1,200 cycles after reset, 24 events and beats, 6 register accesses). ``make idle-power``
+read 14.93% at tt on the extracted layout, with the workload run ``+test=workload``, its sustained window from
+33,794 to 183,844 ns and its idle window from 195,986 to 198,498 ns, and 163,939 of 168,407 pins annotated. Of the
+idle power, the standard cells take 11.678 mW (of 78.232 mW sustained) and the SRAMs 4.545 mW (of 33.909, an
+estimate), as on release 1.0. By the report's clock groups, the clock that keeps running takes most of the cells'
+idle share: the trunk 1.261 mW, and the free-running branches with their registers 8.695 mW (the link table's 3.078
+mW of tree and 2.474 mW of registers, the four lanes' 2.801 mW and the register block's 0.342 mW); the register-port
+clock takes 0.130 mW and each gated branch under 0.02 mW.
+
+Revisions
+~~~~~~~~~
+
+Both revisions were made by ``make signoff`` itself, by ``make eco-signoff-rap_eco1`` and ``rap_eco2`` from the
+frozen database, with the scripts of ``5245986``. ECO 2's database (its ECO step, ``make
+build/eco/layout/rap_eco2/results/sky130hd/rap/base/6_1_fill.odb``) was started by hand in the clone at 04:12, beside
+ECO 1's steps, and ``make signoff`` then found it up to date and went on with its report, GDS and ``signoff``. Both
+ECO steps repeat the trials on ``M9c_25`` pass for pass (run record ECO revisions): ECO 1's held passes went 27, 4, 1
+and 0, and ECO 2's 104, 79, 30, 15 and 3, its sixth (4) given back, and its diodes' route 1 and then 0. The project's
+own checks and ``make views`` ran on each revision's database in the clone once its final stage was written.
+
+==========================  ==============================  ==============================
+figure                      ``rap_eco1``                    ``rap_eco2``
+==========================  ==============================  ==============================
+verdict                     OPEN (goals)                    OPEN (routing, drc, goals)
+setup at ss / tt / ff       +0.019 / +3.390 / +4.140 ns     +0.084 / +3.390 / +4.140 ns
+hold at ss / tt / ff        +0.219 / +0.076 / +0.033 ns     +0.222 / +0.077 / +0.034 ns
+router markers, DRC, LVS    0, 0, clean                     1, 1 (m1.2), clean
+cells added, removed,       16, 1, 1                        172, 0, 0
+moved
+idle power ratio            14.96%                          14.92%
+scan-sim, four-state        pass (8,752 flops)              pass (8,748 flops)
+clock-check at ss           skew 0.562, insertion 3.432 ns  skew 0.562, insertion 3.435 ns
+                            (met at every corner)
+==========================  ==============================  ==============================
+
+
 Release 1.0
 -----------
 

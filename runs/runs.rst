@@ -58,6 +58,8 @@ A4 25%, clean run  25%         GDS, 30 rounds   -0.072 ns   -0.11 ns   +0.047 ns
 A4 25%, on tracks  25%         GDS, 9 rounds    +0.068 ns   0.00 ns    +0.081 ns  0           0        574,008
 A4 25%, in place   25%         GDS, 9 rounds    +0.097 ns   0.00 ns    +0.079 ns  0           0        574,580
 release 1.0        25%         GDS, 9 rounds    +0.097 ns   0.00 ns    +0.082 ns  0           0        574,796
+A4 25%, clock fix  25%         GDS, 9 rounds    +0.095 ns   0.00 ns    +0.034 ns  0           0        575,195
+release 1.1        25%         GDS, 9 rounds    +0.095 ns   0.00 ns    +0.034 ns  0           0        575,195
 =================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage. The rows from "channels open" on carry the second stitching
@@ -88,6 +90,7 @@ Records:
 - Routing trials: the spread placement, the SRAM obstructions, the designed tree, the placer's routability mode,
   the capped channels and the global router's met1 and met2 capacity on A4 at 30%, the outline grown to 27%, 25%
   and 23% with the cloned-gate tree, the met4 pins across the turned SRAMs' edges, the sign-off of the 25%
-  route, and the route repairs routed in place with repeaters on long nets (``M9r_25``).
-- Full run from a clean checkout: the run of release 1.0 from a fresh clone, its stage times, figures, own checks and
-  revisions, and the earlier run of ``e5a349d`` with what its route, hold stage and revisions showed.
+  route, the route repairs routed in place with repeaters on long nets (``M9r_25``), and the SRAM clock chains,
+  early leaves and clock repeaters that closed the clock check and slew at ss (``M9c_25``).
+- Full run from a clean checkout: the runs of releases 1.1 and 1.0 from fresh clones, their stage times, figures,
+  own checks and revisions, and the earlier run of ``e5a349d`` with what its route, hold stage and revisions showed.

@@ -6,7 +6,7 @@ rap,bench_idle_start_ns,195986
 rap,bench_lane_rate_milli,750
 rap,bench_sustained_end_ns,183844
 rap,bench_sustained_start_ns,33794
-rap,cell_area_um2,574796
+rap,cell_area_um2,575195
 rap,core_area_um2,3.72237e+06
 rap,die_area_um2,3.92678e+06
 rap,die_aspect,2.00117
@@ -15,11 +15,11 @@ rap,exceptions,24
 rap,hold_slack_ns,0.023764
 rap,max_delays_ns,12.5
 rap,period_ns,12.5
-rap,power_mw,165.827
-rap,setup_slack_ns,0.096668
+rap,power_mw,165.851
+rap,setup_slack_ns,0.094547
 rap,synth_cells,36302
 rap,timed_endpoints,51720
-rap,wire_length_um,2.87539e+06
+rap,wire_length_um,2.87565e+06
 rap_eco1,bench_cycles,16215
 rap_eco1,bench_free_low,58
 rap_eco1,bench_idle_end_ns,198498

@@ -5,24 +5,20 @@ sensor quadrant, 1,024 wells), quantizes each event into a 16-bit record, collec
 segments of up to 64 records in nine on-chip SRAMs, and sends each closed segment to the host link framer as a
 packet with a header and a CRC-32. It is written in SystemVerilog and built flat in sky130hd at 80 MHz.
 
-![Routed layout of release 1.0: arrangement A4 at 25% starting utilization](runs/img/layout.png)
+![Routed layout of release 1.1: arrangement A4 at 25% starting utilization](runs/img/layout.png)
 
-**Release 1.0 at commit `3c06919`. Status: not signed off.** `signoff` gives the frozen design SIGNOFF OPEN and
-each revision SIGNOFF OPEN as well. Release 1.0 is the database that `make signoff` built from a clean checkout on 26 December 2026
-(run record Full run from a clean checkout): the lanes-west floorplan (A4: lane SRAMs in the west, banks and link
-table in the east, the logic that joins them in a hub channel) at 25% starting utilization, with the RTL frozen at
-`7358dd9`. Its global route has no overflow, its detailed route ends with no violation, and `signoff` passes DRC,
-LVS, routing, antenna, grid, IR, macros, clocks, setup, hold, recovery and removal at every corner in both modes,
-with 28 checks passed. Open on the frozen design are slew at ss (19 pins: one clock root and one SRAM pin) and the
-die-area goal, and `make clock-check` is open on skew and insertion at ss (0.831 and 3.605 ns against 0.6 and 3.5),
-each in `signoff/pending` with its figure, and the figures are recorded in `runs/signoff.csv` (`signoff run
---record` on the release database). Both ECO revisions were made from that database by `make eco-signoff-rap_eco1` and `rap_eco2` and recorded with
-`--record`: ECO 1 passes routing, DRC, LVS, antenna and timing, with slew at ss (25 pins) and the die-area goal open;
-ECO 2 leaves 8 router markers, 1 DRC marker and 4 LVS shorts beside its packed quantizer boxes, with slew at ss (36
-pins) and the goal open. The flow's stages are those of a clean checkout of
-`a38331a` and of every later commit; those changed only the ECO scripts, records, docs, pending rows and the
-views target (run record Full run from a
-clean checkout).
+**Release 1.1 at commit `RELEASE_COMMIT`. Status: not signed off.** `signoff` gives the frozen design SIGNOFF OPEN
+with only the die-area goal open: 29 checks pass, among them DRC, LVS, routing, antenna, electrical, grid, IR, macros,
+clocks, setup, hold, recovery and removal at every corner in both modes. Release 1.1 is the database that `make
+signoff` built from a clean checkout on 27 December 2026 (run record Full run from a clean checkout): the lanes-west
+floorplan (A4: lane SRAMs in the west, banks and link table in the east, the logic that joins them in a hub channel)
+at 25% starting utilization, with the RTL frozen at `7358dd9`. Its global route has no overflow, its detailed route
+ends with no violation, and `make clock-check` meets skew and insertion at every corner (0.559 and 3.432 ns at ss).
+Both ECO revisions were made from that database within the same run: ECO 1 (`rap_eco1`) gives SIGNOFF OPEN with only
+the die-area goal open, and ECO 2 (`rap_eco2`) SIGNOFF OPEN with one router marker and one DRC marker beside lane 1's
+quantizer box open as well, LVS clean. The die-area goal stays open on all three, with its figure in
+`signoff/pending`. Release 1.0 (commit `3c06919`) left slew at ss and the clock check at ss open as well; the route
+repairs that closed them are in the run record Routing trials (`M9c_25`).
 
 ## RTL freeze
 
@@ -39,24 +35,26 @@ written in the commit.
 
 ## Targets
 
-Figures of the frozen design come from the release run (`signoff` run `rap` and the own checks in the clean clone);
-those of the revisions from `make eco-signoff-rap_ecoN` on the same frozen database at commit `7cc600c`, recorded with `--record` (runs `rap_eco1_rec`, `rap_eco2_rec`; run record ECO revisions).
-Timing is extracted, with 5% derates and 0.4 ns of setup uncertainty; SRAM timing and power are estimates.
+Figures of the frozen design and of both revisions come from the release run: `make signoff` in a fresh clone, which
+ran `signoff` on all three (runs `rap`, `rap_eco1`, `rap_eco2`) and the project's own checks on the frozen design, at
+commit `d9a25a1` for the flow's stages and `5245986` for the revisions' steps (run record Full run from a clean
+checkout); the frozen design's figures are recorded with `--record` (run `rap_record`, `runs/signoff.csv`). Timing is
+extracted, with 5% derates and 0.4 ns of setup uncertainty; SRAM timing and power are estimates.
 
 | target | specification | `rap` (frozen) | `rap_eco1` | `rap_eco2` | from |
 |---|---|---|---|---|---|
-| core clock | 80 MHz (12.5 ns) | met: setup +0.097 ns at ss, +3.389 at tt, +4.139 at ff | met: +0.008 ns at ss, +3.389 at tt, +4.139 at ff | met: +0.076 ns at ss, +3.389 at tt, +4.139 at ff | `signoff` slack |
-| hold | ss and ff, 50 ps uncertainty | met: +0.324 ns at ss, +0.136 at tt, +0.082 at ff (functional) | met: +0.324 / +0.135 / +0.082 ns | met: +0.324 / +0.136 / +0.082 ns | `signoff` slack |
+| core clock | 80 MHz (12.5 ns) | met: setup +0.095 ns at ss, +3.391 at tt, +4.140 at ff | met: +0.019 ns at ss, +3.390 at tt, +4.140 at ff | met: +0.084 ns at ss, +3.390 at tt, +4.140 at ff | `signoff` slack |
+| hold | ss and ff, 50 ps uncertainty | met: +0.221 ns at ss, +0.077 at tt, +0.034 at ff (functional) | met: +0.219 / +0.076 / +0.033 ns | met: +0.222 / +0.077 / +0.034 ns | `signoff` slack |
 | register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes met; removal in shift mode +0.024 ns at ff | met; removal +0.024 ns at ff | met; removal +0.024 ns at ff | `signoff` slack |
-| route | clean | 0 router markers, DRC 0, LVS clean, antenna 0 nets | 0 markers, DRC 0, LVS clean, antenna 0 | open: 8 markers (5 shorts), DRC 1 (m2.2), LVS 4 shorts; antenna 0 | `signoff` routing, drc, lvs, antenna |
-| electrical | slew 0.75 ns, SRAM pins at the SDC's limits | open: 19 pins over at ss (lane 1's cloned clock root, 0.766 to 0.775 ns, and bank 3's `addr0[6]`, 0.779 ns); met at tt and ff | open: 25 pins at ss (the frozen 19, two pages bits into the new gates) | open: 36 pins at ss (the frozen 19, six mantissa bits into the quantizer boxes) | `signoff` electrical |
-| clock skew, insertion | 0.6 ns, 3.5 ns | open at ss: 0.831 and 3.605 ns, set by bank 3's write clock on a shared leaf; met at tt (0.482, 2.059) and ff (0.335, 1.420); read capture met at every corner (worst +0.039 ns, lane 0 at ff); clock pin slew 133 ps at tt (at most 150) | as frozen: 0.829 and 3.605 ns at ss, open | as frozen: 0.831 and 3.605 ns at ss, open | `make clock-check` |
-| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew 0.159 ns at ss, within 0.5 | as frozen | as frozen | `signoff` clocks |
-| idle power | at most 15% of sustained | 14.93% at tt (workload run `+test=workload`, sustained 33,794 to 183,844 ns, idle 195,986 to 198,498 ns, 163,923 of 168,375 pins annotated) | 14.96% (163,983 of 168,440 pins) | 14.92% (164,555 of 169,012 pins) | `make idle-power` |
-| static IR drop | 3% per rail | 0.50% (8.93 mV) at the workload's 165.8 mW, fed at both ends of every met5 strap | 0.50% | 0.50% | `signoff` ir |
+| route | clean | 0 router markers, DRC 0, LVS clean, antenna 0 nets | 0 markers, DRC 0, LVS clean, antenna 0 | open: 1 marker (met1 spacing beside lane 1's quantizer box), DRC 1 (m1.2, the same place); LVS clean, antenna 0 | `signoff` routing, drc, lvs, antenna |
+| electrical | slew 0.75 ns, SRAM pins at the SDC's limits | met at every corner | met | met | `signoff` electrical |
+| clock skew, insertion | 0.6 ns, 3.5 ns | met: 0.559 and 3.432 ns at ss, 0.322 and 1.949 at tt, 0.225 and 1.337 at ff, both modes; read capture met at every corner (worst +0.052 ns, lane 1 at ff); clock pin slew 133 ps at tt (at most 150) | met: 0.562 and 3.432 ns at ss, 0.323 and 1.949 at tt, 0.226 and 1.337 at ff; read capture worst +0.052 ns | met: 0.562 and 3.435 ns at ss, 0.323 and 1.950 at tt, 0.225 and 1.337 at ff; read capture worst +0.054 ns | `make clock-check` |
+| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew 0.279 ns at ss, within 0.5 | port skew 0.281 ns | port skew 0.280 ns | `signoff` clocks |
+| idle power | at most 15% of sustained | 14.93% at tt (workload run `+test=workload`, sustained 33,794 to 183,844 ns, idle 195,986 to 198,498 ns, 163,939 of 168,407 pins annotated) | 14.96% (163,999 of 168,473 pins) | 14.92% (164,571 of 169,042 pins) | `make idle-power` |
+| static IR drop | 3% per rail | 0.50% (8.94 mV) at the workload's 165.9 mW, fed at both ends of every met5 strap | 0.50% | 0.50% | `signoff` ir |
 | sustained rate | 3 events per 4 cycles on every lane | 750 per 1,000 cycles on the slowest lane; the bench passes on the routed netlist from every start (`signoff` gatesim, 24 of 24) | 750; bench passes (gatesim 24 of 24) | 750; bench passes (gatesim 24 of 24) | bench `test=workload` |
-| cells | about 35,000 | 36,302 synthesized (384,185 um2); 49,886 placed (574,796 um2 without fill), against about 500,000 um2 asked by review R26 | 49,906 placed (575,032 um2) | 50,063 placed (576,380 um2) | `signoff` size, placement |
-| ECO goals | at most 200 cells added, 400 moved | - | met: 16 added, 1 removed, 0 moved | met: 172 added, 0 moved | `signoff` goals, frozen |
+| cells | about 35,000 | 36,302 synthesized (384,185 um2); 49,910 placed (575,195 um2 without fill), against about 500,000 um2 asked by review R26 | 49,931 placed (575,441 um2) | 50,085 placed (576,774 um2) | `signoff` size, placement |
+| ECO goals | at most 200 cells added, 400 moved | - | met: 16 added, 1 removed, 1 moved (a sized driver) | met: 172 added, 0 moved | `signoff` goals, frozen |
 | outline | 2:1 at 46% starting utilization | open: 25% (2,803.24 x 1,400.80 um, 3,926,779 um2, aspect 2.001) against the goal of 3,190,000 um2; no lanes-west arrangement passes its cut table at 46% | as frozen | as frozen | run records Lanes-west floorplan, Routing trials |
 | layers | signals met1 to met4, grid met4 and met5 | as set, and held by `scripts/check_floorplan.tcl` in CI | as frozen | as frozen | CI |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; mutants 28 of 30 and 15 of 20 | - | - | `signoff` coverage, mutants |
@@ -65,11 +63,9 @@ Timing is extracted, with 5% derates and 0.4 ns of setup uncertainty; SRAM timin
 
 The design is flat, so timing needs no separate flat analysis across a hierarchy.
 
-Every miss stands in `signoff/pending` with its figure. The open work is the clock structure at ss (a leaf of its
-own for bank 3's write clock and a split root for lane 1's cloned gate, both in the tree stage), the revisions' slew misses on the frozen nets that feed their new gates, ECO 2's route beside its packed
-quantizer boxes, the cell
-area against R26, and the die-area goal. The hand-off views are built by `make views` (Read assembly and kinetic
-packer: integration notes).
+Every miss stands in `signoff/pending` with its figure. The open work is ECO 2's last router and DRC marker, ECO 1's cells outside their reserved boxes, the cell area against R26,
+and the die-area goal. The hand-off views are built by `make views` (Read assembly and kinetic packer: integration
+notes).
 
 ## Layout of the repository
 
