@@ -7,7 +7,7 @@ packet with a header and a CRC-32. It is written in SystemVerilog and built flat
 
 ![Routed layout of release 1.1: arrangement A4 at 25% starting utilization](runs/img/layout.png)
 
-**Release 1.1 at commit `RELEASE_COMMIT`. Status: not signed off.** `signoff` gives the frozen design SIGNOFF OPEN
+**Release 1.1 at commit `08d9616`. Status: not signed off.** `signoff` gives the frozen design SIGNOFF OPEN
 with only the die-area goal open: 29 checks pass, among them DRC, LVS, routing, antenna, electrical, grid, IR, macros,
 clocks, setup, hold, recovery and removal at every corner in both modes. Release 1.1 is the database that `make
 signoff` built from a clean checkout on 27 December 2026 (run record Full run from a clean checkout): the lanes-west
