@@ -187,7 +187,10 @@ dict for {pin_name reason} $skipped {
 }
 global_connect
 
-# Only new and resized cells move
+# Only new and resized cells move, and the tie cells. The legalizer keeps a placed conb_1's padding clear but not a
+# locked one's: in a clean make signoff of 7b59fa3 it put one of the 113 movable cells inside the padding of the
+# link SRAM's tie cell u_link_sram.u_macro_115, and check_placement stopped the stage (DPL-0033). Left placed, a tie
+# cell is moved only where its padding is broken, and changed_since below routes its net again.
 set movable [dict create]
 foreach inst $new_cells {
   dict set movable [$inst getName] 1
@@ -200,7 +203,8 @@ dict for {name entry} $state_edited {
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $movable [$inst getName]] } {
+  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $movable [$inst getName]]
+       && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
