@@ -44,6 +44,9 @@ ECO_ROUTE_ITERATIONS ?= 7
 # ECO 2 went 104, 79, 30, 15 and 3 in five passes)
 ECO_ROUTE_PASSES ?= 8
 ECO_RETRY_ITERATIONS ?= 7
+# Once a held pass ends no better than the best, later passes also route again the held nets within this many um of
+# a marker left
+ECO_MARKER_HALO ?= 1.5
 ECO_LAYOUT = $(ECO_BUILD)/layout
 ECO_REPORTS = reports/sky130hd/rap/base
 ECO_LOGS = logs/sky130hd/rap/base
@@ -64,7 +67,8 @@ $(ECO_LAYOUT)/%/$(ORFS_RESULTS)/6_1_fill.odb: eco/%.tcl eco/eco_common.tcl eco/c
 	@mkdir -p $(ECO_LAYOUT)/$*/$(ORFS_RESULTS) $(ECO_LAYOUT)/$*/$(ECO_REPORTS) $(ECO_LAYOUT)/$*/$(ECO_LOGS)
 	env ECO_START_ODB=$(ECO_START_ODB) ECO_RESULT_ODB=$@ ECO_REPORTS=$(ECO_LAYOUT)/$*/$(ECO_REPORTS) \
 		ECO_THREADS=$(ECO_THREADS) ECO_FLOW_DIR=flow ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-		ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_RETRY_ITERATIONS=$(ECO_RETRY_ITERATIONS) ECO_LEFS="$(ECO_LEFS)" ECO_LIBS="$(ECO_LIBS)" \
+		ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_RETRY_ITERATIONS=$(ECO_RETRY_ITERATIONS) \
+		ECO_MARKER_HALO=$(ECO_MARKER_HALO) ECO_LEFS="$(ECO_LEFS)" ECO_LIBS="$(ECO_LIBS)" \
 		openroad -no_splash -exit eco/$*.tcl > $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log 2>&1 \
 		|| { tail -n 30 $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log; rm -f $@; exit 1; }
 	grep '^eco:' $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log

@@ -562,13 +562,45 @@ proc restore_wires { names def } {
   source $reports/eco_restore.tcl
 }
 
+# Windows round the markers of a route report, grown by ECO_MARKER_HALO um on each side, as box lines for
+# held_routes.py whose last field '*' releases every signal net with a wire inside one
+proc marker_windows { report label } {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set violations [regexp -all -line {^violation type:} $text]
+  set number {(-?[0-9.]+)}
+  set boxes [regexp -all -inline \
+    "bbox = \\(\\s*$number,\\s*$number\\s*\\)\\s*-\\s*\\(\\s*$number,\\s*$number\\s*\\)" $text]
+  if { [llength $boxes] / 5 != $violations } {
+    error "eco: $report has $violations violations and [expr { [llength $boxes] / 5 }] boxes"
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set halo $::env(ECO_MARKER_HALO)
+  set windows $::env(ECO_REPORTS)/eco_windows_$label.txt
+  set file [open $windows w]
+  set index 0
+  foreach { all x1 y1 x2 y2 } $boxes {
+    puts $file [format "marker_%d %d %d %d %d *" $index [expr { round(($x1 - $halo) * $units) }] \
+      [expr { round(($y1 - $halo) * $units) }] [expr { round(($x2 + $halo) * $units) }] \
+      [expr { round(($y2 + $halo) * $units) }]]
+    incr index
+  }
+  close $file
+  return $windows
+}
+
 # Held passes on the signal nets that the last pass's violations name, while their count falls, up to count passes
-# labelled prefix first, prefix first+1 and so on. A pass that ends worse than the best gives its nets' wires back.
+# labelled prefix first, prefix first+1 and so on; report is the route report that the given violations come from. A
+# pass that ends worse than the best gives its nets' wires back. Once a pass ends no better than the best, the
+# passes after it also release every held net with a wire within ECO_MARKER_HALO of a marker: on M9c_25 ECO 2's
+# sixth pass ended at 4 against 3, and the 3 left stood between routed nets and held ones that no pass released.
 # Returns the violations left and the nets routed.
-proc named_passes { violations named prefix first count } {
+proc named_passes { violations named report prefix first count } {
   set best $violations
+  set widen 0
   set all_routed [list]
-  for { set pass $first } { $pass < $first + $count && $violations > 0 } { incr pass } {
+  for { set pass $first } { $pass < $first + $count && $best > 0 } { incr pass } {
     # A violation may name a supply net, which has no regular wire: only signal nets are routed again
     set nets [list]
     foreach name $named {
@@ -577,27 +609,40 @@ proc named_passes { violations named prefix first count } {
         lappend nets $name
       }
     }
-    if { [llength $nets] == 0 } {
+    if { [llength $nets] == 0 && !$widen } {
       break
+    }
+    set windows /dev/null
+    if { $widen } {
+      set windows [marker_windows $report $prefix$pass]
     }
     # The wires as they stand before the pass
     set before $::env(ECO_REPORTS)/eco_before_$prefix$pass.def
     write_def $before
-    lassign [held_pass $nets $prefix$pass /dev/null] violations named routed
+    lassign [held_pass $nets $prefix$pass $windows] violations pass_named routed
     lappend all_routed {*}$routed
+    if { $violations < $best } {
+      set best $violations
+      set named $pass_named
+      set report $::env(ECO_REPORTS)/eco_route_drc_$prefix$pass.rpt
+      continue
+    }
     if { $violations > $best } {
       restore_wires $routed $before
       puts "eco: held route $prefix$pass ended with $violations violations against $best, its nets' wires from before it\
         restored"
-      set violations $best
+    } else {
+      # As many as before: the pass's wires stand, and so do its markers
+      set named $pass_named
+      set report $::env(ECO_REPORTS)/eco_route_drc_$prefix$pass.rpt
+    }
+    if { $widen } {
       break
     }
-    if { $violations == $best } {
-      break
-    }
-    set best $violations
+    set widen 1
+    puts "eco: the passes after $prefix$pass also release the held nets within $::env(ECO_MARKER_HALO) um of a marker"
   }
-  return [list $violations $all_routed]
+  return [list $best $all_routed]
 }
 
 # Antenna diodes on the nets that the ECO routed
@@ -693,8 +738,8 @@ proc antenna_diodes { routed } {
     lassign [held_pass [lsort -unique $diode_nets] antenna_$round $cells] violations named routed
     lappend repaired {*}$diode_nets
     # The diodes' route can leave violations of its own (one on ECO 2's test on M9c_25), which no later pass met
-    lassign [named_passes $violations $named antenna_${round}_ 1 [expr { $::env(ECO_ROUTE_PASSES) - 1 }]] \
-      violations retried
+    lassign [named_passes $violations $named $reports/eco_route_drc_antenna_$round.rpt antenna_${round}_ 1 \
+      [expr { $::env(ECO_ROUTE_PASSES) - 1 }]] violations retried
     foreach name [concat $routed $retried] {
       lappend repaired $name
       dict set ours $name 1
@@ -751,7 +796,8 @@ proc finish_eco {} {
   # The released nets are the ECO's routes too, and the antenna check below must see them: on the release database
   # ECO 1's first pass released net409, whose new route read 418 against 400 in signoff and went unchecked
   lappend all_nets {*}$routed
-  lassign [named_passes $violations $named "" 2 [expr { $::env(ECO_ROUTE_PASSES) - 1 }]] violations routed
+  lassign [named_passes $violations $named $::env(ECO_REPORTS)/eco_route_drc_1.rpt "" 2 \
+    [expr { $::env(ECO_ROUTE_PASSES) - 1 }]] violations routed
   lappend all_nets {*}$routed
   set nets [lsort -unique $all_nets]
   set nets [concat $nets [antenna_diodes $nets]]

@@ -143,13 +143,13 @@ def held_entry(entry, layers, widths, vias):
     return "\n".join(lines) + " ;"
 
 
-# Rectangles of a routed net on one layer: each segment at its width, each via as a square of that width
-def layer_rects(entry, wanted, widths, vias):
+# Rectangles of a routed net, as (layer, rectangle): each segment at its layer's width, each via as a square of that
+# width on both of its layers
+def route_rects(entry, widths, vias):
     tokens = entry.split()
     start = next(i for i, token in enumerate(tokens) if token in ("ROUTED", "FIXED", "COVER"))
     end = next((i for i in range(start, len(tokens)) if tokens[i] == "+"), len(tokens) - 1)
     wiring = tokens[start + 1:end]
-    half = widths[wanted] // 2
     layer = None
     last = None
     i = 0
@@ -163,23 +163,24 @@ def layer_rects(entry, wanted, widths, vias):
             values = wiring[i + 1:close]
             x = last[0] if values[0] == "*" else int(values[0])
             y = last[1] if values[1] == "*" else int(values[1])
-            if layer == wanted:
-                x0, y0 = last if last else (x, y)
-                yield (min(x, x0) - half, min(y, y0) - half, max(x, x0) + half, max(y, y0) + half)
+            half = widths[layer] // 2
+            x0, y0 = last if last else (x, y)
+            yield layer, (min(x, x0) - half, min(y, y0) - half, max(x, x0) + half, max(y, y0) + half)
             last = (x, y)
             i = close + 1
         elif token == "RECT":
             close = wiring.index(")", i)
             dx1, dy1, dx2, dy2 = (int(value) for value in wiring[i + 2:close])
-            if layer == wanted:
-                yield (last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2)
+            yield layer, (last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2)
             i = close + 1
         elif i == 0:
             layer = token
             i += 1
         else:
-            if token in vias and wanted in vias[token]:
-                yield (last[0] - half, last[1] - half, last[0] + half, last[1] + half)
+            if token in vias:
+                for via_layer in vias[token]:
+                    half = widths[via_layer] // 2
+                    yield via_layer, (last[0] - half, last[1] - half, last[0] + half, last[1] + half)
             if token in vias and layer in vias[token]:
                 lower, upper = vias[token]
                 layer = upper if layer == lower else lower
@@ -201,10 +202,36 @@ def hold(arguments):
 
     # A frozen route over a new cell blocks the access to its pins, so on the lanes-west database at 25% 305 of ECO
     # 2's 355 router violations lay over new cells. Nets whose met1 crosses a new cell are routed again with the ECO's.
+    # A box whose line names a further field '*' is a window round a router marker left by an earlier pass: every
+    # signal net but a clock with a wire on any layer inside it is routed again.
     cells = []
+    windows = []
     if arguments.cells:
-        cells = [tuple(int(value) for value in line.split()[1:5]) for line in open(arguments.cells) if line.strip()]
+        for line in open(arguments.cells):
+            fields = line.split()
+            if not fields:
+                continue
+            box = tuple(int(value) for value in fields[1:5])
+            if len(fields) == 6 and fields[5] == "*":
+                windows.append(box)
+            elif len(fields) == 5:
+                cells.append(box)
+            else:
+                sys.exit(f"held_routes: unparsed box line: {line.strip()}")
     released = []
+    window_released = 0
+
+    def overlaps(rect, boxes):
+        x1, y1, x2, y2 = rect
+        return any(x1 < bx2 and x2 > bx1 and y1 < by2 and y2 > by1 for bx1, by1, bx2, by2 in boxes)
+
+    def released_by(entry):
+        for layer, rect in route_rects(entry, widths, vias):
+            if layer == ACCESS_LAYER and overlaps(rect, cells):
+                return "cell"
+            if windows and overlaps(rect, windows) and not re.search(r"\+ USE CLOCK\b", entry):
+                return "window"
+        return None
 
     nets = sections(text, "NETS")
     kept = []
@@ -212,10 +239,10 @@ def hold(arguments):
     for entry in entries(nets.group(2)):
         special = None
         if entry_name(entry) not in eco_nets and re.search(r"\+ (ROUTED|FIXED|COVER) ", entry):
-            if any(x1 < cx2 and x2 > cx1 and y1 < cy2 and y2 > cy1
-                   for x1, y1, x2, y2 in layer_rects(entry, ACCESS_LAYER, widths, vias)
-                   for cx1, cy1, cx2, cy2 in cells):
+            reason = released_by(entry)
+            if reason:
                 released.append(entry_name(entry))
+                window_released += reason == "window"
                 kept.append(unrouted_entry(entry))
                 continue
             special = held_entry(entry, layers, widths, vias)
@@ -235,7 +262,8 @@ def hold(arguments):
             + text[nets.end():])
     open(arguments.out, "w").write(text)
     print(f"held_routes: {len(held)} nets held as special nets, {len(kept)} left to route, {len(released)} of them"
-          " released from over the new cells")
+          f" released, {len(released) - window_released} from over the new cells and {window_released} from"
+          f" {len(windows)} marker windows")
 
 
 # The routed nets go back as encoder calls rather than as DEF, since OpenROAD's DEF reader keeps the upper layer
