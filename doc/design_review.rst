@@ -298,3 +298,19 @@ specification (or the reason for none), and the test or run that covers it. Benc
      - A clock net over the slew target gets a ``clkbuf_16`` on its far branch only, and the repairs' slew target is
        82% of the limit (``flow/route_repeaters.tcl``, ``ROUTE_ECO_SLEW_MARGIN``).
      - signoff's electrical check (19 pins to 0 on ``M9c_25``; run record Routing trials)
+   * - R40
+     - On a replaced machine the detailed route of the same global route took other rounds, and the route repairs then
+       put one of their movable cells inside the padding of a locked ``conb_1`` beside the link SRAM: the legalizer
+       keeps clear the padding of placed cells only, and ``check_placement`` stopped the route stage (DPL-0033).
+     - high
+     - The repairs leave the tie cells placed around their legalization, so that one moves only where its padding is
+       broken and its net is routed again in place (``flow/route_repairs.tcl``).
+     - the route stage of the release 1.2 run, and signoff's DRC check on its database (run record Full run from a
+       clean checkout)
+   * - R41
+     - ECO 2 on the release 1.2 database left 9 pins over the slew limit at ss: a new ``and4_2`` placed at its inputs
+       drives its one load, a new mux, over about 390 um, and the ECO script sizes only the frozen drivers of the new
+       cells' inputs.
+     - medium
+     - Open: the new cells also need sizing by the distance to their farthest load (``signoff/pending``).
+     - signoff's electrical check on ``rap_eco2`` (run record Full run from a clean checkout)

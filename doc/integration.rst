@@ -8,11 +8,11 @@ one supply pair (``vccd1``, ``vssd1``). Signals are routed on met1 to met4 insid
 joins it. The ingest lanes face the base caller on the west edge, the host beats face the framer on the east edge,
 and the register port, the test pins, ``clk`` and ``rst_n`` are on the south edge.
 
-The figures here come from the database of release 1.1: arrangement A4 at 25% starting utilization, built by
+The figures here come from the database of release 1.2: arrangement A4 at 25% starting utilization, built by
 ``make signoff`` from a clean checkout (run record Full run from a clean checkout), whose die is 2,803.24 x
 1,400.80 um and whose route, DRC, LVS and antenna check are clean. ``signoff`` gives it SIGNOFF OPEN, with only the
-die-area goal open. On that database ``make clock-check`` reads 0.559 ns of skew and 3.432 ns of insertion at ss
-(0.322 and 1.949 ns at tt, 0.225 and 1.337 ns at ff), and ``signoff`` gives 0.50% of IR drop with the chip's grid
+die-area goal open. On that database ``make clock-check`` reads 0.574 ns of skew and 3.449 ns of insertion at ss
+(0.331 and 1.959 ns at tt, 0.231 and 1.344 ns at ff), and ``signoff`` gives 0.50% of IR drop with the chip's grid
 feeding both ends of every met5 strap. The pin tables were generated from ``M9n_25``, whose pins the
 release database keeps: its own pin table differs from them only in the run named in the header. Figures further
 below that name the first full pass (arrangement A3 at 34%) have not been measured again.
@@ -33,19 +33,19 @@ The sizes are those of the release database's views.
 =========================  ================================================================  ============
 file                       contents                                                          size (bytes)
 =========================  ================================================================  ============
-``rap.gds``                the flow's GDS, with the SRAM macros merged in                    99,100,144
+``rap.gds``                the flow's GDS, with the SRAM macros merged in                    99,012,806
 ``rap.lef``                abstract (``write_abstract_lef -bloat_occupied_layers``)          53,012
-``rap.v``                  netlist without supplies, fill, taps and antenna diodes           6,978,550
-``rap.pg.v``               netlist with supply connections, taps and diodes (fill left out)  12,537,052
-``rap_ss_100C_1v60.lib``   timing model at ss, 100 C, 1.60 V                                 220,925
+``rap.v``                  netlist without supplies, fill, taps and antenna diodes           6,978,512
+``rap.pg.v``               netlist with supply connections, taps and diodes (fill left out)  12,531,047
+``rap_ss_100C_1v60.lib``   timing model at ss, 100 C, 1.60 V                                 220,924
 ``rap_tt_025C_1v80.lib``   timing model at tt, 25 C, 1.80 V                                  220,934
 ``rap_ff_n40C_1v95.lib``   timing model at ff, -40 C, 1.95 V                                 220,935
-``rap_ss_100C_1v60.spef``  parasitics, OpenRCX with the kit's maximum rules                  67,851,552
-``rap_tt_025C_1v80.spef``  parasitics, nominal rules                                         66,869,828
-``rap_ff_n40C_1v95.spef``  parasitics, minimum rules                                         66,130,936
+``rap_ss_100C_1v60.spef``  parasitics, OpenRCX with the kit's maximum rules                  67,773,976
+``rap_tt_025C_1v80.spef``  parasitics, nominal rules                                         66,808,418
+``rap_ff_n40C_1v95.spef``  parasitics, minimum rules                                         66,069,579
 ``rap_func.sdc``           the block's constraints, functional mode                          6,904
 ``rap_shift.sdc``          the block's constraints, scan shift                               4,792
-``rap_pins.csv``           every signal pin with its edge, layer and shape                   19,384
+``rap_pins.csv``           every signal pin with its edge, layer and shape                   19,383
 ``rap_pins.rst``           the pin tables of this document                                   17,283
 =========================  ================================================================  ============
 
@@ -86,18 +86,18 @@ database with the flow's extracted parasitics (maximum rules) and the SDC's dera
 =============  ===========  ==============  =========  ==========================
 corner         clock        insertion (ns)  skew (ns)  mean port-register arrival
 =============  ===========  ==============  =========  ==========================
-ss 100 C 1.60  clk          2.873 to 3.432  0.559      3.070
-tt 25 C 1.80   clk          1.627 to 1.949  0.322      1.705
-ff -40 C 1.95  clk          1.112 to 1.337  0.225      1.130
-ss 100 C 1.60  ``reg_clk``  0.745 to 0.765  0.021      0.725
-tt 25 C 1.80   ``reg_clk``  0.427 to 0.442  0.015      0.411
-ff -40 C 1.95  ``reg_clk``  0.295 to 0.307  0.012      0.280
+ss 100 C 1.60  clk          2.875 to 3.449  0.574      3.068
+tt 25 C 1.80   clk          1.628 to 1.959  0.331      1.704
+ff -40 C 1.95  clk          1.112 to 1.344  0.231      1.130
+ss 100 C 1.60  ``reg_clk``  0.745 to 0.765  0.021      0.727
+tt 25 C 1.80   ``reg_clk``  0.427 to 0.442  0.015      0.412
+ff -40 C 1.95  ``reg_clk``  0.295 to 0.307  0.012      0.281
 =============  ===========  ==============  =========  ==========================
 
 The mean port-register arrival is the ``signoff`` figure from which the port budgets count. The specification's
 limits are 0.6 ns of skew and 3.5 ns of insertion, which both clocks meet at every corner. The latest pin of ``clk``
-at ss and tt is lane 0's SRAM read clock (``clk1``), and the earliest at every corner is
-``g_lane[1].u_well_pipe.close_links_ahead[1]``.
+at every corner is lane 0's SRAM read clock (``clk1``), and the earliest is
+``g_lane[1].u_well_pipe.close_links_ahead[1]`` at tt and ff and ``g_lane[2].u_well_pipe.s1_entry[10]`` at ss.
 
 The Liberty files carry the same latencies as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin,
 computed from the corner's own extraction and without derates:
@@ -105,9 +105,9 @@ computed from the corner's own extraction and without derates:
 =============  ==============  ================
 corner         ``clk`` (ns)    ``reg_clk`` (ns)
 =============  ==============  ================
-ss 100 C 1.60  2.706 to 3.245  0.568 to 0.589
-tt 25 C 1.80   1.489 to 1.798  0.327 to 0.340
-ff -40 C 1.95  0.977 to 1.200  0.225 to 0.234
+ss 100 C 1.60  2.708 to 3.261  0.568 to 0.589
+tt 25 C 1.80   1.491 to 1.806  0.327 to 0.340
+ff -40 C 1.95  0.978 to 1.197  0.225 to 0.234
 =============  ==============  ================
 
 For balancing with the neighbouring slices and with the base caller and framer, the chip should clock the block's
@@ -137,7 +137,7 @@ every port, scan shift                              own domain   16 (40% of 40) 
 
 Both resets are asynchronous at their pins. Each has a bound of 12.5 ns from its pin to the first stage of its
 synchronizer and no hold check. The register port's crossings into and out of ``clk`` are bounded the same way
-inside the block and need nothing from the chip. Port skew over the 442 port registers of ``clk`` is 0.279 ns at ss
+inside the block and need nothing from the chip. Port skew over the 442 port registers of ``clk`` is 0.276 ns at ss
 against 0.5 ns (``signoff`` clocks), so little of each budget is lost inside the block.
 
 What the chip sees at the pins comes from the Liberty files. The figures below are the ones that the read-back
@@ -147,26 +147,26 @@ prints, with each clock at the pin at time zero, the clocks propagated, and 10 f
 =============  ===========  ==========  =========  ====================
 corner         clock        setup (ns)  hold (ns)  clock to output (ns)
 =============  ===========  ==========  =========  ====================
-ss 100 C 1.60  clk          2.241       2.496      4.114 to 5.895
-tt 25 C 1.80   clk          1.030       1.410      2.253 to 3.217
-ff -40 C 1.95  clk          0.614       0.934      1.472 to 2.075
-ss 100 C 1.60  ``reg_clk``  2.073       -0.140     1.716 to 2.097
-tt 25 C 1.80   ``reg_clk``  1.196       0.002      0.909 to 1.121
-ff -40 C 1.95  ``reg_clk``  0.607       0.030      0.596 to 0.728
+ss 100 C 1.60  clk          2.206       2.490      4.107 to 5.929
+tt 25 C 1.80   clk          1.011       1.406      2.249 to 3.234
+ff -40 C 1.95  clk          0.602       0.933      1.471 to 2.086
+ss 100 C 1.60  ``reg_clk``  2.082       -0.141     1.715 to 2.092
+tt 25 C 1.80   ``reg_clk``  1.199       0.002      0.909 to 1.119
+ff -40 C 1.95  ``reg_clk``  0.608       0.030      0.596 to 0.727
 =============  ===========  ==========  =========  ====================
 
-The largest setup requirement of ``clk`` is on a lane's valid input (2.241 ns at ss in the read-back; of the ss
+The largest setup requirement of ``clk`` is on a lane's valid input (2.206 ns at ss in the read-back; of the ss
 Liberty's setup arcs, read by a script, ``ing0_valid``'s are the largest), because each lane's ``ingN_valid`` drives the enable of its root clock
-gate, whose clock runs ahead of the registers. Counted from the mean arrival, ``ing0_valid`` needs 2.241 + 3.070 =
-5.31 ns before the next edge, where its budget leaves 12.5 - 5.5 = 7.0 ns, so it has about 1.69 ns to spare at ss
-before uncertainty. The largest hold requirement of ``clk`` is on ``scan_in[2]`` at every corner (2.496 ns at ss,
+gate, whose clock runs ahead of the registers. Counted from the mean arrival, ``ing0_valid`` needs 2.206 + 3.068 =
+5.27 ns before the next edge, where its budget leaves 12.5 - 5.5 = 7.0 ns, so it has about 1.73 ns to spare at ss
+before uncertainty. The largest hold requirement of ``clk`` is on ``scan_in[2]`` at every corner (2.490 ns at ss,
 read from each corner's Liberty by a script over its hold arcs), whose first register,
 ``g_lane[1].u_well_pipe.read_word[28]``, is clocked through the far branch of lane 1's cloned gate (run record Routing
 trials).
 
 For example, if the chip clocked the block's pin and the base caller's registers at the same time, the base caller's
-data would have to hold for up to 2.50 ns after the edge at ss. That hold requirement is the block's insertion delay
-seen from outside. With the pin clocked 3.07 ns ahead, by the mean arrival, it falls to about -0.57 ns.
+data would have to hold for up to 2.49 ns after the edge at ss. That hold requirement is the block's insertion delay
+seen from outside. With the pin clocked 3.07 ns ahead, by the mean arrival, it falls to about -0.58 ns.
 
 Supplies and power grid
 -----------------------
@@ -185,7 +185,7 @@ inside the straps' ends (x = 25.84 and 2,777.40 um), written by ``signoff/power_
 A4 at 25%, whose grid the release database keeps.
 
 With the SRAMs at what their views and ``power.macro_mw`` give and the standard cells at the workload's activity
-(typical corner), the worst drop is 8.94 mV on ``vccd1`` and 8.56 mV on ``vssd1``, 0.50% of 1.8 V, at the link
+(typical corner), the worst drop is 8.94 mV on ``vccd1`` and 8.57 mV on ``vssd1``, 0.50% of 1.8 V, at the link
 table's SRAM (``signoff`` ir, release run). The specification's limit of 3% per rail covers the block and the chip
 together, since their drops add, which leaves the chip's grid up to the strap ends about 2.5%, or 45 mV. Because the
 SRAMs' share is an assumed figure, the block's drop is an estimate.
@@ -214,7 +214,7 @@ their timing or power is therefore an estimate:
 
 * the SRAM paths inside the block at every corner, for which the block's own timing doubles the derate on the
   macros (10%)
-* the SRAM read capture margins of ``make clock-check``, worst +0.052 ns at ff (lane 1's SRAM, release run)
+* the SRAM read capture margins of ``make clock-check``, worst +0.053 ns at ff (lane 1's SRAM, release run)
 * the SRAMs' 87.9 mW of the 165.9 mW that ``signoff`` power gives for the workload at tt (release run)
 * the static drop above
 * the idle-power ratio of ``make idle-power``, whose SRAM loads come from the same view: 14.93% on the release
@@ -260,7 +260,7 @@ Open items
 Every item of ``signoff/pending`` applies to these views, since they come from the same database:
 
 ========================  =========================================================================================
-item                      release 1.1
+item                      release 1.2
 ========================  =========================================================================================
 ``rap:goals``             die area 3,926,779 um2 against the goal of 3,190,000 um2
 ``start_utilization``     the outline is 25% (2,803.24 x 1,400.80 um) against the specification's 46%

@@ -1,6 +1,168 @@
 Full run from a clean checkout
 ==============================
 
+Release 1.2
+-----------
+
+The machine that built release 1.1 was replaced, and with it every build folder. ``make signoff`` ran again from a
+fresh clone of ``7b59fa3`` (release 1.1's flow) with an empty build folder on 27 December 2026, from 05:38 UTC, at
+the same thread counts (4 up to the global route, 12 for the route, 8 for ``signoff``, 3 for the revisions' steps).
+
+What this run showed
+~~~~~~~~~~~~~~~~~~~~
+
+- The stages up to the global route had release 1.1's keys (synthesis ``4d5a6f16b55e68f2``, global route
+  ``d207ac6edc4d4708``), and ``scripts/cell_classes.tcl`` read the same cells and areas at the floorplan, placement,
+  tree and global route as on release 1.1's database (table in section Release 1.1).
+- The detailed route did not repeat release 1.1's: its first round had 39,312 violations, it ended clean after ten
+  rounds, and its antenna rounds took 114, 27, 8, 2 and 1 nets to 0 (117, 25, 9, 1 and 1 on release 1.1, whose route
+  equalled ``M9c_25``'s round for round on the machine then in use). Release 1.0's run had already seen its first
+  round differ from ``M9_25``'s with equal keys (section Release 1.0). A route at a fixed thread count repeats on one
+  machine (the second attempt below repeated the first round for round) but not across machines.
+- The route stage then stopped after 40 min in its repairs: the legalizer put one of the 113 cells that the repairs
+  add or resize inside the padding of a locked tie cell beside the link SRAM (``u_link_sram.u_macro_115``, a
+  ``conb_1``), and ``check_placement`` stopped the stage::
+
+     [WARNING DPL-0011] Padding check failed (1).
+      u_link_sram.u_macro_115
+     [ERROR DPL-0033] detailed placement checks failed.
+
+  The legalizer keeps clear the padding of a placed ``conb_1`` but not of a locked one. The repairs now leave the tie
+  cells placed around their legalization, so that one is moved only where its padding is broken, and its net is
+  routed again in place with the others (commit ``07a4294``). The checkout was moved at 07:08 to ``0f62c00`` (that
+  fix and the ECO scripts' marker windows, below), and ``make signoff`` was started again in the same clone: the
+  stages up to the global route were up to date by their keys, and the route stage ran anew under its new key
+  (``e528bd42c6afc80e``).
+- The route repeated the first attempt's rounds and antenna rounds, and its repairs added 17 cells (one early-leaf
+  and four SRAM clock delay cells, 11 repeaters and one clock repeater), upsized 96 cells and routed 239 changed nets
+  in place with 0 violations; the stage's own extraction read setup +0.209 ns at ss and hold +0.020 ns at ff.
+
+Stage times
+~~~~~~~~~~~
+
+===========  ========  =====================================================================
+stage        time (s)  note
+===========  ========  =====================================================================
+synth        54        first invocation, 05:38
+floorplan    39
+place        992
+cts          249
+grt          700       overflow 0
+route        2,907     second invocation, 07:09; 10 rounds to 0 violations, 5 antenna rounds,
+                       the repairs and their in-place route (the first attempt stopped after
+                       2,435 s)
+route-eco    24
+final        177
+===========  ========  =====================================================================
+
+The stages took 86 min on this machine (110 on release 1.1's). ``signoff`` took about 18 min and the own checks 28.
+
+Results
+~~~~~~~
+
+``signoff`` (run ``rap`` in the clone, both modes) gave SIGNOFF FAIL with 28 checks passed, the die-area goal open
+and the record check failed on one figure: 1,638 excepted endpoints against release 1.1's recorded 1,636. The
+database differs from release 1.1's in its route, so its figures were recorded again with ``--record`` (run
+``rap_record`` in the clone, the same database: SIGNOFF OPEN, 28 checks passed, only the goals open) and committed in
+``runs/signoff.csv``; the revisions' rows there are still release 1.0's.
+
+==============================  ============================  ============================
+figure                          release 1.2                   release 1.1
+==============================  ============================  ============================
+setup at ss / tt / ff           +0.059 / +3.392 / +4.135 ns   +0.095 / +3.391 / +4.140 ns
+hold at ss / tt / ff            +0.226 / +0.080 / +0.035 ns   +0.221 / +0.077 / +0.034 ns
+removal in shift mode at ff     +0.025 ns                     +0.024 ns
+router markers, DRC, LVS        0, 0, clean                   0, 0, clean
+antenna nets, slew misses       0, 0                          0, 0
+port skew at ss                 0.276 ns                      0.279 ns
+clock pin slew at tt            133 ps                        133 ps
+placed cells, cell area         49,868, 575,108 um2           49,910, 575,195 um2
+IR drop                         0.50% (8.94 mV)               0.50% (8.94 mV)
+power (workload, tt)            165.9 mW (SRAMs 87.9,         165.9 mW
+                                an estimate)
+clk skew / insertion, ss        0.574 / 3.449 ns              0.559 / 3.432 ns
+clk skew / insertion, tt        0.331 / 1.959 ns              0.322 / 1.949 ns
+clk skew / insertion, ff        0.231 / 1.344 ns              0.225 / 1.337 ns
+read capture, worst             +0.053 ns (lane 1, ff)        +0.052 ns (lane 1, ff)
+idle power ratio                14.93%                        14.93%
+==============================  ============================  ============================
+
+Cells added after synthesis at the final stage, by class (``scripts/cell_classes.tcl``; the earlier stages equal
+release 1.1's): synthesized 34,457 cells (409,201 um2), scan 52,100 um2, taps 19,312 (24,163 um2), tree 1,887
+(34,390), hold 97 (961), diodes 4,443 (11,118), ports 265 (2,461), repair 8,545 (63,318), other 705 (5,612); 603,325
+um2 in all, against 603,412 on release 1.1.
+
+``make clock-check`` passed at every corner in both modes, ``make scan-sim`` passed (8,748 flops in 8 chains, 3,790
+shifts), ``make four-state`` passed, and ``make idle-power`` read 14.93% at tt (standard cells 11.675 of 78.224 mW,
+SRAMs 4.545 of 33.908 mW, an estimate; 163,939 of 168,365 pins annotated in both windows).
+
+Revisions
+~~~~~~~~~
+
+``make signoff`` made both revisions from the frozen database with the scripts of ``0f62c00``. Both ECO steps
+(``make build/eco/layout/rap_ecoN/results/sky130hd/rap/base/6_1_fill.odb``) were started by hand in the clone at
+08:36, beside the own checks. ECO 2's step finished at 09:02, and ``make signoff`` found it up to date.
+
+ECO 1's step was still running at 08:47, when ``make signoff`` reached it, so ``make signoff`` ran it a second time.
+Both wrote the same database and equal lines in the log. The first run's output was cut into the second one's log,
+which was truncated when the second run started.
+
+- ECO 1's held passes went 16, 6 and 0, and its antenna round routed 8 nets again.
+- ECO 2's held passes went 105, 54, 43, 18, 2 and 0, and one antenna round put diodes on 2 pins. No pass ended no
+  better than the one before, so the marker windows of ``0f62c00`` were not used.
+
+``signoff`` on each revision within ``make signoff`` (runs ``rap_eco1`` and ``rap_eco2``, three threads):
+
+- **ECO 1:** SIGNOFF FAIL on the record check alone (excepted endpoints 1,638 against release 1.0's recorded 1,636),
+  with the goals open.
+- **ECO 2:** SIGNOFF FAIL on routing and DRC, and on electrical.
+  - Routing and DRC were clean. They failed only because their pending rows from ECO 2's trial on ``M9c_25`` matched
+    nothing; those rows are gone.
+  - Electrical failed on 9 pins over the slew limit at ss. The worst are ``eco2_lane3_top_mux/A1`` at 0.781 ns and
+    ``eco2_lane3_new_top_and/X`` at 0.778 ns.
+  - ``eco2_lane3_new_top_and`` is a new ``and4_2``, placed at its inputs (lane 3's ``s1_entry`` bits 20 to 23, at
+    756.7, 525.0 um). Its one load is the new mux at 1,108.6, 486.9 um, about 390 um away.
+  - The ECO script sizes the frozen drivers of the new cells' inputs by distance (``size_eco_drivers``), but not the
+    new cells themselves. This miss is in ``signoff/pending``.
+
+``signoff --record`` on the same databases (runs ``rap_eco1_record`` and ``rap_eco2_record``, four threads) wrote
+their rows of ``runs/signoff.csv``. ECO 1 then gives SIGNOFF OPEN with only the goals open. ``signoff run --only
+electrical,routing,drc`` on ECO 2 with the new pending rows (run ``rap_eco2_pending``) gave SIGNOFF PARTIAL
+with routing and DRC passing and electrical open under its pending row.
+
+The project's own checks and ``make views`` ran on each revision in the clone, and all passed. The own checks are
+``make clock-check``, ``scan-sim``, ``four-state`` and ``idle-power``, each given the revision's database, SPEF and
+netlist; the views' read-back passed for both revisions.
+
+``idle-power`` first ran with the frozen bench:
+
+- On ECO 2 it stopped, because the frozen bench's model expects the old rounding (22 check failures in the workload
+  run).
+- It was run again, on both revisions, with the bench files of each revision's design copy (``POWER_BENCH_FILES``).
+- The workload then passed on both. ECO 2 read 14.92% (164,571 of 168,999 pins annotated), and ECO 1 read 14.96%
+  (163,999 of 168,428 pins) with either bench.
+
+==========================  ==============================  ==============================
+figure                      ``rap_eco1``                    ``rap_eco2``
+==========================  ==============================  ==============================
+verdict                     OPEN (goals)                    OPEN (electrical, goals)
+setup at ss / tt / ff       +0.012 / +3.392 / +4.135 ns     +0.050 / +3.391 / +4.135 ns
+hold at ss / tt / ff        +0.228 / +0.083 / +0.039 ns     +0.226 / +0.080 / +0.035 ns
+router markers, DRC, LVS    0, 0, clean                     0, 0, clean
+pins over slew at ss        0                               9 (worst 0.781 ns)
+cells added, removed,       16, 1, 1                        172, 0, 0
+moved
+placed cells, cell area     49,886, 575,346 um2             50,042, 576,684 um2
+port skew at ss             0.247 ns                        0.276 ns
+idle power ratio            14.96%                          14.92%
+scan-sim, four-state        pass (8,752 flops)              pass (8,748 flops)
+clock-check, ss             skew 0.573, insertion 3.447 ns  skew 0.580, insertion 3.456 ns
+clock-check, tt / ff        0.320 / 1.957, 0.213 / 1.343    0.334 / 1.962, 0.234 / 1.346
+read capture, worst         +0.052 ns                       +0.055 ns
+==========================  ==============================  ==============================
+
+ECO 1's setup at ss (+0.012 ns) is thinner than on release 1.1 (+0.019 ns).
+
 Release 1.1
 -----------
 

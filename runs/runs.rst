@@ -60,6 +60,7 @@ A4 25%, in place   25%         GDS, 9 rounds    +0.097 ns   0.00 ns    +0.079 ns
 release 1.0        25%         GDS, 9 rounds    +0.097 ns   0.00 ns    +0.082 ns  0           0        574,796
 A4 25%, clock fix  25%         GDS, 9 rounds    +0.095 ns   0.00 ns    +0.034 ns  0           0        575,195
 release 1.1        25%         GDS, 9 rounds    +0.095 ns   0.00 ns    +0.034 ns  0           0        575,195
+release 1.2        25%         GDS, 10 rounds   +0.059 ns   0.00 ns    +0.035 ns  0           0        575,108
 =================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage. The rows from "channels open" on carry the second stitching
@@ -92,5 +93,5 @@ Records:
   and 23% with the cloned-gate tree, the met4 pins across the turned SRAMs' edges, the sign-off of the 25%
   route, the route repairs routed in place with repeaters on long nets (``M9r_25``), and the SRAM clock chains,
   early leaves and clock repeaters that closed the clock check and slew at ss (``M9c_25``).
-- Full run from a clean checkout: the runs of releases 1.1 and 1.0 from fresh clones, their stage times, figures,
+- Full run from a clean checkout: the runs of releases 1.2, 1.1 and 1.0 from fresh clones, their stage times, figures,
   own checks and revisions, and the earlier run of ``e5a349d`` with what its route, hold stage and revisions showed.

@@ -5,20 +5,28 @@ sensor quadrant, 1,024 wells), quantizes each event into a 16-bit record, collec
 segments of up to 64 records in nine on-chip SRAMs, and sends each closed segment to the host link framer as a
 packet with a header and a CRC-32. It is written in SystemVerilog and built flat in sky130hd at 80 MHz.
 
-![Routed layout of release 1.1: arrangement A4 at 25% starting utilization](runs/img/layout.png)
+![Routed layout of release 1.2: arrangement A4 at 25% starting utilization](runs/img/layout.png)
 
-**Release 1.1 at commit `08d9616`. Status: not signed off.** `signoff` gives the frozen design SIGNOFF OPEN
-with only the die-area goal open: 29 checks pass, among them DRC, LVS, routing, antenna, electrical, grid, IR, macros,
-clocks, setup, hold, recovery and removal at every corner in both modes. Release 1.1 is the database that `make
-signoff` built from a clean checkout on 27 December 2026 (run record Full run from a clean checkout): the lanes-west
-floorplan (A4: lane SRAMs in the west, banks and link table in the east, the logic that joins them in a hub channel)
-at 25% starting utilization, with the RTL frozen at `7358dd9`. Its global route has no overflow, its detailed route
-ends with no violation, and `make clock-check` meets skew and insertion at every corner (0.559 and 3.432 ns at ss).
-Both ECO revisions were made from that database within the same run: ECO 1 (`rap_eco1`) gives SIGNOFF OPEN with only
-the die-area goal open, and ECO 2 (`rap_eco2`) SIGNOFF OPEN with one router marker and one DRC marker beside lane 1's
-quantizer box open as well, LVS clean. The die-area goal stays open on all three, with its figure in
-`signoff/pending`. Release 1.0 (commit `3c06919`) left slew at ss and the clock check at ss open as well; the route
-repairs that closed them are in the run record Routing trials (`M9c_25`).
+**Release 1.2 at commit `RELEASE12`. Status: not signed off.** Release 1.2 is the database that `make signoff` built
+from a fresh clone on the machine now in use, on 27 December 2026, with the flow of commit `0f62c00` (run record Full
+run from a clean checkout, section Release 1.2). It is the lanes-west floorplan (A4: lane SRAMs in the west, banks
+and link table in the east, the logic that joins them in a hub channel) at 25% starting utilization, with the RTL
+frozen at `7358dd9`. Its global route has no overflow and its detailed route ends with no violation.
+
+- **Frozen design.** `signoff` gives SIGNOFF OPEN with only the die-area goal open (run `rap_record`). 28 checks
+  pass, among them DRC, LVS, routing, antenna, electrical, grid, IR, macros, clocks, and setup, hold, recovery and
+  removal at every corner in both modes. `make clock-check` meets skew and insertion at every corner (0.574 and
+  3.449 ns at ss).
+- **ECO 1 (`rap_eco1`).** SIGNOFF OPEN with only the die-area goal open.
+- **ECO 2 (`rap_eco2`).** Its route, DRC and LVS are clean. It stays open on 9 pins over the slew limit at ss, where
+  one of its new gates drives a 390 um wire.
+
+Both revisions were made from the frozen database in the same run. The die-area goal stays open on all three, and
+every open item is in `signoff/pending` with its figure.
+
+The route differs from that of release 1.1 (commit `08d9616`), which was built on the machine used before. The
+stages up to the global route are equal, but the detailed route's rounds differ from the first round on. The same
+flow, run here, first stopped in the route stage's repairs; the fix is in `07a4294`.
 
 ## RTL freeze
 
@@ -35,25 +43,28 @@ written in the commit.
 
 ## Targets
 
-Figures of the frozen design and of both revisions come from the release run: `make signoff` in a fresh clone, which
-ran `signoff` on all three (runs `rap`, `rap_eco1`, `rap_eco2`) and the project's own checks on the frozen design, at
-commit `d9a25a1` for the flow's stages and `5245986` for the revisions' steps (run record Full run from a clean
-checkout); the frozen design's figures are recorded with `--record` (run `rap_record`, `runs/signoff.csv`). Timing is
-extracted, with 5% derates and 0.4 ns of setup uncertainty; SRAM timing and power are estimates.
+All figures below come from the release 1.2 run, described in the run record Full run from a clean checkout:
+
+- `make signoff` ran in a fresh clone, at commit `7b59fa3` up to the global route and at `0f62c00` from the route
+  on. It ran `signoff` on all three designs and the project's own checks on the frozen design.
+- The runs `rap_record`, `rap_eco1_record` and `rap_eco2_record` are `signoff --record` runs on the same databases.
+  They wrote `runs/signoff.csv`.
+- The own checks and `make views` of each revision ran in the same clone.
+- Timing is extracted, with 5% derates and 0.4 ns of setup uncertainty. SRAM timing and power are estimates.
 
 | target | specification | `rap` (frozen) | `rap_eco1` | `rap_eco2` | from |
 |---|---|---|---|---|---|
-| core clock | 80 MHz (12.5 ns) | met: setup +0.095 ns at ss, +3.391 at tt, +4.140 at ff | met: +0.019 ns at ss, +3.390 at tt, +4.140 at ff | met: +0.084 ns at ss, +3.390 at tt, +4.140 at ff | `signoff` slack |
-| hold | ss and ff, 50 ps uncertainty | met: +0.221 ns at ss, +0.077 at tt, +0.034 at ff (functional) | met: +0.219 / +0.076 / +0.033 ns | met: +0.222 / +0.077 / +0.034 ns | `signoff` slack |
-| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes met; removal in shift mode +0.024 ns at ff | met; removal +0.024 ns at ff | met; removal +0.024 ns at ff | `signoff` slack |
-| route | clean | 0 router markers, DRC 0, LVS clean, antenna 0 nets | 0 markers, DRC 0, LVS clean, antenna 0 | open: 1 marker (met1 spacing beside lane 1's quantizer box), DRC 1 (m1.2, the same place); LVS clean, antenna 0 | `signoff` routing, drc, lvs, antenna |
-| electrical | slew 0.75 ns, SRAM pins at the SDC's limits | met at every corner | met | met | `signoff` electrical |
-| clock skew, insertion | 0.6 ns, 3.5 ns | met: 0.559 and 3.432 ns at ss, 0.322 and 1.949 at tt, 0.225 and 1.337 at ff, both modes; read capture met at every corner (worst +0.052 ns, lane 1 at ff); clock pin slew 133 ps at tt (at most 150) | met: 0.562 and 3.432 ns at ss, 0.323 and 1.949 at tt, 0.226 and 1.337 at ff; read capture worst +0.052 ns | met: 0.562 and 3.435 ns at ss, 0.323 and 1.950 at tt, 0.225 and 1.337 at ff; read capture worst +0.054 ns | `make clock-check` |
-| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew 0.279 ns at ss, within 0.5 | port skew 0.281 ns | port skew 0.280 ns | `signoff` clocks |
-| idle power | at most 15% of sustained | 14.93% at tt (workload run `+test=workload`, sustained 33,794 to 183,844 ns, idle 195,986 to 198,498 ns, 163,939 of 168,407 pins annotated) | 14.96% (163,999 of 168,473 pins) | 14.92% (164,571 of 169,042 pins) | `make idle-power` |
+| core clock | 80 MHz (12.5 ns) | met: setup +0.059 ns at ss, +3.392 at tt, +4.135 at ff | met: +0.012 ns at ss, +3.392 at tt, +4.135 at ff | met: +0.050 ns at ss, +3.391 at tt, +4.135 at ff | `signoff` slack |
+| hold | ss and ff, 50 ps uncertainty | met: +0.226 ns at ss, +0.080 at tt, +0.035 at ff (functional) | met: +0.228 / +0.083 / +0.039 ns | met: +0.226 / +0.080 / +0.035 ns | `signoff` slack |
+| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes met; removal in shift mode +0.025 ns at ff | met; removal +0.025 ns at ff | met; removal +0.025 ns at ff | `signoff` slack |
+| route | clean | 0 router markers, DRC 0, LVS clean, antenna 0 nets | 0 markers, DRC 0, LVS clean, antenna 0 | 0 markers, DRC 0, LVS clean, antenna 0 | `signoff` routing, drc, lvs, antenna |
+| electrical | slew 0.75 ns, SRAM pins at the SDC's limits | met at every corner | met | open: 9 pins over at ss (worst 0.781 ns, a new gate of lane 3's rounding logic driving 390 um); met at tt and ff | `signoff` electrical |
+| clock skew, insertion | 0.6 ns, 3.5 ns | met: 0.574 and 3.449 ns at ss, 0.331 and 1.959 at tt, 0.231 and 1.344 at ff, both modes; read capture met at every corner (worst +0.053 ns, lane 1 at ff); clock pin slew 133 ps at tt (at most 150) | met: 0.573 and 3.447 ns at ss, 0.320 and 1.957 at tt, 0.213 and 1.343 at ff; read capture worst +0.052 ns | met: 0.580 and 3.456 ns at ss, 0.334 and 1.962 at tt, 0.234 and 1.346 at ff; read capture worst +0.055 ns | `make clock-check` |
+| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew 0.276 ns at ss, within 0.5 | port skew 0.247 ns | port skew 0.276 ns | `signoff` clocks |
+| idle power | at most 15% of sustained | 14.93% at tt (workload run `+test=workload`, sustained 33,794 to 183,844 ns, idle 195,986 to 198,498 ns, 163,939 of 168,365 pins annotated) | 14.96% (163,999 of 168,428 pins) | 14.92% (164,571 of 168,999 pins; revision's own bench) | `make idle-power` |
 | static IR drop | 3% per rail | 0.50% (8.94 mV) at the workload's 165.9 mW, fed at both ends of every met5 strap | 0.50% | 0.50% | `signoff` ir |
 | sustained rate | 3 events per 4 cycles on every lane | 750 per 1,000 cycles on the slowest lane; the bench passes on the routed netlist from every start (`signoff` gatesim, 24 of 24) | 750; bench passes (gatesim 24 of 24) | 750; bench passes (gatesim 24 of 24) | bench `test=workload` |
-| cells | about 35,000 | 36,302 synthesized (384,185 um2); 49,910 placed (575,195 um2 without fill), against about 500,000 um2 asked by review R26 | 49,931 placed (575,441 um2) | 50,085 placed (576,774 um2) | `signoff` size, placement |
+| cells | about 35,000 | 36,302 synthesized (384,185 um2); 49,868 placed (575,108 um2 without fill), against about 500,000 um2 asked by review R26 | 49,886 placed (575,346 um2) | 50,042 placed (576,684 um2) | `signoff` size, placement |
 | ECO goals | at most 200 cells added, 400 moved | - | met: 16 added, 1 removed, 1 moved (a sized driver) | met: 172 added, 0 moved | `signoff` goals, frozen |
 | outline | 2:1 at 46% starting utilization | open: 25% (2,803.24 x 1,400.80 um, 3,926,779 um2, aspect 2.001) against the goal of 3,190,000 um2; no lanes-west arrangement passes its cut table at 46% | as frozen | as frozen | run records Lanes-west floorplan, Routing trials |
 | layers | signals met1 to met4, grid met4 and met5 | as set, and held by `scripts/check_floorplan.tcl` in CI | as frozen | as frozen | CI |
@@ -63,8 +74,8 @@ extracted, with 5% derates and 0.4 ns of setup uncertainty; SRAM timing and powe
 
 The design is flat, so timing needs no separate flat analysis across a hierarchy.
 
-Every miss stands in `signoff/pending` with its figure. The open work is ECO 2's last router and DRC marker, ECO 1's cells outside their reserved boxes, the cell area against R26,
-and the die-area goal. The hand-off views are built by `make views` (Read assembly and kinetic packer: integration
+Every miss stands in `signoff/pending` with its figure. The open work is ECO 2's slew at ss (new cells that drive long wires are not sized), ECO 1's cells outside their
+reserved boxes, ECO 1's thin setup at ss (+0.012 ns), the cell area against R26, and the die-area goal. The hand-off views are built by `make views` (Read assembly and kinetic packer: integration
 notes).
 
 ## Layout of the repository
@@ -118,5 +129,8 @@ Liberty and SPEF at each corner, the SDC of each mode) and reads the LEF and Lib
 and `make cases` writes the directed cases.
 The two ECO revisions are patches in `eco/`: `make eco-bench` runs their benches on patched copies, and
 `make eco-signoff-rap_eco1` (or `rap_eco2`) makes the revision's database from the routed one and signs it off, as
-`make signoff` does for both (flow notes, ECO revisions).
+`make signoff` does for both (flow notes, ECO revisions). The own checks run on a revision's database with `CLOCK_CHECK_ODB`, `CLOCK_CHECK_SPEF`,
+`NETLIST`, `ODB` and `SPEF` set to its files in `build/eco/layout/<revision>/`. `make idle-power` also needs
+`POWER_BENCH_FILES`, set to the bench files named by the revision's copy, `build/eco/<revision>/design.json`. The
+frozen bench fails on ECO 2's netlist, since ECO 2 changes the records.
 build/ may be a link to a cache folder.
