@@ -7,7 +7,7 @@ packet with a header and a CRC-32. It is written in SystemVerilog and built flat
 
 ![Routed layout of release 1.2: arrangement A4 at 25% starting utilization](runs/img/layout.png)
 
-**Release 1.2 at commit `RELEASE12`. Status: not signed off.** Release 1.2 is the database that `make signoff` built
+**Release 1.2 at commit `ae0cf40`. Status: not signed off.** Release 1.2 is the database that `make signoff` built
 from a fresh clone on the machine now in use, on 27 December 2026, with the flow of commit `0f62c00` (run record Full
 run from a clean checkout, section Release 1.2). It is the lanes-west floorplan (A4: lane SRAMs in the west, banks
 and link table in the east, the logic that joins them in a hub channel) at 25% starting utilization, with the RTL
