@@ -64,7 +64,7 @@ Results
 and the record check failed on one figure: 1,638 excepted endpoints against release 1.1's recorded 1,636. The
 database differs from release 1.1's in its route, so its figures were recorded again with ``--record`` (run
 ``rap_record`` in the clone, the same database: SIGNOFF OPEN, 28 checks passed, only the goals open) and committed in
-``runs/signoff.csv``; the revisions' rows there are still release 1.0's.
+``runs/signoff.csv``.
 
 ==============================  ============================  ============================
 figure                          release 1.2                   release 1.1
@@ -86,6 +86,11 @@ clk skew / insertion, ff        0.231 / 1.344 ns              0.225 / 1.337 ns
 read capture, worst             +0.053 ns (lane 1, ff)        +0.052 ns (lane 1, ff)
 idle power ratio                14.93%                        14.93%
 ==============================  ============================  ============================
+
+With the recorded rows committed (``0f44288``), ``signoff run signoff/rap.toml`` on the same database (run
+``rap_confirm`` in the clone, the command that ``make signoff`` runs) gave SIGNOFF OPEN: 29 checks passed, the record
+check among them, and only the die-area goal open. ``signoff`` on ECO 2 with the new pending rows (run
+``rap_eco2_confirm``) gave SIGNOFF OPEN: 29 checks passed, with electrical (its pending row) and the goals open.
 
 Cells added after synthesis at the final stage, by class (``scripts/cell_classes.tcl``; the earlier stages equal
 release 1.1's): synthesized 34,457 cells (409,201 um2), scan 52,100 um2, taps 19,312 (24,163 um2), tree 1,887
@@ -116,6 +121,7 @@ which was truncated when the second run started.
 - **ECO 1:** SIGNOFF FAIL on the record check alone (excepted endpoints 1,638 against release 1.0's recorded 1,636),
   with the goals open.
 - **ECO 2:** SIGNOFF FAIL on routing and DRC, and on electrical.
+
   - Routing and DRC were clean. They failed only because their pending rows from ECO 2's trial on ``M9c_25`` matched
     nothing; those rows are gone.
   - Electrical failed on 9 pins over the slew limit at ss. The worst are ``eco2_lane3_top_mux/A1`` at 0.781 ns and
@@ -145,7 +151,8 @@ netlist; the views' read-back passed for both revisions.
 ==========================  ==============================  ==============================
 figure                      ``rap_eco1``                    ``rap_eco2``
 ==========================  ==============================  ==============================
-verdict                     OPEN (goals)                    OPEN (electrical, goals)
+verdict                     OPEN (goals)                    OPEN (electrical, goals; run
+                                                            ``rap_eco2_confirm``)
 setup at ss / tt / ff       +0.012 / +3.392 / +4.135 ns     +0.050 / +3.391 / +4.135 ns
 hold at ss / tt / ff        +0.228 / +0.083 / +0.039 ns     +0.226 / +0.080 / +0.035 ns
 router markers, DRC, LVS    0, 0, clean                     0, 0, clean

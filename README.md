@@ -13,13 +13,13 @@ run from a clean checkout, section Release 1.2). It is the lanes-west floorplan 
 and link table in the east, the logic that joins them in a hub channel) at 25% starting utilization, with the RTL
 frozen at `7358dd9`. Its global route has no overflow and its detailed route ends with no violation.
 
-- **Frozen design.** `signoff` gives SIGNOFF OPEN with only the die-area goal open (run `rap_record`). 28 checks
-  pass, among them DRC, LVS, routing, antenna, electrical, grid, IR, macros, clocks, and setup, hold, recovery and
+- **Frozen design.** `signoff` gives SIGNOFF OPEN with only the die-area goal open (run `rap_confirm`, against the
+  committed records). 29 checks pass, the record check included, among them DRC, LVS, routing, antenna, electrical, grid, IR, macros, clocks, and setup, hold, recovery and
   removal at every corner in both modes. `make clock-check` meets skew and insertion at every corner (0.574 and
   3.449 ns at ss).
 - **ECO 1 (`rap_eco1`).** SIGNOFF OPEN with only the die-area goal open.
-- **ECO 2 (`rap_eco2`).** Its route, DRC and LVS are clean. It stays open on 9 pins over the slew limit at ss, where
-  one of its new gates drives a 390 um wire.
+- **ECO 2 (`rap_eco2`).** SIGNOFF OPEN (run `rap_eco2_confirm`). Its route, DRC and LVS are clean, and it stays open
+  on 9 pins over the slew limit at ss, where one of its new gates drives a 390 um wire.
 
 Both revisions were made from the frozen database in the same run. The die-area goal stays open on all three, and
 every open item is in `signoff/pending` with its figure.
@@ -48,7 +48,8 @@ All figures below come from the release 1.2 run, described in the run record Ful
 - `make signoff` ran in a fresh clone, at commit `7b59fa3` up to the global route and at `0f62c00` from the route
   on. It ran `signoff` on all three designs and the project's own checks on the frozen design.
 - The runs `rap_record`, `rap_eco1_record` and `rap_eco2_record` are `signoff --record` runs on the same databases.
-  They wrote `runs/signoff.csv`.
+  They wrote `runs/signoff.csv`. The runs `rap_confirm` and `rap_eco2_confirm` then ran `signoff` again against the
+  committed records and pending rows.
 - The own checks and `make views` of each revision ran in the same clone.
 - Timing is extracted, with 5% derates and 0.4 ns of setup uncertainty. SRAM timing and power are estimates.
 
