@@ -7,61 +7,61 @@ stage. Overflow is the global router's total after its extra rounds. Up to the c
 parasitics, after routing from ``signoff``'s extraction, and DRC is the count of the kit's KLayout deck in ``signoff``.
 The SRAMs have typical views only, so every slack is an estimate.
 
-=================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
-run                outline     stage reached    WNS         TNS        hold       overflow    DRC      area (um2)
-=================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
-trial A1           46%         global route     -0.115 ns   -0.21 ns   +0.097 ns  154,830     -        566,516
-trial A2           46%         global route     -0.301 ns   -0.30 ns   +0.096 ns  129,605     -        562,142
-trial A3           46%         global route     +0.225 ns   0.00 ns    +0.091 ns  126,553     -        563,348
-A3 grown           34%         global route     +0.057 ns   0.00 ns    +0.100 ns  62,845      -        534,199
-A3 grown           30%         global route     +0.015 ns   0.00 ns    +0.099 ns  48,969      -        536,299
-A3 committed       34%         clock tree       +0.035 ns   0.00 ns    +0.100 ns  not run     -        560,493
-A3 channels open   34%         global route     +1.336 ns*  0.00 ns    +0.046 ns  41,619      -        522,940
-A3 routability     34%         global route     +0.949 ns*  0.00 ns    +0.042 ns  40,350      -        530,463
-A3 frozen, trial   30%         global route     -0.080 ns   -0.08 ns   +0.095 ns  28,673      -        566,910
-A3 shakedown       34%         GDS, 2 rounds    -7.242 ns   -1805 ns   -0.355 ns  46,824      42,128   569,002
-A3 first pass      34%         GDS, 6 rounds    -3.654 ns   -51.26 ns  -0.306 ns  48,521      34,776   568,951
-keepdc synthesis   46%         synthesis        -           -          -          -           -        384,185
-A4 fenced          38%         placement        -           -          -          not run     -        -
-A4 grown, no fence 38%         global route     +0.043 ns*  0.00 ns    +0.099 ns  34,020      -        557,536
-A4 grown, no fence 36%         global route     -0.075 ns*  -0.07 ns   +0.098 ns  19,935      -        558,009
-A4 grown, no fence 34%         global route     -0.338 ns*  -0.34 ns   +0.099 ns  15,476      -        557,687
-A4 grown, no fence 32%         global route     +0.025 ns*  0.00 ns    +0.097 ns  11,575      -        556,741
-A4 grown, no fence 30%         global route     +0.018 ns*  0.00 ns    +0.099 ns  5,405       -        557,561
-A4 grown, no fence 28%         global route     -0.018 ns*  -0.02 ns   +0.098 ns  3,377       -        560,812
-A4 grown, no fence 26%         global route     +0.016 ns*  0.00 ns    +0.100 ns  3,574       -        563,529
-A4 route           30%         GDS, 8 rounds    -3.591 ns   -16.95 ns  -0.223 ns  5,405       1,815    537,699
-A4 36%, stock      36%         clock tree       -0.075 ns   -0.07 ns   +0.098 ns  not run     -        558,009
-A4 36%, trunk      36%         clock tree       -0.332 ns   -0.33 ns   +0.087 ns  not run     -        555,608
-A4 30%, trunk      30%         clock tree       -0.115 ns   -0.12 ns   +0.099 ns  not run     -        566,767
-A4 30%, read path  30%         clock tree       -0.097 ns   -0.10 ns   +0.069 ns  not run     -        567,996
-A4 30%, clones     30%         clock tree       +0.124 ns   0.00 ns    +0.100 ns  not run     -        566,754
-ECO 2 on A3        34%         GDS, 2 rounds    -3.669 ns   -52.46 ns  -0.192 ns  -           -        570,513
-ECO 1 on A3        34%         GDS, 2 rounds    -8.730 ns   -7,192 ns  -0.197 ns  -           -        569,210
-A4 density 0.50    30%         global route     -0.115 ns*  -0.12 ns   +0.099 ns  6,575       -        566,767
-A4 density 0.55    32%         global route     -           -          -          15,939      -        -
-A4 designed tree   30%         global route     +0.021 ns*  0.00 ns    +0.100 ns  6,802       -        557,308
-A4 routability     30%         route stopped    +0.047 ns*  0.00 ns    +0.100 ns  3,162       -        563,841
-A4 channels capped 30%         global route     +0.061 ns*  0.00 ns    +0.095 ns  3,972       -        565,607
-A4 met1/met2 0.35  30%         route stopped    +0.061 ns*  0.00 ns    +0.095 ns  1,125       -        565,607
-A4 ten rounds      30%         GDS, 10 rounds   -1.884 ns   -3.93 ns   -0.139 ns  1,125       2,468    545,732
-A4 clones, enables 30%         global route     -0.196 ns   -13.61 ns  -0.223 ns  1,037       -        566,075
-ECO 1 on A4        30%         GDS, 8 rounds    -1.885 ns   -3.96 ns   -0.139 ns  -           -        545,949
-ECO 2 on A4        30%         GDS, 8 rounds    -1.884 ns   -3.96 ns   -0.139 ns  -           -        547,320
-A4 grown, tree     27%         global route     -0.286 ns   -12.89 ns  +0.044 ns  127         -        570,926
-A4 grown, tree     25%         global route     +0.056 ns   0.00 ns    +0.100 ns  89          -        583,817
-A4 grown, tree     23%         global route     +0.068 ns   0.00 ns    +0.101 ns  104         -        582,728
-A4 25%, met4 open  25%         GDS, 30 rounds   +0.139 ns   0.00 ns    +0.077 ns  82          1,386    559,880
-A4 25%, repeaters  25%         GDS, 30 rounds   +0.027 ns   0.00 ns    +0.075 ns  109         1,347    560,158
-A4 25%, met3 frame 25%         GDS, 30 rounds   -0.058 ns   -0.06 ns   +0.096 ns  58          158      555,052
-A4 25%, clean run  25%         GDS, 30 rounds   -0.072 ns   -0.11 ns   +0.047 ns  57          11       573,152
-A4 25%, on tracks  25%         GDS, 9 rounds    +0.068 ns   0.00 ns    +0.081 ns  0           0        574,008
-A4 25%, in place   25%         GDS, 9 rounds    +0.097 ns   0.00 ns    +0.079 ns  0           0        574,580
-release 1.0        25%         GDS, 9 rounds    +0.097 ns   0.00 ns    +0.082 ns  0           0        574,796
-A4 25%, clock fix  25%         GDS, 9 rounds    +0.095 ns   0.00 ns    +0.034 ns  0           0        575,195
-release 1.1        25%         GDS, 9 rounds    +0.095 ns   0.00 ns    +0.034 ns  0           0        575,195
-release 1.2        25%         GDS, 10 rounds   +0.059 ns   0.00 ns    +0.035 ns  0           0        575,108
-=================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
+==================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
+run                 outline     stage reached    WNS         TNS        hold       overflow    DRC      area (um2)
+==================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
+trial A1            46%         global route     -0.115 ns   -0.21 ns   +0.097 ns  154,830     -        566,516
+trial A2            46%         global route     -0.301 ns   -0.30 ns   +0.096 ns  129,605     -        562,142
+trial A3            46%         global route     +0.225 ns   0.00 ns    +0.091 ns  126,553     -        563,348
+A3 grown            34%         global route     +0.057 ns   0.00 ns    +0.100 ns  62,845      -        534,199
+A3 grown            30%         global route     +0.015 ns   0.00 ns    +0.099 ns  48,969      -        536,299
+A3 committed        34%         clock tree       +0.035 ns   0.00 ns    +0.100 ns  not run     -        560,493
+A3 channels open    34%         global route     +1.336 ns*  0.00 ns    +0.046 ns  41,619      -        522,940
+A3 routability      34%         global route     +0.949 ns*  0.00 ns    +0.042 ns  40,350      -        530,463
+A3 frozen, trial    30%         global route     -0.080 ns   -0.08 ns   +0.095 ns  28,673      -        566,910
+A3 shakedown        34%         GDS, 2 rounds    -7.242 ns   -1805 ns   -0.355 ns  46,824      42,128   569,002
+A3 first pass       34%         GDS, 6 rounds    -3.654 ns   -51.26 ns  -0.306 ns  48,521      34,776   568,951
+keepdc synthesis    46%         synthesis        -           -          -          -           -        384,185
+A4 fenced           38%         placement        -           -          -          not run     -        -
+A4 grown, no fence  38%         global route     +0.043 ns*  0.00 ns    +0.099 ns  34,020      -        557,536
+A4 grown, no fence  36%         global route     -0.075 ns*  -0.07 ns   +0.098 ns  19,935      -        558,009
+A4 grown, no fence  34%         global route     -0.338 ns*  -0.34 ns   +0.099 ns  15,476      -        557,687
+A4 grown, no fence  32%         global route     +0.025 ns*  0.00 ns    +0.097 ns  11,575      -        556,741
+A4 grown, no fence  30%         global route     +0.018 ns*  0.00 ns    +0.099 ns  5,405       -        557,561
+A4 grown, no fence  28%         global route     -0.018 ns*  -0.02 ns   +0.098 ns  3,377       -        560,812
+A4 grown, no fence  26%         global route     +0.016 ns*  0.00 ns    +0.100 ns  3,574       -        563,529
+A4 route            30%         GDS, 8 rounds    -3.591 ns   -16.95 ns  -0.223 ns  5,405       1,815    537,699
+A4 36%, stock       36%         clock tree       -0.075 ns   -0.07 ns   +0.098 ns  not run     -        558,009
+A4 36%, trunk       36%         clock tree       -0.332 ns   -0.33 ns   +0.087 ns  not run     -        555,608
+A4 30%, trunk       30%         clock tree       -0.115 ns   -0.12 ns   +0.099 ns  not run     -        566,767
+A4 30%, read path   30%         clock tree       -0.097 ns   -0.10 ns   +0.069 ns  not run     -        567,996
+A4 30%, clones      30%         clock tree       +0.124 ns   0.00 ns    +0.100 ns  not run     -        566,754
+ECO 2 on A3         34%         GDS, 2 rounds    -3.669 ns   -52.46 ns  -0.192 ns  -           -        570,513
+ECO 1 on A3         34%         GDS, 2 rounds    -8.730 ns   -7,192 ns  -0.197 ns  -           -        569,210
+A4 density 0.50     30%         global route     -0.115 ns*  -0.12 ns   +0.099 ns  6,575       -        566,767
+A4 density 0.55     32%         global route     -           -          -          15,939      -        -
+A4 designed tree    30%         global route     +0.021 ns*  0.00 ns    +0.100 ns  6,802       -        557,308
+A4 routability      30%         route stopped    +0.047 ns*  0.00 ns    +0.100 ns  3,162       -        563,841
+A4 channels capped  30%         global route     +0.061 ns*  0.00 ns    +0.095 ns  3,972       -        565,607
+A4 met1/met2 0.35   30%         route stopped    +0.061 ns*  0.00 ns    +0.095 ns  1,125       -        565,607
+A4 ten rounds       30%         GDS, 10 rounds   -1.884 ns   -3.93 ns   -0.139 ns  1,125       2,468    545,732
+A4 clones, enables  30%         global route     -0.196 ns   -13.61 ns  -0.223 ns  1,037       -        566,075
+ECO 1 on A4         30%         GDS, 8 rounds    -1.885 ns   -3.96 ns   -0.139 ns  -           -        545,949
+ECO 2 on A4         30%         GDS, 8 rounds    -1.884 ns   -3.96 ns   -0.139 ns  -           -        547,320
+A4 grown, tree      27%         global route     -0.286 ns   -12.89 ns  +0.044 ns  127         -        570,926
+A4 grown, tree      25%         global route     +0.056 ns   0.00 ns    +0.100 ns  89          -        583,817
+A4 grown, tree      23%         global route     +0.068 ns   0.00 ns    +0.101 ns  104         -        582,728
+A4 25%, met4 open   25%         GDS, 30 rounds   +0.139 ns   0.00 ns    +0.077 ns  82          1,386    559,880
+A4 25%, repeaters   25%         GDS, 30 rounds   +0.027 ns   0.00 ns    +0.075 ns  109         1,347    560,158
+A4 25%, met3 frame  25%         GDS, 30 rounds   -0.058 ns   -0.06 ns   +0.096 ns  58          158      555,052
+A4 25%, clean run   25%         GDS, 30 rounds   -0.072 ns   -0.11 ns   +0.047 ns  57          11       573,152
+A4 25%, on tracks   25%         GDS, 9 rounds    +0.068 ns   0.00 ns    +0.081 ns  0           0        574,008
+A4 25%, in place    25%         GDS, 9 rounds    +0.097 ns   0.00 ns    +0.079 ns  0           0        574,580
+release 1.0         25%         GDS, 9 rounds    +0.097 ns   0.00 ns    +0.082 ns  0           0        574,796
+A4 25%, clock fix   25%         GDS, 9 rounds    +0.095 ns   0.00 ns    +0.034 ns  0           0        575,195
+release 1.1         25%         GDS, 9 rounds    +0.095 ns   0.00 ns    +0.034 ns  0           0        575,195
+release 1.2         25%         GDS, 10 rounds   +0.059 ns   0.00 ns    +0.035 ns  0           0        575,108
+==================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage. The rows from "channels open" on carry the second stitching
 and the open channels. The first two of them ran on the netlist before the last RTL change, the rest on the frozen RTL.
