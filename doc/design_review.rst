@@ -446,8 +446,15 @@ specification (or the reason for none), and the test or run that covers it. Benc
      - the route stage of ``W27`` again (run record Outline walk-down)
    * - R59
      - Release 1.2's flow routed a third time, on this machine, ended with two m1.2 spacing markers between two
-       abutting ``nand2_1`` cells' pins, which the route stage's router had not reported.
+       abutting ``nand2_1`` cells' pins, which the route stage's router had not reported. Cause: a notch in one
+       net's met1, 20 nm wide and 10 nm deep, at 2668.41 648.95 between the L1M1 pad of ``net16741`` on a
+       ``nand2_1`` input and the on-track segment beside a jog that the router had stepped 10 nm off the track to
+       reach the pin. The router's checker has no notch rule; the route carries 2,136 such steps of at most 25 nm,
+       and this was the one beside a pad.
      - high
-     - Open: the cause is not known. It is a third case, after R47 and R53, of a release result that holds on one
-       machine's route only.
-     - run ``base25`` (run record Outline walk-down)
+     - Fixed: after the route (and after each ECO's route) the database is read as DEF by KLayout, every notch
+       under the layer's spacing on met1 to met4 is found, and each is filled in its net's own route where the
+       spacing to other nets allows; a fill without room fails the stage (``flow/notch_fill.py``,
+       ``flow/notches.py``). On ``base25``'s routed database it found the one notch, and ``signoff``'s routing
+       and DRC checks then passed (run ``nf_drc``).
+     - runs ``base25`` and ``nf_drc`` (run record Outline walk-down)

@@ -36,7 +36,8 @@ eco-bench: eco-copies
 	if [ -n "$$failed" ]; then echo "eco-bench: failed:$$failed"; exit 1; fi
 
 # Netlist ECO
-# Each revision's script edits the frozen routed database and writes it as the revision's 6_1_fill.odb. The flow's
+# Each revision's script edits the frozen routed database and writes it as the revision's 6_1_fill.odb, whose notches
+# within one net's wiring are then filled as after the flow's route (flow/notch_fill.py). The flow's
 # final stage then writes its 6_final database, netlist, SPEF and GDS in build/eco/layout/<revision>/.
 ECO_START_ODB ?= $(RUN_WORK)/$(ORFS_RESULTS)/6_final.odb
 ECO_ROUTE_ITERATIONS ?= 7
@@ -63,7 +64,7 @@ ECO_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_
 	$(foreach m,$(SRAM_MASTERS),$(abspath $(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib))
 
 $(ECO_LAYOUT)/%/$(ORFS_RESULTS)/6_1_fill.odb: eco/%.tcl eco/eco_common.tcl eco/close_term.py eco/held_routes.py \
-		eco/route_held.tcl $(ECO_START_ODB) | flow-views
+		eco/route_held.tcl flow/notch_fill.py flow/notches.py flow/route_shapes.py $(ECO_START_ODB) | flow-views
 	@mkdir -p $(ECO_LAYOUT)/$*/$(ORFS_RESULTS) $(ECO_LAYOUT)/$*/$(ECO_REPORTS) $(ECO_LAYOUT)/$*/$(ECO_LOGS)
 	env ECO_START_ODB=$(ECO_START_ODB) ECO_RESULT_ODB=$@ ECO_REPORTS=$(ECO_LAYOUT)/$*/$(ECO_REPORTS) \
 		ECO_THREADS=$(ECO_THREADS) ECO_FLOW_DIR=flow ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
@@ -72,6 +73,7 @@ $(ECO_LAYOUT)/%/$(ORFS_RESULTS)/6_1_fill.odb: eco/%.tcl eco/eco_common.tcl eco/c
 		openroad -no_splash -exit eco/$*.tcl > $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log 2>&1 \
 		|| { grep -E '^(eco:|Error)' $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log | tail -n 20; rm -f $@; exit 1; }
 	grep '^eco:' $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log
+	@$(call notch_fill,$@,$(ECO_LAYOUT)/$*/$(ECO_LOGS)/notches) || { rm -f $@; exit 1; }
 	cp $(dir $(ECO_START_ODB))6_final.sdc $(ECO_LAYOUT)/$*/$(ORFS_RESULTS)/6_1_fill.sdc
 
 # The edited database is an intermediate of the pattern rules, and make would delete it

@@ -157,16 +157,24 @@ route: grt
 
 # The routed database made ready for the finish (flow/route_eco.tcl): supply pins of dont_touch cells joined and
 # nets named apart from cells; reads 5_route_drt.odb, writes 5_route.odb, which flow/min_area.py then patches
-# for met3 islands under the minimum area
+# for met3 islands under the minimum area, and flow/notch_fill.py for notches within one net's wiring
 ROUTE_ECO_LOG = $(RUN_WORK)/logs/sky130hd/rap/base/5_4_route_eco.log
+NOTCH_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m).lef)
+# $(1) database, patched in place, $(2) log and scratch files' stem
+notch_fill = $(call logged,env NOTCH_MODE=def NOTCH_ODB=$(1) NOTCH_DEF=$(2).def openroad -python -no_splash -exit flow/notch_fill.py,$(2)_def.log) && \
+	$(call logged,$(PYTHON_EXE) flow/notches.py $(2).def $(2).txt $(NOTCH_LEFS),$(2)_find.log) && \
+	$(call logged,env NOTCH_MODE=apply NOTCH_ODB=$(1) NOTCH_FILLS=$(2).txt NOTCH_OUT=$(1) openroad -python -no_splash -exit flow/notch_fill.py,$(2)_apply.log) && \
+	rm $(2).def
 route-eco: route
-	$(call keyed_stage,route-eco,$(RUN_WORK)/route_eco.key,$(call stage_key,$(RUN_WORK)/route.key,flow/route_eco.tcl flow/min_area.py,,),\
+	$(call keyed_stage,route-eco,$(RUN_WORK)/route_eco.key,$(call stage_key,$(RUN_WORK)/route.key,flow/route_eco.tcl flow/min_area.py flow/route_shapes.py flow/notch_fill.py flow/notches.py,,),\
 		rm -f $(ROUTE_ECO_LOG) && \
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) \
 			NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco > /dev/null && \
 		grep '^route_eco:' $(ROUTE_ECO_LOG) && grep -q '^route_eco: written' $(ROUTE_ECO_LOG) && \
 		$(call logged,env MIN_AREA_IN=$(RUN_WORK)/$(ORFS_RESULTS)/5_route.odb MIN_AREA_OUT=$(RUN_WORK)/$(ORFS_RESULTS)/5_route.odb \
 			openroad -python -no_splash -exit flow/min_area.py,$(RUN_WORK)/logs/sky130hd/rap/base/5_5_min_area.log) && \
+		$(call notch_fill,$(RUN_WORK)/$(ORFS_RESULTS)/5_route.odb,$(RUN_WORK)/logs/sky130hd/rap/base/5_6_notches) && \
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=5_route)
 
 final: route-eco

@@ -7,22 +7,14 @@
 
 import os
 import sys
-from collections import defaultdict
 
 import odb
+
+from route_shapes import GRID, Index, add_patch, placement, touching, via_boxes
 
 LAYER = "met3"
 SPACING = 300
 TARGET = 245000
-BUCKET = 5000
-GRID = 5
-
-
-def via_boxes(shape, point, layer):
-    via = shape.getTechVia()
-    x, y = point.getX(), point.getY()
-    return [(x + b.xMin(), y + b.yMin(), x + b.xMax(), y + b.yMax())
-            for b in via.getBoxes() if b.getTechLayer() == layer]
 
 
 def wire_rects(wire, layer):
@@ -41,27 +33,12 @@ def wire_rects(wire, layer):
     return rects
 
 
-def add_patch(net, layer, rect):
-    x = (rect[0] + rect[2]) // 2 // GRID * GRID
-    y = (rect[1] + rect[3]) // 2 // GRID * GRID
-    encoder = odb.dbWireEncoder()
-    encoder.append(net.getWire())
-    encoder.newPath(layer, "ROUTED")
-    encoder.addPoint(x, y)
-    encoder.addRect(rect[0] - x, rect[1] - y, rect[2] - x, rect[3] - y)
-    encoder.end()
-
-
 def floor_grid(value):
     return value // GRID * GRID
 
 
 def ceil_grid(value):
     return -(-value // GRID) * GRID
-
-
-def touching(a, b):
-    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
 def islands(rects):
@@ -91,61 +68,6 @@ def union_area(rects):
                 top = high
         area += covered * (right - left)
     return area
-
-
-# The eight orientations as maps of a master point; the one that puts every pin where the instance has it is the
-# instance's, so no convention of the database's transform is assumed
-TURNS = [lambda x, y: (x, y), lambda x, y: (-y, x), lambda x, y: (-x, -y), lambda x, y: (y, -x),
-         lambda x, y: (-x, y), lambda x, y: (-y, -x), lambda x, y: (x, -y), lambda x, y: (y, x)]
-
-
-def placement(inst):
-    master = inst.getMaster()
-    box = inst.getBBox()
-    pins = []
-    for iterm in inst.getITerms():
-        shapes = [b for mpin in iterm.getMTerm().getMPins() for b in mpin.getGeometry() if b.getTechLayer()]
-        if len(shapes) == 1:
-            pin = iterm.getBBox()
-            pins.append(((shapes[0].xMin(), shapes[0].yMin(), shapes[0].xMax(), shapes[0].yMax()),
-                         (pin.xMin(), pin.yMin(), pin.xMax(), pin.yMax())))
-        if len(pins) == 8:
-            break
-    for turn in TURNS:
-        corners = [turn(x, y) for x, y in ((0, 0), (master.getWidth(), master.getHeight()))]
-        dx = box.xMin() - min(c[0] for c in corners)
-        dy = box.yMin() - min(c[1] for c in corners)
-
-        def place(rect, turn=turn, dx=dx, dy=dy):
-            a = turn(rect[0], rect[1])
-            b = turn(rect[2], rect[3])
-            return (min(a[0], b[0]) + dx, min(a[1], b[1]) + dy, max(a[0], b[0]) + dx, max(a[1], b[1]) + dy)
-
-        if pins and all(place(local) == placed for local, placed in pins):
-            return place
-    raise RuntimeError(f"no orientation of {inst.getName()} matches its pins")
-
-
-class Index:
-    def __init__(self):
-        self.cells = defaultdict(list)
-
-    def keys(self, rect):
-        for i in range(rect[0] // BUCKET, rect[2] // BUCKET + 1):
-            for j in range(rect[1] // BUCKET, rect[3] // BUCKET + 1):
-                yield i, j
-
-    def add(self, rect, owner):
-        for key in self.keys(rect):
-            self.cells[key].append((rect, owner))
-
-    def clear(self, rect, owner):
-        grown = (rect[0] - SPACING + 1, rect[1] - SPACING + 1, rect[2] + SPACING - 1, rect[3] + SPACING - 1)
-        for key in self.keys(grown):
-            for other, other_owner in self.cells[key]:
-                if other_owner != owner and touching(grown, other):
-                    return False
-        return True
 
 
 def main(path_in, path_out):
@@ -196,7 +118,7 @@ def main(path_in, path_out):
             # Both ends, then either one, on the manufacturing grid
             for left in (need // 2, 0, need):
                 patch = (floor_grid(x1 - left), floor_grid(y1), ceil_grid(x2 + need - left), ceil_grid(y2))
-                if index.clear(patch, name):
+                if index.clear(patch, name, SPACING):
                     add_patch(net, layer, patch)
                     index.add(patch, name)
                     patched += 1
