@@ -150,4 +150,21 @@ The markers lie where two ``nand2_1`` cells abut, and no step of the route stage
 route stage's router had ended with no violation after the repairs' in-place route and the antenna rounds. The run
 gave SIGNOFF FAIL with 27 checks passed, among them electrical (so the SRAM pin of review R47 met its limit on this
 route), slack at every corner (setup +0.069 ns, hold +0.023 ns), LVS, antenna, IR, rtl, equiv, gatesim and the record
-check (23 of 23). The cause of the two markers is not known yet.
+check (23 of 23).
+
+The cause is a notch in the net's own met1. The router had stepped a segment of ``net16741`` 10 nm below its track
+to reach a ``nand2_1`` input and back, and the step left a gap 20 nm wide and 10 nm deep between that input's L1M1
+pad and the on-track segment beside it:
+
+.. code-block:: text
+
+   NEW met2 ( 2665930 653310 ) M1M2_PR ( 2668230 * ) M1M2_PR ( * 648890 ) M1M2_PR ( * 648880 )
+        ( 2668495 * ) ( * 648890 ) ( 2668690 * ) ...                  (6_final.def, the met1 part of the path)
+   m1.2 edge pair (2668.425,648.95;2668.425,648.96)/(2668.405,649.005;2668.405,648.95)   (signoff's DRC)
+
+The router's checker has no notch rule. Of the 2,136 steps of at most 25 nm between touching segments of one net on
+this route, this is the only one beside a pad that leaves a gap under the spacing. The route-eco stage now finds such
+notches with KLayout on the database written as DEF and fills each in its net's route (review R59,
+``flow/notch_fill.py``). On this route's ``5_route.odb`` it found the one notch and filled it; the finish stage then
+ran again on the patched database (run ``NF``), and ``signoff --only routing,drc`` on its GDS passed both (run
+``nf_drc``, 917 and 828 s).

@@ -72,6 +72,7 @@ W27 route           27%         route, stopped   -           -          -       
 A4 25%, third route 25%         GDS, 9 rounds    +0.069 ns   0.00 ns    +0.023 ns  0           2        575,230
 ECO 1 on third rt.  25%         GDS, 2 passes    -0.013 ns   -0.01 ns   +0.023 ns  -           2        575,470
 ECO 2 on third rt.  25%         GDS, 2 passes    +0.042 ns   0.00 ns    +0.023 ns  -           2        576,830
+third rt., notches  25%         GDS, filled      -           -          -          0           0        -
 ==================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage; for the rows from "K0" on,
