@@ -352,7 +352,9 @@ specification (or the reason for none), and the test or run that covers it. Benc
        differed by 0.015 ns of skew and 0.036 ns of setup.
      - medium
      - The SRAM clock pins are kept 0.1 ns inside the skew and insertion limits, and the route stage's hold margin is
-       0.08 ns (flow notes). Idle power and ECO 1's setup have no margin of their own yet.
+       0.08 ns (flow notes). The ECOs size their new gates and the frozen drivers of their inputs by slack at ss
+       (``size_by_slack``, 0.3 ns on the flow's own parasitics): on ``base25`` ECO 1 went from -0.013 to +0.116 ns
+       (run ``slack1``). Idle power has no margin of its own yet.
      - ``make clock-check``, ``make idle-power`` and signoff's slack on each released database
    * - R47
      - A clean ``make signoff`` of ``fa30eaf`` on another machine failed on ``u_link_sram.u_macro/addr1[1]`` at 0.946

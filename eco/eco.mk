@@ -48,6 +48,10 @@ ECO_ROUTE_ITERATIONS ?= 7
 ECO_ROUTE_PASSES ?= 12
 ECO_RETRY_ITERATIONS ?= 7
 ECO_MARKER_HALO ?= 1.5
+# New gates and the frozen drivers of new cells' inputs whose outputs read under this slack at ss are sized by slack
+# on the start database's own parasitics, which read about 0.15 ns faster than sign-off's (eco/eco_common.tcl,
+# size_by_slack)
+ECO_SLACK_MARGIN ?= 0.3
 ECO_LAYOUT = $(ECO_BUILD)/layout
 ECO_REPORTS = reports/sky130hd/rap/base
 ECO_LOGS = logs/sky130hd/rap/base
@@ -69,7 +73,7 @@ $(ECO_LAYOUT)/%/$(ORFS_RESULTS)/6_1_fill.odb: eco/%.tcl eco/eco_common.tcl eco/c
 	env ECO_START_ODB=$(ECO_START_ODB) ECO_RESULT_ODB=$@ ECO_REPORTS=$(ECO_LAYOUT)/$*/$(ECO_REPORTS) \
 		ECO_THREADS=$(ECO_THREADS) ECO_FLOW_DIR=flow ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 		ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_RETRY_ITERATIONS=$(ECO_RETRY_ITERATIONS) \
-		ECO_MARKER_HALO=$(ECO_MARKER_HALO) ECO_LEFS="$(ECO_LEFS)" ECO_LIBS="$(ECO_LIBS)" \
+		ECO_MARKER_HALO=$(ECO_MARKER_HALO) ECO_SLACK_MARGIN=$(ECO_SLACK_MARGIN) ECO_LEFS="$(ECO_LEFS)" ECO_LIBS="$(ECO_LIBS)" \
 		openroad -no_splash -exit eco/$*.tcl > $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log 2>&1 \
 		|| { grep -E '^(eco:|Error)' $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log | tail -n 20; rm -f $@; exit 1; }
 	grep '^eco:' $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log

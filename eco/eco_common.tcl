@@ -10,6 +10,26 @@ set ::eco_anchor ""
 set ::eco_site ""
 set ::eco_cell_sites [dict create]
 set ::eco_resized [list]
+set ::eco_timed 0
+
+# The frozen routed database, with its Liberty views at ss and its parasitics where the flow wrote them beside it
+# (6_final.spef), so that the ECO can time its new cells; new nets have no parasitics until they are routed
+proc read_start_database {} {
+  set start [file rootname $::env(ECO_START_ODB)]
+  set ::eco_timed [file exists $start.spef]
+  if { $::eco_timed } {
+    foreach liberty $::env(ECO_LIBS) {
+      read_liberty $liberty
+    }
+  }
+  read_db $::env(ECO_START_ODB)
+  if { $::eco_timed } {
+    read_spef $start.spef
+    read_sdc $start.sdc
+  } else {
+    puts "eco: no parasitics beside $::env(ECO_START_ODB), so the new cells are not timed"
+  }
+}
 
 # The flow's routing settings, without the met4 blockages that they add beside the turned SRAMs. The routed
 # database keeps the blockages that it was routed with. A later version of them, added here, would stand against
@@ -327,6 +347,8 @@ proc place_new_cells {} {
 
   size_new_cells
   set resized [size_eco_drivers]
+  lappend resized {*}[size_by_slack $resized]
+  set resized [lsort -unique $resized]
   set ::eco_resized $resized
 
   set unlocked [list]
@@ -444,6 +466,136 @@ proc size_eco_drivers {} {
   }
   puts "eco: [llength $resized] frozen drivers of the new cells' inputs sized up"
   return $resized
+}
+
+# Sizes by slack at ss
+# On a third route of release 1.2's flow, ECO 1's new a31o_1 in lane 3 took a pages bit from a frozen buf_2
+# (place15102, four loads) on the path to the switch's clock-gate enable, which then missed setup by 0.013 ns at ss
+# in signoff; with that buffer a buf_6 it read +0.124 ns, while a larger a31o read worse (its inputs load the pages
+# bits more). Each new gate and each frozen driver of a new cell's input whose output reads under
+# ECO_SLACK_MARGIN at ss, worst first, is tried at the larger sizes of its family (timed on the start database's
+# parasitics, the new nets without wire), and takes the size that gives the best of the worst slack over its own
+# output, its drivers' outputs and the new cells' outputs, when that gains over 5 ps. The start database's
+# parasitics are the flow's own extraction, which reads faster than sign-off's: the switch's clock-gate enable read
+# +0.224 ns on it before ECO 1 and +0.069 ns in signoff, so the margin (0.3 ns) is wide. Flops, clock and delay cells,
+# diodes, tie cells and dont_touch cells keep their size. Returns the frozen cells sized.
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      return [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return ""
+}
+
+proc pin_slack {pin} {
+  set slack [get_property $pin slack_max]
+  return [expr { $slack == "INF" || $slack == "" ? 1e9 : $slack }]
+}
+
+proc sizable {inst} {
+  set master [$inst getMaster]
+  return [expr { ![$master isBlock] && ![$master isSequential] && ![$inst isDoNotTouch] \
+    && ![regexp {__(clk|dly|diode|conb|fill|tap|decap)} [$master getName]] \
+    && [regexp {^sky130_fd_sc_hd__.+_[0-9]+$} [$master getName]] }]
+}
+
+proc size_by_slack {resized} {
+  if { !$::eco_timed } {
+    return [list]
+  }
+  set margin $::env(ECO_SLACK_MARGIN)
+  # As in sign-off's functional mode and the route stage's repairs, the test inputs are held low
+  set held [list]
+  foreach port {test_mode scan_en} {
+    if { [get_ports -quiet $port] != "" } {
+      set_case_analysis 0 [get_ports $port]
+      lappend held $port
+    }
+  }
+  set watched [list]
+  foreach inst $::eco_cells {
+    set pin [output_pin $inst]
+    if { $pin != "" } {
+      lappend watched $pin
+    }
+  }
+  # Candidates: the new gates, then the frozen drivers of the new cells' inputs
+  set candidates [dict create]
+  foreach inst $::eco_cells {
+    if { [sizable $inst] } {
+      dict set candidates $inst 1
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+        continue
+      }
+      set output [$net getFirstOutput]
+      if { $output != "NULL" && [sizable [$output getInst]] } {
+        dict set candidates [$output getInst] 1
+      }
+    }
+  }
+  set order [list]
+  foreach inst [dict keys $candidates] {
+    set pin [output_pin $inst]
+    if { $pin != "" && [pin_slack $pin] < $margin } {
+      lappend order [list $inst [pin_slack $pin]]
+    }
+  }
+  set sized [list]
+  foreach item [lsort -real -index 1 $order] {
+    set inst [lindex $item 0]
+    set pins [concat [list [output_pin $inst]] $watched]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isInputSignal] && $net != "NULL" && [$net getFirstOutput] != "NULL" } {
+        set driver [output_pin [[$net getFirstOutput] getInst]]
+        if { $driver != "" } {
+          lappend pins $driver
+        }
+      }
+    }
+    set worst [lindex [lsort -real [lmap pin $pins { pin_slack $pin }]] 0]
+    set before $worst
+    set master [$inst getMaster]
+    set original $master
+    regexp {^(sky130_fd_sc_hd__.+)_([0-9]+)$} [$master getName] -> family size
+    foreach step {1 2 4 6 8 12 16} {
+      set candidate [[ord::get_db] findMaster ${family}_$step]
+      if { $step <= $size || $candidate == "NULL" } {
+        continue
+      }
+      replace_cell [sta::find_instance [$inst getName]] [get_lib_cells */${family}_$step]
+      set slack [lindex [lsort -real [lmap pin $pins { pin_slack $pin }]] 0]
+      if { $slack > $worst + 0.005 } {
+        set worst $slack
+        set master $candidate
+      }
+    }
+    replace_cell [sta::find_instance [$inst getName]] [get_lib_cells */[$master getName]]
+    if { $master == $original } {
+      continue
+    }
+    if { [lsearch -exact $::eco_cells $inst] < 0 } {
+      lappend sized $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && ![$net isSpecial] } {
+          dict set ::eco_changed_nets [$net getName] $net
+        }
+      }
+    }
+    puts [format "eco: %s sized from %s to %s by slack at ss, worst of its paths %.3f to %.3f ns" [$inst getName] \
+      [string map {sky130_fd_sc_hd__ {}} [$original getName]] [string map {sky130_fd_sc_hd__ {}} [$master getName]] \
+      $before $worst]
+  }
+  foreach port $held {
+    unset_case_analysis [get_ports $port]
+  }
+  puts "eco: [llength $sized] frozen cells sized by slack at ss, of [llength $order] cells under $margin ns"
+  return $sized
 }
 
 # New gates by the distance to their farthest load

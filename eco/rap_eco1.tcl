@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] eco_common.tcl]
 
 set_thread_count $::env(ECO_THREADS)
-read_db $::env(ECO_START_ODB)
+read_start_database
 
 remove_fillers
 source_route_settings

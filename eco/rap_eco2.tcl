@@ -10,18 +10,9 @@ source [file join [file dirname [info script]] eco_common.tcl]
 set_thread_count $::env(ECO_THREADS)
 
 # Slack of the truncated code at s2_record[13:7], where the start database has its parasitics beside it
-set start [file rootname $::env(ECO_START_ODB)]
-set timed [file exists $start.spef]
-if { $timed } {
-  foreach liberty $::env(ECO_LIBS) {
-    read_liberty $liberty
-  }
-}
-read_db $::env(ECO_START_ODB)
+read_start_database
 set code_slack [dict create]
-if { $timed } {
-  read_spef $start.spef
-  read_sdc $start.sdc
+if { $::eco_timed } {
   foreach lane {0 1 2 3} {
     for {set bit 0} {$bit < 7} {incr bit} {
       set register [find_register "g_lane\[$lane\].u_well_pipe.s2_record\[[expr {7 + $bit}]\]"]
