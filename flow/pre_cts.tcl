@@ -205,12 +205,16 @@ puts [format "clock: pin at x %.1f, channel at x %.1f, trunk along y %.1f" [to_u
 
 # Trunk buffers
 # A buffer at the pin drives the channel up to the spine. There each arm, west and east, is driven by one
-# clkbuf_16 for each run of arm_taps taps in order of distance, and each driver has a wire of its own out to
+# clkbuf_16 for each run of up to arm_taps taps in order of distance, and each driver has a wire of its own out to
 # its taps. Every tap is then two stages from the pin, where a buffer every so far along one arm would cost a
 # stage at each, and no driver carries the whole arm's taps. A tap's buffer sits on the spine above or below
 # the tap and drives the drop to its gates, so the arms carry no drops.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set arm_taps 5
+# A run also ends before a tap that lies over arm_reach from the channel, so that a driver's far taps do not share
+# one long wire. On the 27% outline the east arm's second driver carried taps at 517, 924 and 1,241 um, 1,806 um of
+# route and 0.42 pF, and the farthest tap's input read 0.822 ns of slew at ss in signoff against 0.75.
+set arm_reach [to_dbu 1000]
 set pin_buffer [clock_cell clock_pin $trunk_cell $pin_x [$core yMin] $clock_net {}]
 
 set tap_feeds [dict create]
@@ -224,12 +228,27 @@ foreach side {west east} {
     }
   }
   set side_taps [lsort -integer -index 1 $side_taps]
-  for { set first 0 } { $first < [llength $side_taps] } { incr first $arm_taps } {
-    set driver [clock_cell clock_${side}_[expr { $first / $arm_taps }] $trunk_cell $channel_x $spine_y \
-      [output_net $pin_buffer] {}]
-    foreach entry [lrange $side_taps $first [expr { $first + $arm_taps - 1 }]] {
+  set runs {}
+  set run {}
+  foreach entry $side_taps {
+    if { [llength $run] == $arm_taps || ([llength $run] > 0 && [lindex $entry 1] > $arm_reach) } {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $entry
+  }
+  if { [llength $run] > 0 } {
+    lappend runs $run
+  }
+  set index 0
+  foreach run $runs {
+    set driver [clock_cell clock_${side}_$index $trunk_cell $channel_x $spine_y [output_net $pin_buffer] {}]
+    foreach entry $run {
       dict set tap_feeds [lindex $entry 0] [output_net $driver]
     }
+    puts [format "clock: %s driver %d takes %d taps, the farthest %.1f um from the channel" $side $index \
+      [llength $run] [to_um [lindex $run end 1]]]
+    incr index
   }
 }
 

@@ -185,6 +185,25 @@ for { set round 1 } { $round <= 4 } { incr round } {
 dict for {pin_name reason} $skipped {
   puts "route_eco: not repaired $pin_name ($reason)"
 }
+
+# The register port's reset input in shift mode
+# The functional SDC takes reg_rst_n's hold as false, since it reaches only the first stage of its synchronizer
+# there, so no hold repair sees the shift mode's removal check from that port through the test-mode reset bypass
+# into the register port's flops. It stood at +0.025 ns at ff on release 1.2 and at -0.001 ns on the 27% outline
+# (u_regs.reg_rdata[29], behind a clkdlybuf4s15_1 as the port's input buffer). That buffer becomes at least a
+# clkdlybuf4s25_1, of the same footprint, whose 0.14 ns more at ss the register port's 50 ns period and the
+# crossing bound of the functional mode allow.
+set reset_port [$block findBTerm reg_rst_n]
+if { $reset_port != "NULL" && [$reset_port getNet] != "NULL" } {
+  foreach iterm [[$reset_port getNet] getITerms] {
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if { [$iterm isInputSignal] && [regexp {__(buf_[0-9]+|clkbuf_[0-9]+|clkdlybuf4s15_1)$} $name] } {
+      $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s25_1]
+      puts "route_eco: reg_rst_n's input buffer [$inst getName] from [string map {sky130_fd_sc_hd__ {}} $name] to clkdlybuf4s25_1"
+    }
+  }
+}
 global_connect
 
 # Nets whose pins were joined, left, resized or moved

@@ -10,15 +10,23 @@
 # route_repairs.tcl after route_sizing.tcl, whose procedures and slew target it uses.
 
 set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-set repeater_clearance [expr { round(10 * [$block getDbUnitsPerMicron]) }]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr { [$box xMin] - $repeater_clearance }] [expr { [$box yMin] - $repeater_clearance }] \
-      [expr { [$box xMax] + $repeater_clearance }] [expr { [$box yMax] + $repeater_clearance }]]
+# A repeater keeps 10 um from every macro where it can, else 1 um: the 20.7 um gap between the upright banks
+# leaves 0.7 um at 10 um from both, and on the 27% outline a wire of 490 um down that gap to a buf_16 at the core's
+# bottom (net15376) found no place and read 1.209 ns of slew at ss in signoff.
+set repeater_clearances [list [expr { round(10 * [$block getDbUnitsPerMicron]) }] [expr { round(1 * [$block getDbUnitsPerMicron]) }]]
+set ::macro_box_sets {}
+foreach repeater_clearance $repeater_clearances {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend boxes [list [expr { [$box xMin] - $repeater_clearance }] [expr { [$box yMin] - $repeater_clearance }] \
+        [expr { [$box xMax] + $repeater_clearance }] [expr { [$box yMax] + $repeater_clearance }]]
+    }
   }
+  lappend ::macro_box_sets $boxes
 }
+set ::macro_boxes [lindex $::macro_box_sets 0]
 
 proc over_macro { x y } {
   foreach box $::macro_boxes {
@@ -34,8 +42,22 @@ proc box_centre { box } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# The point at a share of the way along one of the two L-shaped ways, clear of the macros, the middle first
+# The point at a share of the way along one of the two L-shaped ways, clear of the macros, the middle first, at the
+# wider clearance first
 proc repeater_point { from to } {
+  foreach boxes $::macro_box_sets {
+    set ::macro_boxes $boxes
+    set point [repeater_point_within $from $to]
+    if { [llength $point] } {
+      set ::macro_boxes [lindex $::macro_box_sets 0]
+      return $point
+    }
+  }
+  set ::macro_boxes [lindex $::macro_box_sets 0]
+  return {}
+}
+
+proc repeater_point_within { from to } {
   lassign $from x1 y1
   lassign $to x2 y2
   set dx [expr { $x2 - $x1 }]
@@ -247,3 +269,96 @@ dict for {net_name net} $clock_repeater_nets {
     [expr { $threshold / 1000.0 }] [expr { $far_length / 1000.0 }]]
 }
 puts "route_eco: [llength $clock_repeaters] repeaters on [dict size $clock_repeater_nets] clock nets over [format %.3f $slew_target] ns at ss"
+
+# SRAM outputs near their capacitance limit
+# The SRAMs' outputs allow 27.56 fF, and a net that a macro drives has no driver to size or repeater halfway. On the
+# 27% outline lane 3's dout1[19], 128 um to its read-capture delay cell with one diode, read
+# 28.97 fF in signoff against 26.14 fF here, 11% more. An output over 85% of its limit gets a buf_2 beside
+# its pin, just outside the macro's edge, which takes every load; the pin then drives a short stub and one input.
+set output_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set output_buffers {}
+# Each macro's output limit: the smallest max_capacitance of its Liberty view (pF)
+set output_limits [dict create]
+foreach liberty $::env(ADDITIONAL_LIBS) {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set values [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $text]
+  set smallest {}
+  foreach {match value} $values {
+    if { $smallest == {} || $value < $smallest } {
+      set smallest $value
+    }
+  }
+  if { $smallest == {} } {
+    utl::error FLW 62 "route_eco: no max_capacitance in $liberty"
+  }
+  dict set output_limits [regsub {_TT_1p8V_25C$} [file rootname [file tail $liberty]] {}] $smallest
+}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set master_name [[$inst getMaster] getName]
+    if { ![dict exists $output_limits $master_name] } {
+      continue
+    }
+    set limit [dict get $output_limits $master_name]
+    sta::redirect_string_begin
+    report_net -digits 6 [get_full_name [get_nets -of_objects $pin]]
+    set text [sta::redirect_string_end]
+    if { ![regexp {Total capacitance: *(?:[0-9.e-]+-)?([0-9.e]+)\s} $text -> net_cap] } {
+      utl::error FLW 61 "route_eco: no total capacitance for the net of [get_full_name $pin]"
+    }
+    if { $net_cap <= 0.85 * $limit } {
+      continue
+    }
+    # Beside the pin, 3 um outside the macro edge that the pin lies on
+    lassign [box_centre [$iterm getBBox]] x y
+    set gaps [list [expr { $x - [$macro_box xMin] }] [expr { [$macro_box xMax] - $x }] \
+      [expr { $y - [$macro_box yMin] }] [expr { [$macro_box yMax] - $y }]]
+    set side [lsearch -exact $gaps [lindex [lsort -integer $gaps] 0]]
+    set out 3000
+    switch $side {
+      0 { set x [expr { [$macro_box xMin] - $out - [$output_buffer_master getWidth] }] }
+      1 { set x [expr { [$macro_box xMax] + $out }] }
+      2 { set y [expr { [$macro_box yMin] - $out - [$output_buffer_master getHeight] }] }
+      3 { set y [expr { [$macro_box yMax] + $out }] }
+    }
+    set name [free_repeater_name route_eco_output_buffer [llength $output_buffers]]
+    set cell [odb::dbInst_create $block $output_buffer_master $name]
+    set out_net [odb::dbNet_create $block ${name}_net]
+    $out_net setSigType SIGNAL
+    set moved 0
+    foreach load [$net getITerms] {
+      if { $load == $iterm || ![$load isInputSignal] } {
+        continue
+      }
+      set load_inst [$load getInst]
+      set held [$load_inst isDoNotTouch]
+      $load_inst setDoNotTouch 0
+      $load disconnect
+      $load connect $out_net
+      $load_inst setDoNotTouch $held
+      incr moved
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $out_net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend new_cells $cell
+    lappend output_buffers $cell
+    dict set changed_nets [$net getName] $net
+    dict set changed_nets [$out_net getName] $out_net
+    puts [format "route_eco: %s at %.1f of %.1f fF gets %s at %.1f, %.1f um, %d loads moved" [get_full_name $pin] \
+      [expr { $net_cap * 1000 }] [expr { $limit * 1000 }] $name [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] $moved]
+  }
+}
+puts "route_eco: [llength $output_buffers] buffers beside SRAM outputs over 85% of their capacitance limit"
