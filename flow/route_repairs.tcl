@@ -315,6 +315,31 @@ eco_limits "after,"
 puts [format "route_eco: after, %d register clock pins over %.3f ns at ss" [llength [slow_clock_pins $leaf_slew_limit]] \
   $leaf_slew_limit]
 
+# SRAM clocks and early leaves again, on the routed delay cells
+# The first balance times the delay cells that it adds without their wires. On the 27% outline bank 2's read clock
+# took a clkbuf_2 planned to bring it to about 3.32 ns at ss, and the final extraction read 3.628 ns, over the 3.5 ns
+# insertion limit and 0.79 ns after the earliest register; bank 0's read clock read 3.493 ns. The balance runs once
+# more on the extraction of the routed repairs, where a late pin loses its own delay cells first.
+global_route -start_incremental
+set state_before [placement_state $block]
+set new_cells {}
+set changed_nets [dict create]
+source $::env(FLOW_DIR)/sram_clocks.tcl
+lassign [changed_since $state_before [placement_state $block]] nets counts
+if { [dict size $nets] == 0 && [dict size $changed_nets] == 0 } {
+  global_route -end_incremental
+  puts "route_eco: the second SRAM clock balance changed nothing"
+} else {
+  set counts [route_changes $state_before $new_cells $changed_nets]
+  puts "route_eco: second SRAM clock balance, [dict get $counts added] cells added, [dict get $counts resized] resized,\
+    [dict get $counts removed] removed"
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+  read_parasitics $::env(RESULTS_DIR)/5_2_route_repair.spef
+  eco_slack "second SRAM clock balance,"
+  eco_limits "second SRAM clock balance,"
+}
+
 # Slew after the last diode round
 # The antenna rounds above add diodes to the nets that the repairs routed again, after those nets were timed, and
 # each diode loads the far end of its wire: on another machine's route the link table's addr1[1] ended with 66
