@@ -64,12 +64,17 @@ foreach clock {clk reg_clk} {
 # then needs the data path's shortest delay to reach each read register, and must get there no earlier than that
 # register's clock plus its hold time. The hold is taken as 0.1 ns, above the kit flip-flops' hold at these corners.
 set hold 0.1
+# Registers up to six logic levels behind a pin. Buffers and delay cells do not count as levels: on the 27%
+# outline the link table's read data reached its registers through chains of repair buffers deeper than six, and
+# the trace found none.
 proc capture_registers { pin } {
   set found {}
   set frontier [list $pin]
   for { set depth 0 } { $depth < 6 && [llength $frontier] } { incr depth } {
     set next {}
-    foreach driver $frontier {
+    while { [llength $frontier] } {
+      set driver [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
       set net [get_nets -quiet -of_objects $driver]
       if { $net == "" } {
         continue
@@ -77,18 +82,19 @@ proc capture_registers { pin } {
       foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $load]
         set clock_pin [get_pins -quiet [get_property $cell full_name]/CLK]
+        set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
         if { $clock_pin != "" } {
           lappend found $clock_pin
+        } elseif { [regexp {__(buf|clkbuf|dlygate|dlymetal)} [get_property $cell ref_name]] } {
+          lappend frontier {*}$outputs
         } else {
-          foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-            lappend next $output
-          }
+          lappend next {*}$outputs
         }
       }
     }
     set frontier $next
   }
-  return $found
+  return [lsort -unique $found]
 }
 
 # Shortest data path from a macro's output pin to each register that the timer reaches through it, as a dict of
