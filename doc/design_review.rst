@@ -460,3 +460,33 @@ specification (or the reason for none), and the test or run that covers it. Benc
        ``flow/notches.py``). On ``base25``'s routed database it found the one notch, and ``signoff``'s routing
        and DRC checks then passed (run ``nf_drc``).
      - runs ``base25`` and ``nf_drc`` (run record Outline walk-down)
+   * - R60
+     - The first route of the 27% outline to GDS (run ``rc``, a clean ``make signoff`` of the candidate commit)
+       passed DRC, LVS, routing and antenna, and failed signoff's electrical check on four pins at ss and one SRAM
+       output: the clock trunk's far tap (``clock_tap_drain_2/A``, 0.822 ns: one arm driver carried taps at 517,
+       924 and 1,241 um on 0.42 pF), ``net15376`` (1.209 ns: 490 um down the 20.7 um gap between the upright banks,
+       where the repeater found no place 10 um clear of both), and lane 3's ``dout1[19]`` (28.97 fF against 27.56; a
+       macro's output has no driver to size). Its slack check failed on one shift-mode removal at ff (-0.001 ns
+       from ``reg_rst_n``, which the functional SDC leaves untimed for hold).
+     - high
+     - The trunk's arm drivers end a run before a tap over 1,000 um from the channel; a repeater keeps 1 um from
+       the macros where 10 um leaves no place; an SRAM output over 85% of its limit gets a ``buf_2`` beside its pin;
+       ``reg_rst_n``'s input buffer becomes a ``clkdlybuf4s25_1`` (flow notes).
+     - run ``W27b`` (run record Outline walk-down)
+   * - R61
+     - On the same route ``make clock-check`` failed skew and insertion at ss (0.789 and 3.628 ns, against 0.6 and
+       3.5): bank 2's read clock, which the route repairs had delayed by a ``clkbuf_2`` for read capture, planned at
+       about 3.32 ns on the extraction before the in-place route, read 3.628 ns on the final one, and bank 0's
+       3.493 ns. The registers themselves spanned 2.839 to 3.422 ns.
+     - high
+     - The route repairs balance the SRAM clocks and early leaves a second time on the extraction of the routed
+       repairs, where a late pin first loses its own delay cells.
+     - run ``W27b``
+   * - R62
+     - The clock check's read-register trace counted buffers as logic levels, as the tree stage's had before
+       FLW-0043, and on the 27% route it found no read register behind the link table at any corner, so the check
+       failed there whatever the margins.
+     - medium
+     - Buffers and delay cells are followed without counting as levels; on the same route the link table's worst
+       read capture margin at ff then read +0.453 ns.
+     - ``make clock-check`` on run ``rc``'s database
