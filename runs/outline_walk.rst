@@ -130,7 +130,63 @@ congested where the global route overflowed, and the detailed router refuses fla
 had passed because their diodes stood elsewhere. The repair now runs with ``-allow_congestion``, as the global
 route's does (commit ``c744e51``), and W27's route stage was started again with twelve threads, after 1 h 46 min
 lost. Its first rounds repeated the first route's counts (39,864, 20,444, 19,698, ...), and it ended clean again, but
-the stage had not ended when this record was written, so W27 has no routed figures yet.
+the stage had not ended when the session stopped, which ended it.
+
+Route of W27 to GDS (run ``rc``)
+--------------------------------
+
+``make signoff`` ran in a fresh checkout of the candidate commit ``2166650``, which makes W27's die the default
+(``DIE_UM2`` = 3780000), with ``build/`` a link to an empty folder, four threads up to the global route and twelve
+for the route. Two later commits landed in its checkout before the stages that read them ran: the notch fill
+(``9ef2974``) while it placed, and the ECO sizing by slack (``aaf4933``) while it routed; no stage before them reads
+their files. Its stages up to the tree equal W27's placement (the same instances, masters and places at
+``3_place``), but the tree placed some cells elsewhere, and the route differed from its first round (39,950
+violations against W27's 39,864).
+
+.. code-block:: text
+
+   synth 81 s, floorplan 52 s, place 1210 s, cts 304 s, grt 621 s, route 5011 s, route-eco 64 s, final 233 s
+   stage 5_1_grt    setup WNS  -0.027 ns (slow), hold -0.165 ns (fast), cell area 581330 um2, overflow 153
+   stage 6_final    setup WNS  -0.060 ns (slow, test inputs free), hold 0.071 ns (fast), cell area 582932 um2
+
+The route ended clean after twelve rounds, the antenna rounds took 74 nets to 0 in four, and the repairs read
+setup at -0.088 ns and 100 pins over the slew limit at ss before them. Sizing brought the functional setup to
++0.260 ns, 14 repeaters went on 17 long nets and 16 delay cells before hold endpoints; the two late passes resized
+7 cells and left 2 pins over 0.75 ns in the stage's own extraction. The notch fill found no notch, and 1,648 met3
+islands got their patches.
+
+``signoff`` (run ``rc/rap``): SIGNOFF FAIL, 26 checks passed, among them DRC, LVS, routing, antenna, IR, rtl,
+equiv, gatesim and the bench; setup +0.042 ns at ss.
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+           fail slew/func/ss_100C_1v60: 4 pins over; worst wire19841/A 1.209 ns (at most 0.75), clock_tap_drain_2/A 0.8219 ns
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst g_lane[3].u_lane_sram.u_macro/dout1[19] 28.97 fF (at most 27.56)
+           fail slew/func/tt_025C_1v80: 1 pins over; worst wire19841/A 0.8493 ns (at most 0.75)
+   FAIL  slack        47 of 48 items passed
+           fail removal/shift/ff_n40C_1v95: -0.001212 ns (at least 0), reg_rst_n to u_regs.reg_rdata[29]$_DFFE_PN0P_/RESET_B
+   FAIL  record       19 of 23 items passed   (release 1.2's records: cell, core and die area)
+   OPEN  goals        die area
+
+The own checks: ``scan-sim`` passed (8,564 flops in 8 chains), ``four-state`` passed, ``idle-power`` read 13.92%
+(limit 15%), and ``clock-check`` failed at ss on skew (0.789 ns) and insertion (3.628 ns, bank 2's read clock), and
+at every corner found no read register behind the link table (review R61, R62).
+
+* ``clock_tap_drain_2/A``: one driver of the trunk's east arm carried the taps at 517, 924 and 1,241 um from the
+  channel on 1,806 um of route (0.42 pF); its own output read 0.632 ns and the far tap 0.764 ns in the flow.
+* ``wire19841/A``: ``net15376`` runs 490 um down the 20.7 um gap between the upright banks 2 and 3 to a ``buf_16``
+  at the core's bottom, and the repeater found no place 10 um clear of both banks.
+* ``dout1[19]``: 128 um to its read-capture delay cell, with one diode; 26.14 fF in the flow's extraction.
+* The removal check from ``reg_rst_n`` runs through the test-mode reset bypass, which the functional SDC leaves
+  untimed for hold, so no hold repair saw it; it stood at +0.025 ns on release 1.2.
+* Bank 2's read clock carried a ``clkbuf_2`` that the route repairs added for read capture, timed on the
+  extraction before the in-place route; the final extraction read it 0.3 ns later than planned.
+
+Cells by class on its final database (``scripts/cell_classes.tcl``, um2; the final database does not separate
+sizing from the synthesized cells): synthesized and sized 398,516, scan 50,911, taps 21,523, tree 32,434 (1,762
+cells), hold 1,429, SRAM inputs 3,040, diodes 6,544 (2,615 cells), ports 2,554, repair 63,346 (8,277 cells), other
+6,620; 586,917 in all, without fill.
 
 Release 1.2's flow on this machine
 ----------------------------------
