@@ -2,6 +2,7 @@
 """Where each lane's close forms its eight-page term, for ECO 1's netlist change."""
 
 import argparse
+import functools
 import itertools
 import random
 import re
@@ -193,13 +194,35 @@ def lane_plan(netlist, lane):
     term = (word["open"] & word["fill2"] & word["fill1"] & (mask ^ word["fill0"])
             & word["pages2"] & word["pages1"] & word["pages0"])
 
-    # The gate of the term
+    # The gate of the term: one whose output is the term, or else one with a group of inputs whose conjunction is the
+    # term, as the A inputs of an a41oi (lane 2 of the netlist without constant registers)
     gates = [name for name in netlist.instances if netlist.combinational(name)
              and any(pin in ("X", "Y") and netlist.value(net) in (term, mask ^ term)
                      for pin, net in netlist.instances[name][1].items())]
-    if len(gates) != 1:
+    group = None
+    if not gates:
+        found = []
+        for name, (master, pins) in netlist.instances.items():
+            if not netlist.combinational(name):
+                continue
+            inputs = sorted(pin for pin in pins if pin not in OUTPUT_PINS and pin not in SUPPLY_PINS)
+            if len(inputs) > 6:
+                continue
+            values = {pin: netlist.value(pins[pin]) for pin in inputs}
+            for size in range(2, len(inputs) + 1):
+                subsets = [subset for subset in itertools.combinations(inputs, size)
+                           if functools.reduce(lambda a, b: a & b, (values[pin] for pin in subset)) == term]
+                if subsets:
+                    found.extend((name, subset) for subset in subsets)
+                    break
+        if len(found) != 1:
+            sys.exit(f"close_term: lane {lane}: no gate computes the eight-page term, and {len(found)} gates have a"
+                     f" group of inputs that does: {found}")
+        gate, group = found[0]
+    elif len(gates) != 1:
         sys.exit(f"close_term: lane {lane}: {len(gates)} gates compute the eight-page term: {gates}")
-    gate = gates[0]
+    else:
+        gate = gates[0]
 
     # Pins that carry pages bits alone take pages == 7 || pool_low, or its complement. A factor that mixes pages bits
     # with others is followed into its gate, which must feed nothing else.
@@ -207,10 +230,10 @@ def lane_plan(netlist, lane):
     negative = []
     pages_nets = {}
 
-    def visit(name):
+    def visit(name, only=None):
         master, pins = netlist.instances[name]
         for pin, net in sorted(pins.items()):
-            if pin in OUTPUT_PINS or pin in SUPPLY_PINS:
+            if pin in OUTPUT_PINS or pin in SUPPLY_PINS or (only is not None and pin not in only):
                 continue
             value = netlist.value(net)
             pages_only = lambda literals: all(literal in PAGES for literal in literals)
@@ -236,7 +259,7 @@ def lane_plan(netlist, lane):
                     sys.exit(f"close_term: lane {lane}: {link} mixes pages bits with others and has other loads")
             visit(inner)
 
-    visit(gate)
+    visit(gate, group)
 
     # A positive net of each pages bit, found among the gates' inputs or the bypass mux outputs
     for name in PAGES:
@@ -263,9 +286,17 @@ def lane_plan(netlist, lane):
     gate_net = [net for pin, net in netlist.instances[gate][1].items() if pin in ("X", "Y")][0]
     result = netlist.value(gate_net)
     wanted = word["open"] & word["fill2"] & word["fill1"] & (mask ^ word["fill0"]) & early
+    if group is None:
+        expected = (wanted, mask ^ wanted)
+    else:
+        # The gate as it would be with its group's conjunction replaced by the early close, the rest as it is
+        netlist.overrides = {(gate, pin): ("eco1_check_wanted" if pin == group[0] else "1'b1") for pin in group}
+        netlist.values = {net: value for net, value in saved.items() if net in netlist.leaves}
+        netlist.values["eco1_check_wanted"] = wanted
+        expected = (netlist.value(gate_net),)
     netlist.overrides = {}
     netlist.values = saved
-    if result not in (wanted, mask ^ wanted):
+    if result not in expected:
         sys.exit(f"close_term: lane {lane}: moving the pages pins of {gate} does not give the early close")
 
     driver = {name: netlist.driver[pages_nets[name]] for name in PAGES}
