@@ -490,3 +490,15 @@ specification (or the reason for none), and the test or run that covers it. Benc
      - Buffers and delay cells are followed without counting as levels; on the same route the link table's worst
        read capture margin at ff then read +0.453 ns.
      - ``make clock-check`` on run ``rc``'s database
+   * - R63
+     - ECO 1 had not been made on the netlist without constant registers (R44) before the 27% route, and there its
+       close-term search stopped: lane 2 forms the eight-page term as the A inputs of an ``a41oi_1``, which no
+       gate's output carries. With the search fixed, ECO 1 made from run ``rc``'s database missed setup at ss by
+       0.309 ns in signoff, from lane 1's ``s3_bypass_older`` through its new ``a31o_4`` to the switch's cloned
+       clock gate, where the ECO's own timing, on the start database's parasitics with the new nets unwired, had read
+       +0.014 ns. The frozen design's slack on that path (+0.042 ns at ss for the whole design) leaves ECO 1 no room.
+     - high
+     - Open. The search takes a group of a gate's inputs (fixed). Still to do: the route repairs keep a reserve on the
+       close term's paths into the switch's clock gates for ECO 1, and the ECO times its new nets with estimated
+       wires.
+     - run ``rc_eco1`` (run record Outline walk-down)

@@ -37,7 +37,9 @@ the frozen design and on ECO 1 (design review R47 and R53):
 `make clock-check`, `make scan-sim`, `make four-state` and `make idle-power` (14.93%) passed there. The same flow
 routed once more on the machine now in use (run `base25`, run record Outline walk-down) gave SIGNOFF FAIL on routing
 and DRC: two m1.2 spacing markers between two abutting cells' pins at (2,668.4, 649.0) um, which the route stage's own
-router had not reported; electrical passed there. So the release rests on one machine's route.
+router had not reported; electrical passed there. So the release rests on one machine's route. The markers were a
+notch in one net's met1, which the flow now fills (review R59); ECO 1's netlist script had never run on the netlist
+without constant registers, and on it ECO 1 misses setup (R63), so the head's `make signoff` fails on `rap_eco1`.
 
 ## Since release 1.2
 
@@ -61,8 +63,17 @@ The head of `main` is not released. It differs from release 1.2 as follows, and 
   machine's third route of release 1.2's flow, both revisions routed clean in two held passes, and ECO 2 met every
   electrical limit, so its pending row is gone; ECO 1 missed setup at ss by 0.013 ns, and both kept the base route's
   two m1.2 markers (run record ECO revisions).
-- W27's route stage stopped on congested guides in the antenna round after its repairs (R58, fixed); its second route
-  stage had not ended when these records were written.
+- The route-eco stage fills notches within one net's wiring (R59): the two m1.2 markers of this machine's third
+  route of release 1.2's flow came from a 10 nm router jog beside a via pad, and with the notch filled that route
+  passed `signoff`'s routing and DRC checks (run `nf_drc`).
+- The ECOs size their new gates and the frozen drivers of their inputs by slack at ss (R46). On that route ECO 1 went
+  from -0.013 to +0.116 ns (run `slack1`). ECO 1's close-term search now also takes a group of a gate's inputs, which
+  the new netlist needs in lane 2.
+- W27 (27%, 2,751.72 x 1,373.60 um) went to GDS from a clean checkout of a candidate commit (run `rc`, run record
+  Outline walk-down): DRC, LVS, routing and antenna passed with 26 checks, idle power read 13.92%, and it failed on
+  four slew pins and one SRAM output's capacitance, one shift-mode removal at ff (-0.001 ns) and the clock check at
+  ss (skew 0.789 ns, insertion 3.628 ns). ECO 1 made from it missed setup at ss by 0.309 ns on lane 1's close term
+  (run `rc_eco1`). The fixes (R60 to R62) are in the flow; W27 with them is run `W27b`.
 
 The route differs from that of release 1.1 (commit `08d9616`), which was built on the machine used before. The
 stages up to the global route are equal, but the detailed route's rounds differ from the first round on. The same
