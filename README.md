@@ -38,8 +38,9 @@ the frozen design and on ECO 1 (design review R47 and R53):
 routed once more on the machine now in use (run `base25`, run record Outline walk-down) gave SIGNOFF FAIL on routing
 and DRC: two m1.2 spacing markers between two abutting cells' pins at (2,668.4, 649.0) um, which the route stage's own
 router had not reported; electrical passed there. So the release rests on one machine's route. The markers were a
-notch in one net's met1, which the flow now fills (review R59); ECO 1's netlist script had never run on the netlist
-without constant registers, and on it ECO 1 misses setup (R63), so the head's `make signoff` fails on `rap_eco1`.
+notch in one net's met1, which the flow now fills (review R59). ECO 1's netlist script had not run on the netlist
+without constant registers before, and stopped there in its close-term search (fixed); made from W27's route, ECO 1
+missed setup at ss by 0.309 ns (R63). ECO 1 has not been made from a 25% route of that netlist.
 
 ## Since release 1.2
 
