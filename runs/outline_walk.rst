@@ -183,6 +183,18 @@ at every corner found no read register behind the link table (review R61, R62).
 * Bank 2's read clock carried a ``clkbuf_2`` that the route repairs added for read capture, timed on the
   extraction before the in-place route; the final extraction read it 0.3 ns later than planned.
 
+Both revisions, made from this database with the present scripts:
+
+* ECO 1 stopped in ``make signoff`` in its close-term search: lane 2 of this netlist forms the eight-page term as
+  the A inputs of an ``a41oi_1``, which no gate's output carries. With the search extended to a group of a gate's
+  inputs, ECO 1 made again from the same database in another checkout (run ``rc_eco1``) routed clean in one held
+  pass, sized lane 1's new gate to an ``a31o_4`` by slack, and gave SIGNOFF FAIL with 27 checks passed, DRC, LVS,
+  routing, frozen and equivalence among them: setup at ss -0.309 ns from lane 1's ``s3_bypass_older`` through the
+  new gate to the switch's cloned clock gate, where the ECO's own timing had read +0.014 ns (review R63), besides
+  the frozen database's electrical and removal misses.
+* ECO 2 (run ``rc/rap_eco2``): 172 cells added, held route clean, SIGNOFF FAIL with 27 checks passed; setup +0.031
+  ns at ss; it fails on the frozen database's electrical and removal misses alone.
+
 Cells by class on its final database (``scripts/cell_classes.tcl``, um2; the final database does not separate
 sizing from the synthesized cells): synthesized and sized 398,516, scan 50,911, taps 21,523, tree 32,434 (1,762
 cells), hold 1,429, SRAM inputs 3,040, diodes 6,544 (2,615 cells), ports 2,554, repair 63,346 (8,277 cells), other

@@ -73,6 +73,9 @@ A4 25%, third route 25%         GDS, 9 rounds    +0.069 ns   0.00 ns    +0.023 n
 ECO 1 on third rt.  25%         GDS, 2 passes    -0.013 ns   -0.01 ns   +0.023 ns  -           2        575,470
 ECO 2 on third rt.  25%         GDS, 2 passes    +0.042 ns   0.00 ns    +0.023 ns  -           2        576,830
 third rt., notches  25%         GDS, filled      -           -          -          0           0        -
+W27 clean checkout  27%         GDS, 12 rounds   +0.042 ns   0.00 ns    -0.001 ns  153         0        561,410
+ECO 1 on W27        27%         GDS, 1 pass      -0.309 ns   -0.31 ns   -0.001 ns  -           0        561,650
+ECO 2 on W27        27%         GDS, held        +0.031 ns   0.00 ns    -0.001 ns  -           0        563,010
 ==================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage; for the rows from "K0" on,
