@@ -13,6 +13,10 @@
 
 set block [ord::get_db_block]
 set ::route_repair_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+# The route stage's session applies no dont_use list, so the sizing here could take the kit's probe cells, whose
+# metal reaches every layer: on the 27% route with the second SRAM clock balance a buffer became a probec_p_8 that
+# the grid did not reach, and the final report stopped on PSM-0069
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 proc eco_slack { label } {
