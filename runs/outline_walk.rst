@@ -236,3 +236,32 @@ notches with KLayout on the database written as DEF and fills each in its net's 
 ``flow/notch_fill.py``). On this route's ``5_route.odb`` it found the one notch and filled it; the finish stage then
 ran again on the patched database (run ``NF``), and ``signoff --only routing,drc`` on its GDS passed both (run
 ``nf_drc``, 917 and 828 s).
+
+W27 with the fixes (run ``W27b``)
+---------------------------------
+
+``W27b`` takes ``rc``'s placement (the same keys up to placement) through the tree, global route, route and finish
+with the fixes of reviews R60 to R62, in a checkout of the candidate branch with those commits (four threads up to
+the global route, twelve for the route).
+
+The tree's trunk now has three east drivers, the last with the tap at 1,241 um alone, and the drain taps came out
+at 1.362 to 1.483 ns at the tree stage (1.477 to 1.500 before). The global route overflowed by 154. The route ended
+clean from 40,514 violations in its first round, and the antenna rounds took 79 nets to 0 in four.
+
+.. code-block:: text
+
+   route_eco: before setup -0.450 ns (slow), hold 0.062 ns (fast), 0.347 ns (slow)
+   route_eco: registers of clk at 3.014 to 3.587 ns at ss, SRAM clock pins kept within 3.087 to 3.400 ns
+   route_eco: 8 buffers beside SRAM outputs over 85% of their capacitance limit
+   route_eco: reg_rst_n's input buffer input211 from clkdlybuf4s15_1 to clkdlybuf4s25_1
+   route_eco: 225 cells added (0 clock buffers, 178 early-leaf and 6 SRAM clock delay cells, 13 repeaters, 0 clock repeaters), 90 resized, 0 removed
+   route_eco: second SRAM clock balance, 107 cells added, 0 resized, 0 removed
+   route_eco: second SRAM clock balance, setup -0.378 ns (slow), hold -0.004 ns (fast), 0.203 ns (slow)
+   route_eco: slew sizing, 2 cells upsized, 8 pins left over 0.615 ns and 2 over 0.750 ns, setup 0.206 ns at ss (functional)
+
+The finish then stopped on PSM-0069: the setup sizing had made ``wire19421`` a ``probec_p_8``, a probe cell whose
+supply the grid does not reach, since the route stage's session applies no dont_use list. The repairs now apply the
+platform's list (commit ``5bf443c``'s successor), and the route stage was started again. Two figures above stand
+against the limits whatever that route gives: the latest register already lies at 3.587 ns at ss, over the 3.5 ns
+insertion limit (3.443 ns on ``rc``), and the second balance left hold at -0.004 ns at ff with no hold round after
+it. Both are open.
