@@ -261,7 +261,7 @@ clean from 40,514 violations in its first round, and the antenna rounds took 79 
 
 The finish then stopped on PSM-0069: the setup sizing had made ``wire19421`` a ``probec_p_8``, a probe cell whose
 supply the grid does not reach, since the route stage's session applies no dont_use list. The repairs now apply the
-platform's list (commit ``5bf443c``'s successor), and the route stage was started again. Two figures above stand
+platform's list (commit ``62e0f67``), and the route stage was started again. Two figures above stand
 against the limits whatever that route gives: the latest register already lies at 3.587 ns at ss, over the 3.5 ns
 insertion limit (3.443 ns on ``rc``), and the second balance left hold at -0.004 ns at ff with no hold round after
 it. Both are open.
