@@ -502,3 +502,17 @@ specification (or the reason for none), and the test or run that covers it. Benc
        close term's paths into the switch's clock gates for ECO 1, and the ECO times its new nets with estimated
        wires.
      - run ``rc_eco1`` (run record Outline walk-down)
+   * - R64
+     - The route stage's session applies no dont_use list, so its sizing may take the kit's probe cells. On run
+       ``W27b`` it made a buffer a ``probec_p_8``, which the grid does not reach, and the finish stopped on PSM-0069.
+     - high
+     - The route repairs apply the platform's dont_use list before any sizing.
+     - the route stage of ``W27b`` again
+   * - R65
+     - On run ``W27b`` the latest register of ``clk`` stood at 3.587 ns at ss at the route repairs, over the 3.5 ns
+       insertion limit (3.443 ns on run ``rc``, whose trunk had two east drivers), and the second SRAM clock balance
+       added 107 early-leaf delay cells after the hold round and left hold at -0.004 ns at ff.
+     - high
+     - Open: the tree's latest branches at 27% need a shorter insertion, and a hold round must follow the second
+       balance.
+     - run ``W27b``

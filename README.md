@@ -74,7 +74,9 @@ The head of `main` is not released. It differs from release 1.2 as follows, and 
   Outline walk-down): DRC, LVS, routing and antenna passed with 26 checks, idle power read 13.92%, and it failed on
   four slew pins and one SRAM output's capacitance, one shift-mode removal at ff (-0.001 ns) and the clock check at
   ss (skew 0.789 ns, insertion 3.628 ns). ECO 1 made from it missed setup at ss by 0.309 ns on lane 1's close term
-  (run `rc_eco1`). The fixes (R60 to R62) are in the flow; W27 with them is run `W27b`.
+  (run `rc_eco1`). The fixes (R60 to R62) are in the flow. W27 with them (run `W27b`) stopped at the finish on a
+  probe cell that the route sizing had chosen (R64, fixed), with its latest register at 3.587 ns at ss, over the
+  3.5 ns insertion limit, and hold at -0.004 ns after the second SRAM clock balance (R65, open).
 
 The route differs from that of release 1.1 (commit `08d9616`), which was built on the machine used before. The
 stages up to the global route are equal, but the detailed route's rounds differ from the first round on. The same
