@@ -509,10 +509,13 @@ specification (or the reason for none), and the test or run that covers it. Benc
      - The route repairs apply the platform's dont_use list before any sizing.
      - the route stage of ``W27b`` again
    * - R65
-     - On run ``W27b`` the latest register of ``clk`` stood at 3.587 ns at ss at the route repairs, over the 3.5 ns
-       insertion limit (3.443 ns on run ``rc``, whose trunk had two east drivers), and the second SRAM clock balance
-       added 107 early-leaf delay cells after the hold round and left hold at -0.004 ns at ff.
+     - On run ``W27b`` the latest register of ``clk`` stood at 3.587 ns at ss at the route repairs and 3.636 ns on its
+       final extraction, over the 3.5 ns insertion limit (3.208 ns for the same register on run ``rc``): lane 1's
+       clock gate drove, besides its tree, an SRAM clock delay cell (``sram_clock_delay_291``, a
+       ``clkdlybuf4s50_1``) about 400 um away beside the lane SRAM, and its output read 0.441 ns of slew at ss
+       against 0.109 on ``rc``, 0.27 ns more delay for its registers. The second SRAM clock balance also added 107
+       early-leaf delay cells after the hold round and left hold at -0.004 ns at ff.
      - high
-     - Open: the tree's latest branches at 27% need a shorter insertion, and a hold round must follow the second
-       balance.
+     - Open: a delay cell ahead of an SRAM's clock chain must stand by the net that drives it, not by the leaf, and
+       a hold round must follow the second balance.
      - run ``W27b``
