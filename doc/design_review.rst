@@ -510,12 +510,14 @@ specification (or the reason for none), and the test or run that covers it. Benc
      - the route stage of ``W27b`` again
    * - R65
      - On run ``W27b`` the latest register of ``clk`` stood at 3.587 ns at ss at the route repairs and 3.636 ns on its
-       final extraction, over the 3.5 ns insertion limit (3.208 ns for the same register on run ``rc``): lane 1's
-       clock gate drove, besides its tree, an SRAM clock delay cell (``sram_clock_delay_291``, a
-       ``clkdlybuf4s50_1``) about 400 um away beside the lane SRAM, and its output read 0.441 ns of slew at ss
-       against 0.109 on ``rc``, 0.27 ns more delay for its registers. The second SRAM clock balance also added 107
+       final extraction, over the 3.5 ns insertion limit (3.208 ns for the same register on run ``rc``). The second
+       SRAM clock balance found lane 1's read clock 0.025 ns late, took its leaf's input from the lane gate's own
+       output, ahead of three cells of its chain, then found it 0.746 ns early and put a ``clkdlybuf4s50_1`` ahead of
+       the leaf, beside the SRAM about 400 um away. The gate then drove that branch's wire: its output read 0.441 ns
+       of slew at ss against 0.109 on ``rc``, and its 457 registers came 0.27 ns later. The second SRAM clock balance also added 107
        early-leaf delay cells after the hold round and left hold at -0.004 ns at ff.
      - high
-     - Open: a delay cell ahead of an SRAM's clock chain must stand by the net that drives it, not by the leaf, and
-       a hold round must follow the second balance.
+     - Open: a pin a few picoseconds late must not lose its whole chain, a leaf must not be rewired to a net that
+       drives registers, a delay cell ahead of a chain must stand by the net that drives it, and a hold round must
+       follow the second balance.
      - run ``W27b``

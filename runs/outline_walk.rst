@@ -265,6 +265,7 @@ platform's list (commit ``62e0f67``), and the route stage was started again. Two
 against the limits whatever that route gives: the latest register already lies at 3.587 ns at ss, over the 3.5 ns
 insertion limit (3.443 ns on ``rc``), and the second balance left hold at -0.004 ns at ff with no hold round after
 it. On the database that the finish wrote before its report stopped, the latest register is lane 1's
-``replay_slot[14]`` at 3.636 ns (3.208 ns on ``rc``): lane 1's clock gate also drives ``sram_clock_delay_291``, a
-``clkdlybuf4s50_1`` about 400 um away beside the lane SRAM, and its output reads 0.441 ns of slew at ss against 0.109
-on ``rc``. Both are open (review R65).
+``replay_slot[14]`` at 3.636 ns (3.208 ns on ``rc``). The second balance had found lane 1's read clock 0.025 ns
+late and taken its leaf's input from the lane gate's own output, ahead of three cells of its chain, then found it
+0.746 ns early and put a ``clkdlybuf4s50_1`` ahead of the leaf, beside the SRAM about 400 um away; the gate then
+drove that wire, and its output reads 0.441 ns of slew at ss against 0.109 on ``rc``. Both are open (review R65).
