@@ -76,7 +76,9 @@ The head of `main` is not released. It differs from release 1.2 as follows, and 
   ss (skew 0.789 ns, insertion 3.628 ns). ECO 1 made from it missed setup at ss by 0.309 ns on lane 1's close term
   (run `rc_eco1`). The fixes (R60 to R62) are in the flow. W27 with them (run `W27b`) stopped at the finish on a
   probe cell that the route sizing had chosen (R64, fixed), with its latest register at 3.587 ns at ss, over the
-  3.5 ns insertion limit, and hold at -0.004 ns after the second SRAM clock balance (R65, open).
+  3.5 ns insertion limit, and hold at -0.004 ns after the second SRAM clock balance (R65, open). The branch
+  `release-w27` is the head of `main` with W27's die as the default of `make signoff`, its power feed points and
+  pending rows, for the release run once R63 and R65 are closed.
 
 The route differs from that of release 1.1 (commit `08d9616`), which was built on the machine used before. The
 stages up to the global route are equal, but the detailed route's rounds differ from the first round on. The same
