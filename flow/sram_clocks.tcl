@@ -9,6 +9,7 @@
 set sram_skew_limit 0.6
 set sram_insertion_limit 3.5
 set sram_spare 0.1
+set ::sram_late_least 0.05
 
 # Read capture
 # The margin is the check's: the macro's early clock plus the shortest read data path, less the register's
@@ -254,7 +255,17 @@ for { set round 1 } { $round <= 6 } { incr round } {
     }
 
     # Late: the own delay cell that comes nearest without going under the least
+    # A pin late by under late_least stays as it is, since the window keeps sram_spare inside the limits: on the 27%
+    # route with the fixes of R60 to R62 the second balance found lane 1's read clock 0.025 ns late, took its leaf's
+    # input from the lane gate's own output, then found it 0.746 ns early and delayed it beside the SRAM, and the gate
+    # then drove that wire, 0.27 ns later for its 457 registers (review R65).
     set late [expr { -$high }]
+    if { $late < $::sram_late_least } {
+      if { $round == 1 } {
+        puts [format "route_eco: %s %.3f ns late, within the spare, left as it is" [pin_name $iterm] $late]
+      }
+      continue
+    }
     set best "NULL"
     set best_delay 0
     foreach cell $delays {
