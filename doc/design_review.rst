@@ -517,7 +517,6 @@ specification (or the reason for none), and the test or run that covers it. Benc
        of slew at ss against 0.109 on ``rc``, and its 457 registers came 0.27 ns later. The second SRAM clock balance also added 107
        early-leaf delay cells after the hold round and left hold at -0.004 ns at ff.
      - high
-     - Open: a pin a few picoseconds late must not lose its whole chain, a leaf must not be rewired to a net that
-       drives registers, a delay cell ahead of a chain must stand by the net that drives it, and a hold round must
-       follow the second balance.
-     - run ``W27b``
+     - In part: a pin late by under 0.05 ns now stays as it is, within the window's 0.1 ns spare. Open: a leaf must
+       not be rewired to a net that drives registers, and a hold round must follow the second balance.
+     - runs ``W27b`` and ``W27d``
