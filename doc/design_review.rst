@@ -498,8 +498,11 @@ specification (or the reason for none), and the test or run that covers it. Benc
        clock gate, where the ECO's own timing, on the start database's parasitics with the new nets unwired, had read
        +0.014 ns. The frozen design's slack on that path (+0.042 ns at ss for the whole design) leaves ECO 1 no room.
      - high
-     - Open. The search takes a group of a gate's inputs (fixed). Still to do: the route repairs keep a reserve on the
-       close term's paths into the switch's clock gates for ECO 1, and the ECO times its new nets with estimated
+     - Open. The search takes a group of a gate's inputs (fixed). On that path the new ``a31o_4`` takes 0.435 ns
+       after the pages bit's ``o21ai_2``, a stage that the frozen path has no room for. Still to do: fold pool_low
+       into the pages bits' last gates instead (pages or pool_low is !((A1|A2)&B1&!pool_low), so an ``o21ai``
+       becomes an ``o211ai`` taking the register's complement, with no stage added), keep a reserve on the close
+       term's paths into the switch's clock gates at the route repairs, and time the ECO's new nets with estimated
        wires.
      - run ``rc_eco1`` (run record Outline walk-down)
    * - R64
