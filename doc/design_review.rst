@@ -469,10 +469,14 @@ specification (or the reason for none), and the test or run that covers it. Benc
        macro's output has no driver to size). Its slack check failed on one shift-mode removal at ff (-0.001 ns
        from ``reg_rst_n``, which the functional SDC leaves untimed for hold).
      - high
-     - The trunk's arm drivers end a run before a tap over 1,000 um from the channel; a repeater keeps 1 um from
-       the macros where 10 um leaves no place; an SRAM output over 85% of its limit gets a ``buf_2`` beside its pin;
-       ``reg_rst_n``'s input buffer becomes a ``clkdlybuf4s25_1`` (flow notes).
-     - run ``W27b`` (run record Outline walk-down)
+     - In part. ``reg_rst_n``'s input buffer becomes a ``clkdlybuf4s25_1``, and every slack item passed on run
+       ``W27d`` (setup +0.190 ns, hold +0.044 ns); an SRAM output over 85% of its limit gets a ``buf_2`` beside its
+       pin, and no capacitance miss remained; a repeater keeps 1 um from the macros where 10 um leaves no place, and
+       ``net15376`` met its limit, but its route left a met3 spacing marker against bank 2. Open: the trunk's arm
+       drivers end a run before a tap over 1,000 um from the channel, and the far tap's own driver then read 0.873 ns
+       at its output and 0.968 ns at the tap on ``W27d``, and that tap's registers came 0.19 ns later, over the
+       insertion limit (3.579 ns); the far arm needs a stage or wider wire, with its latency balanced.
+     - runs ``W27b`` and ``W27d`` (run record Outline walk-down)
    * - R61
      - On the same route ``make clock-check`` failed skew and insertion at ss (0.789 and 3.628 ns, against 0.6 and
        3.5): bank 2's read clock, which the route repairs had delayed by a ``clkbuf_2`` for read capture, planned at
@@ -523,3 +527,11 @@ specification (or the reason for none), and the test or run that covers it. Benc
      - In part: a pin late by under 0.05 ns now stays as it is, within the window's 0.1 ns spare. Open: a leaf must
        not be rewired to a net that drives registers, and a hold round must follow the second balance.
      - runs ``W27b`` and ``W27d``
+   * - R66
+     - Run ``W27d`` ended with two router-rule markers in ``signoff``'s routing check (met3 spacing between bank 2
+       and ``net18375`` at 2003.78 448.46 in the gap between the upright banks, where a repeater now stands 1 um from
+       the macro; NS metal on ``net15413`` at 834.94 540.13) and six DRC markers (m1.1 width and m1.2 spacing at
+       1033.0 896.1 and 834.9 540.1), none of which the route stage's router reported.
+     - high
+     - Open: not read further yet. The notch fill finds notches only, not met1 under its width.
+     - run ``W27d``

@@ -269,3 +269,43 @@ it. On the database that the finish wrote before its report stopped, the latest 
 late and taken its leaf's input from the lane gate's own output, ahead of three cells of its chain, then found it
 0.746 ns early and put a ``clkdlybuf4s50_1`` ahead of the leaf, beside the SRAM about 400 um away; the gate then
 drove that wire, and its output reads 0.441 ns of slew at ss against 0.109 on ``rc``. Both are open (review R65).
+
+W27 with the dont_use list and the late spare (runs ``W27c``, ``W27d``)
+-----------------------------------------------------------------------
+
+``W27c`` ran the route stage again with the repairs' dont_use list (fourteen threads) and was stopped after its first
+round, 40,514 violations as in ``W27b``, to take the late spare of review R65 as well. ``W27d`` then ran the route
+stage and the finish with both (fourteen threads, 46 minutes for the route stage). The route repeated ``W27b``'s
+rounds, and the repairs' first balance read the registers of ``clk`` at 3.014 to 3.587 ns at ss again, before any
+SRAM clock change. The second balance left lane 1's read clock as it was (0.040 ns late, within the spare) and
+changed nothing else; hold stayed at +0.072 ns at ff. The notch fill found and filled one notch (``net12823``,
+met1, 90 x 30 nm). No probe cell remained.
+
+.. code-block:: text
+
+   stage 5_route    setup WNS  -0.112 ns (slow, test inputs free), hold 0.071 ns (fast), cell area 583010 um2, overflow 154
+   stage 6_final    setup WNS  -0.370 ns (slow, test inputs free), hold 0.070 ns (fast), cell area 583010 um2
+
+``signoff`` on its GDS (run ``W27d``): SIGNOFF FAIL with 25 checks passed. Slack passed at every corner and mode,
+the shift-mode removal among them (setup +0.190 ns at ss, hold +0.044 ns); LVS, antenna, IR, gatesim, rtl and equiv
+passed; electrical failed on the trunk alone, routing on two markers and DRC on six:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 2 pins over; worst clock_tap_drain_2/A 0.9683 ns (at most 0.75), clock_east_2/X 0.873 ns (at most 0.75)
+   fail rules/Metal_Spacing/met3: 1 in .../routing/violations.txt: inst:g_bank[2].u_bank_sram.u_macro and net18375 at 2003.775 448.460 um
+   fail rules/NS_Metal/met1: 1 in .../routing/violations.txt: net15413 at 834.935 540.125 um
+   fail rule/m1.1: 4 of 'm1.1 : min. m1 width : 0.14um' at (1032.94, 896.13) in rap, (1033.04, 896.11) in rap, (834.93, 540.12) in rap and 1 more
+   fail rule/m1.2: 2 of 'm1.2 : min. m1 spacing : 0.14um' at (1032.98, 896.10) in rap, (1032.98, 895.97) in rap
+
+``make clock-check``: skew and insertion at ss failed (0.608 and 3.579 ns, ``u_packer.slot_data[211]``), and passed
+at tt (0.377 and 2.072 ns) and ff (0.259 and 1.430 ns); every SRAM's read capture passed, the link table's
+included. ``make idle-power``: 14.01%.
+
+So the trunk's reach rule did not help: the far tap's driver, ``clock_east_2``, now drives the 1,241 um wire alone,
+and its own output reads 0.873 ns at ss in signoff (``clock_east_1``'s read 0.632 ns on ``rc``, with three taps);
+the drain_2 tap's registers came 0.19 ns later than on ``rc``, which is the insertion miss. The met3 marker stands in
+the gap between banks 2 and 3, where the repeater of ``net15376`` now stands 1 um from bank 2's edge. The met1
+width and spacing markers at (1033.0, 896.1) and (834.9, 540.1) were not read further; the notch fill looks for
+notches only, not for met1 narrower than its width. The own checks ``scan-sim`` and ``four-state`` and the
+revisions were not run on ``W27d``.
