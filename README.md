@@ -75,8 +75,11 @@ The head of `main` is not released. It differs from release 1.2 as follows, and 
   four slew pins and one SRAM output's capacitance, one shift-mode removal at ff (-0.001 ns) and the clock check at
   ss (skew 0.789 ns, insertion 3.628 ns). ECO 1 made from it missed setup at ss by 0.309 ns on lane 1's close term
   (run `rc_eco1`). The fixes (R60 to R62) are in the flow. W27 with them (run `W27b`) stopped at the finish on a
-  probe cell that the route sizing had chosen (R64, fixed), with its latest register at 3.587 ns at ss, over the
-  3.5 ns insertion limit, and hold at -0.004 ns after the second SRAM clock balance (R65, open). The branch
+  probe cell that the route sizing had chosen (R64, fixed). With that fixed and a late spare in the SRAM clock
+  balance (R65), run `W27d` passed every slack item (setup +0.190 ns at ss, hold +0.044 ns), LVS, antenna, IR and
+  idle power (14.01%), and failed on the far trunk tap's slew (0.968 ns at ss), two router-rule markers and six
+  met1 DRC markers (R66), and the clock check at ss (skew 0.608 ns, insertion 3.579 ns: that tap's registers). The
+  branch
   `release-w27` is the head of `main` with W27's die as the default of `make signoff`, its power feed points and
   pending rows, for the release run once R63 and R65 are closed.
 
