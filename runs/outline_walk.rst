@@ -275,7 +275,7 @@ W27 with the dont_use list and the late spare (runs ``W27c``, ``W27d``)
 
 ``W27c`` ran the route stage again with the repairs' dont_use list (fourteen threads) and was stopped after its first
 round, 40,514 violations as in ``W27b``, to take the late spare of review R65 as well. ``W27d`` then ran the route
-stage and the finish with both (fourteen threads, 46 minutes for the route stage), from commit ``9ccd06c`` of the
+stage and the finish with both (fourteen threads, 46 minutes for the route stage), from commit ``60ba4c8`` of the
 branch ``release-w27b`` (the candidate with this session's flow commits, the same files as ``main``'s ``8aeab8e``
 apart from records). The route repeated ``W27b``'s
 rounds, and the repairs' first balance read the registers of ``clk`` at 3.014 to 3.587 ns at ss again, before any
