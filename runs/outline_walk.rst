@@ -277,7 +277,7 @@ W27 with the dont_use list and the late spare (runs ``W27c``, ``W27d``)
 round, 40,514 violations as in ``W27b``, to take the late spare of review R65 as well. ``W27d`` then ran the route
 stage and the finish with both (fourteen threads, 46 minutes for the route stage), from commit ``60ba4c8`` of the
 branch ``release-w27b`` (the candidate with this session's flow commits, the same files as ``main``'s ``8aeab8e``
-apart from records). The route repeated ``W27b``'s
+apart from the flow notes and records). The route repeated ``W27b``'s
 rounds, and the repairs' first balance read the registers of ``clk`` at 3.014 to 3.587 ns at ss again, before any
 SRAM clock change. The second balance left lane 1's read clock as it was (0.040 ns late, within the spare) and
 changed nothing else; hold stayed at +0.072 ns at ff. The notch fill found and filled one notch (``net12823``,
