@@ -10,7 +10,7 @@ import sys
 
 import odb
 
-from route_shapes import GRID, Index, add_patch, placement, touching, via_boxes
+from route_shapes import GRID, Index, add_patch, placement, touching, via_boxes, wide_grown
 
 LAYER = "met3"
 SPACING = 300
@@ -96,13 +96,14 @@ def main(path_in, path_out):
         place = placement(inst)
         for box in master.getObstructions():
             if box.getTechLayer() == layer:
-                index.add(place((box.xMin(), box.yMin(), box.xMax(), box.yMax())), "obstruction")
+                # On W27d a patch 0.35 um from bank 2's obstruction kept the plain spacing and broke the wide one
+                index.add(wide_grown(place((box.xMin(), box.yMin(), box.xMax(), box.yMax())), LAYER), "obstruction")
         for iterm in inst.getITerms():
             owner = iterm.getNet().getName() if iterm.getNet() else "pin"
             for mpin in iterm.getMTerm().getMPins():
                 for box in mpin.getGeometry():
                     if box.getTechLayer() == layer:
-                        index.add(place((box.xMin(), box.yMin(), box.xMax(), box.yMax())), owner)
+                        index.add(wide_grown(place((box.xMin(), box.yMin(), box.xMax(), box.yMax())), LAYER), owner)
 
     small = patched = 0
     for name, (net, rects) in nets.items():

@@ -20,7 +20,7 @@ import sys
 
 import odb
 
-from route_shapes import Index, add_patch, placement, touching, via_boxes
+from route_shapes import Index, add_patch, placement, touching, via_boxes, wide_grown
 
 LAYERS = {"met1": 140, "met2": 140, "met3": 300, "met4": 300}
 
@@ -96,7 +96,7 @@ def apply(block, layers, fills_path):
             index[name].add(rect, net.getName())
             wiring[name].add(rect, net)
     for owner, name, rect in pin_shapes(block):
-        index[name].add(rect, owner)
+        index[name].add(wide_grown(rect, name), owner)
 
     fills = []
     with open(fills_path) as lines:

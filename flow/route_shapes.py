@@ -1,4 +1,4 @@
-# Shapes of a routed database for the route patches (flow/min_area.py, flow/jog_fill.py): via pads, an index of
+# Shapes of a routed database for the route patches (flow/min_area.py, flow/notch_fill.py): via pads, an index of
 # every shape by owner, the die position of a master's shapes, and a patch added to a net's route
 
 from collections import defaultdict
@@ -7,6 +7,19 @@ import odb
 
 BUCKET = 5000
 GRID = 5
+
+# Wide-metal spacing of the technology LEF's SPACINGTABLE on met3 and met4: 0.4 um beside a shape 3 um wide or
+# more, against 0.3 um otherwise. A macro's obstruction is that wide, and the router's checker reads the table.
+WIDE = {"met3": (3000, 100), "met4": (3000, 100)}
+
+
+def wide_grown(rect, layer_name):
+    """A shape wide enough for the wide-metal spacing, grown by the extra spacing, so that a check of the plain
+    spacing against it keeps the wide spacing; other shapes as they are"""
+    width, extra = WIDE.get(layer_name, (None, 0))
+    if width is None or min(rect[2] - rect[0], rect[3] - rect[1]) < width:
+        return rect
+    return (rect[0] - extra, rect[1] - extra, rect[2] + extra, rect[3] + extra)
 
 
 def via_boxes(shape, point, layer):
