@@ -130,65 +130,79 @@ if { $::env(ROUTE_ECO_SIZE) == 1 } {
 # One cell an endpoint a round, the larger where the endpoint misses by more than 0.1 ns. A cell costs about
 # three times its fast-corner delay at ss, so an endpoint keeps its cell only while its setup slack stays
 # above that. New nets have no parasitics until the finish stage extracts them.
-set margin $::env(ROUTE_ECO_HOLD_MARGIN)
-set skipped [dict create]
-set core [$block getCoreArea]
-for { set round 1 } { $round <= 4 } { incr round } {
-  # Path ends go stale once the netlist changes, so every figure is read first
-  set misses {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
-    lappend misses [list [get_full_name [$path_end pin]] [expr { 1e9 * [$path_end slack] }]]
-  }
-  set candidates {}
-  foreach miss $misses {
-    lassign $miss pin_name slack
-    set pin [get_pins $pin_name]
-    lappend candidates [list $pin_name $slack [get_property $pin slack_max]]
-  }
-
-  set inserted 0
-  foreach candidate $candidates {
-    lassign $candidate pin_name slack setup
-    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-    if { $iterm == "NULL" || [dict exists $skipped $pin_name] } {
-      continue
+# The rounds run after the first repairs and again after the second SRAM clock balance (review R65: on W27b that
+# balance added 107 early-leaf delay cells after the hold round and left hold at -0.004 ns at ff). A call adds
+# its cells to the caller's new_cells and its nets to changed_nets and returns the number of cells added.
+proc hold_rounds { label } {
+  upvar 1 block block new_cells new_cells changed_nets changed_nets
+  set added 0
+  set margin $::env(ROUTE_ECO_HOLD_MARGIN)
+  set skipped [dict create]
+  set core [$block getCoreArea]
+  for { set round 1 } { $round <= 4 } { incr round } {
+    # Path ends go stale once the netlist changes, so every figure is read first
+    set misses {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+      lappend misses [list [get_full_name [$path_end pin]] [expr { 1e9 * [$path_end slack] }]]
     }
-    set missing [expr { $margin - $slack }]
-    set master [expr { $missing > 0.1 ? "sky130_fd_sc_hd__dlygate4sd3_1" : "sky130_fd_sc_hd__dlygate4sd1_1" }]
-    set cost [expr { $missing > 0.1 ? 1.2 : 0.6 }]
-    if { $setup < $cost + $::env(SETUP_SLACK_MARGIN) } {
-      dict set skipped $pin_name [format "hold %.3f ns, setup %.3f ns" $slack $setup]
-      continue
+    set candidates {}
+    foreach miss $misses {
+      lassign $miss pin_name slack
+      set pin [get_pins $pin_name]
+      lappend candidates [list $pin_name $slack [get_property $pin slack_max]]
     }
 
-    set net [$iterm getNet]
-    set name "route_eco_hold_[llength $new_cells]"
-    set delayed [odb::dbNet_create $block ${name}_net]
-    $delayed setSigType SIGNAL
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $delayed
-    $iterm disconnect
-    $iterm connect $delayed
-    dict set changed_nets [$net getName] $net
+    set inserted 0
+    foreach candidate $candidates {
+      lassign $candidate pin_name slack setup
+      set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+      if { $iterm == "NULL" || [dict exists $skipped $pin_name] } {
+        continue
+      }
+      set missing [expr { $margin - $slack }]
+      set master [expr { $missing > 0.1 ? "sky130_fd_sc_hd__dlygate4sd3_1" : "sky130_fd_sc_hd__dlygate4sd1_1" }]
+      set cost [expr { $missing > 0.1 ? 1.2 : 0.6 }]
+      if { $setup < $cost + $::env(SETUP_SLACK_MARGIN) } {
+        dict set skipped $pin_name [format "hold %.3f ns, setup %.3f ns" $slack $setup]
+        continue
+      }
 
-    # At the endpoint's pin, kept inside the core; the legalizer finds the nearest free site
-    set box [$iterm getBBox]
-    set x [expr { max([$core xMin], min([$core xMax] - 10000, ([$box xMin] + [$box xMax]) / 2)) }]
-    set y [expr { max([$core yMin], min([$core yMax] - 10000, ([$box yMin] + [$box yMax]) / 2)) }]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    lappend new_cells $cell
-    incr inserted
+      set net [$iterm getNet]
+      set index [llength $new_cells]
+      while { [$block findInst route_eco_hold_$index] != "NULL" || [$block findNet route_eco_hold_${index}_net] != "NULL" } {
+        incr index
+      }
+      set name "route_eco_hold_$index"
+      set delayed [odb::dbNet_create $block ${name}_net]
+      $delayed setSigType SIGNAL
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $delayed
+      $iterm disconnect
+      $iterm connect $delayed
+      dict set changed_nets [$net getName] $net
+
+      # At the endpoint's pin, kept inside the core; the legalizer finds the nearest free site
+      set box [$iterm getBBox]
+      set x [expr { max([$core xMin], min([$core xMax] - 10000, ([$box xMin] + [$box xMax]) / 2)) }]
+      set y [expr { max([$core yMin], min([$core yMax] - 10000, ([$box yMin] + [$box yMax]) / 2)) }]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      lappend new_cells $cell
+      incr inserted
+      incr added
+    }
+    puts "route_eco: ${label}hold round $round, [llength $misses] endpoints under $margin ns, $inserted delay cells added"
+    if { $inserted == 0 } {
+      break
+    }
   }
-  puts "route_eco: hold round $round, [llength $misses] endpoints under $margin ns, $inserted delay cells added"
-  if { $inserted == 0 } {
-    break
+  dict for {pin_name reason} $skipped {
+    puts "route_eco: not repaired $pin_name ($reason)"
   }
+  return $added
 }
-dict for {pin_name reason} $skipped {
-  puts "route_eco: not repaired $pin_name ($reason)"
-}
+hold_rounds ""
 
 # The register port's reset input in shift mode
 # The functional SDC takes reg_rst_n's hold as false, since it reaches only the first stage of its synchronizer
@@ -330,6 +344,9 @@ set new_cells {}
 set changed_nets [dict create]
 source $::env(FLOW_DIR)/sram_clocks.tcl
 lassign [changed_since $state_before [placement_state $block]] nets counts
+if { [dict size $nets] > 0 || [dict size $changed_nets] > 0 } {
+  hold_rounds "after the second SRAM clock balance, "
+}
 if { [dict size $nets] == 0 && [dict size $changed_nets] == 0 } {
   global_route -end_incremental
   puts "route_eco: the second SRAM clock balance changed nothing"

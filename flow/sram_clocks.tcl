@@ -305,7 +305,19 @@ for { set round 1 } { $round <= 6 } { incr round } {
       puts [format "route_eco: %s %.3f ns late, nothing left to take out" [pin_name $iterm] $late]
       continue
     }
+    # Not from a net that clocks registers itself: the leaf's wire would load it and make them later (review R65)
     set source [input_net [lindex $ahead end]]
+    set clocked 0
+    foreach sink [$source getITerms] {
+      if { [$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential] } {
+        incr clocked
+      }
+    }
+    if { $clocked > 0 } {
+      puts [format "route_eco: %s %.3f ns late, left as it is: the net ahead of its chain, %s, clocks %d registers" \
+        [pin_name $iterm] $late [$source getName] $clocked]
+      continue
+    }
     set input [clock_input $first]
     $input disconnect
     $input connect $source
