@@ -82,6 +82,84 @@ def routed_nets(block):
             if net.getWire() is not None and net.getSigType() not in ("POWER", "GROUND")]
 
 
+def run_points(wire, tech):
+    """Each run of a net's wire on one layer, as (layer, [(x, y, ext, via)]): ext is None where the point keeps
+    the default extension of half the width, via is True where a via stands at the point"""
+    decoder = odb.dbWireDecoder
+    dec = odb.dbWireDecoder()
+    dec.begin(wire)
+    runs = []
+    layer = None
+    points = []
+    while True:
+        op = dec.next()
+        if op in (decoder.END_DECODE, decoder.PATH, decoder.JUNCTION, decoder.SHORT, decoder.VWIRE):
+            if layer is not None and len(points) > 1:
+                runs.append((layer, points))
+            if op == decoder.END_DECODE:
+                return runs
+            layer = dec.getLayer()
+            points = []
+        elif op == decoder.POINT:
+            x, y = dec.getPoint()
+            points.append((x, y, None, False))
+        elif op == decoder.POINT_EXT:
+            x, y, ext = dec.getPoint_ext()
+            points.append((x, y, ext, False))
+        elif op in (decoder.VIA, decoder.TECH_VIA):
+            via = dec.getTechVia() if op == decoder.TECH_VIA else dec.getVia()
+            last = points[-1] if points else None
+            if last is not None:
+                points[-1] = (last[0], last[1], last[2], True)
+            if layer is not None and len(points) > 1:
+                runs.append((layer, points))
+            top, bottom = via.getTopLayer(), via.getBottomLayer()
+            layer = bottom if layer == top else top
+            points = [(last[0], last[1], None, True)] if last is not None else []
+
+
+def segment_box(first, second, width):
+    """The rectangle of a wire segment between two points, each end extended by its point's extension"""
+    half = width // 2
+    ext_a = half if first[2] is None else first[2]
+    ext_b = half if second[2] is None else second[2]
+    if first[1] == second[1]:
+        (left, ext_l), (right, ext_r) = sorted([(first[0], ext_a), (second[0], ext_b)])
+        return (left - ext_l, first[1] - half, right + ext_r, first[1] + half)
+    (low, ext_l), (high, ext_h) = sorted([(first[1], ext_a), (second[1], ext_b)])
+    return (first[0] - half, low - ext_l, first[0] + half, high + ext_h)
+
+
+def wire_defects(block, layers):
+    """Patches for two forms of the detailed router's wires that its checker passes and sign-off does not:
+    a turn at a point with no extension, where neither wire covers the outer corner (NS Metal on met1 in
+    signoff's routing check and m1.1 in its DRC at 834.9 540.1 on run W27d), and a run whose first or last
+    segment is shorter than the width and ends without extension, which the DEF reader that writes the GDS
+    joins into the next segment, losing part of the wire (m1.1 and m1.2 at 1033.0 896.1 on W27d). The first gets
+    a square of the width centred on the turn, the second the rectangles of its two end segments as the database
+    has them."""
+    defects = []
+    for net in routed_nets(block):
+        for layer, points in run_points(net.getWire(), block.getTech()):
+            name = layer.getName()
+            if name not in LAYERS:
+                continue
+            width = layer.getWidth()
+            half = width // 2
+            for i in range(1, len(points) - 1):
+                a, b, c = points[i - 1], points[i], points[i + 1]
+                turns = (a[1] == b[1]) != (b[1] == c[1])
+                if b[2] == 0 and turns and not b[3]:
+                    defects.append(("turn", net, name, (b[0] - half, b[1] - half, b[0] + half, b[1] + half)))
+            if len(points) >= 3:
+                for end, near, next_ in ((points[0], points[1], points[2]), (points[-1], points[-2], points[-3])):
+                    length = abs(end[0] - near[0]) + abs(end[1] - near[1])
+                    if 0 < length < width and (end[2] == 0 or near[2] == 0):
+                        for box in (segment_box(end, near, width), segment_box(near, next_, width)):
+                            defects.append(("short end", net, name, box))
+    return defects
+
+
 def apply(block, layers, fills_path):
     index = {name: Index() for name in LAYERS}
     wiring = {name: Index() for name in LAYERS}
@@ -123,6 +201,21 @@ def apply(block, layers, fills_path):
             print(f"notch_fill: no room for the fill of {net_name} {where}")
             failed += 1
     print(f"notch_fill: {len(fills)} notches, {len(fills) - failed} filled")
+
+    # Wire forms that the router's checker passes (wire_defects); each patch is the net's own, and one without
+    # room is left as it is and reported, for sign-off's DRC to judge
+    patched = left = 0
+    for kind, net, name, rect in wire_defects(block, layers):
+        where = f"{name} {rect[0] / 1000:.3f} {rect[1] / 1000:.3f} {rect[2] / 1000:.3f} {rect[3] / 1000:.3f}"
+        if index[name].clear(rect, net.getName(), LAYERS[name]):
+            add_patch(net, layers[name], rect)
+            index[name].add(rect, net.getName())
+            patched += 1
+            print(f"notch_fill: {kind} patched on {net.getName()} {where}")
+        else:
+            left += 1
+            print(f"notch_fill: {kind} on {net.getName()} {where} left as it is, no room for the patch")
+    print(f"notch_fill: {patched + left} turns without extension and short ends, {patched} patched, {left} left")
     return failed == 0
 
 
