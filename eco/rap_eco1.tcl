@@ -101,6 +101,61 @@ new_cell buf_12 eco1_pool_low_driver [list A $pool_low_nor X $pool_next]
 set count_register [lindex $count_registers 4]
 set reset [buffered_source [[$count_register findITerm RESET_B] getNet]]
 
+# Folds of pool_low into a driver: the driver's family, the family that computes its function or pool_low, the
+# input pins that keep their nets, the new input pin, and whether it takes pool_low (1) or its complement (0).
+# An inverting gate Y = !f gives Y || pool_low = !(f && !pool_low): one more series input on the same stage.
+set ::fold_table [dict create \
+  nor2 {o21ai {A A1 B A2} B1 0} nor3 {o31ai {A A1 B A2 C A3} B1 0} nor4 {o41ai {A A1 B A2 C A3 D A4} B1 0} \
+  o21ai {o211ai {A1 A1 A2 A2 B1 B1} C1 0} o31ai {o311ai {A1 A1 A2 A2 A3 A3 B1 B1} C1 0} \
+  o22ai {o221ai {A1 A1 A2 A2 B1 B1 B2 B2} C1 0} nand2 {nand3 {A A B B} C 0} nand3 {nand4 {A A B B C C} D 0} \
+  inv {nand2 {A A} B 0} buf {or2 {A A} B 1} and2 {a21o {A A1 B A2} B1 1} and3 {a31o {A A1 B A2 C A3} B1 1} \
+  and4 {a41o {A A1 B A2 C A3 D A4} B1 1}]
+set ::fold_extra [dict create]
+set ::fold_output [dict create]
+dict for {from entry} $::fold_table {
+  lassign $entry family map extra polarity
+  dict set ::fold_extra $family $extra
+  dict set ::fold_output $family [expr { [regexp {(ai|^nand\d)$} $family] ? "Y" : "X" }]
+}
+
+# For each pin of a group, its driver's fold: {pin family size {new_pin net ...} polarity}; empty where a driver
+# has none. The copy keeps the driver's drive strength where the family has it.
+proc fold_plan {items} {
+  set plan {}
+  foreach item $items {
+    set net [[netlist_pin $item] getNet]
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" || ![regexp {^sky130_fd_sc_hd__(\w+?)_(\d+)$} [[[$driver getInst] getMaster] getName] -> from size] } {
+      return ""
+    }
+    if { ![dict exists $::fold_table $from] } {
+      return ""
+    }
+    lassign [dict get $::fold_table $from] family map extra polarity
+    set chosen ""
+    foreach candidate [list $size 1 2 4] {
+      if { [[ord::get_db] findMaster sky130_fd_sc_hd__${family}_$candidate] != "NULL" } {
+        set chosen $candidate
+        break
+      }
+    }
+    if { $chosen == "" } {
+      return ""
+    }
+    set inputs {}
+    foreach {old new} $map {
+      lappend inputs $new [[[$driver getInst] findITerm $old] getNet]
+    }
+    lappend plan [list $item $family $chosen $inputs $polarity]
+  }
+  return $plan
+}
+
 foreach lane {0 1 2 3} {
   set prefix "eco1_lane${lane}"
   set term [dict get $close_term $lane]
@@ -114,8 +169,25 @@ foreach lane {0 1 2 3} {
   set pool_low [new_net ${prefix}_pool_low]
   set neighbour [nearest_scan_flop $count_register]
   set scan_in [$neighbour findITerm SCD]
-  new_cell sdfrtp_1 ${prefix}_pool_low_reg [list D $lane_next CLK [[$neighbour findITerm CLK] getNet] \
-    RESET_B [nearest_copy $reset] SCD [$scan_in getNet] SCE [[$neighbour findITerm SCE] getNet] Q $pool_low]
+  # Each pin of the term's positive group gets its net or pool_low from a copy of its own driver with pool_low
+  # folded in, so that the path through it gains no stage (review R63: an a31o over the pages bits took 0.435 ns
+  # at ss on the 27% route's lane 1, after the pages bit's o21ai_2, on a path with 0.042 ns to spare). A fold into
+  # an inverting gate takes the complement, from the register's Q_N.
+  set folds [fold_plan [dict get $term positive]]
+  set complement 0
+  foreach fold $folds {
+    if { [lindex $fold 4] == 0 } {
+      set complement 1
+    }
+  }
+  set register_pins [list D $lane_next CLK [[$neighbour findITerm CLK] getNet] RESET_B [nearest_copy $reset] \
+    SCD [$scan_in getNet] SCE [[$neighbour findITerm SCE] getNet] Q $pool_low]
+  if { $complement } {
+    set pool_low_n [new_net ${prefix}_pool_low_n]
+    new_cell sdfrbp_1 ${prefix}_pool_low_reg [concat $register_pins [list Q_N $pool_low_n]]
+  } else {
+    new_cell sdfrtp_1 ${prefix}_pool_low_reg $register_pins
+  }
   move_pin $scan_in $pool_low
 
   # The buffer goes halfway between the comparison and the register, so that it drives half of the wire
@@ -126,10 +198,29 @@ foreach lane {0 1 2 3} {
   set ::eco_anchor $lane_anchor
   set ::eco_site lane${lane}_update
 
-  # pages == 7 || pool_low, and its complement where the term's gate takes the pages bits inverted
+  # pages == 7 || pool_low: folded into the positive group's drivers, or else a gate of its own on the pages bits;
+  # its complement where the term's gate takes the pages bits inverted
   lassign [lmap item [dict get $term pages] {[netlist_pin $item] getNet}] pages2 pages1 pages0
   set connections [list A1 $pages0 A2 $pages1 A3 $pages2 B1 $pool_low]
-  if { [llength [dict get $term positive]] > 0 } {
+  if { [llength [dict get $term positive]] > 0 && $folds != "" } {
+    foreach fold $folds {
+      lassign $fold item family size inputs polarity
+      set iterm [netlist_pin $item]
+      set source [$iterm getNet]
+      set name "${prefix}_[lindex $item 1]_fold"
+      set output [new_net ${name}_out]
+      set pins {}
+      foreach {pin net} $inputs {
+        lappend pins $pin $net
+      }
+      lappend pins [dict get $::fold_extra $family] [expr { $polarity ? $pool_low : $pool_low_n }]
+      lappend pins [dict get $::fold_output $family] $output
+      new_cell ${family}_$size $name $pins
+      move_pin $iterm $output
+      puts "eco: lane $lane, [lindex $item 0]/[lindex $item 1] from [$source getName] to ${family}_$size $name"
+    }
+  } elseif { [llength [dict get $term positive]] > 0 } {
+    puts "eco: lane $lane, a driver of the positive group has no fold, so the pages bits get a gate of their own"
     set early [new_net ${prefix}_pages_or_pool_low]
     # An a31o_1: its smaller inputs load the pages bits less. With the a31o_2, lane 3's gate made the switch's
     # clock-gate enable 0.033 ns late at ss on the release database; swapped for an a31o_1 on all four lanes
