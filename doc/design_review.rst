@@ -469,14 +469,16 @@ specification (or the reason for none), and the test or run that covers it. Benc
        macro's output has no driver to size). Its slack check failed on one shift-mode removal at ff (-0.001 ns
        from ``reg_rst_n``, which the functional SDC leaves untimed for hold).
      - high
-     - In part. ``reg_rst_n``'s input buffer becomes a ``clkdlybuf4s25_1``, and every slack item passed on run
+     - Fixed. ``reg_rst_n``'s input buffer becomes a ``clkdlybuf4s25_1``, and every slack item passed on run
        ``W27d`` (setup +0.190 ns, hold +0.044 ns); an SRAM output over 85% of its limit gets a ``buf_2`` beside its
        pin, and no capacitance miss remained; a repeater keeps 1 um from the macros where 10 um leaves no place, and
-       ``net15376`` met its limit, but its route left a met3 spacing marker against bank 2. Open: the trunk's arm
-       drivers end a run before a tap over 1,000 um from the channel, and the far tap's own driver then read 0.873 ns
-       at its output and 0.968 ns at the tap on ``W27d``, and that tap's registers came 0.19 ns later, over the
-       insertion limit (3.579 ns); the far arm needs a stage or wider wire, with its latency balanced.
-     - runs ``W27b`` and ``W27d`` (run record Outline walk-down)
+       ``net15376`` met its limit. The trunk's arm drivers end a run before a tap over 1,000 um from the channel,
+       which did not help: the far tap's own driver read 0.873 ns at its output and 0.968 ns at the tap on
+       ``W27d``, and that tap's registers came 0.19 ns later, over the insertion limit (3.579 ns). The cause was
+       the global route's detour of the trunk (R67). With the trunk's nets routed first, run ``V1`` passed
+       ``signoff``'s electrical check at every corner and ``make clock-check`` at every corner (0.547 and 3.407 ns
+       at ss).
+     - runs ``W27b``, ``W27d`` and ``V1`` (run record Outline walk-down)
    * - R61
      - On the same route ``make clock-check`` failed skew and insertion at ss (0.789 and 3.628 ns, against 0.6 and
        3.5): bank 2's read clock, which the route repairs had delayed by a ``clkbuf_2`` for read capture, planned at
@@ -502,13 +504,17 @@ specification (or the reason for none), and the test or run that covers it. Benc
        clock gate, where the ECO's own timing, on the start database's parasitics with the new nets unwired, had read
        +0.014 ns. The frozen design's slack on that path (+0.042 ns at ss for the whole design) leaves ECO 1 no room.
      - high
-     - Open. The search takes a group of a gate's inputs (fixed). On that path the new ``a31o_4`` takes 0.435 ns
-       after the pages bit's ``o21ai_2``, a stage that the frozen path has no room for. Still to do: fold pool_low
-       into the pages bits' last gates instead (pages or pool_low is !((A1|A2)&B1&!pool_low), so an ``o21ai``
-       becomes an ``o211ai`` taking the register's complement, with no stage added), keep a reserve on the close
-       term's paths into the switch's clock gates at the route repairs, and time the ECO's new nets with estimated
-       wires.
-     - run ``rc_eco1`` (run record Outline walk-down)
+     - Fixed. The search takes a group of a gate's inputs. On that path the new ``a31o_4`` had taken 0.435 ns after
+       the pages bit's ``o21ai_2``, a stage that the frozen path has no room for. ECO 1 now folds pool_low into the
+       driver of each pin of the term's group: a copy of the driver with one more series input (pages or pool_low
+       is !((A1|A2)&B1&!pool_low), so an ``o21ai`` becomes an ``o211ai`` taking the register's complement from its
+       ``Q_N``; a ``nor2`` an ``o21ai``, a ``nor3`` an ``o31ai``, a buffer an ``or2``), so no stage is added; a
+       driver without such a copy keeps the gate over the pages bits. Made from run ``W27d``'s database, ECO 1
+       added 18 cells and removed one (lane 0's ``nor3_1``, whose only load went to its copy), and ``signoff``
+       read setup at ss +0.177 ns against the frozen design's +0.190 ns, with equivalence, LVS and DRC passed
+       (run ``w27d_eco1``; its routing and electrical failures were the frozen database's own, R60 and R66). The
+       reserve at the route repairs and the estimated wires were not needed and were not made.
+     - runs ``rc_eco1`` and ``w27d_eco1`` (run record Outline walk-down)
    * - R64
      - The route stage's session applies no dont_use list, so its sizing may take the kit's probe cells. On run
        ``W27b`` it made a buffer a ``probec_p_8``, which the grid does not reach, and the finish stopped on PSM-0069.
@@ -524,14 +530,39 @@ specification (or the reason for none), and the test or run that covers it. Benc
        of slew at ss against 0.109 on ``rc``, and its 457 registers came 0.27 ns later. The second SRAM clock balance also added 107
        early-leaf delay cells after the hold round and left hold at -0.004 ns at ff.
      - high
-     - In part: a pin late by under 0.05 ns now stays as it is, within the window's 0.1 ns spare. Open: a leaf must
-       not be rewired to a net that drives registers, and a hold round must follow the second balance.
-     - runs ``W27b`` and ``W27d``
+     - Fixed. A pin late by under 0.05 ns stays as it is, within the window's 0.1 ns spare; a late leaf is never
+       fed from a net that clocks registers itself; and when the second balance changes anything, the hold rounds
+       run again before its cells are routed. On run ``V1`` the second balance added 6 cells and the hold round
+       after it one delay cell; ``signoff`` read hold at +0.044 ns (shift mode, ff) and +0.085 ns (functional, ff).
+     - runs ``W27b``, ``W27d`` and ``V1``
    * - R66
      - Run ``W27d`` ended with two router-rule markers in ``signoff``'s routing check (met3 spacing between bank 2
        and ``net18375`` at 2003.78 448.46 in the gap between the upright banks, where a repeater now stands 1 um from
        the macro; NS metal on ``net15413`` at 834.94 540.13) and six DRC markers (m1.1 width and m1.2 spacing at
        1033.0 896.1 and 834.9 540.1), none of which the route stage's router reported.
      - high
-     - Open: not read further yet. The notch fill finds notches only, not met1 under its width.
-     - run ``W27d``
+     - Fixed. The met3 marker was a min-area patch of ``net18375``, 0.35 um from bank 2's obstruction: met3's
+       plain spacing is 0.3 um, but the technology LEF's table asks 0.4 um beside a shape 3 um wide or more. Both
+       route patch steps now keep the wide spacing from such shapes. The met1 markers came from two forms of the
+       router's wires that its checker passes: a turn at a point without extension (``net15413``, where the two
+       wires overlap in a 70 x 70 nm square), and a run whose end segment is 10 nm long and ends without
+       extension, which the DEF reader that writes the GDS joins into the next segment, leaving a 40 x 60 nm pocket
+       (``net15400``). The route-eco step now patches both in the net's own route (2 turns and 4 ends on ``W27d``'s
+       final database); a KLayout width check of met1 on that database found the 3 width markers before and none
+       after, and ECO 1 made from it, which patched them the same way, passed ``signoff``'s DRC (run
+       ``w27d_eco1``). On run ``V1`` the DRC passed, but the min-area patch beside bank 2 still stood 0.35 um off:
+       the macro's obstruction there is given as strips 0.14 to 2.5 um wide, narrow one by one, which the router's
+       checker reads as one wide shape. Macro obstructions now count as wide whatever their strips' width; the patch
+       then stood 0.43 um off, and ``signoff``'s routing check passed on that route (run ``V1b``).
+     - runs ``W27d``, ``w27d_eco1``, ``V1`` and ``V1b``
+   * - R67
+     - The global route sends the clock trunk's nets round the congestion. On run ``W27d`` the east arm's third
+       driver reached its tap, 1,241 um along the spine, by 3,167 um of met3 and met4 down to the core's south
+       edge, along it and up the east edge (792 ohm and 0.57 pF extracted), and four of the six trunk nets had
+       detoured: routed alone on the same grid they take 904, 545, 945 and 1,249 um, against 1,139, 1,228, 1,987 and
+       3,298 um in the full route. This, not the number of taps on the arm, was R60's far-tap slew and insertion
+       miss, and the tree stage's estimate, which times the trunk straight, could not see it.
+     - high
+     - The global-route stage routes the trunk's nets alone in a session of its own (``flow/trunk_route.tcl``) and
+       their guides replace the full route's, so the detailed router lays each arm along the spine.
+     - a global route of ``W27d``'s tree database with the trunk's nets alone

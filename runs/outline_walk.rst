@@ -311,3 +311,65 @@ the gap between banks 2 and 3, where the repeater of ``net15376`` now stands 1 u
 width and spacing markers at (1033.0, 896.1) and (834.9, 540.1) were not read further; the notch fill looks for
 notches only, not for met1 narrower than its width. The own checks ``scan-sim`` and ``four-state`` and the
 revisions were not run on ``W27d``.
+
+What W27d's misses came from
+----------------------------
+
+Read on ``W27d``'s databases (no new run):
+
+* **The far tap.** ``clock_east_2_net`` runs 3,167 um in the final DEF for a tap 1,241 um along the spine: from the
+  junction down the channel to y 34 um at the core's south edge, east along it to x 2,738 um, north along the east
+  edge and back west to the tap. Its extracted wire reads 792 ohm and 0.57 pF at ss. The global route had already
+  made that detour (98 guides); its rip-up rounds send the trunk's nets, which may use met3 and met4 alone, round
+  the congestion of the lane band. A global route of the same ``4_cts.odb`` with the trunk's six nets alone
+  (``set_nets_to_route``) gives 621, 159, 904, 545, 945 and 1,249 um where the full route gives 628, 159, 1,139,
+  1,228, 1,987 and 3,298 um, so four of the six arms had detoured (review R67). The placement estimate of the tree
+  stage, which times the trunk straight on met3, had put the drain_2 tap's registers among the rest (3.022 to 3.079
+  ns). Letting the clock nets use met5 as well was tried on the same database: the east arm still took 1,732 um, and
+  the global route's overflow rose from 171 to 5,904, so that was not pursued.
+* **The met3 marker.** It is not the repeater's: the met3 rectangle beside bank 2 at (2004.32, 448.46) is a
+  min-area patch of ``net18375`` that ``min_area.py`` widened to 0.745 um, 0.35 um from bank 2's obstruction. That
+  keeps met3's 0.3 um spacing, but the technology LEF's spacing table asks 0.4 um beside a shape 3 um wide or more,
+  which the router's checker in ``signoff``'s routing check applies (review R66).
+* **The met1 markers.** Both come from the router's wires as the database holds them, and the route's own check
+  passed them. On ``net15413`` at (834.90, 540.09) a horizontal wire ends and a vertical one starts at a point
+  without extension, so neither covers the outer corner: the two wires overlap in a 70 x 70 nm square (NS Metal in
+  ``signoff``'s routing check, m1.1 in its DRC). On ``net15400`` a run starts at (1032.93, 896.07) without extension
+  with a 10 nm step; the DEF reader that writes the GDS joins such a short end segment into the next ("Joining path
+  ... because of short-edged begin or end segments" in the merge log) and leaves a 40 x 60 nm pocket against the
+  cell's met1 (m1.1 and m1.2). The final database holds 2 such turns and 4 such ends; a KLayout width and notch
+  check of met1 to met4 read on the final DEF found the 3 met1 width markers, and none once the route-eco step had
+  patched them (review R66).
+
+W27 with the trunk routed first (run ``V1``)
+--------------------------------------------
+
+``V1`` ran W27 again from ``W27d``'s tree database (the stages up to the tree were unchanged) with the trunk's
+guides from a route of its own (R67), the min-area patch keeping the wide spacing from shapes 3 um wide, the
+route-eco step's patches of turns and short ends (R66), and the hold rounds after the second SRAM clock balance
+and the rule against rewiring a leaf onto a register net (R65): branch ``val27``, commits ``f26aea8`` to
+``14c4e2c`` with the candidate's die, four threads to the global route and fourteen from the route on.
+
+* Global route: overflow 154 as before. The trunk's nets got their own guides: 621, 159, 904, 545, 945 and 1,249
+  um, where this run's full route gave 628, 159, 1,070, 1,028, 1,428 and 3,533 um. In the final DEF they run 585,
+  143, 870, 497, 929 and 1,423 um (``clock_east_2_net``: 3,167 um on ``W27d``).
+* Route: 40,897 violations in the first round and none after ten (``W27d``: 40,514). The repairs' first balance
+  read the registers of ``clk`` at 2.787 to 3.335 ns at ss (3.014 to 3.587 on ``W27d``). The second balance added
+  6 cells, and the hold round after it one delay cell. The route-eco step patched 9 turns and short ends; min-area
+  patched 1,688 met3 islands.
+
+.. code-block:: text
+
+   stage 5_route    setup WNS  -0.024 ns (slow, test inputs free), hold 0.086 ns (fast), cell area 581765 um2, overflow 154
+   stage 6_final    setup WNS  -0.248 ns (slow, test inputs free), hold 0.088 ns (fast), cell area 581765 um2
+
+``signoff`` on its GDS (run ``V1``): SIGNOFF FAIL with 27 checks passed. Electrical passed at every corner, and so
+did DRC, LVS, antenna, slack (setup +0.172 ns at ss, +2.949 at tt, +4.012 at ff; hold +0.085 ns at ff functional,
++0.044 ns in shift mode), IR, gatesim, rtl and equiv. Routing failed on one marker, the same met3 spacing beside bank
+2 at (2003.78, 448.46); record failed on the new die's figures and goals stayed open on the die area. The min-area
+patch had kept 0.35 um again: bank 2's obstruction is given as strips 0.14 to 2.5 um wide, narrow one by one, which
+the router's checker reads as one wide shape. Macro obstructions now count as wide whatever their strips' width
+(commit ``df36083``), and the same patch then stands 0.43 um off.
+
+``make clock-check`` passed at every corner in both modes: skew and insertion 0.547 and 3.407 ns at ss, 0.300 and
+1.930 ns at tt, 0.201 and 1.323 ns at ff; the worst read capture margin +0.080 ns (lane 0 at ff).

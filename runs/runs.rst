@@ -77,6 +77,8 @@ W27 clean checkout  27%         GDS, 12 rounds   +0.042 ns   0.00 ns    -0.001 n
 ECO 1 on W27        27%         GDS, 1 pass      -0.309 ns   -0.31 ns   -0.001 ns  -           0        561,650
 ECO 2 on W27        27%         GDS, held        +0.031 ns   0.00 ns    -0.001 ns  -           0        563,010
 W27d, the fixes     27%         GDS, 10 rounds   +0.190 ns   0.00 ns    +0.044 ns  154         6        561,490
+ECO 1 on W27d       27%         GDS, held        +0.177 ns   0.00 ns    +0.044 ns  -           0        561,736
+V1, trunk first     27%         GDS, 10 rounds   +0.172 ns   0.00 ns    +0.044 ns  154         0        560,242
 ==================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage; for the rows from "K0" on,
