@@ -530,11 +530,15 @@ specification (or the reason for none), and the test or run that covers it. Benc
        of slew at ss against 0.109 on ``rc``, and its 457 registers came 0.27 ns later. The second SRAM clock balance also added 107
        early-leaf delay cells after the hold round and left hold at -0.004 ns at ff.
      - high
-     - Fixed. A pin late by under 0.05 ns stays as it is, within the window's 0.1 ns spare; a late leaf is never
-       fed from a net that clocks registers itself; and when the second balance changes anything, the hold rounds
-       run again before its cells are routed. On run ``V1`` the second balance added 6 cells and the hold round
-       after it one delay cell; ``signoff`` read hold at +0.044 ns (shift mode, ff) and +0.085 ns (functional, ff).
-     - runs ``W27b``, ``W27d`` and ``V1``
+     - A pin late by under 0.05 ns stays as it is, within the window's 0.1 ns spare, and when the second balance
+       changes anything the hold rounds run again before its cells are routed. On run ``V1`` the second balance
+       added 6 cells and the hold round after it one delay cell; ``signoff`` read hold at +0.044 ns (shift mode, ff)
+       and +0.085 ns (functional, ff). On the first release run (``rel1``) the balance again fed lane 1's read-clock
+       leaf from the lane gate's output, since the rule then looked only for registers on that net itself, and the
+       hold round before the route found nothing while the extraction after it read -0.002 ns (``signoff``: -0.004
+       ns at ff). Now a late leaf is fed from the net ahead of its chain only where that net feeds the chain alone,
+       and the hold rounds run once more on the final extraction, their cells routed in place.
+     - runs ``W27b``, ``W27d``, ``V1`` and ``rel1``
    * - R66
      - Run ``W27d`` ended with two router-rule markers in ``signoff``'s routing check (met3 spacing between bank 2
        and ``net18375`` at 2003.78 448.46 in the gap between the upright banks, where a repeater now stands 1 um from

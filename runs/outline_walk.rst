@@ -373,3 +373,25 @@ the router's checker reads as one wide shape. Macro obstructions now count as wi
 
 ``make clock-check`` passed at every corner in both modes: skew and insertion 0.547 and 3.407 ns at ss, 0.300 and
 1.930 ns at tt, 0.201 and 1.323 ns at ff; the worst read capture margin +0.080 ns (lane 0 at ff).
+
+Release run of W27, first route (run ``rel1``)
+-----------------------------------------------
+
+``make signoff`` in a fresh worktree of the release branch at ``0e1627b`` (``main``'s ``c6fe776`` with W27's die as
+the default, its power feed points and pending rows), with ``build/`` a link to an empty folder, four threads to the
+global route and fourteen for the route (``ROUTE_THREADS=14 SIGNOFF_THREADS=12 ECO_THREADS=6``). The min-area fix of
+``V1`` (``df36083``) was taken into the branch (``3718cbe``) while the route ran, before the route-eco stage read it.
+Stage times: synth 86 s, floorplan 57, place 1,099, cts 280, grt 731, route 4,388, route-eco 74, final 161. Every
+stage up to the global route repeated ``V1``'s figures; the route's first round did not (40,895 violations against
+40,897), and it ended clean after 13 rounds.
+
+The repairs' second SRAM clock balance found lane 1's read clock 0.053 ns late, just over the late spare, and fed its
+leaf from ``g_lane[1].u_lane_gate.gclk``, ahead of ``clock_read_24`` and two delay cells, then put a
+``clkdlybuf4s50_1`` ahead of the leaf for being 0.769 ns early. The rule of R65 had looked for registers on that net
+itself, and the gate's output feeds its tree, not registers. The hold round after the balance timed its cells unwired
+and found nothing; the extraction after their route read -0.002 ns at ff, and the finish's report 0.000 ns.
+``signoff`` then failed hold at ff in both modes (-0.004 ns, ``g_lane[1].u_ingest.out_data[2]`` to
+``g_lane[1].u_well_pipe.s1_entry[1]``, 5 endpoints) with every other check it had reached passed, electrical
+included; the run was stopped there. Fix (``4a48960``): a leaf is fed from the net ahead of its chain only where that
+net feeds the chain alone, and the hold rounds run once more on the final extraction, their cells routed in place.
+The release run then went on in the same folder from the route stage, at ``617e449`` (run ``rel2``).
