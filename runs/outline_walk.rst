@@ -395,3 +395,18 @@ and found nothing; the extraction after their route read -0.002 ns at ff, and th
 included; the run was stopped there. Fix (``4a48960``): a leaf is fed from the net ahead of its chain only where that
 net feeds the chain alone, and the hold rounds run once more on the final extraction, their cells routed in place.
 The release run then went on in the same folder from the route stage, at ``617e449`` (run ``rel2``).
+
+W28 with the present flow (run ``W28e``)
+----------------------------------------
+
+W28 (``DIE_UM2`` = 3720000, 2,729.64 x 1,362.72 um) ran again from synthesis with the flow of ``ce02981`` (four
+threads) while the release run routed, and was stopped at the start of its route, since the release run needed the
+machine. The global route overflowed by 371 (363 with the earlier flow), met1 105, met2 68, met3 143, met4 55, at the
+same band mouths. The trunk has ten arm drivers on this outline; their own route gave the far east arm 1,283 um where
+the full route gave 102 guides.
+
+.. code-block:: text
+
+   stage 3_place    setup WNS   1.067 ns (slow), hold 0.061 ns (fast), cell area 523756 um2
+   stage 4_cts      setup WNS   0.068 ns (slow), hold 0.100 ns (fast), cell area 566568 um2
+   stage 5_1_grt    setup WNS  -0.587 ns (slow), hold 0.079 ns (fast), cell area 589905 um2, overflow 371
