@@ -8,9 +8,11 @@ export PYTHON_EXE
 # Floorplan arrangement, its fences and the outline that routing needs (runs/ records all three)
 FLOORPLAN_ARRANGEMENT ?= A4
 UNIT_FENCES ?= none
-# The outline is given as a die area, 2:1, so that it stays put while the netlist changes. Release 1.2's die is
-# 2,803.24 x 1,400.80 um. With DIE_UM2 empty, START_UTILIZATION sizes the die from the synthesized cell area.
-DIE_UM2 ?= 3926779
+# The outline is given as a die area, 2:1, so that it stays put while the netlist changes. This release's die is
+# 2,751.72 x 1,373.60 um (3,779,763 um2, 27.02% starting utilization; run record Outline walk-down, W27); release
+# 1.2's was 2,803.24 x 1,400.80 um (DIE_UM2 = 3926779). With DIE_UM2 empty, START_UTILIZATION sizes the die from
+# the synthesized cell area.
+DIE_UM2 ?= 3780000
 START_UTILIZATION ?= 0.25
 # The global placer inflates cells where its congestion estimate is high: on A4 at 30% the global route's
 # overflow fell from 6,802 to 3,162 (runs/ Routing trials)
