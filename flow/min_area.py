@@ -97,7 +97,8 @@ def main(path_in, path_out):
         for box in master.getObstructions():
             if box.getTechLayer() == layer:
                 # On W27d a patch 0.35 um from bank 2's obstruction kept the plain spacing and broke the wide one
-                index.add(wide_grown(place((box.xMin(), box.yMin(), box.xMax(), box.yMax())), LAYER), "obstruction")
+                index.add(wide_grown(place((box.xMin(), box.yMin(), box.xMax(), box.yMax())), LAYER, wide=True),
+                          "obstruction")
         for iterm in inst.getITerms():
             owner = iterm.getNet().getName() if iterm.getNet() else "pin"
             for mpin in iterm.getMTerm().getMPins():

@@ -61,7 +61,8 @@ def master_shapes(block):
 
 
 def pin_shapes(block):
-    """(owner, layer name, rectangle) of every instance shape on the routing layers"""
+    """(owner, layer name, rectangle, whether the instance is a macro) of every instance shape on the routing
+    layers"""
     shaped = master_shapes(block)
     for inst in block.getInsts():
         shapes = shaped.get(inst.getMaster().getName())
@@ -74,7 +75,7 @@ def pin_shapes(block):
             else:
                 iterm = inst.findITerm(pin)
                 owner = iterm.getNet().getName() if iterm and iterm.getNet() else "pin"
-            yield owner, name, place(rect)
+            yield owner, name, place(rect), inst.getMaster().isBlock()
 
 
 def routed_nets(block):
@@ -173,8 +174,8 @@ def apply(block, layers, fills_path):
         for name, rect in net_rects(net.getWire(), layers):
             index[name].add(rect, net.getName())
             wiring[name].add(rect, net)
-    for owner, name, rect in pin_shapes(block):
-        index[name].add(wide_grown(rect, name), owner)
+    for owner, name, rect, macro in pin_shapes(block):
+        index[name].add(wide_grown(rect, name, wide=macro and owner == "obstruction"), owner)
 
     fills = []
     with open(fills_path) as lines:

@@ -13,11 +13,13 @@ GRID = 5
 WIDE = {"met3": (3000, 100), "met4": (3000, 100)}
 
 
-def wide_grown(rect, layer_name):
+def wide_grown(rect, layer_name, wide=False):
     """A shape wide enough for the wide-metal spacing, grown by the extra spacing, so that a check of the plain
-    spacing against it keeps the wide spacing; other shapes as they are"""
+    spacing against it keeps the wide spacing; other shapes as they are. A macro's obstruction is given as strips
+    that are narrow one by one (0.14 to 2.5 um beside bank 2's edge on W27d) and wide together, which is how the
+    router's checker reads them, so the caller passes wide=True for them."""
     width, extra = WIDE.get(layer_name, (None, 0))
-    if width is None or min(rect[2] - rect[0], rect[3] - rect[1]) < width:
+    if width is None or (not wide and min(rect[2] - rect[0], rect[3] - rect[1]) < width):
         return rect
     return (rect[0] - extra, rect[1] - extra, rect[2] + extra, rect[3] + extra)
 
