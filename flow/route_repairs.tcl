@@ -395,6 +395,31 @@ for { set late 1 } { $late <= 2 && $::env(ROUTE_ECO_SIZE) == 1 } { incr late } {
   eco_limits "late pass $late,"
 }
 
+# Hold on the final extraction
+# The hold rounds before each in-place route time their delay cells and the second balance's clock cells without
+# wires. On the release run of W27 the hold round after the second balance found nothing, and the extraction of its
+# routed cells read -0.002 ns at ff, which signoff read as -0.004 ns (lane 1's well pipe, whose clock the balance had
+# loaded). The rounds run once more here on the extraction of everything routed so far, and their cells are routed
+# in place and extracted in turn.
+if { 1e9 * [sta::worst_slack_scene fast min] < $::env(ROUTE_ECO_HOLD_MARGIN) } {
+  global_route -start_incremental
+  set state_before [placement_state $block]
+  set new_cells {}
+  set changed_nets [dict create]
+  if { [hold_rounds "on the final extraction, "] == 0 } {
+    global_route -end_incremental
+    puts "route_eco: hold on the final extraction, no delay cell added"
+  } else {
+    set counts [route_changes $state_before $new_cells $changed_nets]
+    puts "route_eco: hold on the final extraction, [dict get $counts added] cells added"
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+    read_parasitics $::env(RESULTS_DIR)/5_2_route_repair.spef
+    eco_slack "hold on the final extraction,"
+    eco_limits "hold on the final extraction,"
+  }
+}
+
 # Diodes on each net
 set diodes [dict create]
 foreach inst [$block getInsts] {

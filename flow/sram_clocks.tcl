@@ -305,17 +305,19 @@ for { set round 1 } { $round <= 6 } { incr round } {
       puts [format "route_eco: %s %.3f ns late, nothing left to take out" [pin_name $iterm] $late]
       continue
     }
-    # Not from a net that clocks registers itself: the leaf's wire would load it and make them later (review R65)
+    # Only from a net that feeds the chain alone: any other load below it would take the leaf's wire too and come
+    # later. On W27b and on the release run of W27 the net ahead of lane 1's read-clock chain was the lane gate's own
+    # output, which feeds the gate's tree, and its 457 registers came about 0.27 ns later (review R65).
     set source [input_net [lindex $ahead end]]
-    set clocked 0
+    set others 0
     foreach sink [$source getITerms] {
-      if { [$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential] } {
-        incr clocked
+      if { [$sink isInputSignal] && [$sink getInst] != [lindex $ahead end] } {
+        incr others
       }
     }
-    if { $clocked > 0 } {
-      puts [format "route_eco: %s %.3f ns late, left as it is: the net ahead of its chain, %s, clocks %d registers" \
-        [pin_name $iterm] $late [$source getName] $clocked]
+    if { $others > 0 } {
+      puts [format "route_eco: %s %.3f ns late, left as it is: the net ahead of its chain, %s, has %d other loads" \
+        [pin_name $iterm] $late [$source getName] $others]
       continue
     }
     set input [clock_input $first]
