@@ -413,7 +413,9 @@ proc size_eco_drivers {} {
       }
       set driver [$output getInst]
       set master [$driver getMaster]
-      if { [lsearch -exact $::eco_cells $driver] >= 0 || [$master isBlock] || [$master isSequential] \
+      # A register is sized too (review R45: on the release run of W27 lane 3's s1_entry[23], an sdfxtp_1, drove
+      # ECO 2's new gates about 300 um away at 1.06 ns of slew at ss); clock gates and latches keep their size
+      if { [lsearch -exact $::eco_cells $driver] >= 0 || [$master isBlock] || [regexp {lclkp|dlx|dlrt} [$master getName]] \
         || [$driver isDoNotTouch] || [regexp {__(clk|dly|diode|conb)} [$master getName]] } {
         continue
       }
@@ -430,9 +432,15 @@ proc size_eco_drivers {} {
     if { ![regexp {^(sky130_fd_sc_hd__.+)_([0-9]+)$} $name -> family size] } {
       continue
     }
+    # Beyond eco_far_um the driver takes the size that reaches its farthest new load (drive_reach), at least twice
+    # its own: on the release run of W27 a frozen o21ai_0 sized to o21ai_2 for a new load 270 um away still gave
+    # 1.17 ns at ss, where o21ai_4 reaches 400 um
     set want [expr { $size == 0 ? 1 : $size }]
     if { $distance > $far && ![regexp {__(buf|inv)_} $name] } {
       set want [expr { max(2, 2 * $size) }]
+      while { [drive_reach $want] < $distance && $want < 16 } {
+        set want [expr { 2 * $want }]
+      }
     }
     if { $want <= $size } {
       continue
