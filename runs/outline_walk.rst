@@ -410,3 +410,47 @@ the full route gave 102 guides.
    stage 3_place    setup WNS   1.067 ns (slow), hold 0.061 ns (fast), cell area 523756 um2
    stage 4_cts      setup WNS   0.068 ns (slow), hold 0.100 ns (fast), cell area 566568 um2
    stage 5_1_grt    setup WNS  -0.587 ns (slow), hold 0.079 ns (fast), cell area 589905 um2, overflow 371
+
+Release run of W27 (run ``rel2``)
+---------------------------------
+
+The same ``make signoff`` went on in the same folder from the route stage, at ``617e449`` (stages up to the global
+route up to date, same keys). Stage times: route 3,966 s, route-eco 82, final 178; the whole call took 169 min 48 s,
+the revisions and all checks included. The route repeated ``rel1``'s rounds (40,895 violations in the first, none
+after 13). The second SRAM clock balance left lane 1's read clock 0.053 ns late ("the net ahead of its chain,
+``g_lane[1].u_lane_gate.gclk``, has 1 other loads"), added 5 cells, and hold stayed at +0.086 ns at ff, so the hold
+rounds on the final extraction had nothing to do. The route-eco step patched the turns and short ends as on ``V1``.
+
+.. code-block:: text
+
+   stage 5_1_grt    setup WNS  -0.850 ns (slow, test inputs free), hold 0.061 ns (fast), cell area 580387 um2, overflow 154
+   stage 6_final    setup WNS  -0.222 ns (slow, test inputs free), hold 0.084 ns (fast), cell area 581703 um2
+
+Within ``make signoff``, ``signoff`` failed only the record check on the frozen design and on ECO 1 (the committed
+records were release 1.2's die and netlist), and on ECO 2 electrical and record. The own checks passed on the frozen
+design: ``make clock-check`` at every corner and mode (0.556 and 3.401 ns at ss, 0.305 and 1.926 at tt, 0.210 and
+1.321 at ff; worst read capture +0.047 ns, bank 0 at ff), ``make scan-sim`` (8,564 flops in 8 chains), ``make
+four-state`` and ``make idle-power`` (13.96%). The runs ``rap_record``, ``rap_eco1_record`` and ``rap_eco2_record``
+(``signoff run --record`` on the same databases, beside the revisions) wrote ``runs/signoff.csv`` (commit
+``9d05ee3``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN rap (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN rap_eco1 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+   SIGNOFF FAIL rap_eco2 (not signed off): 28 passed; failed: electrical; open: goals; not applicable: rebuilt, levels, faults, record
+
+Setup at ss +0.208, +0.118 and +0.206 ns; hold at ff +0.087, +0.088 and +0.072 ns (functional) and +0.043 ns in
+shift mode on all three. ECO 1 added 18 cells and removed one; ECO 2 added 172. The own checks on each revision,
+with build folders of their own, passed: ``clock-check`` (ECO 1 0.555 and 3.401 ns at ss, ECO 2 0.552 and 3.397),
+``scan-sim``, ``four-state`` and ``idle-power`` (14.00% and 13.95%). ``make views`` built and read back the frozen
+design's and ECO 1's views.
+
+ECO 2's electrical miss is R45's again: 31 pins over 0.75 ns at ss, worst 1.17 ns at ``eco2_lane3_carry6_and/D``
+and ``eco2_lane3_sum5/A``, on ``g_lane[3].u_well_pipe.read_record[12]``, which the frozen ``_29567_`` drives; the
+script had sized it from ``o21ai_0`` to ``o21ai_2`` for its new load 270 um away (the rule took twice the size at
+most). The rest are the Q pins of ``s1_entry[23]`` in lanes 0, 2 and 3 and ``replay_slot[35]`` in lane 3 (up to
+1.06 ns), which the script left as they were since it never sized registers, and two more ``o21ai_2`` drivers (0.89
+and 0.76 ns). The script now sizes a frozen driver beyond 100 um of its farthest new load to the size that reaches
+it, registers included (commit ``0289f0d``). ECO 2 has not been made again with it in this record; its row stands in
+``signoff/pending``.

@@ -81,6 +81,9 @@ ECO 1 on W27d       27%         GDS, held        +0.177 ns   0.00 ns    +0.044 n
 V1, trunk first     27%         GDS, 10 rounds   +0.172 ns   0.00 ns    +0.044 ns  154         0        560,242
 rel1, release run   27%         GDS, 13 rounds   -           -          -0.004 ns  154         -        -
 W28e, present flow  28%         global route     -0.587 ns*  -1.34 ns   +0.079 ns  371         -        589,905
+rel2, release 1.3   27%         GDS, 13 rounds   +0.208 ns   0.00 ns    +0.043 ns  154         0        560,180
+ECO 1, release 1.3  27%         GDS, held        +0.118 ns   0.00 ns    +0.043 ns  -           0        560,441
+ECO 2, release 1.3  27%         GDS, held        +0.206 ns   0.00 ns    +0.043 ns  -           0        561,799
 ==================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage; for the rows from "K0" on,

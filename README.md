@@ -5,87 +5,65 @@ sensor quadrant, 1,024 wells), quantizes each event into a 16-bit record, collec
 segments of up to 64 records in nine on-chip SRAMs, and sends each closed segment to the host link framer as a
 packet with a header and a CRC-32. It is written in SystemVerilog and built flat in sky130hd at 80 MHz.
 
-![Routed layout of release 1.2: arrangement A4 at 25% starting utilization](runs/img/layout.png)
+![Routed layout of release 1.3: arrangement A4 at 27% starting utilization](runs/img/layout.png)
 
-**Release 1.2 at commit `ae0cf40`. Status: not signed off.** Release 1.2 is the database that `make signoff` built
-from a fresh clone on the machine now in use, on 27 December 2026, with the flow of commit `0f62c00` (run record Full
-run from a clean checkout, section Release 1.2). It is the lanes-west floorplan (A4: lane SRAMs in the west, banks
-and link table in the east, the logic that joins them in a hub channel) at 25% starting utilization, with the RTL
-frozen at `7358dd9`. Its global route has no overflow and its detailed route ends with no violation.
+**Release 1.3 at commit `617e449`. Status: not signed off.** The frozen design and ECO 1 pass every check but the
+die-area goal, which stays open; ECO 2 fails on slew at ss. Release 1.3 is the database that `make signoff` built from a fresh worktree with an empty `build/` on 28
+December 2026 (run record Outline walk-down, sections Release run of W27): arrangement A4 (lane SRAMs in the west,
+banks and link table in the east, the logic that joins them in a hub channel) on W27's die, 2,751.72 x 1,373.60 um
+(3,779,763 um2, 27.02% starting utilization), 3.7% smaller than release 1.2's. The RTL is frozen at `7358dd9` with
+review R44's change. The global route overflows by 154 at the mouths of the band between the bank rows, and the
+detailed route ends with no violation.
 
-- **Frozen design.** `signoff` gives SIGNOFF OPEN with only the die-area goal open (run `rap_confirm`, against the
-  committed records). 29 checks pass, the record check included, among them DRC, LVS, routing, antenna, electrical, grid, IR, macros, clocks, and setup, hold, recovery and
-  removal at every corner in both modes. `make clock-check` meets skew and insertion at every corner (0.574 and
-  3.449 ns at ss).
-- **ECO 1 (`rap_eco1`).** SIGNOFF OPEN with only the die-area goal open.
-- **ECO 2 (`rap_eco2`).** SIGNOFF OPEN (run `rap_eco2_confirm`). Its route, DRC and LVS are clean, and it stays open
-  on 9 pins over the slew limit at ss, where one of its new gates drives a 390 um wire.
+- **Frozen design (`rap`).** SIGNOFF OPEN with only the die-area goal open (run `rap_record`). 28 checks pass, among
+  them DRC, LVS, routing, antenna, electrical, grid, IR, macros, clocks, and setup, hold, recovery and removal at
+  every corner in both modes. `make clock-check`, `make scan-sim`, `make four-state` and `make idle-power` (13.96%)
+  pass.
+- **ECO 1 (`rap_eco1`).** SIGNOFF OPEN with only the die-area goal open (run `rap_eco1_record`), setup +0.118 ns at
+  ss; its own checks pass (idle power 14.00%).
+- **ECO 2 (`rap_eco2`).** SIGNOFF FAIL (run `rap_eco2_record`): electrical, 31 pins over the slew limit at ss (worst
+  1.17 ns, a frozen `o21ai_2` driving one of ECO 2's new gates 270 um away, and two frozen registers that drive new
+  gates about 300 um away). Everything else passes, its own checks included (idle power 13.95%). The ECO script now
+  sizes such drivers, registers included, by the distance to their farthest new load (review R45, commit
+  `0289f0d`), but ECO 2 has not been made again with that script yet, so its miss stands in `signoff/pending`.
 
-Both revisions were made from the frozen database in the same run. The die-area goal stays open on all three, and
-every open item is in `signoff/pending` with its figure.
+The run went through the stages up to the global route at `0e1627b` and from the route on at `617e449` (two flow
+fixes found on its first route, reviews R65 and R66), in one build folder. Every miss stands in `signoff/pending`
+with its figure.
 
-These verdicts hold for the route of the machine that recorded them. A clean `make signoff` of commit `fa30eaf` on
-another machine routed differently from the first round (38,685 violations against 39,312) and gave SIGNOFF FAIL on
-the frozen design and on ECO 1 (design review R47 and R53):
+Release 1.2 (`ae0cf40`, 25%, 3,926,779 um2) stays in the records. Its verdicts held for the route of the machine that
+recorded them: a clean `make signoff` of `fa30eaf` on another machine failed on one SRAM address pin's slew and ECO 1
+on a met1 short (reviews R47 and R53), and a third route on this machine on two m1.2 markers (R59). The fixes of all
+three are in release 1.3's flow.
 
-| design | verdict on the other machine | failed |
-|---|---|---|
-| `rap` | SIGNOFF FAIL, 28 checks passed | electrical: `u_link_sram.u_macro/addr1[1]` at 0.946 ns of slew at ss in both modes, against 0.75, on a net of about 900 um that the antenna repair gave 66 diodes |
-| `rap_eco1` | SIGNOFF FAIL, 27 checks passed | routing and LVS: one met1 short left by the ECO route, whose stage did not fail; electrical: the same SRAM pin |
-| `rap_eco2` | SIGNOFF OPEN, 29 checks passed | electrical under its pending row, though the pin over was the frozen design's SRAM pin |
-
-`make clock-check`, `make scan-sim`, `make four-state` and `make idle-power` (14.93%) passed there. The same flow
-routed once more on the machine now in use (run `base25`, run record Outline walk-down) gave SIGNOFF FAIL on routing
-and DRC: two m1.2 spacing markers between two abutting cells' pins at (2,668.4, 649.0) um, which the route stage's own
-router had not reported; electrical passed there. So the release rests on one machine's route. The markers were a
-notch in one net's met1, which the flow now fills (review R59). ECO 1's netlist script had not run on the netlist
-without constant registers before, and stopped there in its close-term search (fixed); made from W27's route, ECO 1
-missed setup at ss by 0.309 ns (R63). ECO 1 has not been made from a 25% route of that netlist.
-
-## Since release 1.2
-
-The head of `main` is not released. It differs from release 1.2 as follows, and `make signoff` builds it on release
-1.2's die (`DIE_UM2`, default 3,926,779 um2).
+## Changes from release 1.2
 
 - The RTL stores no constant or duplicate register any more, and synthesis runs the stock script (review R44): 35,642
   cells and 376,634 um2 synthesized, against 36,302 and 384,185.
+- The outline: W27, 2,751.72 x 1,373.60 um (3,779,763 um2, 27.02% starting utilization), 3.7% smaller than release
+  1.2's die. A4 at 28% and 30% overflowed at the global route by 371 and 1,275 at the mouths of the band between the
+  bank rows (run record Outline walk-down), and three attempts at 46% missed (run record Outline at 46%).
 - Every SRAM input whose driver stands over 150 um away gets a buffer beside its pin, and the route repairs end with
-  a late slew pass after the last diode round (R47). At the global route of the 25% outline that cut the diodes from
-  3,355 to 2,761, and those on nets into SRAM inputs from 1,114 to 207.
-- The SRAM clock pins keep 0.1 ns inside the skew and insertion limits and the route's hold margin is 0.08 ns (R46).
-- Three attempts at the specification's 46% missed (run record Outline at 46%). A4's and A7's cut tables need 132%
-  and 95% of the link table's column, at least 79% wherever the hub's units stand, and their unblocked rows hold
-  348,004 and 377,424 um2 of cells at the placer's density against 430,443 um2 at the floorplan. A7's global route
-  past the gate overflowed by 54,171.
-- A4 at 30%, 28% and 27% overflowed at the global route by 1,275, 363 and 153, at the mouths of the band between the
-  bank rows (run record Outline walk-down).
-- The ECO scripts size or buffer every new gate by the distance to its farthest load (R45), give held wires their
-  true length, release the nets near a marker that stays, and fail when a violation is left (R53). Made from this
-  machine's third route of release 1.2's flow, both revisions routed clean in two held passes, and ECO 2 met every
-  electrical limit, so its pending row is gone; ECO 1 missed setup at ss by 0.013 ns, and both kept the base route's
-  two m1.2 markers (run record ECO revisions).
-- The route-eco stage fills notches within one net's wiring (R59): the two m1.2 markers of this machine's third
-  route of release 1.2's flow came from a 10 nm router jog beside a via pad, and with the notch filled that route
-  passed `signoff`'s routing and DRC checks (run `nf_drc`).
-- The ECOs size their new gates and the frozen drivers of their inputs by slack at ss (R46). On that route ECO 1 went
-  from -0.013 to +0.116 ns (run `slack1`). ECO 1's close-term search now also takes a group of a gate's inputs, which
-  the new netlist needs in lane 2.
-- W27 (27%, 2,751.72 x 1,373.60 um) went to GDS from a clean checkout of a candidate commit (run `rc`, run record
-  Outline walk-down): DRC, LVS, routing and antenna passed with 26 checks, idle power read 13.92%, and it failed on
-  four slew pins and one SRAM output's capacitance, one shift-mode removal at ff (-0.001 ns) and the clock check at
-  ss (skew 0.789 ns, insertion 3.628 ns). ECO 1 made from it missed setup at ss by 0.309 ns on lane 1's close term
-  (run `rc_eco1`). The fixes (R60 to R62) are in the flow. W27 with them (run `W27b`) stopped at the finish on a
-  probe cell that the route sizing had chosen (R64, fixed). With that fixed and a late spare in the SRAM clock
-  balance (R65), run `W27d` passed every slack item (setup +0.190 ns at ss, hold +0.044 ns), LVS, antenna, IR and
-  idle power (14.01%), and failed on the far trunk tap's slew (0.968 ns at ss), two router-rule markers and six
-  met1 DRC markers (R66), and the clock check at ss (skew 0.608 ns, insertion 3.579 ns: that tap's registers). The
-  branch
-  `release-w27` is the head of `main` with W27's die as the default of `make signoff`, its power feed points and
-  pending rows, for the release run once R63 and R65 are closed.
+  a late slew pass after the last diode round (R47). An SRAM output over 85% of its capacitance limit gets a
+  `buf_2` beside its pin, and a repeater keeps 1 um from the macros where 10 um leaves no place (R60).
+- The clock trunk's nets are routed first, alone, and their guides replace the full global route's (R67): the full
+  route had sent four of the six arms round the lane band's congestion, the far one by 3,167 um for a tap 1,241 um
+  away.
+- The SRAM clocks and early leaves are balanced a second time on the extraction of the routed repairs (R61), a late
+  SRAM clock leaf is fed from ahead of its chain only where that net feeds the chain alone, and the hold rounds run
+  once more on the final extraction (R65). The SRAM clock pins keep 0.1 ns inside the skew and insertion limits and
+  the route's hold margin is 0.08 ns (R46). The clock check traces read registers through buffer chains (R62).
+- The route-eco stage fills notches within one net's wiring (R59), patches turns without extension and short end
+  segments that the GDS writer would cut (R66), and its patches keep the wide-metal spacing from macro obstructions
+  (R66). The route repairs apply the platform's dont_use list (R64), and `reg_rst_n`'s input buffer is a
+  `clkdlybuf4s25_1` (R60).
+- The ECO scripts size or buffer every new gate by the distance to its farthest load (R45), size new gates and the
+  frozen drivers of their inputs by slack at ss (R46), give held wires their true length, release the nets near a
+  marker that stays, and fail when a violation is left (R53). ECO 1's close-term search takes a group of a gate's
+  inputs, and ECO 1 folds pool_low into the drivers of the term's pages factor, so it adds no stage (R63).
 
 The route differs from that of release 1.1 (commit `08d9616`), which was built on the machine used before. The
-stages up to the global route are equal, but the detailed route's rounds differ from the first round on. The same
-flow, run here, first stopped in the route stage's repairs; the fix is in `07a4294`.
+stages up to the global route are equal, but the detailed route's rounds differ from the first round on.
 
 ## RTL freeze
 
@@ -99,45 +77,49 @@ of another register are gone, and synthesis runs the stock script again (run rec
 | synthesized standard cells | 35,642 (36,302 at release 1.2; run record Constant registers) |
 | synthesized standard-cell area (before scan, taps, tree and repair) | 376,634 um2 (384,185 um2 at release 1.2, whose synthesis kept the constant registers) |
 | die outline at 46% starting utilization, 2:1 | 2,534.14 x 1,264.80 um (3,205,180 um2), core 2,484.46 x 1,215.84 um |
-| working outline (25%) | 2,803.24 x 1,400.80 um, core 2,753.56 x 1,351.84 um (the first full pass ran at 34%, 2,643.16 x 1,319.20 um, on the netlist before the constant registers were kept; K7_30 at 30%, 2,704.34 x 1,354.56 um) |
+| working outline (27%, release 1.3) | 2,751.72 x 1,373.60 um, core 2,702.04 x 1,324.64 um (release 1.2: 25%, 2,803.24 x 1,400.80 um; the first full pass ran at 34%, 2,643.16 x 1,319.20 um, on the netlist before the constant registers were kept; K7_30 at 30%, 2,704.34 x 1,354.56 um) |
 
 ## Targets
 
-All figures below come from the release 1.2 run, described in the run record Full run from a clean checkout:
+All figures below come from the release 1.3 run, described in the run record Outline walk-down (sections Release run
+of W27):
 
-- `make signoff` ran in a fresh clone, at commit `7b59fa3` up to the global route and at `0f62c00` from the route
-  on. It ran `signoff` on all three designs and the project's own checks on the frozen design.
+- `make signoff` ran in a fresh worktree with an empty `build/`, at commit `0e1627b` up to the global route and at
+  `617e449` from the route on (run `rel2`; the first route of the same run, `rel1`, had shown the two faults fixed
+  in between). It ran `signoff` on all three designs and the project's own checks on the frozen design; `signoff`
+  failed only the record check there, on the new die's figures.
 - The runs `rap_record`, `rap_eco1_record` and `rap_eco2_record` are `signoff --record` runs on the same databases.
-  They wrote `runs/signoff.csv`. The runs `rap_confirm` and `rap_eco2_confirm` then ran `signoff` again against the
-  committed records and pending rows.
-- The own checks and `make views` of each revision ran in the same clone.
+  They wrote `runs/signoff.csv`.
+- The own checks on each revision and `make views` ran in the same worktree.
 - Timing is extracted, with 5% derates and 0.4 ns of setup uncertainty. SRAM timing and power are estimates.
 
 | target | specification | `rap` (frozen) | `rap_eco1` | `rap_eco2` | from |
 |---|---|---|---|---|---|
-| core clock | 80 MHz (12.5 ns) | met: setup +0.059 ns at ss, +3.392 at tt, +4.135 at ff | met: +0.012 ns at ss, +3.392 at tt, +4.135 at ff | met: +0.050 ns at ss, +3.391 at tt, +4.135 at ff | `signoff` slack |
-| hold | ss and ff, 50 ps uncertainty | met: +0.226 ns at ss, +0.080 at tt, +0.035 at ff (functional) | met: +0.228 / +0.083 / +0.039 ns | met: +0.226 / +0.080 / +0.035 ns | `signoff` slack |
-| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes met; removal in shift mode +0.025 ns at ff | met; removal +0.025 ns at ff | met; removal +0.025 ns at ff | `signoff` slack |
+| core clock | 80 MHz (12.5 ns) | met: setup +0.208 ns at ss, +2.902 at tt, +3.976 at ff | met: +0.118 ns at ss, +2.902 at tt, +3.976 at ff | met: +0.206 ns at ss, +2.903 at tt, +3.977 at ff | `signoff` slack |
+| hold | ss and ff, 50 ps uncertainty | met: +0.352 ns at ss, +0.178 at tt, +0.087 at ff (functional) | met: +0.352 / +0.178 / +0.088 ns | met: +0.352 / +0.178 / +0.072 ns | `signoff` slack |
+| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes met; least hold or removal in shift mode +0.043 ns at ff | met; +0.043 ns at ff | met; +0.043 ns at ff | `signoff` slack |
 | route | clean | 0 router markers, DRC 0, LVS clean, antenna 0 nets | 0 markers, DRC 0, LVS clean, antenna 0 | 0 markers, DRC 0, LVS clean, antenna 0 | `signoff` routing, drc, lvs, antenna |
-| electrical | slew 0.75 ns, SRAM pins at the SDC's limits | met at every corner | met | open: 9 pins over at ss (worst 0.781 ns, a new gate of lane 3's rounding logic driving 390 um); met at tt and ff | `signoff` electrical |
-| clock skew, insertion | 0.6 ns, 3.5 ns | met: 0.574 and 3.449 ns at ss, 0.331 and 1.959 at tt, 0.231 and 1.344 at ff, both modes; read capture met at every corner (worst +0.053 ns, lane 1 at ff); clock pin slew 133 ps at tt (at most 150) | met: 0.573 and 3.447 ns at ss, 0.320 and 1.957 at tt, 0.213 and 1.343 at ff; read capture worst +0.052 ns | met: 0.580 and 3.456 ns at ss, 0.334 and 1.962 at tt, 0.234 and 1.346 at ff; read capture worst +0.055 ns | `make clock-check` |
-| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew 0.276 ns at ss, within 0.5 | port skew 0.247 ns | port skew 0.276 ns | `signoff` clocks |
-| idle power | at most 15% of sustained | 14.93% at tt (workload run `+test=workload`, sustained 33,794 to 183,844 ns, idle 195,986 to 198,498 ns, 163,939 of 168,365 pins annotated) | 14.96% (163,999 of 168,428 pins) | 14.92% (164,571 of 168,999 pins; revision's own bench) | `make idle-power` |
-| static IR drop | 3% per rail | 0.50% (8.94 mV) at the workload's 165.9 mW, fed at both ends of every met5 strap | 0.50% | 0.50% | `signoff` ir |
-| sustained rate | 3 events per 4 cycles on every lane | 750 per 1,000 cycles on the slowest lane; the bench passes on the routed netlist from every start (`signoff` gatesim, 24 of 24) | 750; bench passes (gatesim 24 of 24) | 750; bench passes (gatesim 24 of 24) | bench `test=workload` |
-| cells | about 35,000 | 36,302 synthesized (384,185 um2); 49,868 placed (575,108 um2 without fill), against about 500,000 um2 asked by review R26 | 49,886 placed (575,346 um2) | 50,042 placed (576,684 um2) | `signoff` size, placement |
-| ECO goals | at most 200 cells added, 400 moved | - | met: 16 added, 1 removed, 1 moved (a sized driver) | met: 172 added, 0 moved | `signoff` goals, frozen |
-| outline | 2:1 at 46% starting utilization | open: 25% (2,803.24 x 1,400.80 um, 3,926,779 um2, aspect 2.001) against the goal of 3,190,000 um2; no lanes-west arrangement passes its cut table at 46% | as frozen | as frozen | run records Lanes-west floorplan, Routing trials |
+| electrical | slew 0.75 ns, SRAM pins at the SDC's limits | met at every corner (worst slew 0.604 ns at ss, lane 0's `addr0[5]`; worst SRAM output 24.51 of 27.56 fF) | met | **failed**: 31 pins over at ss (worst 1.17 ns, frozen drivers of new gates 270 to 300 um away); met at tt and ff | `signoff` electrical |
+| clock skew, insertion | 0.6 ns, 3.5 ns | met: 0.556 and 3.401 ns at ss, 0.305 and 1.926 at tt, 0.210 and 1.321 at ff, both modes; read capture met at every corner (worst +0.047 ns, bank 0 at ff); clock pin slew 117 ps at tt (at most 150) | met: 0.555 and 3.401 ns at ss, 0.305 and 1.926 at tt, 0.210 and 1.321 at ff; read capture worst +0.047 ns | met: 0.552 and 3.397 ns at ss, 0.303 and 1.924 at tt, 0.214 and 1.325 at ff; read capture worst +0.047 ns | `make clock-check`, `signoff` clocks |
+| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew at ss 0.161 ns in the functional mode (at most 0.5) and 0.238 ns in shift mode (at most 1.2) | port skew 0.238 ns (shift mode) | port skew 0.236 ns (shift mode) | `signoff` clocks |
+| idle power | at most 15% of sustained | 13.96% at tt (workload run `+test=workload`, sustained 33,794 to 183,844 ns, idle 195,986 to 198,498 ns, 161,630 of 164,067 pins annotated) | 14.00% (161,700 of 164,143 pins) | 13.95% (162,258 of 164,707 pins; revision's own bench) | `make idle-power` |
+| static IR drop | 3% per rail | 0.49% (8.87 mV) at the workload's 164.4 mW, at the feed points of `signoff/rap.sources.toml` | 0.49% | 0.49% | `signoff` ir |
+| sustained rate | 3 events per 4 cycles on every lane | 750 per 1,000 cycles on the slowest lane; the bench passes on the routed netlist from every start (`signoff` gatesim, 24 of 24) | 750; gatesim 24 of 24 | 750; gatesim 24 of 24 | bench `test=workload` |
+| cells | about 35,000 | 35,642 synthesized (376,634 um2); 47,294 placed (560,180 um2 without fill), against about 500,000 um2 asked by review R26 | 47,317 placed (560,441 um2) | 47,478 placed (561,799 um2) | `signoff` size, placement |
+| ECO goals | at most 200 cells added, 400 moved | - | met: 18 added, 1 removed, 0 moved | met: 172 added, 1 moved | `signoff` goals, frozen |
+| outline | 2:1 at 46% starting utilization | open: 27.02% (2,751.72 x 1,373.60 um, 3,779,763 um2, aspect 2.003) against the goal of 3,190,000 um2; three attempts at 46% missed, and 28% and 30% overflowed at the global route | as frozen | as frozen | run records Outline at 46%, Outline walk-down |
 | layers | signals met1 to met4, grid met4 and met5 | as set, and held by `scripts/check_floorplan.tcl` in CI | as frozen | as frozen | CI |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; mutants 28 of 30 and 15 of 20 | - | - | `signoff` coverage, mutants |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches; mutants 28 of 30 and 15 of 20 | - | - | `signoff` coverage, mutants |
 | netlist against RTL | every register; each revision proved equal to its patched RTL | passes (rtl, equiv, structure) | proved equal to its patched RTL; frozen parts unchanged | proved equal to its patched RTL; frozen parts unchanged | `signoff` rtl, equiv |
-| scan, four-state | every chain shifts; no unknown after reset | pass (8,748 flops in 8 chains; 1,200 cycles) | pass (8,752 flops) | pass (8,748 flops) | `make scan-sim`, `make four-state` |
+| scan, four-state | every chain shifts; no unknown after reset | pass (8,564 flops in 8 chains; 1,200 cycles) | pass (8,568 flops) | pass (8,564 flops) | `make scan-sim`, `make four-state` |
 
 The design is flat, so timing needs no separate flat analysis across a hierarchy.
 
-Every miss stands in `signoff/pending` with its figure. The open work is ECO 2's slew at ss (new cells that drive long wires are not sized), ECO 1's cells outside their
-reserved boxes, ECO 1's thin setup at ss (+0.012 ns), the cell area against R26, and the die-area goal. The hand-off views are built by `make views` (Read assembly and kinetic packer: integration
-notes).
+Every miss stands in `signoff/pending` with its figure: the die-area goal on all three designs, the starting
+utilization, and ECO 2's slew at ss. The open work is the outline itself (28% and smaller overflow at the band's mouths), the cell area
+against R26, and the thin margins of the clock check at ss (skew 0.556 of 0.6 ns, insertion 3.401 of 3.5 ns) and of
+read capture at ff (+0.047 ns). The hand-off views are built by `make views` (Read assembly and kinetic packer:
+integration notes).
 
 ## Layout of the repository
 
