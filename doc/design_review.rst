@@ -343,9 +343,13 @@ specification (or the reason for none), and the test or run that covers it. Benc
        ECO script sized only the frozen drivers of the new cells.
      - medium
      - The ECO script sizes or buffers every new cell by the distance to its farthest load: ECO 2's and4_2 becomes an
-       and4_4 with a buf_4 halfway, and its mux a mux2_8.
+       and4_4 with a buf_4 halfway, and its mux a mux2_8. On the release run of W27 (``rel2``) ECO 2 again left 31
+       pins over at ss, worst 1.17 ns: frozen drivers of its new gates' inputs 270 to 300 um away, which the script
+       had sized to twice their size at most (``o21ai_0`` to ``o21ai_2``) or, being registers, not at all. The
+       script now sizes such a driver, registers included, to the size that reaches its farthest new load. Open
+       until ECO 2 is made again with it.
      - signoff's electrical check on ``rap_eco2`` made from this machine's third route (every limit met; run record
-       ECO revisions)
+       ECO revisions); ``rap_eco2_record`` on release 1.3 (31 pins over; run record Outline walk-down)
    * - R46
      - Release 1.2 closed with little room: 3.449 of 3.5 ns of insertion and 0.574 of 0.6 ns of skew at ss, idle power
        14.93% of 15%, hold +0.035 ns at ff, and ECO 1's setup +0.012 ns at ss, while two routes of one global route
