@@ -454,3 +454,11 @@ most). The rest are the Q pins of ``s1_entry[23]`` in lanes 0, 2 and 3 and ``rep
 and 0.76 ns). The script now sizes a frozen driver beyond 100 um of its farthest new load to the size that reaches
 it, registers included (commit ``0289f0d``). ECO 2 has not been made again with it in this record; its row stands in
 ``signoff/pending``.
+
+ECO 2 was then started again from the same frozen database with that script (``make eco-signoff-rap_eco2``, eight
+threads). It sized the far drivers, registers included: for example lane 2's ``s1_entry[23]`` from ``sdfxtp_1`` to
+``sdfxtp_4`` for a new load 274 um away. Several of these registers were placed again by the legalizer. Its held
+route then left one violation after each of ten passes, with the release halo widening each time. The run had not
+ended when this record was written, so it has no verdict here. Moving frozen registers is the likely cause of the
+routing trouble, and it also touches the frozen clock tree's sinks; a buffer beside the far new loads would avoid
+both.
