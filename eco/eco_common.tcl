@@ -390,15 +390,16 @@ proc place_new_cells {} {
 # Frozen drivers of the nets that the new cells read
 # On the release database the revisions' new gates took pages and mantissa bits from o21ai_0 cells 6 to 45 um away
 # and from an a21oi_2 145 um away, and those outputs read 0.80 to 0.94 ns of slew at ss in signoff against 0.75
-# (run record ECO revisions). A combinational driver of such a net is sized up: a size 0 to size 1, which has the
-# same footprint and stays in place, and a gate other than a buffer or inverter whose farthest new load lies over
-# eco_far away to twice its size, at least 2, which the legalizer then places with the new cells. Buffers up to
-# 200 um from new loads read under the limit there. Flops, clock cells and macros keep their size. Every net of a
-# sized cell is routed again, since the pins of the larger cell lie elsewhere. Returns the sized cells.
-set ::eco_far_um 100
+# (run record ECO revisions). A combinational driver of size 0 becomes size 1, which has the same footprint and
+# stays in place. New loads beyond the reach of the driver's size (drive_reach) are handed to a new buffer beside
+# the driver, sized to reach the farthest of them, so the frozen cell keeps its size and place. Sizing such drivers
+# instead (review R45) left 31 pins over the limit on the release run of W27 with twice the size, and with the size
+# that reaches, registers included, it moved 14 frozen registers of the clock tree's leaves and left the held
+# route one violation short after ten passes. Clock cells, latches, macros and dont_touch cells are left alone.
+# Every net of a sized cell is routed again, since the pins of the larger cell lie elsewhere. Returns the sized cells.
 proc size_eco_drivers {} {
   set block [ord::get_db_block]
-  set far [expr { $::eco_far_um * [$block getDbUnitsPerMicron] }]
+  set units [expr { double([$block getDbUnitsPerMicron]) }]
   set drivers [dict create]
   foreach inst $::eco_cells {
     lassign [$inst getLocation] x y
@@ -413,66 +414,73 @@ proc size_eco_drivers {} {
       }
       set driver [$output getInst]
       set master [$driver getMaster]
-      # A register is sized too (review R45: on the release run of W27 lane 3's s1_entry[23], an sdfxtp_1, drove
-      # ECO 2's new gates about 300 um away at 1.06 ns of slew at ss); clock gates and latches keep their size
       if { [lsearch -exact $::eco_cells $driver] >= 0 || [$master isBlock] || [regexp {lclkp|dlx|dlrt} [$master getName]] \
         || [$driver isDoNotTouch] || [regexp {__(clk|dly|diode|conb)} [$master getName]] } {
         continue
       }
       lassign [$driver getLocation] dx dy
-      set distance [expr { abs($x - $dx) + abs($y - $dy) }]
-      if { ![dict exists $drivers $driver] || $distance > [dict get $drivers $driver] } {
-        dict set drivers $driver $distance
-      }
+      dict lappend drivers $driver [list $iterm [expr { abs($x - $dx) + abs($y - $dy) }]]
     }
   }
   set resized [list]
-  dict for {driver distance} $drivers {
+  set buffered 0
+  dict for {driver loads} $drivers {
     set name [[$driver getMaster] getName]
     if { ![regexp {^(sky130_fd_sc_hd__.+)_([0-9]+)$} $name -> family size] } {
       continue
     }
-    # Beyond eco_far_um the driver takes the size that reaches its farthest new load (drive_reach), at least twice
-    # its own: on the release run of W27 a frozen o21ai_0 sized to o21ai_2 for a new load 270 um away still gave
-    # 1.17 ns at ss, where o21ai_4 reaches 400 um
-    set want [expr { $size == 0 ? 1 : $size }]
-    if { $distance > $far && ![regexp {__(buf|inv)_} $name] } {
-      set want [expr { max(2, 2 * $size) }]
-      while { [drive_reach $want] < $distance && $want < 16 } {
-        set want [expr { 2 * $want }]
-      }
-    }
-    if { $want <= $size } {
-      continue
-    }
-    set chosen "NULL"
-    foreach step {1 2 3 4 6 8 12 16} {
-      if { $step >= $want } {
-        set chosen [[ord::get_db] findMaster ${family}_$step]
-        if { $chosen != "NULL" } {
-          break
+    set short [string map {sky130_fd_sc_hd__ {}} $name]
+    if { $size == 0 && ![[$driver getMaster] isSequential] } {
+      set chosen [[ord::get_db] findMaster ${family}_1]
+      if { $chosen != "NULL" && [$chosen getWidth] == [[$driver getMaster] getWidth] } {
+        $driver swapMaster $chosen
+        set size 1
+        lappend resized $driver
+        foreach iterm [$driver getITerms] {
+          set net [$iterm getNet]
+          if { $net != "NULL" && ![$net isSpecial] } {
+            dict set ::eco_changed_nets [$net getName] $net
+          }
         }
+        puts "eco: [$driver getName] sized from $short to [string map {sky130_fd_sc_hd__ {}} [$chosen getName]] in place"
       }
     }
-    if { $chosen == "NULL" } {
-      puts "eco: [$driver getName] ($name) has no larger size"
+    set far [list]
+    set farthest 0
+    foreach load $loads {
+      lassign $load iterm distance
+      if { $distance > [drive_reach $size] } {
+        lappend far $iterm
+        set farthest [expr { max($farthest, $distance) }]
+      }
+    }
+    if { [llength $far] == 0 } {
       continue
     }
-    set width_before [[$driver getMaster] getWidth]
-    $driver swapMaster $chosen
-    lappend resized $driver
-    foreach iterm [$driver getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] } {
-        dict set ::eco_changed_nets [$net getName] $net
-      }
+    set net [[lindex $far 0] getNet]
+    set buffer_master [reaching_master sky130_fd_sc_hd__buf 2 $farthest]
+    set farthest_pin [lindex [lsort -real -decreasing -index 1 $loads] 0 0]
+    set label [[$farthest_pin getInst] getName]_[[$farthest_pin getMTerm] getName]_drive
+    set saved [list $::eco_site $::eco_anchor]
+    set ::eco_site ""
+    set ::eco_anchor ""
+    set drive_net [new_net $label]
+    set buffer [new_cell [string map {sky130_fd_sc_hd__ {}} [$buffer_master getName]] ${label}_buffer \
+      [list A $net X $drive_net]]
+    lassign $saved ::eco_site ::eco_anchor
+    foreach iterm $far {
+      move_pin $iterm $drive_net
     }
-    puts [format "eco: %s sized from %s to %s, its farthest new load %.0f um away%s" [$driver getName] \
-      [string map {sky130_fd_sc_hd__ {}} $name] [string map {sky130_fd_sc_hd__ {}} [$chosen getName]] \
-      [expr { $distance / double([$block getDbUnitsPerMicron]) }] \
-      [expr { [$chosen getWidth] > $width_before ? ", placed again by the legalizer" : "" }]]
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+    puts [format "eco: %s (%s) hands its %d new loads beyond %.0f um, the farthest %.0f um away, to a %s beside it" \
+      [$driver getName] [string map {sky130_fd_sc_hd__ {}} [[$driver getMaster] getName]] [llength $far] \
+      [expr { [drive_reach $size] / $units }] [expr { $farthest / $units }] \
+      [string map {sky130_fd_sc_hd__ {}} [$buffer_master getName]]]
   }
-  puts "eco: [llength $resized] frozen drivers of the new cells' inputs sized up"
+  puts "eco: [llength $resized] frozen drivers of the new cells' inputs sized up in place, $buffered given a buffer\
+    for their far new loads"
   return $resized
 }
 
