@@ -86,7 +86,7 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/eco_sites.tcl
 # A target of 0.50 without fences spread the cells over every channel, and the global route of A4 at 30%
 # then overflowed more than at 0.70 (6,575 against 5,405, wirelength 4.38 against 3.98 m), with the band
 # between the bank rows full. RAP_PLACE_DENSITY sets another target.
-ifneq ($(filter A4 A5 A6 A7,$(FLOORPLAN_ARRANGEMENT)),)
+ifneq ($(filter A4 A5 A6 A7 A8,$(FLOORPLAN_ARRANGEMENT)),)
 RAP_PLACE_DENSITY ?= 0.70
 export PLACE_DENSITY = $(RAP_PLACE_DENSITY)
 ifeq ($(UNIT_FENCES),none)

@@ -13,6 +13,9 @@
 #     the banks
 # A7: the lane SRAMs upright in the west, lifted off the core's top and bottom, around one wide band that
 #     holds the lanes' logic and the logic that joins lanes and banks; banks and link table as in A4
+# A8: as A4 with bank 2 mirrored, so that its write port (address, controls, masks and the data's near end)
+#     faces the hub, where the switch that drives it stands, and its read address faces the gap beside
+#     bank 3, near the drainer that drives it
 set arrangement $::env(FLOORPLAN_ARRANGEMENT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -160,7 +163,7 @@ proc track_shift { inst } {
 
 proc place_at { inst x y orient } {
   set x [expr { 0.46 * floor($x / 0.46 + 1e-6) }]
-  if { [lsearch {A4 A5 A6 A7} $::env(FLOORPLAN_ARRANGEMENT)] >= 0 } {
+  if { [lsearch {A4 A5 A6 A7 A8} $::env(FLOORPLAN_ARRANGEMENT)] >= 0 } {
     lassign [gcell_align $inst $x $y $orient] x y
   }
   set dbu [[$inst getBlock] getDbUnitsPerMicron]
@@ -284,7 +287,7 @@ switch $arrangement {
       set x [expr { $x - $lane_width - $lane_channel }]
     }
   }
-  A4 - A5 - A6 - A7 {
+  A4 - A5 - A6 - A7 - A8 {
     if { $arrangement == "A7" } {
       # Lanes: two columns of upright lane SRAMs in the west. Read data faces a channel along the core's top
       # or bottom, write data the band between the rows, and the write addresses face each other across the
@@ -357,7 +360,15 @@ switch $arrangement {
     }
     set x $east_x
     foreach inst $upright_row {
-      place_facing $inst $x $upright_y 0 [list dout1* $edge_side din0* $away_side]
+      set wants [list dout1* $edge_side din0* $away_side]
+      if { $arrangement == "A8" && $inst == [lindex $banks 2] } {
+        # Bank 2's write address and controls on its west side, by the hub, rather than in the 20 um gap
+        # beside bank 3, whose read address stands on the gap's other side. On A4 at 28% the global route
+        # overflowed in the band above that gap, where bank 2's write port, bank 3's read address and the
+        # SRAM input buffers of both meet the drainer's read registers (run record Outline walk-down).
+        lappend wants addr0* W
+      }
+      place_facing $inst $x $upright_y 0 $wants
       set x [expr { $x + $upright_width + $upright_gap }]
     }
   }
@@ -414,6 +425,6 @@ foreach left $macros {
 }
 
 # Unit fences
-if { [lsearch {A4 A5 A6 A7} $arrangement] >= 0 && $::env(UNIT_FENCES) != "none" } {
+if { [lsearch {A4 A5 A6 A7 A8} $arrangement] >= 0 && $::env(UNIT_FENCES) != "none" } {
   source $::env(FLOW_DIR)/fences.tcl
 }
