@@ -340,16 +340,18 @@ specification (or the reason for none), and the test or run that covers it. Benc
        registers)
    * - R45
      - ECO 2 left 9 pins over the slew limit at ss, where a new ``and4_2`` drives a new mux about 390 um away; the
-       ECO script sized only the frozen drivers of the new cells.
+       ECO script sized only the frozen drivers of the new cells. On the release run of W27 (``rel2``) it left 31
+       pins over, worst 1.17 ns: frozen drivers of its new gates' inputs 270 to 300 um away, sized to twice their
+       size at most or, being registers, not at all. Sizing them by distance, registers included, then moved 14
+       frozen registers, and the held route was left one violation short after ten passes.
      - medium
-     - The ECO script sizes or buffers every new cell by the distance to its farthest load: ECO 2's and4_2 becomes an
-       and4_4 with a buf_4 halfway, and its mux a mux2_8. On the release run of W27 (``rel2``) ECO 2 again left 31
-       pins over at ss, worst 1.17 ns: frozen drivers of its new gates' inputs 270 to 300 um away, which the script
-       had sized to twice their size at most (``o21ai_0`` to ``o21ai_2``) or, being registers, not at all. The
-       script now sizes such a driver, registers included, to the size that reaches its farthest new load. Open
-       until ECO 2 is made again with it.
-     - signoff's electrical check on ``rap_eco2`` made from this machine's third route (every limit met; run record
-       ECO revisions); ``rap_eco2_record`` on release 1.3 (31 pins over; run record Outline walk-down)
+     - Fixed. The ECO script sizes or buffers every new cell by the distance to its farthest load (ECO 2's
+       ``and4_2`` becomes an ``and4_4`` with a ``buf_4`` halfway, its mux a ``mux2_8``). A frozen driver keeps its
+       size and place: the new loads beyond its reach go to a new buffer beside it, sized to reach the farthest of
+       them, and a frozen gate of the smallest size goes to the next size in place. On W27 ECO 2 added 15 such
+       buffers and sized 20 gates in place, and its held route ended clean.
+     - signoff's electrical check on ``rap_eco2``: every limit met on the route of ``rel2`` and on the clean run of
+       ``7ce98c2`` (run record Outline walk-down)
    * - R46
      - Release 1.2 closed with little room: 3.449 of 3.5 ns of insertion and 0.574 of 0.6 ns of skew at ss, idle power
        14.93% of 15%, hold +0.035 ns at ff, and ECO 1's setup +0.012 ns at ss, while two routes of one global route
@@ -574,3 +576,24 @@ specification (or the reason for none), and the test or run that covers it. Benc
      - The global-route stage routes the trunk's nets alone in a session of its own (``flow/trunk_route.tcl``) and
        their guides replace the full route's, so the detailed router lays each arm along the spine.
      - a global route of ``W27d``'s tree database with the trunk's nets alone
+   * - R68
+     - A8's plan (A4 with bank 2 mirrored, its write address and controls by the hub) puts bank 2's write data and
+       mask pins (36, x 1,392 to 1,596) right below the link table's write address at the band's west mouth, which
+       also overflowed on W28, with their input buffers in the mouth. It repeats there the pattern of the column it
+       is meant to relieve.
+     - high
+     - The run stops at the global route if the overflow on real capacity at the west mouth (x 1,290 to 1,600, y 400
+       to 700) is over W28e's.
+     - run ``W28m`` (run record Outline walk-down)
+   * - R69
+     - The relief that A8 can give is smaller than its plan claimed: the gap between the upright banks still takes
+       22 read-address pins, now along both of its faces over its whole height, and the drainer's registers, which
+       gather at the four banks' centroid in that column, do not move. The cut table at W28 takes the column over
+       banks 0 and 2 from 494 to 451 nets and the gap's mouth from 16 pins to 12.
+     - medium
+     - The detailed route starts only if the total overflow is at most 154 with about 60 on real capacity, neither
+       column is worse than on W28e, setup at ss is at least -0.850 ns (W27's at that stage), hold is no worse than
+       W28e's, and no SRAM pin is over the slew limit. If the column stays, the drainer's placement is the next
+       change. Bank 2's clocks change sides, so the clock check and the read capture of bank 2 are read on any route
+       of A8.
+     - run ``W28m`` and its cut table (run record Outline walk-down)

@@ -457,8 +457,74 @@ it, registers included (commit ``0289f0d``). ECO 2 has not been made again with 
 
 ECO 2 was then started again from the same frozen database with that script (``make eco-signoff-rap_eco2``, eight
 threads). It sized the far drivers, registers included: for example lane 2's ``s1_entry[23]`` from ``sdfxtp_1`` to
-``sdfxtp_4`` for a new load 274 um away. Several of these registers were placed again by the legalizer. Its held
-route then left one violation after each of ten passes, with the release halo widening each time. The run had not
-ended when this record was written, so it has no verdict here. Moving frozen registers is the likely cause of the
-routing trouble, and it also touches the frozen clock tree's sinks; a buffer beside the far new loads would avoid
-both.
+``sdfxtp_4`` for a new load 274 um away. The legalizer placed 14 of these registers again, among them leaves of the
+frozen clock tree, and the held route was left with one violation after each of ten passes, the release halo
+widening each time. The run was stopped there without a verdict.
+
+ECO 2 with buffers beside far frozen drivers
+--------------------------------------------
+
+A frozen driver now keeps its size and place (commit ``7ce98c2``). A combinational gate of the smallest size goes to
+the next size in place, which keeps its width. The new loads beyond a frozen driver's reach go to a new buffer placed
+at the driver, sized to reach the farthest of them (``buf_4`` at least), and the legalizer puts the buffer beside it.
+ECO 2 made again on ``rel2``'s frozen database with six threads (run ``rel2_eco2b``) logged:
+
+.. code-block:: text
+
+   eco: g_lane\[2\].u_well_pipe.s1_entry\[23\]$_DFF_P_ (sdfxtp_1) hands its 3 new loads beyond 100 um, the farthest 274 um away, to a buf_4 beside it
+   eco: _29567_ (o21ai_1) hands its 1 new loads beyond 100 um, the farthest 270 um away, to a buf_4 beside it
+   eco: 20 frozen drivers of the new cells' inputs sized up in place, 15 given a buffer for their far new loads
+   eco: 187 cells added, 0 cells removed, 187 nets added, 367 nets to route
+
+Its held route needed ten of its twelve passes (257, 199, 198, 170, 115, 50, 10, 5, 2 and 0 violations) and two
+antenna passes. ``signoff`` then met every electrical limit at every corner (worst slew 0.605 ns at ss, lane 0's
+``addr0[5]``, a frozen pin) and failed only on the pending row ``rap_eco2:electrical``, under which nothing failed
+any more. Setup at ss read +0.201 ns and hold at ff +0.086 ns. The row was removed (``58e5689``).
+
+Release run from a clean checkout (run ``rel3``)
+------------------------------------------------
+
+``make signoff ROUTE_THREADS=14 SIGNOFF_THREADS=12 ECO_THREADS=6`` ran in a clean checkout of ``7ce98c2`` with
+``build/`` a link to an empty folder, from 10:37 to 13:59. Stage times: synth 71 s, floorplan 39, place 1,178, cts
+253, grt 927, route 3,814, route-eco 53, final 134. The global route overflowed by 154, as on ``rel2``. The detailed
+route's first round had 40,932 violations (``rel2``: 40,895) and none after 14 rounds, and the in-place routes of the
+repairs ended clean.
+
+.. code-block:: text
+
+   stage 5_1_grt    setup WNS  -0.850 ns (slow, test inputs free), hold 0.061 ns (fast), cell area 580387 um2, overflow 154
+   stage 6_final    setup WNS  -0.258 ns (slow, test inputs free), hold 0.086 ns (fast), cell area 581665 um2
+
+``signoff`` passed the record check on all three designs against ``rel2``'s figures, so this route repeats release
+1.3's within the check's 2%. The frozen design and ECO 1 gave SIGNOFF OPEN on the die-area goal alone, and ECO 2 the
+same FAIL on the stale pending row as ``rel2_eco2b``. ECO 1 added 18 cells and removed one, and its held route was
+clean after four passes (2, 1, 1, 0, the last with the nets beside the one marker left released). ECO 2 made the same 15 buffers and 20 sizes as on ``rel2``, and its held route was clean
+after five passes (311, 99, 7, 1, 0). The record runs at ``58e5689`` on the same databases wrote
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rap (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN rap_eco1 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN rap_eco2 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+=================================  ================  ================  ================
+figure                             ``rap``           ``rap_eco1``      ``rap_eco2``
+=================================  ================  ================  ================
+setup at ss / tt / ff (ns)         +0.203 / +2.889   +0.161 / +2.889   +0.205 / +2.889
+                                   / +3.968          / +3.968          / +3.967
+hold at ff, functional / shift     +0.087 / +0.044   +0.086 / +0.044   +0.082 / +0.044
+worst slew at ss (ns)              0.612             0.611             0.612
+clk skew / insertion at ss (ns)    0.548 / 3.399     0.547 / 3.398     0.549 / 3.402
+worst read capture (ns, ff)        +0.088            +0.088            +0.088
+idle power                         13.97%            14.01%            13.96%
+cells placed (um2)                 560,142           560,401           561,849
+=================================  ================  ================  ================
+
+The own checks (``make clock-check``, ``scan-sim``, ``four-state`` and ``idle-power``) passed on all three, on each
+revision with build folders of its own. The worst read capture margin is the check's own figure, +0.088 ns for bank
+0 at ff, against +0.047 ns on ``rel2``: bank 0's read clock arrives 1.134 ns at ff here and 1.085 ns there, since the
+repairs' SRAM clock balance found it 0.007 ns early on this route and put a ``clkbuf_1`` ahead of its leaf. Two margins stay thin on both routes: the clock insertion at ss (3.40 of
+3.5 ns) and hold in shift mode at ff (+0.044 ns). ECO 2's held route needed ten of its twelve passes on ``rel2``'s
+route and five on this one, so its convergence still depends on the base route. No run on another machine was made
+for this release (review R47).

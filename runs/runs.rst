@@ -84,6 +84,10 @@ W28e, present flow  28%         global route     -0.587 ns*  -1.34 ns   +0.079 n
 rel2, release 1.3   27%         GDS, 13 rounds   +0.208 ns   0.00 ns    +0.043 ns  154         0        560,180
 ECO 1, release 1.3  27%         GDS, held        +0.118 ns   0.00 ns    +0.043 ns  -           0        560,441
 ECO 2, release 1.3  27%         GDS, held        +0.206 ns   0.00 ns    +0.043 ns  -           0        561,799
+ECO 2, buffers      27%         GDS, held        +0.201 ns   0.00 ns    +0.043 ns  -           0        561,894
+rel3, release 1.4   27%         GDS, 14 rounds   +0.203 ns   0.00 ns    +0.044 ns  154         0        560,142
+ECO 1, release 1.4  27%         GDS, held        +0.161 ns   0.00 ns    +0.044 ns  -           0        560,401
+ECO 2, release 1.4  27%         GDS, held        +0.205 ns   0.00 ns    +0.044 ns  -           0        561,849
 ==================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage; for the rows from "K0" on,

@@ -5,36 +5,36 @@ sensor quadrant, 1,024 wells), quantizes each event into a 16-bit record, collec
 segments of up to 64 records in nine on-chip SRAMs, and sends each closed segment to the host link framer as a
 packet with a header and a CRC-32. It is written in SystemVerilog and built flat in sky130hd at 80 MHz.
 
-![Routed layout of release 1.3: arrangement A4 at 27% starting utilization](runs/img/layout.png)
+![Routed layout of release 1.4: arrangement A4 at 27% starting utilization](runs/img/layout.png)
 
-**Release 1.3 at commit `617e449`. Status: not signed off.** The frozen design and ECO 1 pass every check but the
-die-area goal, which stays open; ECO 2 fails on slew at ss. Release 1.3 is the database that `make signoff` built from a fresh worktree with an empty `build/` on 28
-December 2026 (run record Outline walk-down, sections Release run of W27): arrangement A4 (lane SRAMs in the west,
-banks and link table in the east, the logic that joins them in a hub channel) on W27's die, 2,751.72 x 1,373.60 um
-(3,779,763 um2, 27.02% starting utilization), 3.7% smaller than release 1.2's. The RTL is frozen at `7358dd9` with
-review R44's change. The global route overflows by 154 at the mouths of the band between the bank rows, and the
-detailed route ends with no violation.
+**Release 1.4 at commit `7ce98c2`. Status: not signed off.** The frozen design and both ECO revisions pass every
+check but the die-area goal, which stays open on all three (`SIGNOFF OPEN`). Release 1.4 is the database that one
+`make signoff` built from a clean checkout of `7ce98c2` with an empty `build/` on 28 December 2026, revisions
+included (run `rel3`, run record Outline walk-down, section Release run from a clean checkout): arrangement A4
+(lane SRAMs in the west, banks and link table in the east, the logic that joins them in a hub channel) on W27's
+die, 2,751.72 x 1,373.60 um (3,779,763 um2, 27.02% starting utilization), 3.7% smaller than release 1.2's. The RTL
+is frozen at `7358dd9` with review R44's change. The global route overflows by 154 at the mouths of the band
+between the bank rows, and the detailed route ends with no violation after 14 rounds.
 
 - **Frozen design (`rap`).** SIGNOFF OPEN with only the die-area goal open (run `rap_record`). 28 checks pass, among
   them DRC, LVS, routing, antenna, electrical, grid, IR, macros, clocks, and setup, hold, recovery and removal at
-  every corner in both modes. `make clock-check`, `make scan-sim`, `make four-state` and `make idle-power` (13.96%)
+  every corner in both modes. `make clock-check`, `make scan-sim`, `make four-state` and `make idle-power` (13.97%)
   pass.
-- **ECO 1 (`rap_eco1`).** SIGNOFF OPEN with only the die-area goal open (run `rap_eco1_record`), setup +0.118 ns at
-  ss; its own checks pass (idle power 14.00%).
-- **ECO 2 (`rap_eco2`).** SIGNOFF FAIL (run `rap_eco2_record`): electrical, 31 pins over the slew limit at ss (worst
-  1.17 ns, a frozen `o21ai_2` driving one of ECO 2's new gates 270 um away, and two frozen registers that drive new
-  gates about 300 um away). Everything else passes, its own checks included (idle power 13.95%). The ECO script now
-  sizes such drivers, registers included, by the distance to their farthest new load (review R45, commit
-  `0289f0d`), but ECO 2 has not been made again with that script yet, so its miss stands in `signoff/pending`.
+- **ECO 1 (`rap_eco1`).** SIGNOFF OPEN with only the die-area goal open (run `rap_eco1_record`), setup +0.161 ns at
+  ss; its own checks pass (idle power 14.01%).
+- **ECO 2 (`rap_eco2`).** SIGNOFF OPEN with only the die-area goal open (run `rap_eco2_record`), setup +0.205 ns at
+  ss; its own checks pass (idle power 13.96%). Far new loads of a frozen driver now go to a new buffer beside it,
+  and every slew is within its limit (review R45).
 
-The run went through the stages up to the global route at `0e1627b` and from the route on at `617e449` (two flow
-fixes found on its first route, reviews R65 and R66), in one build folder. Every miss stands in `signoff/pending`
-with its figure.
+`make signoff` itself ended on ECO 2 with a stale row of `signoff/pending`, under which nothing failed any more. The
+row was removed (`58e5689`), and the record runs on the same databases gave the verdicts above. Every stage of the run
+repeated release 1.3's within the record check's spread; release 1.3 (`617e449`, run `rel2`) had the same outline,
+with ECO 2 failing slew at ss.
 
 Release 1.2 (`ae0cf40`, 25%, 3,926,779 um2) stays in the records. Its verdicts held for the route of the machine that
 recorded them: a clean `make signoff` of `fa30eaf` on another machine failed on one SRAM address pin's slew and ECO 1
 on a met1 short (reviews R47 and R53), and a third route on this machine on two m1.2 markers (R59). The fixes of all
-three are in release 1.3's flow.
+three are in the present flow.
 
 ## Changes from release 1.2
 
@@ -77,49 +77,49 @@ of another register are gone, and synthesis runs the stock script again (run rec
 | synthesized standard cells | 35,642 (36,302 at release 1.2; run record Constant registers) |
 | synthesized standard-cell area (before scan, taps, tree and repair) | 376,634 um2 (384,185 um2 at release 1.2, whose synthesis kept the constant registers) |
 | die outline at 46% starting utilization, 2:1 | 2,534.14 x 1,264.80 um (3,205,180 um2), core 2,484.46 x 1,215.84 um |
-| working outline (27%, release 1.3) | 2,751.72 x 1,373.60 um, core 2,702.04 x 1,324.64 um (release 1.2: 25%, 2,803.24 x 1,400.80 um; the first full pass ran at 34%, 2,643.16 x 1,319.20 um, on the netlist before the constant registers were kept; K7_30 at 30%, 2,704.34 x 1,354.56 um) |
+| working outline (27%, releases 1.3 and 1.4) | 2,751.72 x 1,373.60 um, core 2,702.04 x 1,324.64 um (release 1.2: 25%, 2,803.24 x 1,400.80 um; the first full pass ran at 34%, 2,643.16 x 1,319.20 um, on the netlist before the constant registers were kept; K7_30 at 30%, 2,704.34 x 1,354.56 um) |
 
 ## Targets
 
-All figures below come from the release 1.3 run, described in the run record Outline walk-down (sections Release run
-of W27):
+All figures below come from the release 1.4 run, described in the run record Outline walk-down (section Release
+run from a clean checkout):
 
-- `make signoff` ran in a fresh worktree with an empty `build/`, at commit `0e1627b` up to the global route and at
-  `617e449` from the route on (run `rel2`; the first route of the same run, `rel1`, had shown the two faults fixed
-  in between). It ran `signoff` on all three designs and the project's own checks on the frozen design; `signoff`
-  failed only the record check there, on the new die's figures.
-- The runs `rap_record`, `rap_eco1_record` and `rap_eco2_record` are `signoff --record` runs on the same databases.
-  They wrote `runs/signoff.csv`.
-- The own checks on each revision and `make views` ran in the same worktree.
+- `make signoff ROUTE_THREADS=14 SIGNOFF_THREADS=12 ECO_THREADS=6` ran in a clean checkout of `7ce98c2` with an empty
+  `build/` (run `rel3`), from synthesis to both revisions. It ran `signoff` on all three designs and the project's
+  own checks on the frozen design.
+- The runs `rap_record`, `rap_eco1_record` and `rap_eco2_record` are `signoff --record` runs on the same databases at
+  `58e5689`. They wrote `runs/signoff.csv`.
+- The own checks on each revision and `make views` ran in the same checkout.
 - Timing is extracted, with 5% derates and 0.4 ns of setup uncertainty. SRAM timing and power are estimates.
 
 | target | specification | `rap` (frozen) | `rap_eco1` | `rap_eco2` | from |
 |---|---|---|---|---|---|
-| core clock | 80 MHz (12.5 ns) | met: setup +0.208 ns at ss, +2.902 at tt, +3.976 at ff | met: +0.118 ns at ss, +2.902 at tt, +3.976 at ff | met: +0.206 ns at ss, +2.903 at tt, +3.977 at ff | `signoff` slack |
-| hold | ss and ff, 50 ps uncertainty | met: +0.352 ns at ss, +0.178 at tt, +0.087 at ff (functional) | met: +0.352 / +0.178 / +0.088 ns | met: +0.352 / +0.178 / +0.072 ns | `signoff` slack |
-| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes met; least hold or removal in shift mode +0.043 ns at ff | met; +0.043 ns at ff | met; +0.043 ns at ff | `signoff` slack |
+| core clock | 80 MHz (12.5 ns) | met: setup +0.203 ns at ss, +2.889 at tt, +3.968 at ff | met: +0.161 ns at ss, +2.889 at tt, +3.968 at ff | met: +0.205 ns at ss, +2.889 at tt, +3.967 at ff | `signoff` slack |
+| hold | ss and ff, 50 ps uncertainty | met: +0.351 ns at ss, +0.178 at tt, +0.087 at ff (functional) | met: +0.351 / +0.178 / +0.086 ns | met: +0.351 / +0.178 / +0.082 ns | `signoff` slack |
+| register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes met; least hold or removal in shift mode +0.044 ns at ff | met; +0.044 ns at ff | met; +0.044 ns at ff | `signoff` slack |
 | route | clean | 0 router markers, DRC 0, LVS clean, antenna 0 nets | 0 markers, DRC 0, LVS clean, antenna 0 | 0 markers, DRC 0, LVS clean, antenna 0 | `signoff` routing, drc, lvs, antenna |
-| electrical | slew 0.75 ns, SRAM pins at the SDC's limits | met at every corner (worst slew 0.604 ns at ss, lane 0's `addr0[5]`; worst SRAM output 24.51 of 27.56 fF) | met | **failed**: 31 pins over at ss (worst 1.17 ns, frozen drivers of new gates 270 to 300 um away); met at tt and ff | `signoff` electrical |
-| clock skew, insertion | 0.6 ns, 3.5 ns | met: 0.556 and 3.401 ns at ss, 0.305 and 1.926 at tt, 0.210 and 1.321 at ff, both modes; read capture met at every corner (worst +0.047 ns, bank 0 at ff); clock pin slew 117 ps at tt (at most 150) | met: 0.555 and 3.401 ns at ss, 0.305 and 1.926 at tt, 0.210 and 1.321 at ff; read capture worst +0.047 ns | met: 0.552 and 3.397 ns at ss, 0.303 and 1.924 at tt, 0.214 and 1.325 at ff; read capture worst +0.047 ns | `make clock-check`, `signoff` clocks |
-| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew at ss 0.161 ns in the functional mode (at most 0.5) and 0.238 ns in shift mode (at most 1.2) | port skew 0.238 ns (shift mode) | port skew 0.236 ns (shift mode) | `signoff` clocks |
-| idle power | at most 15% of sustained | 13.96% at tt (workload run `+test=workload`, sustained 33,794 to 183,844 ns, idle 195,986 to 198,498 ns, 161,630 of 164,067 pins annotated) | 14.00% (161,700 of 164,143 pins) | 13.95% (162,258 of 164,707 pins; revision's own bench) | `make idle-power` |
+| electrical | slew 0.75 ns, SRAM pins at the SDC's limits | met at every corner (worst slew 0.612 ns at ss, lane 1's `addr0[3]`; worst SRAM output 25.04 of 27.56 fF) | met (0.611 ns, 25.04 fF) | met (0.612 ns, 26.26 fF) | `signoff` electrical |
+| clock skew, insertion | 0.6 ns, 3.5 ns | met: 0.548 and 3.399 ns at ss, 0.301 and 1.927 at tt, 0.203 and 1.324 at ff, both modes; read capture met at every corner (worst +0.088 ns, bank 0 at ff); clock pin slew 117 ps at tt (at most 150) | met: 0.547 and 3.398 ns at ss, 0.301 and 1.926 at tt, 0.203 and 1.324 at ff; read capture worst +0.088 ns | met: 0.549 and 3.402 ns at ss, 0.302 and 1.928 at tt, 0.206 and 1.326 at ff; read capture worst +0.088 ns | `make clock-check`, `signoff` clocks |
+| port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew at ss 0.160 ns for the ingest registers (at most 0.5) and 0.006 ns for the register port (at most 1.5) | 0.161 and 0.006 ns | 0.164 and 0.006 ns | `signoff` clocks |
+| idle power | at most 15% of sustained | 13.97% at tt (workload run `+test=workload`, sustained 33,794 to 183,844 ns, idle 195,986 to 198,498 ns, 161,636 of 164,049 pins annotated) | 14.01% (161,707 of 164,124 pins) | 13.96% (162,294 of 164,712 pins; revision's own bench) | `make idle-power` |
 | static IR drop | 3% per rail | 0.49% (8.87 mV) at the workload's 164.4 mW, at the feed points of `signoff/rap.sources.toml` | 0.49% | 0.49% | `signoff` ir |
-| sustained rate | 3 events per 4 cycles on every lane | 750 per 1,000 cycles on the slowest lane; the bench passes on the routed netlist from every start (`signoff` gatesim, 24 of 24) | 750; gatesim 24 of 24 | 750; gatesim 24 of 24 | bench `test=workload` |
-| cells | about 35,000 | 35,642 synthesized (376,634 um2); 47,294 placed (560,180 um2 without fill), against about 500,000 um2 asked by review R26 | 47,317 placed (560,441 um2) | 47,478 placed (561,799 um2) | `signoff` size, placement |
-| ECO goals | at most 200 cells added, 400 moved | - | met: 18 added, 1 removed, 0 moved | met: 172 added, 1 moved | `signoff` goals, frozen |
+| sustained rate | 3 events per 4 cycles on every lane | 750 per 1,000 cycles on the slowest lane; the bench passes on the routed netlist from every start (`signoff` gatesim) | 750; gatesim passes | 750; gatesim passes | bench `test=workload` |
+| cells | about 35,000 | 35,642 synthesized (376,634 um2); 47,274 placed (560,142 um2 without fill), against about 500,000 um2 asked by review R26 | 47,296 placed (560,401 um2) | 47,466 placed (561,849 um2) | `signoff` size, placement |
+| ECO goals | at most 200 cells added, 400 moved | - | met: 18 added, 1 removed, 0 moved | met: 187 added, 20 sized in place, 1 moved | `signoff` goals, frozen |
 | outline | 2:1 at 46% starting utilization | open: 27.02% (2,751.72 x 1,373.60 um, 3,779,763 um2, aspect 2.003) against the goal of 3,190,000 um2; three attempts at 46% missed, and 28% and 30% overflowed at the global route | as frozen | as frozen | run records Outline at 46%, Outline walk-down |
 | layers | signals met1 to met4, grid met4 and met5 | as set, and held by `scripts/check_floorplan.tcl` in CI | as frozen | as frozen | CI |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches; mutants 28 of 30 and 15 of 20 | - | - | `signoff` coverage, mutants |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches; mutants 28 of 30 and 15 of 20 | 100%, 99.6% | 100%, 99.6% | `signoff` coverage, mutants |
 | netlist against RTL | every register; each revision proved equal to its patched RTL | passes (rtl, equiv, structure) | proved equal to its patched RTL; frozen parts unchanged | proved equal to its patched RTL; frozen parts unchanged | `signoff` rtl, equiv |
 | scan, four-state | every chain shifts; no unknown after reset | pass (8,564 flops in 8 chains; 1,200 cycles) | pass (8,568 flops) | pass (8,564 flops) | `make scan-sim`, `make four-state` |
 
 The design is flat, so timing needs no separate flat analysis across a hierarchy.
 
-Every miss stands in `signoff/pending` with its figure: the die-area goal on all three designs, the starting
-utilization, and ECO 2's slew at ss. The open work is the outline itself (28% and smaller overflow at the band's mouths), the cell area
-against R26, and the thin margins of the clock check at ss (skew 0.556 of 0.6 ns, insertion 3.401 of 3.5 ns) and of
-read capture at ff (+0.047 ns). The hand-off views are built by `make views` (Read assembly and kinetic packer:
-integration notes).
+Every miss stands in `signoff/pending` with its figure: the die-area goal on all three designs and the starting
+utilization. The open work is the outline itself (28% and smaller overflow at the band's mouths and in the band
+above the gap between the upright banks), the cell area against R26, and the thin margins of the clock check at ss
+(skew 0.548 of 0.6 ns, insertion 3.402 of 3.5 ns) and of hold in shift mode at ff (+0.044 ns). These figures rest
+on one machine's routes: the clean `make signoff` on another machine that review R47 asks for has not been run for
+this release. The hand-off views are built by `make views` (Read assembly and kinetic packer: integration notes).
 
 ## Layout of the repository
 
