@@ -584,7 +584,7 @@ specification (or the reason for none), and the test or run that covers it. Benc
      - high
      - The run stops at the global route if the overflow on real capacity at the west mouth (x 1,290 to 1,600, y 400
        to 700) is over W28e's.
-     - run ``W28m`` (run record Outline walk-down)
+     - run ``W28m``: 8 there against 33 on ``W28e`` (run record Outline walk-down)
    * - R69
      - The relief that A8 can give is smaller than its plan claimed: the gap between the upright banks still takes
        22 read-address pins, now along both of its faces over its whole height, and the drainer's registers, which
@@ -596,4 +596,17 @@ specification (or the reason for none), and the test or run that covers it. Benc
        W28e's, and no SRAM pin is over the slew limit. If the column stays, the drainer's placement is the next
        change. Bank 2's clocks change sides, so the clock check and the read capture of bank 2 are read on any route
        of A8.
-     - run ``W28m`` and its cut table (run record Outline walk-down)
+     - run ``W28m`` and its cut table: the column above the gap fell from 104 to 6 of overflow on real capacity
+       and the west mouth from 33 to 8, setup was met at the global route, and the stage stopped in its hold
+       repair on bank 2's read address, whose read clock's net the global route took round the gap (R70) (run
+       record Outline walk-down)
+   * - R70
+     - In A8 bank 2's read clock pin stands at the foot of the gap between the upright banks. The tree stage drives
+       it from a chain of its own, and the global route, which keeps clock nets on met3 and met4, takes the chain's
+       last net round the gap: 0.413 pF against 0.089 pF at placement, 1.01 ns of slew at ff, the pin 0.85 ns
+       later, and hold at bank 2's read address -0.83 ns. The stage's hold repair then stops in OpenROAD's
+       ``insert_buffer`` (RSZ-3009), since the pin's buffer is held from the repair.
+     - high
+     - Open. Each SRAM clock leaf gets a route of its own, as the trunk has (R67), before the stage's repairs, or
+       the gap gets room for the clock.
+     - (none yet)

@@ -112,7 +112,14 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # SRAM inputs whose driver stands further away get a buffer beside the pin (flow/sram_inputs.tcl)
+# In A8 the drainer's read-address registers stand beside bank 2's read address, and on W28 the global route's
+# hold repair then stopped on one of them (RSZ-3009: insert_buffer before a load list without the macro pin), so
+# every SRAM input there gets its buffer.
+ifeq ($(FLOORPLAN_ARRANGEMENT),A8)
+export RAP_SRAM_INPUT_REACH ?= 0
+else
 export RAP_SRAM_INPUT_REACH ?= 150
+endif
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl

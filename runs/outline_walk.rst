@@ -528,3 +528,87 @@ repairs' SRAM clock balance found it 0.007 ns early on this route and put a ``cl
 3.5 ns) and hold in shift mode at ff (+0.044 ns). ECO 2's held route needed ten of its twelve passes on ``rel2``'s
 route and five on this one, so its convergence still depends on the base route. No run on another machine was made
 for this release (review R47).
+
+W28: where the overflow stood
+-----------------------------
+
+Read on ``W28e``'s global route and on ``rel3``'s (no new run). The congestion report's markers, split by the
+capacity of their gcells (capacity 0 is a macro's edge):
+
+=====================================  ===========  ===========
+overflow in the report                 ``rel3``     ``W28e``
+=====================================  ===========  ===========
+total (markers)                        111 (102)    307 (288)
+on real capacity                       54           137
+band above the upright banks' gap      1            104
+(x 1,880 to 1,990, y 380 to 720)
+band's west mouth                      42           33
+(x 1,290 to 1,600, y 400 to 700)
+=====================================  ===========  ===========
+
+.. figure:: img/outline_walk_w28_overflow.png
+
+   Overflow markers of ``W28e``'s global route (``flow/images.tcl``)
+
+So W28's extra overflow stands in one column of the band, above the 20.7 um gap between banks 2 and 3. On A4 that
+gap holds bank 2's write address and controls on one face and bank 3's read address on the other, and the column
+above it holds their SRAM input buffers, the drainer's read registers and the packer's slot registers, which gather
+at the four banks' centroid. The band there is 192 um tall on W28 against 203 um on W27.
+
+W28 with bank 2 mirrored (run ``W28m``)
+---------------------------------------
+
+Arrangement A8 is A4 with bank 2 mirrored (``MX`` for ``R180``): its write address and controls face the hub,
+where the switch stands, its write data and mask move 272 um west along its top edge, and its read address moves
+to the gap, near the drainer. The cut table at W28 (``make floorplan cut-table``, units fenced) takes the band's
+column over banks 0 and 2 from 494 to 451 nets and the gap's mouth from 16 pins to 12; every cut stays under 60% of
+its tracks on both. The plan's review (design review R68, R69) set the gate for the detailed route. ``W28m`` ran at
+four threads from commit ``06a7ad5``, on the same netlist as ``W28e``.
+
+.. code-block:: text
+
+   stage 3_place    setup WNS   1.719 ns TNS      0.00 ns (slow), hold   0.073 ns (fast), cell area 518840 um2
+   stage 4_cts      setup WNS   0.090 ns TNS      0.00 ns (slow), hold   0.100 ns (fast), cell area 558152 um2
+
+=====================================  ===========  ===========  ===========
+global route                           ``W28e``     ``W28m``     ``W28m``,
+                                                                 every SRAM
+                                                                 input buffered
+=====================================  ===========  ===========  ===========
+overflow (met1 / met2 / met3 / met4)   371 (105 /   272 (22 /    200 (30 /
+                                       68 / 143 /   54 / 150 /   46 / 63 /
+                                       55)          46)          61)
+report, on real capacity               137          50           40
+band above the gap                     104          6            11
+band's west mouth                      33           8            4
+setup repair at the stage              -0.587 ns    met          met
+hold repair at the stage               +0.079 ns    stopped      stopped
+=====================================  ===========  ===========  ===========
+
+.. figure:: img/outline_walk_w28m_overflow.png
+
+   Overflow markers of ``W28m``'s global route with every SRAM input buffered, drawn over its tree database
+
+The column above the gap cleared, and the west mouth did not fill as the review feared. The stage then stopped in
+its hold repair both times, on bank 2's read address: 57 endpoints over, worst -0.677 ns at
+``g_bank[2].u_bank_sram.u_macro/addr1[8]``, and OpenROAD's ``repair_timing`` failed inserting a hold buffer on the
+driver, ``u_drainer.bank_read_addr[5]`` (RSZ-3009, "insertBufferBeforeLoads: no loads specified"). With a buffer
+beside every SRAM input (``RAP_SRAM_INPUT_REACH`` = 0 for A8) the same failure came at -0.827 ns on
+``bank_read_addr[8]``, since the buffers are held from the timing repair and the repair then has no load to put its
+buffer before.
+
+The cause is bank 2's read clock, which A8 moves to its south-east corner (1,955, 47 um), at the foot of the gap.
+A timing query of our own on ``W28m``'s tree database at ff, before and after a global route of it:
+
+.. code-block:: text
+
+   placement estimate   clock_read_16/X 0.089 pF, slew 0.120 ns   clk1 at 1.203 ns   addr1[8] hold +0.329 ns
+   global route         clock_read_16/X 0.413 pF, slew 1.012 ns   clk1 at 2.054 ns   addr1[8] hold -0.373 ns
+
+The tree stage drives that pin from a chain of its own whose last buffer, ``clock_read_16``, stands at the gap's
+mouth (2,001, 471 um), 424 um above the pin. The global route's guides for its net run east along the band to the
+core's east edge, down the strip east of bank 3, and back west along the core's bottom edge to the pin, about 1.9
+mm, rather than down the gap, which both banks' read addresses now line along their whole height. Bank 3's read
+clock already stood at the gap's foot on A4, and A8 adds bank 2's beside it. That is review R67's fault on an SRAM
+clock leaf. ``W28m`` stopped at the global route, and W28 stays open. The next fixes
+are a route of its own for each SRAM clock leaf, as the trunk has, or room for the clock in the gap.
