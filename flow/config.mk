@@ -86,7 +86,7 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/eco_sites.tcl
 # A target of 0.50 without fences spread the cells over every channel, and the global route of A4 at 30%
 # then overflowed more than at 0.70 (6,575 against 5,405, wirelength 4.38 against 3.98 m), with the band
 # between the bank rows full. RAP_PLACE_DENSITY sets another target.
-ifneq ($(filter A4 A5 A6 A7 A8,$(FLOORPLAN_ARRANGEMENT)),)
+ifneq ($(filter A4 A5 A6 A7 A8 A9,$(FLOORPLAN_ARRANGEMENT)),)
 RAP_PLACE_DENSITY ?= 0.70
 export PLACE_DENSITY = $(RAP_PLACE_DENSITY)
 ifeq ($(UNIT_FENCES),none)
@@ -112,10 +112,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # SRAM inputs whose driver stands further away get a buffer beside the pin (flow/sram_inputs.tcl)
-# In A8 the drainer's read-address registers stand beside bank 2's read address, and on W28 the global route's
+# In A8 and A9 the drainer's read-address registers stand beside bank 2's read address, and on W28 the global route's
 # hold repair then stopped on one of them (RSZ-3009: insert_buffer before a load list without the macro pin), so
 # every SRAM input there gets its buffer.
-ifeq ($(FLOORPLAN_ARRANGEMENT),A8)
+ifneq ($(filter A8 A9,$(FLOORPLAN_ARRANGEMENT)),)
 export RAP_SRAM_INPUT_REACH ?= 0
 else
 export RAP_SRAM_INPUT_REACH ?= 150

@@ -16,6 +16,8 @@
 # A8: as A4 with bank 2 mirrored, so that its write port (address, controls, masks and the data's near end)
 #     faces the hub, where the switch that drives it stands, and its read address faces the gap beside
 #     bank 3, near the drainer that drives it
+# A9: as A8 with bank 2 a further 20.7 um west, so that the gap beside bank 3 holds both read addresses and
+#     both read clocks' wires
 set arrangement $::env(FLOORPLAN_ARRANGEMENT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -163,7 +165,7 @@ proc track_shift { inst } {
 
 proc place_at { inst x y orient } {
   set x [expr { 0.46 * floor($x / 0.46 + 1e-6) }]
-  if { [lsearch {A4 A5 A6 A7 A8} $::env(FLOORPLAN_ARRANGEMENT)] >= 0 } {
+  if { [lsearch {A4 A5 A6 A7 A8 A9} $::env(FLOORPLAN_ARRANGEMENT)] >= 0 } {
     lassign [gcell_align $inst $x $y $orient] x y
   }
   set dbu [[$inst getBlock] getDbUnitsPerMicron]
@@ -287,7 +289,7 @@ switch $arrangement {
       set x [expr { $x - $lane_width - $lane_channel }]
     }
   }
-  A4 - A5 - A6 - A7 - A8 {
+  A4 - A5 - A6 - A7 - A8 - A9 {
     if { $arrangement == "A7" } {
       # Lanes: two columns of upright lane SRAMs in the west. Read data faces a channel along the core's top
       # or bottom, write data the band between the rows, and the write addresses face each other across the
@@ -358,10 +360,13 @@ switch $arrangement {
       place_facing $inst $x $turned_y 1 [dict merge $pins [list addr0* $spine_side]]
       set x [expr { $x + $turned_width + $turned_gap }]
     }
-    set x $east_x
+    # A9 widens the gap between the upright banks by three cells of the global router's grid. On A8 at 28% the
+    # global route took bank 2's read clock 1.9 mm round the 20.7 um gap, which both banks' read addresses line.
+    set widen [expr { $arrangement == "A9" ? 20.7 : 0.0 }]
+    set x [expr { $east_x - $widen }]
     foreach inst $upright_row {
       set wants [list dout1* $edge_side din0* $away_side]
-      if { $arrangement == "A8" && $inst == [lindex $banks 2] } {
+      if { [lsearch {A8 A9} $arrangement] >= 0 && $inst == [lindex $banks 2] } {
         # Bank 2's write address and controls on its west side, by the hub, rather than in the 20 um gap
         # beside bank 3, whose read address stands on the gap's other side. On A4 at 28% the global route
         # overflowed in the band above that gap, where bank 2's write port, bank 3's read address and the
@@ -369,7 +374,8 @@ switch $arrangement {
         lappend wants addr0* W
       }
       place_facing $inst $x $upright_y 0 $wants
-      set x [expr { $x + $upright_width + $upright_gap }]
+      set x [expr { $x + $upright_width + $upright_gap + $widen }]
+      set widen 0.0
     }
   }
   default {
@@ -425,6 +431,6 @@ foreach left $macros {
 }
 
 # Unit fences
-if { [lsearch {A4 A5 A6 A7 A8} $arrangement] >= 0 && $::env(UNIT_FENCES) != "none" } {
+if { [lsearch {A4 A5 A6 A7 A8 A9} $arrangement] >= 0 && $::env(UNIT_FENCES) != "none" } {
   source $::env(FLOW_DIR)/fences.tcl
 }

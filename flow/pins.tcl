@@ -108,7 +108,7 @@ set centre [expr { ([$die xMin] + [$die xMax]) / 2.0 / $dbu }]
 # In the lanes-west arrangements the register and test pins sit under the hub channel, the clock and reset at its centre, and
 # each lane's ingest pins beside its own part of the west edge.
 set hub_span {}
-if { [lsearch {A4 A5 A6 A7 A8} $::env(FLOORPLAN_ARRANGEMENT)] >= 0 } {
+if { [lsearch {A4 A5 A6 A7 A8 A9} $::env(FLOORPLAN_ARRANGEMENT)] >= 0 } {
   set lanes_ux [$core xMin]
   set banks_lx [$core xMax]
   foreach inst [$block getInsts] {
