@@ -607,6 +607,20 @@ specification (or the reason for none), and the test or run that covers it. Benc
        later, and hold at bank 2's read address -0.83 ns. The stage's hold repair then stops in OpenROAD's
        ``insert_buffer`` (RSZ-3009), since the pin's buffer is held from the repair.
      - high
-     - Open. Each SRAM clock leaf gets a route of its own, as the trunk has (R67), before the stage's repairs, or
-       the gap gets room for the clock.
-     - (none yet)
+     - In part. A9 widens the gap to 41.4 um: bank 2's read clock net then kept 0.055 pF on the global route, and
+       the stage completed. A9 moved the overflow to the band above bank 2's write data instead, so no
+       arrangement has both yet.
+     - run ``W28g``: every SRAM clock net within its placement estimate, the stage completed, overflow 380 (run
+       record Outline walk-down)
+   * - R71
+     - A9's plan (A8 with the gap between the upright banks widened from 20.7 to 41.4 um) leaves the SRAM input
+       buffers held from the timing repair, so a hold miss at any SRAM input still stops the stage as on A8
+       (RSZ-3009). It gives no reading of the gap's met4, the only vertical layer that a clock may take there, and
+       its gate checks two clock nets where the block has 18 SRAM clock pins. With units fenced, the hub's fence
+       would lose a strip over the whole core height, not only beside bank 2.
+     - medium
+     - The gate reads every SRAM clock pin's net on the global route against its placement estimate (at most 1.5
+       times the capacitance) with its arrival and slew. The runs are unfenced (``UNIT_FENCES = none``), so the
+       fence strip does not arise in them. The held buffers stay, since the timing repair would remove them, and
+       a hold miss at an SRAM input is read as a clock fault.
+     - run ``W28g`` (run record Outline walk-down)

@@ -612,3 +612,42 @@ mm, rather than down the gap, which both banks' read addresses now line along th
 clock already stood at the gap's foot on A4, and A8 adds bank 2's beside it. That is review R67's fault on an SRAM
 clock leaf. ``W28m`` stopped at the global route, and W28 stays open. The next fixes
 are a route of its own for each SRAM clock leaf, as the trunk has, or room for the clock in the gap.
+
+W28 with a wider gap (run ``W28g``)
+-----------------------------------
+
+Arrangement A9 is A8 with bank 2 a further 20.7 um west, so that the gap between the upright banks is 41.4 um. Its
+plan's review is design review R71. The cut table at W28 halves the gap mouth's load (12 pins on 108 tracks, 11%)
+and leaves every cut as it was, and the hub's rows lose 19,633 um2 (its load at 0.70 from 40% to 42%). ``W28g``
+ran at four threads from commit ``c9bfd15``, with every SRAM input buffered as on ``W28m``.
+
+.. code-block:: text
+
+   stage 3_place    setup WNS   1.798 ns TNS      0.00 ns (slow), hold   0.064 ns (fast), cell area 518133 um2
+   stage 4_cts      setup WNS   0.053 ns TNS      0.00 ns (slow), hold   0.100 ns (fast), cell area 556832 um2
+   stage 5_1_grt    setup WNS  -0.452 ns TNS     -4.06 ns (slow), hold   0.082 ns (fast), cell area 577621 um2, overflow 380
+
+The stage completed. Every SRAM clock pin's net kept its placement estimate on a global route of the tree database
+(our own query, at ff): bank 2's read clock 0.055 pF against 0.061 pF, arriving at 1.291 ns against 1.268 ns, and
+no SRAM clock net over 0.08 pF. So the wider gap removes R70's detour. The overflow rose, though:
+
+=====================================  ===========  ===========  ===========
+global route                           ``W28e``     ``W28m``     ``W28g``
+=====================================  ===========  ===========  ===========
+overflow (met1 / met2 / met3 / met4)   371          200          380 (72 / 92
+                                                                 / 155 / 61)
+report, on real capacity               137          40           150
+band above the gap                     104          11           4
+band's west part                       33           4            86
+(x 1,290 to 1,600, y 400 to 700)
+=====================================  ===========  ===========  ===========
+
+.. figure:: img/outline_walk_w28g_overflow.png
+
+   Overflow markers of ``W28g``'s global route
+
+The new column stands at x 1,460 to 1,540 um, from bank 2's top edge to the link table's bottom edge: above bank
+2's write data and mask, which A9 moves to x 1,371 to 1,575, under the link table's write address. That is the
+pattern that review R68 feared for A8, which A8's own route did not show. W28 stays open. On the evidence of the
+three runs, a route of W28 needs bank 2's write port away from the link table's write address and room at the foot
+of the gap for the banks' read clocks, together; the detailed route was not started on any of them.

@@ -89,6 +89,7 @@ rel3, release 1.4   27%         GDS, 14 rounds   +0.203 ns   0.00 ns    +0.044 n
 ECO 1, release 1.4  27%         GDS, held        +0.161 ns   0.00 ns    +0.044 ns  -           0        560,401
 ECO 2, release 1.4  27%         GDS, held        +0.205 ns   0.00 ns    +0.044 ns  -           0        561,849
 W28m, A8            28%         grt, stopped     +0.090 ns*  0.00 ns    +0.100 ns  200         -        558,489
+W28g, A9            28%         global route     -0.452 ns*  -4.06 ns   +0.082 ns  380         -        577,621
 ==================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage; for the rows from "K0" on,

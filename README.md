@@ -116,8 +116,9 @@ The design is flat, so timing needs no separate flat analysis across a hierarchy
 
 Every miss stands in `signoff/pending` with its figure: the die-area goal on all three designs and the starting
 utilization. The open work is the outline itself: on W28 (28%) arrangement A4 overflowed in the band above the gap between
-the upright banks, and A8 (bank 2 mirrored) cleared that column but stopped at the global route on bank 2's read
-clock, whose net the global route took round the gap (run record Outline walk-down, review R70). Then come the cell area against R26, and the thin margins of the clock check at ss
+the upright banks, A8 (bank 2 mirrored) cleared that column but stopped at the global route on bank 2's read
+clock, whose net the global route took round the gap, and A9 (the gap widened) kept that clock straight but
+overflowed by 380 above bank 2's write data (run record Outline walk-down, reviews R70 and R71). Then come the cell area against R26, and the thin margins of the clock check at ss
 (skew 0.548 of 0.6 ns, insertion 3.402 of 3.5 ns) and of hold in shift mode at ff (+0.044 ns). These figures rest
 on one machine's routes: the clean `make signoff` on another machine that review R47 asks for has not been run for
 this release. The hand-off views are built by `make views` (Read assembly and kinetic packer: integration notes).
