@@ -44,7 +44,9 @@ proc nearest_scan_flop {clock_of} {
   foreach inst [[ord::get_db_block] getInsts] {
     set scan_in [$inst findITerm SCD]
     set clock [$inst findITerm CLK]
-    if { $scan_in == "NULL" || $clock == "NULL" || [$clock getNet] == "NULL" || [$scan_in getNet] == "NULL" } {
+    # A spare flop is no neighbour: its scan input stays with the chain that the base stitched
+    if { $scan_in == "NULL" || $clock == "NULL" || [$clock getNet] == "NULL" || [$scan_in getNet] == "NULL"
+      || [string match spare_* [$inst getName]] } {
       continue
     }
     lassign [$inst getLocation] x y

@@ -76,8 +76,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # Free sites for the ECO revisions, held by fixed fill beside the allocator, each lane's update and each
-# pulse-width quantizer, once global placement has put their registers (flow/eco_sites.tcl)
-export PRE_RESIZE_TCL = $(FLOW_DIR)/eco_sites.tcl
+# pulse-width quantizer, once global placement has put their registers (flow/eco_sites.tcl), and clusters of spare
+# cells beside them and the other units for metal-only revisions (flow/spares.tcl), whose flops then join the chains
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 # Target density a tenth of the way from the design's own utilization to full, so that the cells spread
 # over the channels as well as the spine. With unit fences the placer's uniform density cannot be computed,
 # and each fence holds 50 to 60% of its free area at synthesis, so the target is set directly.

@@ -117,7 +117,7 @@ floorplan: synth
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=2_floorplan)
 
 place: floorplan
-	$(call keyed_stage,place,$(RUN_WORK)/place.key,$(call stage_key,$(RUN_WORK)/floorplan.key,flow/pins.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/eco_sites.tcl flow/regroup.tcl flow/pre_detail_place.tcl flow/padding.tcl,Placement,$(RAP_PLACE_DENSITY) $(RAP_ROUTABILITY)),\
+	$(call keyed_stage,place,$(RUN_WORK)/place.key,$(call stage_key,$(RUN_WORK)/floorplan.key,flow/pins.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/eco_sites.tcl flow/spares.tcl flow/pre_resize.tcl flow/regroup.tcl flow/pre_detail_place.tcl flow/padding.tcl,Placement,$(RAP_PLACE_DENSITY) $(RAP_ROUTABILITY)),\
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-place && \
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=3_place)
 

@@ -40,11 +40,12 @@ if { [llength [$block getRegions]] > 0 && [info commands ::dpl_detailed_placemen
 # wide get more taps below.
 proc tap_of { name } {
   set name [string map {\\ {}} $name]
-  if { [regexp {^g_lane\[(\d)\]} $name -> lane] } {
+  if { [regexp {^(g_lane\[|spare_lane)(\d)} $name -> head lane] } {
     return lane$lane
   }
   foreach {pattern tap} {u_switch_gate* switch u_bank_switch* switch bank_write* switch u_drain_gate* drain
-    u_drainer* drain u_packer* drain u_regs* regs} {
+    u_drainer* drain u_packer* drain u_regs* regs spare_switch* switch spare_drainer* drain spare_packer* drain
+    spare_regs* regs} {
     if { [string match $pattern $name] } {
       return $tap
     }

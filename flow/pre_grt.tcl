@@ -26,13 +26,13 @@ if { [info exists ::env(RAP_GRT_SLEW_MARGIN)] } {
 # Read-capture delay cells open to the slew and capacitance repair
 # The tree stage keeps its read-capture delay cells from the timing repair (dont_touch). That also stopped the
 # capacitance repair from buffering an SRAM's read data ahead of them (RSZ-3006 on lane 3's read data). They are
-# opened for repair_design alone and held again before the timing repair.
+# opened for repair_design alone and held again before the timing repair. Spare cells stay held.
 if { [info commands ::orfs_repair_design_helper] == "" && [info commands ::repair_design_helper] != "" } {
   rename ::repair_design_helper ::orfs_repair_design_helper
   proc ::repair_design_helper { } {
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
-      if { [$inst isDoNotTouch] } {
+      if { [$inst isDoNotTouch] && ![string match spare_* [$inst getName]] } {
         $inst setDoNotTouch 0
         lappend held $inst
       }

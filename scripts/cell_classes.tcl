@@ -10,6 +10,7 @@ proc area { master } {
 
 # Classes by the names that the flow's steps give their cells
 set classes {
+  spares      {^spare_}
   taps        {^(TAP|PHY|tap|WELLTAP)_}
   tree        {^(clkbuf|clkinv|clkload|cts|sram_clock|clock_)}
   hold        {^hold}
@@ -19,7 +20,7 @@ set classes {
   repair      {^(rebuffer|split|wire|max_length|fanout|place|load_slew|buffer|gate|rsz|net)\d*}
   fill        {^(FILLER|DECAP|fill)}
 }
-set order {synthesized scan sizing taps tree hold inputs diodes ports repair fill other}
+set order {synthesized scan sizing spares taps tree hold inputs diodes ports repair fill other}
 foreach class $order {
   set count($class) 0
   set sum($class) 0.0
