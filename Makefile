@@ -77,6 +77,7 @@ ci-early: place
 SC_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 CLOCK_CHECK_ODB ?= $(RUN_WORK)/$(ORFS_RESULTS)/4_cts.odb
 CLOCK_CHECK_SPEF ?=
+CLOCK_CHECK_LOGS ?= $(RUN_WORK)
 
 clock-check: cts
 	@failed=0; \
@@ -85,9 +86,9 @@ clock-check: cts
 			CHECK_ODB=$(CLOCK_CHECK_ODB) CHECK_SPEF=$(CLOCK_CHECK_SPEF) CHECK_SDC=constraints/rap_$$mode.sdc \
 			CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 			CHECK_LIBS="$(SC_LIB)$$corner.lib $(wildcard $(FLOW_BUILD)/views/*.lib)" \
-			openroad -no_splash -exit scripts/check_clock_tree.tcl > $(RUN_WORK)/clock_check_$${mode}_$$corner.log 2>&1 \
+			openroad -no_splash -exit scripts/check_clock_tree.tcl > $(CLOCK_CHECK_LOGS)/clock_check_$${mode}_$$corner.log 2>&1 \
 				|| failed=1; \
-			grep -E '^(ok|OPEN|FAIL)|check_clock_tree' $(RUN_WORK)/clock_check_$${mode}_$$corner.log; \
+			grep -E '^(ok|OPEN|FAIL)|check_clock_tree' $(CLOCK_CHECK_LOGS)/clock_check_$${mode}_$$corner.log; \
 		done; \
 	done; \
 	exit $$failed
@@ -126,13 +127,14 @@ signoff:
 		echo "$$stage $$(( $$(date +%s) - start )) s" | tee -a build/signoff/stage_times.txt; \
 	done
 	@failed=""; \
-	signoff run signoff/rap.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/rap.toml -D run=$(FLOW_RUN) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check CLOCK_CHECK_ODB=$(RUN_WORK)/$(ORFS_RESULTS)/6_final.odb \
 			CLOCK_CHECK_SPEF=$(RUN_WORK)/$(ORFS_RESULTS)/6_final.spef || failed="$$failed $$check"; \
 	done; \
 	for revision in $(ECO_REVISIONS); do \
 		$(MAKE) --no-print-directory eco-signoff-$$revision || failed="$$failed $$revision"; \
+		$(MAKE) --no-print-directory eco-checks-$$revision || failed="$$failed $$revision:checks"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the command and every own check passed or are open in signoff/pending"

@@ -4,7 +4,9 @@
 # applied to a copy under build/eco/<revision>/, so the frozen files stay as they are, and the copy's design.json
 # names the copy's files for the bench and signoff.
 
-ECO_REVISIONS = rap_eco1 rap_eco2
+ECO_REVISIONS = rap_eco1 rap_eco2 rap_eco3
+# Revisions made in metal alone, from the base's spare cells (eco/metal_only.tcl)
+METAL_REVISIONS = rap_eco3
 ECO_BUILD = build/eco
 ECO_THREADS ?= 3
 ECO_SOURCES = design.json $(wildcard rtl/*.sv tb/*.sv model/*.py doc/*.rst tests/cases/*)
@@ -52,7 +54,9 @@ ECO_MARKER_HALO ?= 1.5
 # on the start database's own parasitics, which read about 0.15 ns faster than sign-off's (eco/eco_common.tcl,
 # size_by_slack)
 ECO_SLACK_MARGIN ?= 0.3
-ECO_LAYOUT = $(ECO_BUILD)/layout
+# A second route of the same run keeps its revisions apart with its own ECO_LAYOUT and ECO_SIGNOFF
+ECO_LAYOUT ?= $(ECO_BUILD)/layout
+ECO_SIGNOFF ?= build/signoff
 ECO_REPORTS = reports/sky130hd/rap/base
 ECO_LOGS = logs/sky130hd/rap/base
 eco_files = $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/$(1)/design.json"))["files"]))')
@@ -67,7 +71,7 @@ ECO_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)
 ECO_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(foreach m,$(SRAM_MASTERS),$(abspath $(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib))
 
-$(ECO_LAYOUT)/%/$(ORFS_RESULTS)/6_1_fill.odb: eco/%.tcl eco/eco_common.tcl eco/close_term.py eco/held_routes.py \
+$(ECO_LAYOUT)/%/$(ORFS_RESULTS)/6_1_fill.odb: eco/%.tcl eco/eco_common.tcl eco/metal_only.tcl eco/close_term.py eco/held_routes.py \
 		eco/route_held.tcl flow/notch_fill.py flow/notches.py flow/route_shapes.py $(ECO_START_ODB) | flow-views
 	@mkdir -p $(ECO_LAYOUT)/$*/$(ORFS_RESULTS) $(ECO_LAYOUT)/$*/$(ECO_REPORTS) $(ECO_LAYOUT)/$*/$(ECO_LOGS)
 	env ECO_START_ODB=$(ECO_START_ODB) ECO_RESULT_ODB=$@ ECO_REPORTS=$(ECO_LAYOUT)/$*/$(ECO_REPORTS) \
@@ -89,4 +93,27 @@ eco-layout-%: flow-views $(ECO_LAYOUT)/%/$(ORFS_RESULTS)/6_1_fill.odb
 # The whole sign-off of a revision, from the same frozen database
 eco-signoff-%: $(ECO_BUILD)/%/design.json
 	$(MAKE) --no-print-directory eco-synth-$* eco-layout-$*
-	signoff run signoff/$*.toml -D frozen=$(ECO_START_ODB) -j $(ECO_THREADS) --out build/signoff/$*
+	signoff run signoff/$*.toml -D frozen=$(ECO_START_ODB) -D layout=$(ECO_LAYOUT)/$*/$(ORFS_RESULTS) -j $(ECO_THREADS) \
+		--out $(ECO_SIGNOFF)/$*
+
+# The project's own checks on a revision's database, in folders of the revision's own; idle power runs the
+# revision's bench
+eco_bench_files = $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/$(1)/design.json"))["bench"]["files"]))')
+
+eco-checks-%: $(ECO_BUILD)/%/design.json
+	@mkdir -p $(ECO_LAYOUT)/$*/checks
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check CLOCK_CHECK_ODB=$(ECO_LAYOUT)/$*/$(ORFS_RESULTS)/6_final.odb \
+			CLOCK_CHECK_SPEF=$(ECO_LAYOUT)/$*/$(ORFS_RESULTS)/6_final.spef CLOCK_CHECK_LOGS=$(ECO_LAYOUT)/$*/checks \
+			NETLIST=$(ECO_LAYOUT)/$*/$(ORFS_RESULTS)/6_final.v ODB=$(ECO_LAYOUT)/$*/$(ORFS_RESULTS)/6_final.odb \
+			SPEF=$(ECO_LAYOUT)/$*/$(ORFS_RESULTS)/6_final.spef NETSIM_BUILD=$(ECO_LAYOUT)/$*/netsim POWER_BUILD=$(ECO_LAYOUT)/$*/power \
+			POWER_BENCH_FILES="$(call eco_bench_files,$*)" || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks-$*: failed:$$failed"; exit 1; fi
+
+# ECO 1's change tried in metal alone on the same base, as a record outside make signoff
+eco-metal-trial: $(ECO_BUILD)/rap_eco1/design.json
+	$(MAKE) --no-print-directory eco-synth-rap_eco1 eco-layout-rap_eco1_metal
+	signoff run signoff/rap_eco1_metal.toml -D frozen=$(ECO_START_ODB) -D layout=$(ECO_LAYOUT)/rap_eco1_metal/$(ORFS_RESULTS) \
+		-j $(ECO_THREADS) --out $(ECO_SIGNOFF)/rap_eco1_metal

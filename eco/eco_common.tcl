@@ -1162,3 +1162,8 @@ proc finish_eco {} {
   write_db $::env(ECO_RESULT_ODB)
   puts "eco: held route clean, [llength $nets] nets routed, database written"
 }
+
+# A revision tried in metal alone (ECO_METAL_ONLY = 1) takes the base's spare cells in place of new ones
+if { [info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) } {
+  source [file join $::eco_dir metal_only.tcl]
+}

@@ -147,7 +147,7 @@ ROUTE_ECO_SETTINGS = ROUTE_ECO=$(ROUTE_ECO) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HO
 ROUTE_SCRIPTS = flow/post_drt.tcl flow/route_repairs.tcl flow/route_sizing.tcl flow/route_repeaters.tcl flow/clock_leaves.tcl flow/sram_clocks.tcl \
 	flow/clock_procs.tcl flow/pre_grt.tcl flow/regroup.tcl
 route: grt
-	$(call keyed_stage,route,$(RUN_WORK)/route.key,$(call stage_key,$(RUN_WORK)/grt.key,$(ROUTE_SCRIPTS),Detailed_route,$(ROUTE_CLOSED) $(ROUTE_END_ITERATION) $(ROUTE_ECO_SETTINGS)),\
+	$(call keyed_stage,route,$(RUN_WORK)/route.key,$(call stage_key,$(RUN_WORK)/grt.key,$(ROUTE_SCRIPTS),Detailed_route,$(ROUTE_CLOSED) $(ROUTE_END_ITERATION) $(ROUTE_ECO_SETTINGS) $(ROUTE_THREADS)),\
 		env $(ROUTE_ECO_SETTINGS) $(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) NUM_CORES=$(ROUTE_THREADS) \
 			do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 		cp $(RUN_WORK)/$(ORFS_RESULTS)/5_route.odb $(RUN_WORK)/$(ORFS_RESULTS)/5_route_drt.odb && \

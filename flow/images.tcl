@@ -24,6 +24,13 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 save_image -area $area -resolution $resolution ${prefix}_layout.png
 
+# Spare clusters highlighted over the layout
+if { [odb::dbStringProperty_find $block spare_clusters] != "NULL" } {
+  select -type Inst -name spare_* -highlight 0
+  save_image -area $area -resolution $resolution ${prefix}_spares.png
+  gui::clear_highlights -1
+}
+
 # Congestion over the placement
 # The router's own map lives only in the session that routed. Where the database alone does not fill it,
 # the picture shows the placement's wire-density estimate (RUDY) instead, and says so in its name.

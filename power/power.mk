@@ -1,8 +1,8 @@
 # Idle power against sustained-workload power, from the bench's workload run on the netlist
 
-NETLIST ?= build/flow/$(FLOORPLAN_ARRANGEMENT)/results/sky130hd/rap/base/6_final.v
-ODB ?= build/flow/$(FLOORPLAN_ARRANGEMENT)/results/sky130hd/rap/base/6_final.odb
-SPEF ?= build/flow/$(FLOORPLAN_ARRANGEMENT)/results/sky130hd/rap/base/6_final.spef
+NETLIST ?= build/flow/$(FLOW_RUN)/results/sky130hd/rap/base/6_final.v
+ODB ?= build/flow/$(FLOW_RUN)/results/sky130hd/rap/base/6_final.odb
+SPEF ?= build/flow/$(FLOW_RUN)/results/sky130hd/rap/base/6_final.spef
 IDLE_POWER_LIMIT_PCT ?= 15
 POWER_THREADS ?= 4
 POWER_BUILD := build/power

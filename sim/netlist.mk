@@ -1,6 +1,6 @@
 # Netlist simulations in Icarus: scan shift through every chain, and unknown outputs after reset
 
-NETLIST ?= build/flow/$(FLOORPLAN_ARRANGEMENT)/results/sky130hd/rap/base/6_final.v
+NETLIST ?= build/flow/$(FLOW_RUN)/results/sky130hd/rap/base/6_final.v
 NETSIM_BUILD := build/netsim
 NETSIM = $(PYTHON_EXE) sim/netlist_sim.py
 

@@ -1,0 +1,349 @@
+# Metal-only revisions: the base's spare cells are rewired and every other cell, fill and held wire stays
+#
+# Sourced after eco_common.tcl, it replaces the procs that would change the base layers. new_cell takes an unused
+# spare of the same function near the anchor instead of making a cell, and nothing is sized, moved, filled or
+# removed. Only the nets whose pins change are routed, with every other net held through all passes. A marker is
+# cleared by routing the revision's own nets again, and a pin over the antenna ratio gets a spare diode.
+
+set ::metal_spares [list]
+set ::metal_lacking [list]
+set ::metal_wire_cap_per_um 0.00018
+set ::metal_slew_limit 0.75
+
+# Spare clusters of the base, from the placement's record
+proc spare_boxes {} {
+  set property [odb::dbStringProperty_find [ord::get_db_block] spare_clusters]
+  if { $property == "NULL" } {
+    error "eco: the start database has no spare clusters"
+  }
+  return [$property getValue]
+}
+
+proc tie_net { net } {
+  return [expr { $net != "NULL" && [string match spare_*_tie_*_lo [$net getName]] }]
+}
+
+# A spare is free while its outputs drive nothing and its data inputs are tied
+proc spare_free { inst } {
+  if { [lsearch -exact $::metal_spares $inst] >= 0 } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if { [$iterm isOutputSignal] && $net != "NULL" && $pin ni {Q} } {
+      return 0
+    }
+    if { $pin in {D DIODE} && $net != "NULL" && ![tie_net $net] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A spare flop's output is already on the chain, so its Q counts as free while the only load is the next scan input
+proc spare_q_free { inst } {
+  set q [$inst findITerm Q]
+  if { $q == "NULL" || [$q getNet] == "NULL" } {
+    return 1
+  }
+  foreach iterm [[$q getNet] getITerms] {
+    if { [$iterm getInst] != $inst && [[$iterm getMTerm] getName] != "SCD" } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The free spare of a master nearest the anchor: the same cell, else the same function at another drive
+proc take_spare { master } {
+  regexp {^(.*)_(\d+)$} $master -> family size
+  lassign $::eco_anchor x0 y0
+  set best ""
+  set best_rank ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![string match spare_* $name] } {
+      continue
+    }
+    set spare_master [string range [[$inst getMaster] getName] 16 end]
+    if { ![regexp {^(.*)_(\d+)$} $spare_master -> spare_family spare_size] || $spare_family != $family } {
+      continue
+    }
+    if { ![spare_free $inst] || ([string match *df* $family] && ![spare_q_free $inst]) } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set rank [list [expr { $spare_size != $size }] [expr { abs($x - $x0) + abs($y - $y0) }]]
+    if { $best == "" || [lindex $rank 0] < [lindex $best_rank 0] \
+      || ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1]) } {
+      set best $inst
+      set best_rank $rank
+    }
+  }
+  return $best
+}
+
+proc eco_distance_um { a b } {
+  lassign $a x1 y1
+  lassign $b x2 y2
+  return [expr { (abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+# The met1 blockage that the base route kept over an open spare pin
+proc open_pin { iterm } {
+  set box [$iterm getBBox]
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set shape [$obstruction getBBox]
+    if { [[$shape getTechLayer] getName] == "met1" && [$shape xMin] == [$box xMin] && [$shape yMin] == [$box yMin] \
+      && [$shape xMax] == [$box xMax] && [$shape yMax] == [$box yMax] } {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+}
+
+# A pin leaves its tie or its old net, which is then routed again with the revision's own nets
+proc rewire { iterm net } {
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  if { $old == $net } {
+    return
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if { $old != "NULL" } {
+    $old setDoNotTouch 0
+    dict set ::eco_changed_nets [$old getName] $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  open_pin $iterm
+  $inst setDoNotTouch $held
+  if { [lsearch -exact $::eco_new_nets $net] < 0 } {
+    dict set ::eco_changed_nets [$net getName] $net
+  }
+}
+
+# In place of a new cell, the nearest free spare of its function. A flop keeps the clock, reset and chain that the
+# base gave it. A function with no spare is recorded as lacking, and the revision then stops before its route.
+proc new_cell { master name connections } {
+  set spare [take_spare $master]
+  if { $spare == "" } {
+    lappend ::metal_lacking "$name ($master)"
+    puts "eco: no free spare for $name ($master)"
+    return ""
+  }
+  lappend ::metal_spares $spare
+  lappend ::eco_cells $spare
+  set distance [expr { $::eco_anchor == "" ? 0 : [eco_distance_um [$spare getLocation] $::eco_anchor] }]
+  puts [format "eco: %s (%s) is spare %s, %.0f um from its anchor" $name $master [$spare getName] $distance]
+  foreach {pin net} $connections {
+    set iterm [$spare findITerm $pin]
+    if { $iterm == "NULL" } {
+      error "eco: [$spare getName] has no pin $pin"
+    }
+    if { $pin in {CLK RESET_B SCD SCE} } {
+      if { [$iterm getNet] != $net } {
+        puts "eco: [$spare getName] keeps its own $pin net [[$iterm getNet] getName] for [$net getName]"
+      }
+      continue
+    }
+    rewire $iterm $net
+  }
+  return $spare
+}
+
+# A scan input stays on the chain that the base stitched
+proc move_pin { iterm net } {
+  if { [[$iterm getMTerm] getName] == "SCD" } {
+    puts "eco: [[$iterm getInst] getName]/SCD stays on its chain"
+    return
+  }
+  rewire $iterm $net
+}
+
+proc remove_fillers {} {
+  puts "eco: fill stays"
+}
+
+proc place_new_cells {} {
+  puts "eco: [llength $::metal_spares] spares used, none moved or sized"
+}
+
+proc remove_dead_cells {} {
+  return 0
+}
+
+# Each new net and each driver that gains a load, timed at ss on the start extraction before any route: a new net
+# gets a wire of its pins' half perimeter, since it has no parasitics yet. Any output over the slew limit or any
+# endpoint through the change under zero slack fails the revision, since nothing may be sized.
+proc time_metal_change {} {
+  if { !$::eco_timed } {
+    error "eco: no start parasitics, so the change cannot be timed"
+  }
+  set units [expr { double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+  set nets [concat $::eco_new_nets [dict values $::eco_changed_nets]]
+  set failures 0
+  set drivers [list]
+  foreach net $nets {
+    if { [tie_net $net] } {
+      continue
+    }
+    set x1 ""
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      if { $x1 == "" } {
+        lassign [list $x $y $x $y] x1 y1 x2 y2
+      }
+      set x1 [expr { min($x1, $x) }]
+      set y1 [expr { min($y1, $y) }]
+      set x2 [expr { max($x2, $x) }]
+      set y2 [expr { max($y2, $y) }]
+      if { [$iterm isOutputSignal] } {
+        lappend drivers [list $iterm $net]
+      }
+    }
+    if { [lsearch -exact $::eco_new_nets $net] >= 0 && $x1 != "" } {
+      set length [expr { ($x2 - $x1 + $y2 - $y1) / $units }]
+      set_load [expr { $length * $::metal_wire_cap_per_um }] [get_nets [$net getName]]
+      puts [format "eco: new net %s, %.0f um of wire estimated" [$net getName] $length]
+    }
+  }
+  foreach item $drivers {
+    lassign $item iterm net
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    set verdict ok
+    if { $slew > $::metal_slew_limit || $setup < 0 || $hold < 0 } {
+      set verdict FAIL
+      incr failures
+    }
+    puts [format "eco: timed %-40s slew %.3f ns, setup %s, hold %s: %s" [$net getName] $slew $setup $hold $verdict]
+  }
+  if { $failures > 0 } {
+    puts "eco: FAILED, $failures drivers out of the limits before the route, and a metal-only revision sizes nothing"
+    exit 1
+  }
+}
+
+# Held routes of the revision's own nets. A marker is cleared by routing again the revision's nets that it names,
+# or all of them when it names only held nets, with more rounds each pass. Held nets are never released.
+proc metal_route { nets } {
+  set reports $::env(ECO_REPORTS)
+  set empty $reports/eco_no_cells.txt
+  close [open $empty w]
+  set ours [lsort -unique $nets]
+  lassign [held_pass $ours 1 $empty $::env(ECO_ROUTE_ITERATIONS)] violations named routed
+  if { [llength $routed] != [llength $ours] } {
+    error "eco: the held route released [expr { [llength $routed] - [llength $ours] }] frozen nets"
+  }
+  for { set pass 2 } { $pass <= $::env(ECO_ROUTE_PASSES) && $violations > 0 } { incr pass } {
+    set again [list]
+    foreach name $named {
+      if { [lsearch -exact $ours $name] >= 0 } {
+        lappend again $name
+      }
+    }
+    if { [llength $again] == 0 } {
+      set again $ours
+    }
+    set rounds [expr { min(64, $::env(ECO_RETRY_ITERATIONS) * $pass) }]
+    lassign [held_pass $again $pass $empty $rounds] violations named routed
+  }
+  return $violations
+}
+
+# Spare diodes on the revision's pins over the antenna ratio, up to three rounds
+proc metal_antennas { nets } {
+  set reports $::env(ECO_REPORTS)
+  set block [ord::get_db_block]
+  for { set round 1 } { $round <= 4 } { incr round } {
+    check_antennas -report_file $reports/eco_antenna_$round.rpt
+    set file [open $reports/eco_antenna_$round.rpt]
+    set net ""
+    set violated [dict create]
+    foreach line [split [read $file] "\n"] {
+      if { [regexp {^Net: (\S+)} $line -> net] } {
+        continue
+      }
+      if { [string match "*VIOLATED*" $line] } {
+        dict set violated $net 1
+      }
+    }
+    close $file
+    set frozen [list]
+    foreach name [dict keys $violated] {
+      if { [lsearch -exact $nets $name] < 0 } {
+        lappend frozen $name
+        dict unset violated $name
+      }
+    }
+    puts "eco: antenna round $round, [dict size $violated] of the revision's nets over the ratio, [llength $frozen]\
+      held nets over it $frozen"
+    if { [dict size $violated] == 0 } {
+      return 0
+    }
+    if { $round == 4 } {
+      return [dict size $violated]
+    }
+    foreach name [dict keys $violated] {
+      set net [$block findNet $name]
+      set ::eco_anchor [[[lindex [$net getITerms] 0] getInst] getLocation]
+      set diode [take_spare diode_2]
+      if { $diode == "" } {
+        puts "eco: no free spare diode for $name"
+        return [dict size $violated]
+      }
+      lappend ::metal_spares $diode
+      lappend ::eco_cells $diode
+      rewire [$diode findITerm DIODE] $net
+      puts "eco: spare diode [$diode getName] on $name"
+    }
+    if { [metal_route [dict keys $violated]] > 0 } {
+      return -1
+    }
+  }
+}
+
+proc finish_eco {} {
+  if { [llength $::metal_lacking] > 0 } {
+    puts "eco: FAILED, no free spare for [llength $::metal_lacking] cells: $::metal_lacking"
+    exit 1
+  }
+  time_metal_change
+  set nets [list]
+  foreach net [concat $::eco_new_nets [dict values $::eco_changed_nets]] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    lappend nets [$net getName]
+  }
+  set nets [lsort -unique $nets]
+  puts "eco: [llength $::metal_spares] spares rewired, [llength $::eco_new_nets] nets added, [llength $nets] nets to route"
+
+  set violations [metal_route $nets]
+  set antennas 0
+  if { $violations == 0 } {
+    set antennas [metal_antennas $nets]
+  }
+  set unrouted [list]
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if { [$net getWire] == "NULL" && [net_loads $net] > 0 } {
+      lappend unrouted $name
+    }
+  }
+  if { $violations > 0 || $antennas != 0 || [llength $unrouted] > 0 } {
+    write_db $::env(ECO_REPORTS)/eco_unfinished.odb
+    puts "eco: FAILED with $violations router violations, antenna result $antennas and [llength $unrouted] unrouted\
+      nets $unrouted, so no database is written for the revision"
+    exit 1
+  }
+  write_db $::env(ECO_RESULT_ODB)
+  puts "eco: metal-only route clean, [llength $nets] nets routed, every other net held, database written"
+}
