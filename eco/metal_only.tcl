@@ -66,7 +66,7 @@ proc take_spare { master } {
     if { ![string match spare_* $name] } {
       continue
     }
-    set spare_master [string range [[$inst getMaster] getName] 16 end]
+    set spare_master [string range [[$inst getMaster] getName] 17 end]
     if { ![regexp {^(.*)_(\d+)$} $spare_master -> spare_family spare_size] || $spare_family != $family } {
       continue
     }
