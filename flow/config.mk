@@ -20,7 +20,8 @@ endif
 export VERILOG_FILES = $(abspath $(addprefix $(PROJECT_DIR)/,$(filter-out /%,$(RTL_FILES))) $(filter /%,$(RTL_FILES)))
 
 # Constraints
-# The flow times the functional mode with test_mode held low. scan_en stays free, so shift paths get hold repair too.
+# The SDC leaves test_mode and scan_en free. The setup repair holds both low, as the functional mode does, and the hold
+# repair leaves them free, so shift paths get hold repair too (flow/repair_modes.tcl).
 RAP_SDC ?= $(firstword $(wildcard $(PROJECT_DIR)/constraints/rap_func.sdc) $(FLOW_BUILD)/tmp/rap_tmp.sdc)
 export RAP_SDC
 export SDC_FILE = $(RAP_SDC)

@@ -122,12 +122,12 @@ place: floorplan
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=3_place)
 
 cts: place
-	$(call keyed_stage,cts,$(RUN_WORK)/cts.key,$(call stage_key,$(RUN_WORK)/place.key,flow/pre_cts.tcl flow/post_cts.tcl flow/sram_inputs.tcl flow/clock_procs.tcl flow/regroup.tcl,Clock_tree,),\
+	$(call keyed_stage,cts,$(RUN_WORK)/cts.key,$(call stage_key,$(RUN_WORK)/place.key,flow/pre_cts.tcl flow/post_cts.tcl flow/repair_modes.tcl flow/sram_inputs.tcl flow/clock_procs.tcl flow/regroup.tcl,Clock_tree,),\
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-cts && \
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=4_cts)
 
 grt: cts
-	$(call keyed_stage,grt,$(RUN_WORK)/grt.key,$(call stage_key,$(RUN_WORK)/cts.key,flow/pre_grt.tcl flow/post_grt.tcl,Global_route,$(RAP_GRT_REPAIR)),\
+	$(call keyed_stage,grt,$(RUN_WORK)/grt.key,$(call stage_key,$(RUN_WORK)/cts.key,flow/pre_grt.tcl flow/post_grt.tcl flow/repair_modes.tcl,Global_route,$(RAP_GRT_REPAIR)),\
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-grt && \
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=5_1_grt && \
 		$(FLOW_MAKE) flow-images)

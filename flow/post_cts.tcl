@@ -288,6 +288,7 @@ estimate_parasitics -placement
 set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ *__sdlclkp_*"] -filter "name == GATE"]
 set_max_delay [expr { [get_property [get_clocks clk] period] - 0.8 }] -to $gate_enables
 
+source $::env(FLOW_DIR)/repair_modes.tcl
 repair_timing_helper
 unset_path_exceptions -to $gate_enables
 detailed_placement

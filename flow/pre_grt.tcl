@@ -44,6 +44,10 @@ if { [info commands ::orfs_repair_design_helper] == "" && [info commands ::repai
   }
 }
 
+if { [info commands ::repair_timing_helper] != "" } {
+  source $::env(FLOW_DIR)/repair_modes.tcl
+}
+
 # met4 beside the turned SRAMs
 # A turned SRAM's met4 pins cross its side edges as stubs of 1.06 x 0.38 um, across met4's direction. The
 # detailed router reached them by vertical met4 wires along the edge, each overlapping its pin by a sliver:

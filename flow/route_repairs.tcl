@@ -207,18 +207,19 @@ hold_rounds ""
 # The register port's reset input in shift mode
 # The functional SDC takes reg_rst_n's hold as false, since it reaches only the first stage of its synchronizer
 # there, so no hold repair sees the shift mode's removal check from that port through the test-mode reset bypass
-# into the register port's flops. It stood at +0.025 ns at ff on release 1.2 and at -0.001 ns on the 27% outline
-# (u_regs.reg_rdata[29], behind a clkdlybuf4s15_1 as the port's input buffer). That buffer becomes at least a
-# clkdlybuf4s25_1, of the same footprint, whose 0.14 ns more at ss the register port's 50 ns period and the
-# crossing bound of the functional mode allow.
+# into the register port's flops. It stood at +0.025 ns at ff on release 1.2, at -0.001 ns on the 27% outline
+# behind a clkdlybuf4s15_1 as the port's input buffer, and at +0.044 ns on release 1.4 behind a clkdlybuf4s25_1
+# (u_regs.reg_rdata[29], through u_reg_reset's bypass). That buffer becomes a clkdlybuf4s50_1, of the same
+# footprint, which takes the removal to +0.191 ns at ff on release 1.4's route (shift mode then reads its scan data's
+# +0.087 ns) for 0.27 ns of the functional mode's bound on reg_rst_n at ss.
 set reset_port [$block findBTerm reg_rst_n]
 if { $reset_port != "NULL" && [$reset_port getNet] != "NULL" } {
   foreach iterm [[$reset_port getNet] getITerms] {
     set inst [$iterm getInst]
     set name [[$inst getMaster] getName]
-    if { [$iterm isInputSignal] && [regexp {__(buf_[0-9]+|clkbuf_[0-9]+|clkdlybuf4s15_1)$} $name] } {
-      $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s25_1]
-      puts "route_eco: reg_rst_n's input buffer [$inst getName] from [string map {sky130_fd_sc_hd__ {}} $name] to clkdlybuf4s25_1"
+    if { [$iterm isInputSignal] && [regexp {__(buf_[0-9]+|clkbuf_[0-9]+|clkdlybuf4s(15|18|25)_1)$} $name] } {
+      $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_1]
+      puts "route_eco: reg_rst_n's input buffer [$inst getName] from [string map {sky130_fd_sc_hd__ {}} $name] to clkdlybuf4s50_1"
     }
   }
 }

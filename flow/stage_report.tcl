@@ -1,4 +1,4 @@
-# One line of figures for a stage: slow-corner setup, fast-corner hold, utilization, cell area, overflow
+# One line of figures for a stage: slow-corner setup (functional mode), fast-corner hold, utilization, cell area, overflow
 # Filler cells are not counted, and the final stage is timed with its extracted parasitics.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -37,8 +37,11 @@ set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
 set free_utilization [expr { 100.0 * $cell_area / ($core_area - $macro_area) }]
 
+# Setup in the functional mode, hold with the test inputs free, as the repairs see them
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 set wns [expr { 1e9 * [sta::worst_slack_scene slow max] }]
 set tns [expr { 1e9 * [sta::total_negative_slack_scene_cmd slow max] }]
+unset_case_analysis [get_ports {test_mode scan_en}]
 set hold [expr { 1e9 * [sta::worst_slack_scene fast min] }]
 
 # Overflow as the global router logged it
