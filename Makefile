@@ -115,22 +115,24 @@ floorplan-trial:
 # Whole sign-off
 # Every stage to GDS with its time, then the command, the project's own checks and both ECO revisions. All of them
 # run, and the target fails if any of them does.
-SIGNOFF_OUT = build/signoff/rap
+SIGNOFF_OUT ?= build/signoff/rap
+STAGE_TIMES ?= build/signoff/stage_times.txt
 OWN_CHECKS = clock-check scan-sim four-state idle-power
 
 signoff:
 	@mkdir -p build/signoff
-	@: > build/signoff/stage_times.txt
+	@: > $(STAGE_TIMES)
 	@for stage in synth floorplan place cts grt route route-eco final; do \
 		start=$$(date +%s); \
 		$(MAKE) --no-print-directory $$stage || exit 1; \
-		echo "$$stage $$(( $$(date +%s) - start )) s" | tee -a build/signoff/stage_times.txt; \
+		echo "$$stage $$(( $$(date +%s) - start )) s" | tee -a $(STAGE_TIMES); \
 	done
 	@failed=""; \
 	signoff run signoff/rap.toml -D run=$(FLOW_RUN) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check CLOCK_CHECK_ODB=$(RUN_WORK)/$(ORFS_RESULTS)/6_final.odb \
-			CLOCK_CHECK_SPEF=$(RUN_WORK)/$(ORFS_RESULTS)/6_final.spef || failed="$$failed $$check"; \
+			CLOCK_CHECK_SPEF=$(RUN_WORK)/$(ORFS_RESULTS)/6_final.spef NETSIM_BUILD=$(RUN_WORK)/netsim \
+			POWER_BUILD=$(RUN_WORK)/power || failed="$$failed $$check"; \
 	done; \
 	for revision in $(ECO_REVISIONS); do \
 		$(MAKE) --no-print-directory eco-signoff-$$revision || failed="$$failed $$revision"; \
@@ -138,3 +140,20 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the command and every own check passed or are open in signoff/pending"
+
+# Second route
+# The release's global route routed again in a run of its own, at another thread count, then the rest of make signoff
+# on it: route-eco, final, every revision and their checks, with outputs beside the first route's
+SECOND_RUN ?= $(FLOW_RUN)_r2
+SECOND_ROUTE_THREADS ?= 6
+
+second-route: grt
+	rm -rf $(FLOW_BUILD)/$(SECOND_RUN)
+	mkdir -p $(FLOW_BUILD)/$(SECOND_RUN)
+	rsync -a --exclude '5_2_*' --exclude '5_3_*' --exclude '5_4_*' --exclude '5_5_*' --exclude '5_6_*' \
+		--exclude '5_route*' --exclude '6_*' --exclude 'report_5_route*' --exclude 'report_6_*' --exclude 'route*.key' \
+		--exclude 'final.key' --exclude 'netsim' --exclude 'power' --exclude 'clock_check_*' \
+		$(RUN_WORK)/ $(FLOW_BUILD)/$(SECOND_RUN)/
+	$(MAKE) --no-print-directory signoff FLOW_RUN=$(SECOND_RUN) ROUTE_THREADS=$(SECOND_ROUTE_THREADS) \
+		SIGNOFF_OUT=build/signoff/$(SECOND_RUN) STAGE_TIMES=build/signoff/$(SECOND_RUN)_stage_times.txt \
+		ECO_LAYOUT=build/eco/layout_$(SECOND_RUN) ECO_SIGNOFF=build/signoff/$(SECOND_RUN)_eco

@@ -16,7 +16,9 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # Contents
 set common {inv_1 4 inv_4 2 nand2_1 4 nand2_4 1 nor2_1 4 nor2_4 1 xor2_1 3 mux2_1 3 mux2_4 1 a21oi_1 2 o21ai_1 2
   buf_2 1 buf_4 1 diode_2 4}
-set quantizer_extra {xor2_1 4 mux2_1 6 nand2_1 2 nor2_1 2}
+# ECO 2 took 16 muxes, 20 NAND gates (as ANDs) and 11 to 16 buffers in each lane, so each quantizer holds that much
+# with its lane's update cluster
+set quantizer_extra {xor2_1 4 mux2_1 8 nand2_1 10 nor2_1 2 buf_2 6 buf_4 6}
 set midpoint {buf_4 1 buf_8 1 buf_12 1 inv_2 1 diode_2 2}
 set flop_master sdfrbp_1
 set ties_per_cell 8
