@@ -624,3 +624,91 @@ specification (or the reason for none), and the test or run that covers it. Benc
        fence strip does not arise in them. The held buffers stay, since the timing repair would remove them, and
        a hold miss at an SRAM input is read as a clock fault.
      - run ``W28g`` (run record Outline walk-down)
+   * - R72
+     - Release 1.4's verdicts rest on one machine's routes. No ``make signoff`` on another machine was run for it,
+       and ECO 2's held route was clean after ten of its twelve passes on ``rel2``'s route and after five on
+       ``rel3``'s, so its convergence still depends on the base route. Release 1.2's pass failed on two classes (SRAM
+       pin slew, an ECO short) on the first other route that it met.
+     - high
+     - Every release is signed off on two detailed routes of its global route: ``make second-route`` routes the
+       release's global route again in a run of its own at another thread count, and runs the rest of
+       ``make signoff`` there, every revision and the own checks included, beside the first route's outputs.
+     - open: release 1.5's two routes
+   * - R73
+     - The frozen design carries no spare cells. Once its base layers are committed, any functional change needs
+       every layer again: ECO 1 added 18 cells and removed one, ECO 2 added 187 and sized 20 in place.
+     - medium
+     - Spare clusters beside the units and buffers halfway along the nets between them (flow notes, Spare cells),
+       and a metal-only revision made from them (ECO 3).
+     - open: release 1.5 with ``rap_eco3``
+   * - R74
+     - Hold in shift mode at ff is +0.044 ns on both release routes, under the 0.08 ns margin that the route keeps.
+       The path runs from ``reg_rst_n`` through its input buffer (``clkdlybuf4s25_1``) and ``u_reg_reset``'s
+       test-mode bypass to the removal check of ``u_regs.reg_rdata[29]``. The functional SDC takes that port's hold
+       as false and launches it from ``clk``, so no hold repair of the flow sees the path.
+     - medium
+     - The input buffer becomes a ``clkdlybuf4s50_1`` of the same footprint. On release 1.4's route that takes the
+       removal to +0.191 ns at ff, so shift mode reads its scan data's +0.087 ns, for 0.27 ns of the functional
+       bound on ``reg_rst_n`` at ss.
+     - ``signoff`` hold in shift mode at ff on both routes of release 1.5
+   * - R75
+     - The flow's stage reports time setup with the test inputs free: -0.850 ns at the global route and -0.258 ns
+       at the final stage of ``rel3``, where ``signoff`` reads +0.203 ns. At the final stage the ten worst endpoints
+       all start at ``rst_n`` and run through the core synchronizer's test-mode bypass into the reset tree (recovery
+       of the packer's flops, and antenna diodes on the tree under the functional bound from ``rst_n``), which no
+       mode has. About 140 of the tree stage's 238 setup iterations went to them. The -0.850 ns at the global route
+       is a real path (the switch gate's enable), which the route's sizing closed.
+     - medium
+     - Setup is repaired with ``test_mode`` and ``scan_en`` held low and hold with them free, at the tree and the
+       global route (``flow/repair_modes.tcl``), and the stage reports time setup the same way. Cells by class on
+       ``rel3``'s final database: 8,250 repair cells (62,952 um2), of which 9 came from the setup repair and one
+       (a ``buf_12``) only for the false reset path.
+     - the final stage's setup beside ``signoff``'s on release 1.5
+   * - R76
+     - A spare flop is useless unless the base clocks it from the right root and has it in a chain, since a
+       metal-only revision can add neither a tree sink nor a chain member. The netlist simulation compares the chains
+       with every scan flop, so a spare scan flop outside them fails scan-sim on the base, and the ECO 1 script's
+       choice of scan neighbour could pick a spare with a tied scan input and drop its new flop out of the chain.
+     - high
+     - Two to four ``sdfrbp_1`` per cluster, clocked from the free-running root, reset with the unit, ``D`` tied,
+       stitched into the chains before the last stitching and left free for the tree builder, which puts them on
+       their unit's tap. The ECO scripts never take a spare as a scan neighbour.
+     - scan-sim and clock-check on release 1.5
+   * - R77
+     - The all-layer ECO procs change the base layers: both scripts start with ``remove_fillers``,
+       ``place_new_cells`` sizes new cells and frozen drivers, ``antenna_diodes`` creates diodes and refills,
+       ``finish_eco`` places fillers, and the held route releases frozen nets near a marker. Each of these fails
+       ``base_layers``.
+     - high
+     - ``eco/metal_only.tcl`` replaces those procs for a metal-only revision: a free spare of the same function
+       stands in for each new cell, nothing is sized, moved, filled or removed, the new nets and the drivers that
+       gain a load are timed at ss on the start extraction before the route and fail rather than size, only the
+       revision's own nets are routed in every pass, and a pin over the antenna ratio takes a spare diode.
+     - ``rap_eco3``'s ``frozen`` check with ``base_layers`` kept
+   * - R78
+     - A strong buffer beside a unit does not fix a long new wire: ECO 1's comparison feeds all four lanes over about
+       1,100 um and needed a ``buf_12`` at the allocator and a ``buf_4`` halfway to each lane. A metal-only revision
+       can size nothing, and the worst slew is 0.612 of 0.75 ns.
+     - medium
+     - Spare ``buf_4``, ``buf_8``, ``buf_12`` and an inverter halfway between the allocator and each lane's update
+       and between the drainer and the packer, the common gates in two drive strengths, and the new nets timed
+       before the route.
+     - the metal-only trial of ECO 1
+   * - R79
+     - The second route can silently be the first: the route stage's key did not hold the thread count, so a rerun
+       in the release's build printed "route: up to date". Run elsewhere, it met fixed paths: ``signoff/rap.toml``
+       read one run's folder and each revision's layout folder was one per revision.
+     - high
+     - The route key holds ``ROUTE_THREADS``. ``signoff/rap.toml`` takes the run as ``-D run=...``, the revisions
+       take their layout with ``-D layout=...``, and ``make second-route`` keeps its run, revisions, checks and
+       ``signoff`` outputs in folders of their own. The first round's marker count shows that the routes differ.
+     - release 1.5's two routes
+   * - R80
+     - ECO 3 alone proves little about the spare plan: it is about two gates inside the packer, with no flop, clock,
+       reset or long wire.
+     - medium
+     - Every new cell of ECO 1 and ECO 2 mapped onto the spare that would replace it (run record Spare mapping): ECO 1
+       maps onto the first set of clusters with none short, and ECO 2 was short of NAND gates, muxes and buffers in
+       each lane, which the quantizer clusters now hold. ECO 1's change is also made as a metal-only trial on the
+       new base, recorded whether it passes or not.
+     - run record Spare mapping; the metal-only trial of ECO 1
