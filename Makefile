@@ -142,10 +142,13 @@ signoff:
 	echo "make signoff: the command and every own check passed or are open in signoff/pending"
 
 # Second route
-# The release's global route routed again in a run of its own, at another thread count, then the rest of make signoff
-# on it: route-eco, final, every revision and their checks, with outputs beside the first route's
+# The release's global route routed again in a run of its own with another order of the detailed router's nets, then
+# the rest of make signoff on it: route-eco, final, every revision and their checks, with outputs beside the first
+# route's. Another thread count alone gives the same route.
 SECOND_RUN ?= $(FLOW_RUN)_r2
 SECOND_ROUTE_THREADS ?= 6
+SECOND_ROUTE_SEED ?= 7
+SECOND_ROUTE_K ?= 0.5
 
 second-route: grt
 	rm -rf $(FLOW_BUILD)/$(SECOND_RUN)
@@ -155,5 +158,6 @@ second-route: grt
 		--exclude 'final.key' --exclude 'netsim' --exclude 'power' --exclude 'clock_check_*' \
 		$(RUN_WORK)/ $(FLOW_BUILD)/$(SECOND_RUN)/
 	$(MAKE) --no-print-directory signoff FLOW_RUN=$(SECOND_RUN) ROUTE_THREADS=$(SECOND_ROUTE_THREADS) \
+		ROUTE_SEED=$(SECOND_ROUTE_SEED) ROUTE_K=$(SECOND_ROUTE_K) \
 		SIGNOFF_OUT=build/signoff/$(SECOND_RUN) STAGE_TIMES=build/signoff/$(SECOND_RUN)_stage_times.txt \
 		ECO_LAYOUT=build/eco/layout_$(SECOND_RUN) ECO_SIGNOFF=build/signoff/$(SECOND_RUN)_eco

@@ -11,6 +11,11 @@ DIE_UM2 ?=
 FLOW_RUN ?= $(FLOORPLAN_ARRANGEMENT)
 FLOW_THREADS ?= 4
 ROUTE_THREADS ?= 12
+# The detailed router gives the same route at any thread count, and with a seed of its net order alone too (the first
+# three rounds of release 1.5's route at 8 and at 6 threads, and with -or_seed 7). A seed with a nonzero -or_k gives
+# another route of the same global route.
+ROUTE_SEED ?=
+ROUTE_K ?=
 FLOW_BUILD := build/flow
 SYNTH_RUN ?= synth
 SYNTH_WORK := $(FLOW_BUILD)/$(SYNTH_RUN)
@@ -147,8 +152,9 @@ ROUTE_ECO_SETTINGS = ROUTE_ECO=$(ROUTE_ECO) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HO
 ROUTE_SCRIPTS = flow/post_drt.tcl flow/route_repairs.tcl flow/route_sizing.tcl flow/route_repeaters.tcl flow/clock_leaves.tcl flow/sram_clocks.tcl \
 	flow/clock_procs.tcl flow/pre_grt.tcl flow/regroup.tcl
 route: grt
-	$(call keyed_stage,route,$(RUN_WORK)/route.key,$(call stage_key,$(RUN_WORK)/grt.key,$(ROUTE_SCRIPTS),Detailed_route,$(ROUTE_CLOSED) $(ROUTE_END_ITERATION) $(ROUTE_ECO_SETTINGS) $(ROUTE_THREADS)),\
+	$(call keyed_stage,route,$(RUN_WORK)/route.key,$(call stage_key,$(RUN_WORK)/grt.key,$(ROUTE_SCRIPTS),Detailed_route,$(ROUTE_CLOSED) $(ROUTE_END_ITERATION) $(ROUTE_ECO_SETTINGS) $(ROUTE_THREADS) $(ROUTE_SEED) $(ROUTE_K)),\
 		env $(ROUTE_ECO_SETTINGS) $(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) NUM_CORES=$(ROUTE_THREADS) \
+			$(if $(ROUTE_SEED),OR_SEED=$(ROUTE_SEED) OR_K=$(ROUTE_K)) \
 			do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 		cp $(RUN_WORK)/$(ORFS_RESULTS)/5_route.odb $(RUN_WORK)/$(ORFS_RESULTS)/5_route_drt.odb && \
 		cp $(RUN_WORK)/$(ORFS_RESULTS)/5_route.sdc $(RUN_WORK)/$(ORFS_RESULTS)/5_route_drt.sdc && \
