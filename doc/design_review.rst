@@ -699,10 +699,13 @@ specification (or the reason for none), and the test or run that covers it. Benc
        in the release's build printed "route: up to date". Run elsewhere, it met fixed paths: ``signoff/rap.toml``
        read one run's folder and each revision's layout folder was one per revision.
      - high
-     - The route key holds ``ROUTE_THREADS``. ``signoff/rap.toml`` takes the run as ``-D run=...``, the revisions
-       take their layout with ``-D layout=...``, and ``make second-route`` keeps its run, revisions, checks and
-       ``signoff`` outputs in folders of their own. The first round's marker count shows that the routes differ.
-     - release 1.5's two routes
+     - The route key holds the thread count and the router's net-order seed. The detailed router gave the same
+       first three rounds at 8 and at 6 threads (41,045, 22,065 and 20,959 markers), and with ``-or_seed 7`` alone,
+       so the second route also takes ``-or_k 0.5``, which gave another route from the first round on the kit's
+       ``gcd``. ``signoff/rap.toml`` takes the run as ``-D run=...``, the revisions take their layout with
+       ``-D layout=...``, and ``make second-route`` keeps its run, revisions, checks and ``signoff`` outputs in
+       folders of their own.
+     - the first round's marker count of release 1.5's two routes
    * - R80
      - ECO 3 alone proves little about the spare plan: it is about two gates inside the packer, with no flop, clock,
        reset or long wire.
