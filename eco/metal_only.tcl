@@ -90,18 +90,6 @@ proc eco_distance_um { a b } {
   return [expr { (abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
 
-# The met1 blockage that the base route kept over an open spare pin
-proc open_pin { iterm } {
-  set box [$iterm getBBox]
-  foreach obstruction [[ord::get_db_block] getObstructions] {
-    set shape [$obstruction getBBox]
-    if { [[$shape getTechLayer] getName] == "met1" && [$shape xMin] == [$box xMin] && [$shape yMin] == [$box yMin] \
-      && [$shape xMax] == [$box xMax] && [$shape yMax] == [$box yMax] } {
-      odb::dbObstruction_destroy $obstruction
-    }
-  }
-}
-
 # A pin leaves its tie or its old net, which is then routed again with the revision's own nets
 proc rewire { iterm net } {
   set inst [$iterm getInst]
@@ -117,7 +105,6 @@ proc rewire { iterm net } {
     $iterm disconnect
   }
   $iterm connect $net
-  open_pin $iterm
   $inst setDoNotTouch $held
   if { [lsearch -exact $::eco_new_nets $net] < 0 } {
     dict set ::eco_changed_nets [$net getName] $net

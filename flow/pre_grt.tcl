@@ -146,25 +146,3 @@ if { [llength [$block getRegions]] > 0 && [info commands ::dpl_detailed_placemen
     return [uplevel 1 [list ::dpl_detailed_placement {*}$args]]
   }
 }
-
-
-# met1 kept clear over the open pins of spare cells
-# A metal-only revision reaches a spare's output through an mcon on its pin, and a frozen met1 wire across the pin
-# would leave it no access. Each open output or diode pin of a spare gets a met1 blockage, which the revision takes
-# away before it routes the pin.
-set met1 [[[ord::get_db] getTech] findLayer met1]
-set kept_pins 0
-foreach inst [$block getInsts] {
-  if { ![string match spare_* [$inst getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] != "NULL" || ![$iterm isOutputSignal] && [[$iterm getMTerm] getName] != "DIODE" } {
-      continue
-    }
-    set box [$iterm getBBox]
-    odb::dbObstruction_create $block $met1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    incr kept_pins
-  }
-}
-puts "pre_grt: met1 kept clear over $kept_pins open spare pins"
