@@ -90,6 +90,9 @@ ECO 1, release 1.4  27%         GDS, held        +0.161 ns   0.00 ns    +0.044 n
 ECO 2, release 1.4  27%         GDS, held        +0.205 ns   0.00 ns    +0.044 ns  -           0        561,849
 W28m, A8            28%         grt, stopped     +0.090 ns*  0.00 ns    +0.100 ns  200         -        558,489
 W28g, A9            28%         global route     -0.452 ns*  -4.06 ns   +0.082 ns  380         -        577,621
+S1, spares          27%         global route     -0.055 ns*  -0.05 ns   +0.044 ns  172         -        587,495
+rel15a, spares      27%         route, 8 rounds  +0.045 ns*  0.00 ns    +0.075 ns  139         462      587,848
+rel15b, 2nd route   27%         route, 3 rounds  -           -          -          139         21,467   -
 ==================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage; for the rows from "K0" on,
@@ -106,6 +109,9 @@ Records:
 - Committed netlist: the placement and tree of the netlist as committed, which CI repeats through placement.
 - First full pass: the frozen RTL to GDS and a whole sign-off run, the second stitching, the open channels, the
   clock-tree changes and the faults that the first routed database showed.
+- Spare cells and release 1.5: the first placement with spares, the route that stalled on blockages over open spare
+  pins, and the router's determinism across thread counts and seeds.
+- Spare mapping: every cell of ECO 1 and ECO 2 mapped onto the spare that would replace it.
 - Lanes-west floorplan: the cut tables of A4 to A6 at 46%, the fences that the placer could not serve, and A4 grown
   from 38% to 30%.
 - Constant registers: the flops that synthesis replaced by constants, why the ``rtl`` check could not pair them, and
