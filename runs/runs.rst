@@ -91,8 +91,8 @@ ECO 2, release 1.4  27%         GDS, held        +0.205 ns   0.00 ns    +0.044 n
 W28m, A8            28%         grt, stopped     +0.090 ns*  0.00 ns    +0.100 ns  200         -        558,489
 W28g, A9            28%         global route     -0.452 ns*  -4.06 ns   +0.082 ns  380         -        577,621
 S1, spares          27%         global route     -0.055 ns*  -0.05 ns   +0.044 ns  172         -        587,495
-rel15a, spares      27%         route, 8 rounds  +0.045 ns*  0.00 ns    +0.075 ns  139         462      587,848
-rel15b, 2nd route   27%         route, 3 rounds  -           -          -          139         21,467   -
+rel15a, spares      27%         route, 8 rounds  +0.045 ns*  0.00 ns    +0.075 ns  139         -        587,848
+rel15b, 2nd route   27%         route, 3 rounds  -           -          -          139         -        -
 ==================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage; for the rows from "K0" on,
