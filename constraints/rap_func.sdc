@@ -19,13 +19,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test pins
 # test_mode and scan_en are low throughout functional operation, so the clock gates follow their enables and the
-# resets come through their synchronizers. Sign-off holds both low, as the chip does. The flow leaves them free,
-# so that its hold repair also covers the scan paths that shift mode times, and its design repair buffers the
-# test_mode net: held by case analysis, that net reached the clock gates unbuffered with an 8 ns slew at ss.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-}
+# resets come through their synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # Drive and load
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

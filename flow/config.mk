@@ -20,11 +20,12 @@ endif
 export VERILOG_FILES = $(abspath $(addprefix $(PROJECT_DIR)/,$(filter-out /%,$(RTL_FILES))) $(filter /%,$(RTL_FILES)))
 
 # Constraints
-# The SDC leaves test_mode and scan_en free. The setup repair holds both low, as the functional mode does, and the hold
-# repair leaves them free, so shift paths get hold repair too (flow/repair_modes.tcl).
-RAP_SDC ?= $(firstword $(wildcard $(PROJECT_DIR)/constraints/rap_func.sdc) $(FLOW_BUILD)/tmp/rap_tmp.sdc)
-export RAP_SDC
-export SDC_FILE = $(RAP_SDC)
+# The flow reads the functional SDC through flow/rap_flow.sdc, which frees test_mode and scan_en. The setup repair
+# holds both low, as the functional mode does, and the hold repair leaves them free, so shift paths get hold repair
+# too (flow/repair_modes.tcl).
+export RAP_SDC = $(PROJECT_DIR)/constraints/rap_func.sdc
+export RAP_FLOW_SDC = $(FLOW_DIR)/rap_flow.sdc
+export SDC_FILE = $(RAP_FLOW_SDC)
 
 # SRAM macros
 SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
@@ -158,4 +159,5 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_drt.tcl
 
 # Finish
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)

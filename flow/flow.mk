@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	NUM_CORES=$(FLOW_THREADS) FLOORPLAN_ARRANGEMENT=$(FLOORPLAN_ARRANGEMENT) UNIT_FENCES=$(UNIT_FENCES) $(if $(RTL_FILES),RTL_FILES="$(RTL_FILES)")
 
 RTL_LIST = $(or $(RTL_FILES),$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.sv))
-FLOW_SDC = $(firstword $(wildcard constraints/rap_func.sdc) $(FLOW_BUILD)/tmp/rap_tmp.sdc)
+FLOW_SDC = constraints/rap_func.sdc flow/rap_flow.sdc
 
 # config.mk section of one stage, from its label to the next label
 CONFIG_LABELS = Sources|Constraints|SRAM macros|Corners|Synthesis|Floorplan|Placement|Clock tree|Global route|Detailed route|Finish
@@ -184,7 +184,7 @@ route-eco: route
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=5_route)
 
 final: route-eco
-	$(call keyed_stage,final,$(RUN_WORK)/final.key,$(call stage_key,$(RUN_WORK)/route_eco.key,,Finish,),\
+	$(call keyed_stage,final,$(RUN_WORK)/final.key,$(call stage_key,$(RUN_WORK)/route_eco.key,flow/final_report.tcl,Finish,),\
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-finish && \
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-gds && \
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=6_final && \
@@ -224,12 +224,12 @@ floorplan-check-fail:
 
 ci-checks:
 	$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks \
-		CHECK_ODB=$(abspath $(RUN_WORK)/$(ORFS_RESULTS)/3_place.odb) CHECK_SDC=$(abspath $(FLOW_SDC))
+		CHECK_ODB=$(abspath $(RUN_WORK)/$(ORFS_RESULTS)/3_place.odb) CHECK_SDC=$(abspath constraints/rap_func.sdc)
 
 # The same checks with the output delays taken out of the SDC: they must fail
 ci-checks-fail:
 	@mkdir -p $(FLOW_BUILD)/tmp
-	grep -v set_output_delay $(FLOW_SDC) > $(FLOW_BUILD)/tmp/rap_func_no_outputs.sdc
+	grep -v set_output_delay constraints/rap_func.sdc > $(FLOW_BUILD)/tmp/rap_func_no_outputs.sdc
 	@if $(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks_bad \
 		CHECK_ODB=$(abspath $(RUN_WORK)/$(ORFS_RESULTS)/3_place.odb) \
 		CHECK_SDC=$(abspath $(FLOW_BUILD)/tmp/rap_func_no_outputs.sdc) > /dev/null; then \

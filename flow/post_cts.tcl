@@ -266,9 +266,9 @@ detailed_placement
 
 # Timing repair
 # The SDC reads clock_tree_built to give port delays against the built tree's mean arrival, so it is
-# read again here before repair. SDC_FILE is unset by this stage, so the flow passes its own RAP_SDC.
+# read again here before repair. SDC_FILE is unset by this stage, so the flow passes its own RAP_FLOW_SDC.
 set ::clock_tree_built 1
-read_sdc $::env(RAP_SDC)
+read_sdc $::env(RAP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

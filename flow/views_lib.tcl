@@ -9,11 +9,9 @@ foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
 
-# The chip holds test_mode and scan_en low in operation, as sign-off does, so the case analysis of the functional
-# SDC stays on. The SDC comes without set_driving_cell, because write_timing_model would count the driver into
-# every arc. Derates are taken off, so that the chip's own on-chip variation applies to the arcs once.
+# The functional SDC holds test_mode and scan_en low, as the chip does in operation. The SDC comes without
+# set_driving_cell, because write_timing_model would count the driver into every arc. Derates are taken off, so that the chip's own on-chip variation applies to the arcs once.
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
 read_sdc $::env(VIEWS_SDC)
 unset_timing_derate
 read_spef $::env(VIEWS_SPEF)

@@ -121,7 +121,7 @@ end;
 
 function page_wait(l: lane_t): boolean;
 begin
-  return lanes[l].event_valid & lanes[l].spare_count = 0;
+  return lanes[l].event_valid & lanes[l].spare_count = 0 & !lanes[l].sweeping;
 end;
 
 function prefetch_room(): boolean;

@@ -6,7 +6,6 @@ foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $::env(CHECK_MODE)
 read_sdc $::env(CHECK_SDC)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) != "" } {
