@@ -74,16 +74,31 @@ ci-early: place
 	signoff run signoff/rap.toml -j $(SIGNOFF_THREADS) --early $(PLACED_ODB) --out build/signoff/ci_early
 
 # Clock tree and SRAM read capture at every corner and mode, on the database after the tree
+# On a routed database each corner reads its own extraction, as sign-off and the views do: the final SPEF, extracted
+# with the kit's maximum rules, at ss, and an extraction with the nominal rules at tt and the minimum rules at ff.
+# The tree's database has no routes, and every corner takes the placement estimate.
 SC_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 CLOCK_CHECK_ODB ?= $(RUN_WORK)/$(ORFS_RESULTS)/4_cts.odb
 CLOCK_CHECK_SPEF ?=
 CLOCK_CHECK_LOGS ?= $(RUN_WORK)
+CLOCK_CHECK_RCX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 clock-check: cts
 	@failed=0; \
-	for mode in func shift; do \
-		for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-			CHECK_ODB=$(CLOCK_CHECK_ODB) CHECK_SPEF=$(CLOCK_CHECK_SPEF) CHECK_SDC=constraints/rap_$$mode.sdc \
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+		spef="$(CLOCK_CHECK_SPEF)"; \
+		case $$corner in tt_*) rc=nom ;; ff_*) rc=min ;; *) rc="" ;; esac; \
+		if [ -n "$$spef" ] && [ -n "$$rc" ]; then \
+			spef=$(CLOCK_CHECK_LOGS)/clock_check_$$corner.spef; \
+			if ! env VIEWS_ODB=$(CLOCK_CHECK_ODB) VIEWS_CORNER=$$corner VIEWS_SPEF=$$spef \
+				VIEWS_RCX_RULES=$(CLOCK_CHECK_RCX).$$rc.calibre openroad -no_splash -exit flow/views_spef.tcl \
+				> $(CLOCK_CHECK_LOGS)/clock_check_spef_$$corner.log 2>&1 || [ ! -s $$spef ]; then \
+				echo "FAIL clock-check: no $$rc extraction at $$corner ($(CLOCK_CHECK_LOGS)/clock_check_spef_$$corner.log)"; \
+				failed=1; continue; \
+			fi; \
+		fi; \
+		for mode in func shift; do \
+			CHECK_ODB=$(CLOCK_CHECK_ODB) CHECK_SPEF=$$spef CHECK_SDC=constraints/rap_$$mode.sdc \
 			CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 			CHECK_LIBS="$(SC_LIB)$$corner.lib $(wildcard $(FLOW_BUILD)/views/*.lib)" \
 			openroad -no_splash -exit scripts/check_clock_tree.tcl > $(CLOCK_CHECK_LOGS)/clock_check_$${mode}_$$corner.log 2>&1 \

@@ -10,6 +10,7 @@ read_sdc $::env(CHECK_SDC)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) != "" } {
   read_spef $::env(CHECK_SPEF)
+  puts "check_clock_tree: $::env(CHECK_MODE) $::env(CHECK_CORNER), parasitics from $::env(CHECK_SPEF)"
 } else {
   estimate_parasitics -placement
 }
