@@ -1,4 +1,5 @@
-# ECO 1 on the frozen routed database: below 32 free pages, a filled page closes its segment
+# ECO 1 on the frozen routed database: below 32 free pages, a filled page closes its segment, and below 64 free pages
+# with packets waiting to leave no page is granted
 
 source [file join [file dirname [info script]] eco_common.tcl]
 
@@ -103,6 +104,52 @@ new_cell buf_12 eco1_pool_low_driver [list A $pool_low_nor X $pool_next]
 set count_register [lindex $count_registers 4]
 set reset [buffered_source [[$count_register findITerm RESET_B] getNet]]
 
+# The grant hold: while fewer than 64 free pages and packets wait to leave, until 96 are free or none waits, no page
+# is granted. One register beside the count, on the allocator's clock and reset, entered in the scan chain ahead of
+# the nearest flop of that clock. Packets wait where the drainer's clock gate is enabled, so the hold takes that
+# gate's enable.
+#   hold_next = drain_pending && (count < 64 || hold && count < 96)
+#   count < 64 = !upper, count < 96 = !(f9 || f8 || f7) && !(f6 && f5)
+set drain_pending [[[netlist_inst u_drain_gate.u_cell] findITerm GATE] getNet]
+set hold [new_net eco1_grant_hold]
+set count_top [new_net eco1_free_count_top]
+set count_six_five [new_net eco1_free_count_six_five_n]
+set hold_kept [new_net eco1_grant_hold_kept]
+set hold_or_low [new_net eco1_grant_hold_or_low]
+set hold_next [new_net eco1_grant_hold_next]
+new_cell or3_1 eco1_free_count_top_or [list A $f9 B $f8 C $f7 X $count_top]
+new_cell nand2_1 eco1_free_count_six_five_nand [list A $f6 B $f5 Y $count_six_five]
+new_cell and3b_1 eco1_grant_hold_kept_and [list A_N $count_top B $hold C $count_six_five X $hold_kept]
+new_cell or2b_1 eco1_grant_hold_or_low_or [list A $hold_kept B_N $count_upper X $hold_or_low]
+new_cell and2_1 eco1_grant_hold_next_and [list A $hold_or_low B $drain_pending X $hold_next]
+set hold_neighbour [nearest_scan_flop $count_register]
+set hold_scan_in [$hold_neighbour findITerm SCD]
+new_cell sdfrtp_1 eco1_grant_hold_reg [list D $hold_next CLK [[$hold_neighbour findITerm CLK] getNet] \
+  RESET_B [nearest_copy $reset] SCD [$hold_scan_in getNet] SCE [[$hold_neighbour findITerm SCE] getNet] Q $hold]
+move_pin $hold_scan_in $hold
+
+# The grant takes !hold: the driver of grant_fire drives a new net, and an and2b from it and the hold drives the old
+# net with every load and repair buffer that it had
+set grant_net [[ord::get_db_block] findNet u_allocator.grant_fire]
+if { $grant_net == "NULL" } {
+  error "eco: no net u_allocator.grant_fire"
+}
+set grant_driver ""
+foreach iterm [$grant_net getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set grant_driver $iterm
+  }
+}
+if { $grant_driver == "" } {
+  error "eco: u_allocator.grant_fire has no driver"
+}
+set grant_raw [new_net eco1_grant_fire_raw]
+anchor_at [list [$grant_driver getInst]]
+move_pin $grant_driver $grant_raw
+new_cell and2b_1 eco1_grant_hold_and [list A_N $hold B $grant_raw X $grant_net]
+puts "eco: grant hold at [[$grant_driver getInst] getName], scan chain entered ahead of [$hold_neighbour getName]"
+anchor_at $count_registers
+
 # Folds of pool_low into a driver: the driver's family, the family that computes its function or pool_low, the
 # input pins that keep their nets, the new input pin, and whether it takes pool_low (1) or its complement (0).
 # An inverting gate Y = !f gives Y || pool_low = !(f && !pool_low): one more series input on the same stage.
@@ -204,6 +251,7 @@ foreach lane {0 1 2 3} {
   # its complement where the term's gate takes the pages bits inverted
   lassign [lmap item [dict get $term pages] {[netlist_pin $item] getNet}] pages2 pages1 pages0
   set connections [list A1 $pages0 A2 $pages1 A3 $pages2 B1 $pool_low]
+  set early ""
   if { [llength [dict get $term positive]] > 0 && $folds != "" } {
     foreach fold $folds {
       lassign $fold item family size inputs polarity
@@ -232,13 +280,14 @@ foreach lane {0 1 2 3} {
       move_pin [netlist_pin $item] $early
     }
   }
-  # Where the term takes the pages factor both ways, the complement is an inverter on the new gate's output. A
+  # Where the term takes the pages factor both ways, the complement is an inverter on the new gate's output, or a
+  # gate of its own where the positive group took folds. A
   # second gate on the pages bits loaded them with 4.5 fF more, and in lane 0 on the lanes-west database at 25% the
   # bypass mux of a pages bit (an o21ai_0) then reached 0.96 ns of slew and made the term the latest input of the
   # switch's clock gate (-0.285 ns at ss, against M7_25's own -0.058 ns).
   if { [llength [dict get $term negative]] > 0 } {
     set early_low [new_net ${prefix}_pages_or_pool_low_n]
-    if { [llength [dict get $term positive]] > 0 } {
+    if { $early != "" } {
       new_cell inv_1 ${prefix}_pages_or_pool_low_inv [list A $early Y $early_low]
     } else {
       new_cell a31oi_2 ${prefix}_pages_or_pool_low_n_gate [concat $connections [list Y $early_low]]
