@@ -20,7 +20,7 @@ port                dir    width      clock        use
 ``host_ready``      in     1          ``clk``      the framer takes the beat at this edge if valid is high
 ``host_data``       out    64         ``clk``      the beat
 ``host_last``       out    1          ``clk``      last beat of a packet
-``reg_clk``         in     1                       register-port clock, 20 MHz, asynchronous to ``clk``
+``reg_clk``         in     1                       register-port clock, 20 MHz or slower, asynchronous to ``clk``
 ``reg_rst_n``       in     1          async        register-port reset, active low
 ``reg_req``         in     1          ``reg_clk``  request, held until ``reg_ack`` rises
 ``reg_write``       in     1          ``reg_clk``  1 for a write, stable while ``reg_req`` is high
@@ -47,7 +47,7 @@ flush written while the lane is idle, ``ingN_ready`` falls at the first ``clk`` 
 performs the write and, when no sweep step is cancelled, rises at the 262nd. A lane can take one event in every cycle,
 and it sustains three in four cycles within the envelope of the specification. When a lane cancels events for a replay,
 ``ingN_ready`` stays low for at least two cycles, so it never reads low, high, low, high in four cycles running once the
-clear has ended.
+clear has ended. It may also be low for single cycles at other times.
 
 Host beats
 ----------
@@ -69,7 +69,8 @@ The host drives ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` from 
 #. The block drops ``reg_ack``. ``reg_rdata`` then reads 0.
 
 For a write, ``reg_rdata`` carries the register's value from before the write. Counter events are registered once
-before they are counted, which cannot be seen at the ports.
+before they are counted: a read that the core performs at ``clk`` edge A returns the events taken at edges up to A-2,
+and an event taken at A-1 is not in the value.
 
 The port takes a request at the first ``reg_clk`` edge that sees ``reg_req`` high once the previous access has
 crossed back, and ``reg_ack`` rises three ``reg_clk`` cycles after that edge. A host that raises ``reg_req`` on an idle
@@ -103,7 +104,8 @@ number      name            access  fields
 
 Fields not listed read 0. The free-page count is the pages of the counter range, the free list and the prefetch
 queue. The census sum is 512 at every snapshot. With the lanes idle, the queues empty and the packer drained, the
-open, closing, queued, drainer and chain counts are 0 and the spare count is 16.
+open, closing, queued, drainer and chain counts are 0, the spare count is 16, and the prefetch count is 8, or the
+free-page count when that is lower.
 
 Where requests meet
 -------------------
@@ -139,15 +141,17 @@ Where requests meet
    * - A flush write while a flush runs
      - No further effect. ``CONTROL.flush`` reads 1 until the running flush completes.
    * - COUNTER_CLEAR in the cycle of a counted event
-     - The clear wins. The event is not counted.
+     - A clear that the core performs at ``clk`` edge A clears the events taken at edges up to A-2 and the one taken at
+       A-1, which is lost. An event taken at A itself is counted.
    * - A read of a counter while it counts
-     - The value of the cycle in which the core performs the read.
+     - A read that the core performs at ``clk`` edge A returns the events taken at edges up to A-2. An event taken at
+       A-1 is counted but not yet in the value.
    * - ``rst_n`` during an event transfer
-     - ``ingN_ready`` is low from the first edge of the synchronized reset. An event taken at that edge is lost with the
-       rest of the block's contents.
+     - ``ingN_ready`` is low from the second ``clk`` edge that sees ``rst_n`` low. An event taken at that edge is lost
+       with the rest of the block's contents.
    * - ``rst_n`` during a host beat
-     - ``host_valid`` is low from the first edge of the synchronized reset. A packet cut short is never resumed, and the
-       framer must discard it. Records not yet sent are lost.
+     - ``host_valid`` is low from the second ``clk`` edge that sees ``rst_n`` low. A packet cut short is never resumed,
+       and the framer must discard it. Records not yet sent are lost.
    * - ``rst_n`` during a register access
      - An access that the core had not yet performed waits, and is performed once after the reset ends. An access
        that the core performed just before the reset may still be acknowledged up to about two ``reg_clk`` cycles into
@@ -171,4 +175,5 @@ reset            minimum length at the pin               clears
 ``reg_rst_n``    4 ``reg_clk`` cycles                    the register-port side only
 ===============  ======================================  ========================================
 
-The clocks must run while a reset is low. In test mode the resets act directly, without the synchronizers.
+The clocks must run while a reset is low. ``reg_clk`` may stop while no register access is in progress. In test
+mode the resets act directly, without the synchronizers.

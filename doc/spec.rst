@@ -245,7 +245,8 @@ Page-exhaustion sweep
 ---------------------
 
 When a lane has been cancelling an update for want of a spare page, with a free-page count of zero, for ``SWEEP_WAIT``
-cycles in a row, the allocator starts the sweep in all four lanes. A lane that sweeps first withdraws its in-flight
+cycles in a row, the allocator starts the sweep in all four lanes. A lane counts as waiting only while it is not
+sweeping. A lane that sweeps first withdraws its in-flight
 events into the replay buffer (they are cancelled as for a stall), then runs wells 0 to 255 through its empty pipeline.
 Each sweep step reads a well's word and, if the well is open, closes the segment with cause 2. Sweep steps never need a
 page. A step that meets a full pair queue or close buffer is cancelled like an event, and the sweep counter is set back
@@ -356,6 +357,7 @@ the port takes the request                  the first ``reg_clk`` edge that sees
 the core performs the access                the third ``clk`` edge after that one: one edge for each synchronizer
                                             stage, then the access
 ``reg_ack`` rises with ``reg_rdata`` valid  the third ``reg_clk`` edge after the ``clk`` edge of the access
+``reg_ack`` falls, ``reg_rdata`` is 0       the first ``reg_clk`` edge that sees ``reg_req`` low
 the core drops its acknowledge              the third ``clk`` edge after the ``reg_clk`` edge at which ``reg_ack``
                                             rose, since the request falls at that edge
 the port is open again                      the second ``reg_clk`` edge after the first one that follows that drop
@@ -384,14 +386,17 @@ Resets
 Both resets are active low and asynchronous at their pins. Each is sampled by a two-flop synchronizer in its domain,
 so it is asserted and released only at clock edges, and the clock must run while the reset is low. The handshake flops
 of the domain (``ingN_ready``, ``host_valid``, the crossing's request or acknowledge, and ``reg_ack``) are cleared at
-the first edge of the synchronized reset, and the rest of the domain one edge later, so a transfer completed at that
-edge has been captured before the logic behind it is reset. No port accepts a transfer while the logic behind it is in
+the second edge of the domain's clock that sees the reset pin low, and the rest of the domain at the third, so a
+transfer completed at the second edge has been captured before the logic behind it is reset. ``ingN_ready`` and
+``host_valid`` are therefore low from the second ``clk`` edge that sees ``rst_n`` low, and an event taken at that edge
+is lost. No port accepts a transfer while the logic behind it is in
 reset. In test mode the synchronizers are bypassed and the pins drive the resets directly.
 
 ``rst_n`` alone resets the core domain. Every record, page and queue entry in the block is lost, the counters and
 registers of the core domain return to their reset values, and each lane clears its 256 well words (256 cycles) before
-it raises ``ingN_ready``. ``host_valid`` is low from the first edge of the reset. A register access that the core had
-not yet performed is performed once the core domain is out of reset, because the crossing's request is still high.
+it raises ``ingN_ready``. ``host_valid`` is low from the second ``clk`` edge that sees ``rst_n`` low. A register
+access that the core had not yet performed is performed once the core domain is out of reset, because the crossing's
+request is still high.
 An access that the core performed just before the reset may still be acknowledged during it, and a write done so is
 lost with the rest of the domain. The register-port side is not reset.
 
@@ -413,12 +418,12 @@ waits for ``ingN_ready``, which rises after the 256-cycle clear; a register requ
 Clocks and gating
 -----------------
 
-=============  ==========  ===============================================
-clock          period      use
-=============  ==========  ===============================================
-``clk``        12.5 ns     core; 40 ns in scan shift
-``reg_clk``    50 ns       register-port side; 40 ns in scan shift
-=============  ==========  ===============================================
+=============  ================  ===============================================
+clock          period            use
+=============  ================  ===============================================
+``clk``        12.5 ns           core; 40 ns in scan shift
+``reg_clk``    50 ns or longer   register-port side (20 MHz or slower); 40 ns in scan shift
+=============  ================  ===============================================
 
 Root clock gates (``rap_clock_gate``, the kit's gated clock cell with its test enable) stop each lane's pipeline, the
 bank switch, the drainer with the packer, and the register block's counters when they are idle. Each completion queue
@@ -450,7 +455,9 @@ Sustained rate and envelope
 ---------------------------
 
 The block sustains three events per four cycles on every lane for reads of at least 64 records, with at most 12 wells
-per lane holding open segments, interleaved in any order. A segment of ``n`` records takes ``ceil(n / 8)`` pages and
+per lane holding open segments, interleaved in any order. The rate holds over a long run. Meanwhile ``ingN_ready``
+may hold a source back, and no bound is given on the events that a source must keep, since lanes in step reach their
+page boundaries together. A segment of ``n`` records takes ``ceil(n / 8)`` pages and
 ``1 + ceil((16n + 32) / 64)`` beats. A read of 64 to 67 records is one 64-record segment (8 pages, 18 beats) and one of
 up to three records (1 page, 3 beats). Over 65 records that is 9 pages, and over 67 records 21 beats.
 
