@@ -74,6 +74,12 @@ VIEWS_CHECK = env CHECK_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_s
 	CHECK_PINS=$(VIEW)_pins.csv CHECK_SUPPLY_LAYER=met5 CHECK_OBSTRUCTED="met1 met2 met3 met4" \
 	CHECK_FREE_PINS="test_mode scan_en" CHECK_PERIODS="clk 12.5 reg_clk 50.0" CHECK_LOAD_PF=0.010 CHECK_WORK=$(VIEWS_LOGS)
 
+# The functional SDC as delivered, read with the hand-off netlist and no environment of the project's: test_mode and
+# scan_en must be logic 0 on every pin that they reach
+VIEWS_SDC_CHECK = env -u SIGNOFF_MODE CHECK_CELL=$(VIEWS_CELL) CHECK_NETLIST=$(VIEW).v \
+	CHECK_LEFS="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)" \
+	CHECK_LIBS="$(VIEWS_SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_SRAM_LIBS)"
+
 views-check: $(VIEW_FILES)
 	@failed=0; \
 	$(VIEWS_CHECK) CHECK_VIEW=lef CHECK_LEF=$(VIEW).lef $(VIEWS_OPENROAD) scripts/check_views.tcl \
@@ -84,13 +90,17 @@ views-check: $(VIEW_FILES)
 			$(VIEWS_OPENROAD) scripts/check_views.tcl > $(VIEWS_LOGS)/check_lib_$$corner.log 2>&1 || failed=1; \
 		grep -E '^(ok|OPEN|FAIL)|^(liberty|check_views)' $(VIEWS_LOGS)/check_lib_$$corner.log; \
 	done; \
+	$(VIEWS_SDC_CHECK) CHECK_SDC=$(VIEW)_func.sdc $(VIEWS_OPENROAD) scripts/check_sdc_case.tcl \
+		> $(VIEWS_LOGS)/check_sdc.log 2>&1 || failed=1; \
+	grep -E '^(ok|OPEN|FAIL)|^check_sdc_case' $(VIEWS_LOGS)/check_sdc.log; \
 	for file in $(VIEW_FILES); do \
 		test -s $$file || { echo "FAIL  $$file is missing or empty"; failed=1; continue; }; \
 		printf 'size  %12d bytes  %s\n' $$(stat -c %s $$file) $$file; \
 	done; \
 	exit $$failed
 
-# The same read-back on a LEF without the clk pin and on a Liberty without host_ready: both must fail
+# The same read-back on a LEF without the clk pin, on a Liberty without host_ready and on a functional SDC without its
+# case analysis: all three must fail
 views-check-fail: $(VIEW_FILES)
 	@mkdir -p $(VIEWS_LOGS)/bad
 	@awk '/^  PIN clk$$/{skip=1} !skip{print} /^  END clk$$/{skip=0}' $(VIEW).lef > $(VIEWS_LOGS)/bad/$(VIEWS_DESIGN).lef
@@ -106,7 +116,13 @@ views-check-fail: $(VIEW_FILES)
 		echo "check_views passed a Liberty without host_ready"; exit 1; \
 	fi; \
 	grep '^FAIL' $(VIEWS_LOGS)/check_bad_lib.log; \
-	echo "check_views failed on both, as it must"
+	grep -v '^set_case_analysis' $(VIEW)_func.sdc > $(VIEWS_LOGS)/bad/$(VIEWS_DESIGN)_func.sdc; \
+	if $(VIEWS_SDC_CHECK) CHECK_SDC=$(VIEWS_LOGS)/bad/$(VIEWS_DESIGN)_func.sdc $(VIEWS_OPENROAD) scripts/check_sdc_case.tcl \
+		> $(VIEWS_LOGS)/check_bad_sdc.log 2>&1; then \
+		echo "check_sdc_case passed a functional SDC without case analysis"; exit 1; \
+	fi; \
+	grep '^FAIL' $(VIEWS_LOGS)/check_bad_sdc.log; \
+	echo "check_views and check_sdc_case failed on all three, as they must"
 
 # Pin table of the integration notes, from the final database of rap
 integration-pins: $(VIEW)_pins.rst
