@@ -30,7 +30,9 @@ run                  what it does
 ``same_well``        events of one well 1, 2 and 3 cycles apart around each stall cause (design review R1), then
                      four bursts from a fresh core, one for each bank, in which every lane pushes three pairs for
                      that bank in the same cycles and must find room for another pair five cycles later
-``exhaust``          the pool emptied by two lanes that then go quiet, and a third lane that needs pages (R2)
+``exhaust``          the pool emptied by two lanes that then go quiet, and a third lane that needs pages (R2); then
+                     lane 0 alone takes every page over 63 wells and one more well waits, with ``SWEEP_WAIT`` 2:
+                     after each part ``SWEEPS`` must have grown by the sweeps of the quiet lane 3
 ``short_reads``      reads of 1 to 3 records on every lane (R6)
 ``reset_core``       ``rst_n`` alone in mid-traffic at its minimum length, swept over a register transfer (R9),
                      then a register request raised during the reset, released at four points of a ``reg_clk``
@@ -40,7 +42,9 @@ run                  what it does
 ``registers``        accesses after a long idle and after a register-side reset, counters, clear, census (R10)
 ``flush``            a host flush with events stalled in the replay buffer and the skid (R14), then a flush at rest
                      over open segments four wells apart, timed to the edge
-``envelope``         far outside the envelope: many wells, random read lengths
+``envelope``         far outside the envelope: many wells, random read lengths; then sources that offer an event in
+                     every cycle, 12 wells a lane and reads of 64 to 67 records, where every lane must take three
+                     events in four cycles over 40,000 cycles
 ``directed``         the eight directed cases of ``tests/cases``, checked packet by packet against the reference
                      model
 ===================  ===========================================================================================
