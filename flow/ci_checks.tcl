@@ -21,7 +21,7 @@ foreach line [split $sdc_log "\n"] {
     fail "SDC: $line"
   }
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
 estimate_parasitics -placement
 
 # Timing setup

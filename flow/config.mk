@@ -52,6 +52,8 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE =
 
 # Floorplan
+# Layer and via parasitics of every stage from here on (flow/layer_rc.tcl)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # The outline comes from the synthesized cell area (flow/outline.tcl, through outline.mk).
 FLOORPLAN_ARRANGEMENT ?= A1
 export FLOORPLAN_ARRANGEMENT

@@ -115,7 +115,7 @@ register-check-fail: synth
 
 floorplan: synth
 	@mkdir -p $(RUN_WORK)/$(ORFS_RESULTS)
-	$(call keyed_stage,floorplan,$(RUN_WORK)/floorplan.key,$(call stage_key,$(SYNTH_WORK)/synth.key,$(SYNTH_WORK)/outline.mk flow/macro_place.tcl flow/fences.tcl flow/tapcell.tcl flow/pdn.tcl,Floorplan,$(FLOORPLAN_ARRANGEMENT) $(UNIT_FENCES)),\
+	$(call keyed_stage,floorplan,$(RUN_WORK)/floorplan.key,$(call stage_key,$(SYNTH_WORK)/synth.key,$(SYNTH_WORK)/outline.mk flow/macro_place.tcl flow/fences.tcl flow/tapcell.tcl flow/pdn.tcl flow/layer_rc.tcl,Floorplan,$(FLOORPLAN_ARRANGEMENT) $(UNIT_FENCES)),\
 		cp $(SYNTH_WORK)/outline.mk $(RUN_WORK)/outline.mk && \
 		cp $(SYNTH_WORK)/$(ORFS_RESULTS)/1_synth.odb $(SYNTH_WORK)/$(ORFS_RESULTS)/1_synth.sdc $(RUN_WORK)/$(ORFS_RESULTS)/ && \
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-floorplan && \

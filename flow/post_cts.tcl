@@ -1,7 +1,7 @@
 # Clock tree completion and timing repair after the tree, with port budgets that follow it
 
 source $::env(FLOW_DIR)/clock_procs.tcl
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source $::env(FLOW_DIR)/layer_rc.tcl
 set block [ord::get_db_block]
 
 estimate_parasitics -placement

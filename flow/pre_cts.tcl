@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/padding.tcl
 source $::env(FLOW_DIR)/clock_procs.tcl
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source $::env(FLOW_DIR)/layer_rc.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]

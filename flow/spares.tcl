@@ -24,12 +24,14 @@ set flop_master sdfrbp_1
 set ties_per_cell 8
 
 # Clusters: name, registers that place it, contents, flops, clock port, registers whose reset the flops share
+# The register block's flops are on reg_clk, so they share the reset of its reg_clk registers, not that of its
+# counters on clk: with the counters' reset they made three reset crossings from clk on the first route of release 1.5.
 set clusters [list \
   allocator {^u_allocator\.} [concat $common buf_8 1] 4 clk {^u_allocator\.} \
   drainer {^u_drainer\.} [concat $common buf_8 1] 3 clk {^u_drainer\.} \
   packer {^u_packer\.} [concat $common buf_8 1] 3 clk {^u_packer\.} \
   switch {^(u_bank_switch\.|bank_write)} $common 3 clk {^(u_bank_switch\.|bank_write)} \
-  regs {^u_regs\.} $common 3 reg_clk {^u_regs\.}]
+  regs {^u_regs\.} $common 3 reg_clk {^u_regs\.(settled|reg_rdata)}]
 foreach lane {0 1 2 3} {
   set pipe "^g_lane\\\[$lane\\\]\\.u_well_pipe\\."
   lappend clusters lane${lane}_pipe "${pipe}(s3_|bypass_|read_word)" $common 3 clk $pipe

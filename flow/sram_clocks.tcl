@@ -297,6 +297,27 @@ for { set round 1 } { $round <= 6 } { incr round } {
       continue
     }
 
+    # Then the leaf itself, where the chain's own repeater drives it alone and no delay cell stands between: that
+    # repeater then drives the pin, one stage less. On the route of release 1.5 bank 3's write clock kept four
+    # clkbuf_16 over 820 um after the upsizing, the last beside the pin, at about 0.35 ns a stage, and read 3.533 ns
+    # at ss against the 3.5 ns limit.
+    set feeder [[input_net $leaf] getFirstOutput]
+    if { [llength $delays] == 0 && $feeder != "NULL" && [regexp {^clock_(read|write)_[0-9]+$} [[$feeder getInst] getName]]
+      && [llength [net_pins [input_net $leaf]]] == 2 } {
+      puts [format "route_eco: %s %.3f ns late, %s taken out, so that %s drives the pin" [pin_name $iterm] $late \
+        [$leaf getName] [[$feeder getInst] getName]]
+      remove_cell $leaf
+      set entry_index [lsearch -exact $sram_pins $entry]
+      set found [own_leaf $iterm]
+      if { [llength $found] == 0 } {
+        set sram_pins [lreplace $sram_pins $entry_index $entry_index]
+      } else {
+        lset sram_pins $entry_index [concat $found [list $registers]]
+      }
+      incr changed
+      continue
+    }
+
     # Then the leaf's input, taken from ahead of the head and its delay cells; the head's registers keep them
     set first [lindex [concat [list $leaf] $delays] end]
     set head [[[input_net $first] getFirstOutput] getInst]

@@ -7,7 +7,7 @@ foreach lib $::env(CHECK_LIBS) {
 }
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow layer_rc.tcl]
 if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) != "" } {
   read_spef $::env(CHECK_SPEF)
   puts "check_clock_tree: $::env(CHECK_MODE) $::env(CHECK_CORNER), parasitics from $::env(CHECK_SPEF)"
