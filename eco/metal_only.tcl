@@ -6,6 +6,10 @@
 # cleared by routing the revision's own nets again, and a pin over the antenna ratio gets a spare diode.
 
 set ::metal_spares [list]
+set ::metal_blocked [list]
+set ::metal_uses [dict create]
+set ::metal_ties [dict create]
+set ::metal_last_report ""
 set ::metal_lacking [list]
 set ::metal_wire_cap_per_um 0.00018
 set ::metal_slew_limit 0.75
@@ -25,7 +29,7 @@ proc tie_net { net } {
 
 # A spare is free while its outputs drive nothing and its data inputs are tied
 proc spare_free { inst } {
-  if { [lsearch -exact $::metal_spares $inst] >= 0 } {
+  if { [lsearch -exact $::metal_spares $inst] >= 0 || [lsearch -exact $::metal_blocked $inst] >= 0 } {
     return 0
   }
   foreach iterm [$inst getITerms] {
@@ -122,6 +126,15 @@ proc new_cell { master name connections } {
   }
   lappend ::metal_spares $spare
   lappend ::eco_cells $spare
+  dict set ::metal_uses $spare [list $master $name $connections $::eco_anchor]
+  set ties [list]
+  foreach {pin net} $connections {
+    set iterm [$spare findITerm $pin]
+    if { $iterm != "NULL" && $pin ni {CLK RESET_B SCD SCE} } {
+      lappend ties $pin [$iterm getNet]
+    }
+  }
+  dict set ::metal_ties $spare $ties
   set distance [expr { $::eco_anchor == "" ? 0 : [eco_distance_um [$spare getLocation] $::eco_anchor] }]
   puts [format "eco: %s (%s) is spare %s, %.0f um from its anchor" $name $master [$spare getName] $distance]
   foreach {pin net} $connections {
@@ -225,6 +238,8 @@ proc metal_route { nets } {
   close [open $empty w]
   set ours [lsort -unique $nets]
   lassign [held_pass $ours 1 $empty $::env(ECO_ROUTE_ITERATIONS)] violations named routed
+  set ::metal_last_report $reports/eco_route_drc_1.rpt
+  set repeated 0
   if { [llength $routed] != [llength $ours] } {
     error "eco: the held route released [expr { [llength $routed] - [llength $ours] }] frozen nets"
   }
@@ -239,9 +254,91 @@ proc metal_route { nets } {
       set again $ours
     }
     set rounds [expr { min(64, $::env(ECO_RETRY_ITERATIONS) * $pass) }]
+    set before [list $violations [lsort $named]]
     lassign [held_pass $again $pass $empty $rounds] violations named routed
+    set ::metal_last_report $reports/eco_route_drc_$pass.rpt
+    # A marker that three passes in a row leave between the same nets stands against a held wire
+    if { [list $violations [lsort $named]] == $before } {
+      incr repeated
+      if { $repeated >= 2 } {
+        puts "eco: the same $violations violations after three passes, against held wires"
+        break
+      }
+    } else {
+      set repeated 0
+    }
   }
   return $violations
+}
+
+# Spares whose pins stand within 1 um of a marker against a wire that is not the revision's own: the router cannot
+# move the held wire, so such a spare is given up for the next nearest one of its function
+proc blocked_spares { report ours } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blocked [list]
+  if { $report == "" || ![file exists $report] } {
+    return $blocked
+  }
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set sources {}
+  foreach line $lines {
+    if { [regexp {srcs:(.*)$} $line -> text] } {
+      set sources [regexp -all -inline {net:(\S+)} $text]
+      continue
+    }
+    if { ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2] } {
+      continue
+    }
+    set foreign 0
+    foreach {match name} $sources {
+      if { [lsearch -exact $ours $name] < 0 } {
+        set foreign 1
+      }
+    }
+    if { !$foreign } {
+      continue
+    }
+    set margin [expr { round(1.0 * $dbu) }]
+    set vx1 [expr { round($x1 * $dbu) - $margin }]
+    set vy1 [expr { round($y1 * $dbu) - $margin }]
+    set vx2 [expr { round($x2 * $dbu) + $margin }]
+    set vy2 [expr { round($y2 * $dbu) + $margin }]
+    foreach spare $::metal_spares {
+      foreach iterm [$spare getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || [lsearch -exact $ours [$net getName]] < 0 } {
+          continue
+        }
+        set box [$iterm getBBox]
+        if { [$box xMax] >= $vx1 && [$box xMin] <= $vx2 && [$box yMax] >= $vy1 && [$box yMin] <= $vy2 } {
+          if { [lsearch -exact $blocked $spare] < 0 } {
+            lappend blocked $spare
+          }
+        }
+      }
+    }
+  }
+  return $blocked
+}
+
+# A blocked spare goes back to its ties, and the cell that it stood for takes the next nearest free spare
+proc swap_spare { spare } {
+  lassign [dict get $::metal_uses $spare] master name connections anchor
+  foreach {pin net} [dict get $::metal_ties $spare] {
+    set iterm [$spare findITerm $pin]
+    rewire $iterm $net
+  }
+  lappend ::metal_blocked $spare
+  set index [lsearch -exact $::metal_spares $spare]
+  set ::metal_spares [lreplace $::metal_spares $index $index]
+  set index [lsearch -exact $::eco_cells $spare]
+  set ::eco_cells [lreplace $::eco_cells $index $index]
+  puts "eco: spare [$spare getName] given up for $name: a held wire stands at its pins"
+  set ::eco_anchor $anchor
+  return [new_cell $master $name $connections]
 }
 
 # Spare diodes on the revision's pins over the antenna ratio, up to three rounds
@@ -314,6 +411,30 @@ proc finish_eco {} {
   puts "eco: [llength $::metal_spares] spares rewired, [llength $::eco_new_nets] nets added, [llength $nets] nets to route"
 
   set violations [metal_route $nets]
+  for { set swap 1 } { $swap <= 2 && $violations > 0 } { incr swap } {
+    set blocked [blocked_spares $::metal_last_report $nets]
+    if { [llength $blocked] == 0 } {
+      break
+    }
+    foreach spare $blocked {
+      if { [swap_spare $spare] == "" } {
+        puts "eco: FAILED, no other free spare for [lindex [dict get $::metal_uses $spare] 1]"
+        exit 1
+      }
+    }
+    time_metal_change
+    set nets [list]
+    foreach net [concat $::eco_new_nets [dict values $::eco_changed_nets]] {
+      set wire [$net getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      lappend nets [$net getName]
+    }
+    set nets [lsort -unique $nets]
+    puts "eco: swap $swap, [llength $blocked] spares given up, [llength $nets] nets to route"
+    set violations [metal_route $nets]
+  }
   set antennas 0
   if { $violations == 0 } {
     set antennas [metal_antennas $nets]

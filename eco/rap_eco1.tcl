@@ -121,7 +121,18 @@ new_cell or3_1 eco1_free_count_top_or [list A $f9 B $f8 C $f7 X $count_top]
 new_cell nand2_1 eco1_free_count_six_five_nand [list A $f6 B $f5 Y $count_six_five]
 new_cell and3b_1 eco1_grant_hold_kept_and [list A_N $count_top B $hold C $count_six_five X $hold_kept]
 new_cell or2b_1 eco1_grant_hold_or_low_or [list A $hold_kept B_N $count_upper X $hold_or_low]
-new_cell and2_1 eco1_grant_hold_next_and [list A $hold_or_low B $drain_pending X $hold_next]
+# drain_pending comes from the drainer's clock gate, about 300 um off, through a buffer halfway: with the whole wire on
+# the gate's input, ECO 1 on the first route of release 1.5 broke the met4 antenna ratio there (4,123 against 3,656),
+# and three rounds of diodes did not mend it
+set drain_relay [new_net eco1_drain_pending_relay]
+set kept_anchor $::eco_anchor
+set kept_site $::eco_site
+anchor_at [list [netlist_inst u_drain_gate.u_cell] $count_register]
+set ::eco_site ""
+new_cell buf_2 eco1_drain_pending_buffer [list A $drain_pending X $drain_relay]
+set ::eco_anchor $kept_anchor
+set ::eco_site $kept_site
+new_cell and2_1 eco1_grant_hold_next_and [list A $hold_or_low B $drain_relay X $hold_next]
 set hold_neighbour [nearest_scan_flop $count_register]
 set hold_scan_in [$hold_neighbour findITerm SCD]
 new_cell sdfrtp_1 eco1_grant_hold_reg [list D $hold_next CLK [[$hold_neighbour findITerm CLK] getNet] \
