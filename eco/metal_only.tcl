@@ -329,7 +329,20 @@ proc swap_spare { spare } {
   lassign [dict get $::metal_uses $spare] master name connections anchor
   foreach {pin net} [dict get $::metal_ties $spare] {
     set iterm [$spare findITerm $pin]
-    rewire $iterm $net
+    if { $net != "NULL" } {
+      rewire $iterm $net
+      continue
+    }
+    # An output was open
+    set old [$iterm getNet]
+    if { $old != "NULL" } {
+      set held [$spare isDoNotTouch]
+      $spare setDoNotTouch 0
+      $old setDoNotTouch 0
+      dict set ::eco_changed_nets [$old getName] $old
+      $iterm disconnect
+      $spare setDoNotTouch $held
+    }
   }
   lappend ::metal_blocked $spare
   set index [lsearch -exact $::metal_spares $spare]
