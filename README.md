@@ -68,8 +68,14 @@ stages up to the global route are equal, but the detailed route's rounds differ 
 ## RTL freeze
 
 The RTL is frozen at commit `7358dd9`. Later RTL changes need a reason from a report, a review or a failing test,
-written in the commit. The one change since is review R44: 183 register bits that only ever held a constant or a copy
-of another register are gone, and synthesis runs the stock script again (run record Constant registers).
+written in the commit. Two changes since:
+
+- review R44: 183 register bits that only ever held a constant or a copy of another register are gone, and synthesis
+  runs the stock script again (run record Constant registers);
+- `8d222af`: a lane counts as waiting for a page only while it is not sweeping (`page_wait` in
+  `rtl/rap_well_pipe.sv`). While its own sweep ran with its event withdrawn, the allocator kept starting sweeps every
+  `SWEEP_WAIT` cycles, `SWEEPS` counted starts that every sweeping lane ignored, and lanes that had ended their sweep
+  were swept again. The bench's `test=exhaust` checks the growth of `SWEEPS` against the sweeps of a quiet lane.
 
 | figure | value |
 |---|---|
@@ -137,7 +143,7 @@ this release. The hand-off views are built by `make views` (Read assembly and ki
 | `sim/` | the scan shift and four-state simulations of the final netlist |
 | `power/` | the idle-power check |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
-| `eco/` | the two ECO revisions: patches of RTL, model, specification and bench, and the netlist ECO scripts |
+| `eco/` | the three ECO revisions: patches of RTL, model, specification and bench, the netlist ECO scripts, and the metal-only script that ECO 3 uses |
 | `doc/` | specification, interface, design review, models, verification, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -163,18 +169,21 @@ for the flow steps before the placer's routability mode).
 
 `make signoff` builds every stage to GDS, prints each stage's time, then runs `signoff run signoff/rap.toml` and the
 project's own checks, and fails if any of them fails: `make clock-check` (clock skew, insertion delay and SRAM read
-capture at every corner and mode), `make scan-sim` (scan shift through every chain), `make four-state` (no unknown
+capture at every corner and mode; on a routed database each corner reads its own extraction, maximum rules at ss,
+nominal at tt and minimum at ff), `make scan-sim` (scan shift through every chain), `make four-state` (no unknown
 control output after reset, in Icarus) and `make idle-power` (idle over sustained standard-cell power). Each own check
 has a `-fail` target that shows it failing on a bad input. The stages are also targets of their own: `make synth`,
 `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make route-eco` and `make final`, and each restarts only when the
 content of its inputs changes. Static IR drop is judged by `signoff` itself (its ir check, with each SRAM at 6 mW).
 `make views` builds the hand-off views of the final database into `build/views/rap/` (GDS, LEF abstract, netlists,
-Liberty and SPEF at each corner, the SDC of each mode) and reads the LEF and Liberty back. `VIEWS_DESIGN` and
+Liberty and SPEF at each corner, the SDC of each mode) and reads the LEF and Liberty back, and the functional SDC as
+delivered, which must hold `test_mode` and `scan_en` at 0 on every pin that they reach (`scripts/check_sdc_case.tcl`). `VIEWS_DESIGN` and
 `VIEWS_ODB` name a revision and its database. `make model` runs both Murphi models (outside CI, about seven minutes)
 and `make cases` writes the directed cases.
-The two ECO revisions are patches in `eco/`: `make eco-bench` runs their benches on patched copies, and
-`make eco-signoff-rap_eco1` (or `rap_eco2`) makes the revision's database from the routed one and signs it off, as
-`make signoff` does for both (flow notes, ECO revisions). The own checks run on a revision's database with `CLOCK_CHECK_ODB`, `CLOCK_CHECK_SPEF`,
+The three ECO revisions are patches in `eco/`: `make eco-bench` runs their benches on patched copies, and
+`make eco-signoff-rap_eco1` (or `rap_eco2`, `rap_eco3`) makes the revision's database from the routed one and signs
+it off, as `make signoff` does for all three (flow notes, ECO revisions and Metal-only revisions). `make eco-checks-rap_eco1`
+(and so on) runs the own checks on a revision's database. The own checks run on a revision's database with `CLOCK_CHECK_ODB`, `CLOCK_CHECK_SPEF`,
 `NETLIST`, `ODB` and `SPEF` set to its files in `build/eco/layout/<revision>/`. `make idle-power` also needs
 `POWER_BENCH_FILES`, set to the bench files named by the revision's copy, `build/eco/<revision>/design.json`. The
 frozen bench fails on ECO 2's netlist, since ECO 2 changes the records.
