@@ -104,23 +104,11 @@ new_cell buf_12 eco1_pool_low_driver [list A $pool_low_nor X $pool_next]
 set count_register [lindex $count_registers 4]
 set reset [buffered_source [[$count_register findITerm RESET_B] getNet]]
 
-# The grant hold: while fewer than 64 free pages and packets wait to leave, until 96 are free or none waits, no page
-# is granted. One register beside the count, on the allocator's clock and reset, entered in the scan chain ahead of
-# the nearest flop of that clock. Packets wait where the drainer's clock gate is enabled, so the hold takes that
-# gate's enable.
-#   hold_next = drain_pending && (count < 64 || hold && count < 96)
-#   count < 64 = !upper, count < 96 = !(f9 || f8 || f7) && !(f6 && f5)
+# The grant hold: while fewer than 64 free pages and packets wait to leave, no page is granted. Packets wait where
+# the drainer's clock gate is enabled, so the hold takes that gate's enable.
+#   hold = drain_pending && count < 64, with count < 64 = !upper
 set drain_pending [[[netlist_inst u_drain_gate.u_cell] findITerm GATE] getNet]
 set hold [new_net eco1_grant_hold]
-set count_top [new_net eco1_free_count_top]
-set count_six_five [new_net eco1_free_count_six_five_n]
-set hold_kept [new_net eco1_grant_hold_kept]
-set hold_or_low [new_net eco1_grant_hold_or_low]
-set hold_next [new_net eco1_grant_hold_next]
-new_cell or3_1 eco1_free_count_top_or [list A $f9 B $f8 C $f7 X $count_top]
-new_cell nand2_1 eco1_free_count_six_five_nand [list A $f6 B $f5 Y $count_six_five]
-new_cell and3b_1 eco1_grant_hold_kept_and [list A_N $count_top B $hold C $count_six_five X $hold_kept]
-new_cell or2b_1 eco1_grant_hold_or_low_or [list A $hold_kept B_N $count_upper X $hold_or_low]
 # drain_pending comes from the drainer's clock gate, about 300 um off, through a buffer halfway: with the whole wire on
 # the gate's input, ECO 1 on the first route of release 1.5 broke the met4 antenna ratio there (4,123 against 3,656),
 # and three rounds of diodes did not mend it
@@ -132,12 +120,7 @@ set ::eco_site ""
 new_cell buf_2 eco1_drain_pending_buffer [list A $drain_pending X $drain_relay]
 set ::eco_anchor $kept_anchor
 set ::eco_site $kept_site
-new_cell and2_1 eco1_grant_hold_next_and [list A $hold_or_low B $drain_relay X $hold_next]
-set hold_neighbour [nearest_scan_flop $count_register]
-set hold_scan_in [$hold_neighbour findITerm SCD]
-new_cell sdfrtp_1 eco1_grant_hold_reg [list D $hold_next CLK [[$hold_neighbour findITerm CLK] getNet] \
-  RESET_B [nearest_copy $reset] SCD [$hold_scan_in getNet] SCE [[$hold_neighbour findITerm SCE] getNet] Q $hold]
-move_pin $hold_scan_in $hold
+new_cell and2b_1 eco1_grant_hold_and2b [list A_N $count_upper B $drain_relay X $hold]
 
 # The grant takes !hold: the driver of grant_fire drives a new net, and an and2b from it and the hold drives the old
 # net with every load and repair buffer that it had
@@ -158,7 +141,7 @@ set grant_raw [new_net eco1_grant_fire_raw]
 anchor_at [list [$grant_driver getInst]]
 move_pin $grant_driver $grant_raw
 new_cell and2b_1 eco1_grant_hold_and [list A_N $hold B $grant_raw X $grant_net]
-puts "eco: grant hold at [[$grant_driver getInst] getName], scan chain entered ahead of [$hold_neighbour getName]"
+puts "eco: grant hold at [[$grant_driver getInst] getName]"
 anchor_at $count_registers
 
 # Folds of pool_low into a driver: the driver's family, the family that computes its function or pool_low, the

@@ -67,3 +67,63 @@ the same nets (154, 112, 116, 20 and 0 markers), while ``-or_seed 7 -or_k 0.5`` 
 ``-or_seed 11 -or_k 0.5`` 156, 83, 98 and 0. With ``-or_seed 7 -or_k 0.5``, ``rel15b``'s first rounds read 41,582,
 22,702 and 21,467 on ``rel15a``'s global route. It was stopped with ``rel15a``. ``make second-route`` now takes that
 seed and ``k``, and the route key holds both.
+
+First route of the mended design (``rel15d``)
+---------------------------------------------
+
+``rel15d`` was ``make final ROUTE_THREADS=14 FLOW_THREADS=4`` in a checkout of ``8d222af`` with an empty ``build/``:
+the RTL with a sweeping lane no longer counted as waiting for a page, the functional SDC with its case analysis for
+every reader and the flow's copy that frees both test inputs. Synthesis gave 35,726 cells.
+
+==============  ==============  ===========  =========  ============  ========
+stage           setup at ss     hold at ff   overflow   cell area     cells
+==============  ==============  ===========  =========  ============  ========
+placement       +1.556 ns       +0.084 ns    -          525,766 um2   59,801
+tree            +0.831 ns       +0.100 ns    -          565,998 um2   62,390
+global route    +0.066 ns       +0.099 ns    67         585,684 um2   65,556
+route           +0.154 ns       +0.074 ns    67         587,227 um2   65,825
+final           +0.223 ns       +0.079 ns    67         587,227 um2   65,825
+==============  ==============  ===========  =========  ============  ========
+
+The detailed route ended clean after 13 rounds (40,713, 21,428, 19,426, 4,179, 567, 166, 14, 10, 8, 8, 4, 4 and 0
+markers), without the met1 blockages of ``rel15a``. The route's repairs read +0.224 ns of setup at ss in the
+functional mode on their own extraction and left no pin over 0.75 ns. The flow's final report, which now holds the
+test inputs low (``flow/final_report.tcl``), read a worst slack of +0.22 ns, where release 1.4's read -0.258 ns on
+paths of no mode.
+
+``signoff`` on its final database gave SIGNOFF FAIL (25 passed; failed crossings, slack, clocks and record; the die
+area open):
+
+- crossings: the register block's three spare flops on ``reg_clk`` took the reset of the block's counters on
+  ``clk`` (``u_core_reset.stage3``), three reset crossings with no synchronizer;
+- slack: -0.106 ns at ss on lane 3's ``s3_bypass_older`` to the switch's clock-gate enable. The flow's own timing of
+  the same path on its final SPEF read +0.248 ns: the data path was 0.27 ns and the launch clock 0.08 ns faster. The
+  cause is the via resistance. The platform gives via3 0.377 ohm and via4 0.006 ohm a cut, and sign-off extracts
+  with 3.41 and 0.38 ohm;
+- clocks: ``u_bank_switch.pair_done[3]`` read 206.88 ps of clock slew at tt (limit 150). The tree builder had hung it
+  on a level of bank 0's write-clock tree that drives eight ``clkbuf_16`` leaves and a dummy load (0.311 ns at ss);
+- record: the figures differ from release 1.4's record (setup, 1,548 excepted endpoints against 1,544).
+
+Hold read +0.079 ns at ff, IR drop 0.49%, and DRC, LVS, antenna, routing, electrical, equivalence and gate-level
+simulation passed. ``make clock-check`` failed on insertion at ss, 3.533 ns at bank 3's write clock (limit 3.5), with
+skew 0.544 ns. Its chain keeps four ``clkbuf_16`` over 820 um from the switch's gate at about 0.35 ns a stage. On the
+corner's own extraction the read capture was met at every corner, worst +0.066 ns at ff (bank 3, minimum rules)
+and +0.180 ns at tt (lane 0). ``make scan-sim`` (8,600 flops in 8 chains), ``make four-state`` and ``make
+idle-power`` (14.90%, limit 15%) passed.
+
+The revisions were made on this database with the scripts of ``51ac248``:
+
+- ECO 1 added 27 cells and removed one. Its held route was clean, but the new and2's input at the end of the 300 um
+  branch from the drainer's clock gate broke the met4 antenna ratio (4,122.92 against 3,656.24) through three rounds
+  of diodes, and ``signoff`` antenna failed. With a buffer halfway on that branch (``605e146``) the route and its
+  antenna rounds ended clean.
+- ECO 2 added 181 cells. Besides the base's crossings and slack, ``signoff`` electrical failed on three pins, worst
+  ``eco2_lane3_carry6_and/D`` at 0.833 ns, from the frozen ``_29803_``, an ``o21ai`` that the script had sized from 0 to
+  1 in place with its new load counted within reach. Lanes 2 and 3's boxes of kept sites held 23 and 19 of their 43
+  new cells.
+- ECO 3 took ``spare_packer_nor2_1_15`` and ``spare_packer_inv_1_4``. One met1 spacing marker between the new net
+  at the NOR's pin and a frozen neighbour (``net17685``) stayed through nine passes. With the spare swap
+  (``3be0a01``) the script gave up ``nor2_1_15`` and then ``nor2_1_14`` and routed clean on ``nor2_1_13``.
+  ``signoff`` passed its frozen check with ``base_layers`` kept (6 of 6) and failed electrical: the new load of
+  ``header_load`` at ``spare_packer_nor2_1_13/A`` read 1.438 ns of slew at ss, where the timing before the route,
+  with a wire of the pins' half perimeter, read 0.361 ns.
