@@ -391,7 +391,7 @@ proc place_new_cells {} {
 # On the release database the revisions' new gates took pages and mantissa bits from o21ai_0 cells 6 to 45 um away
 # and from an a21oi_2 145 um away, and those outputs read 0.80 to 0.94 ns of slew at ss in signoff against 0.75
 # (run record ECO revisions). A combinational driver of size 0 becomes size 1, which has the same footprint and
-# stays in place. New loads beyond the reach of the driver's size (drive_reach) are handed to a new buffer beside
+# stays in place. New loads beyond the reach of the driver's size (frozen_reach) are handed to a new buffer beside
 # the driver, sized to reach the farthest of them, so the frozen cell keeps its size and place. Sizing such drivers
 # instead (review R45) left 31 pins over the limit on the release run of W27 with twice the size, and with the size
 # that reaches, registers included, it moved 14 frozen registers of the clock tree's leaves and left the held
@@ -449,7 +449,7 @@ proc size_eco_drivers {} {
     set farthest 0
     foreach load $loads {
       lassign $load iterm distance
-      if { $distance > [drive_reach $size] } {
+      if { $distance > [frozen_reach $size] } {
         lappend far $iterm
         set farthest [expr { max($farthest, $distance) }]
       }
@@ -476,7 +476,7 @@ proc size_eco_drivers {} {
     incr buffered
     puts [format "eco: %s (%s) hands its %d new loads beyond %.0f um, the farthest %.0f um away, to a %s beside it" \
       [$driver getName] [string map {sky130_fd_sc_hd__ {}} [[$driver getMaster] getName]] [llength $far] \
-      [expr { [drive_reach $size] / $units }] [expr { $farthest / $units }] \
+      [expr { [frozen_reach $size] / $units }] [expr { $farthest / $units }] \
       [string map {sky130_fd_sc_hd__ {}} [$buffer_master getName]]]
   }
   puts "eco: [llength $resized] frozen drivers of the new cells' inputs sized up in place, $buffered given a buffer\
@@ -622,6 +622,13 @@ proc size_by_slack {resized} {
 # it takes its largest, and a buffer halfway to the farthest load takes every load beyond half that distance. Flops,
 # buffers, clock and delay cells, diodes and tie cells keep their size. The legalizer then places them all.
 set ::eco_reach_um 100
+
+# A frozen driver keeps its own loads, so its reach for new ones is half a new gate's: on the first route of release
+# 1.5 ECO 2's frozen o21ai_1 (sized from o21ai_0 in place) drove a new load counted within its 100 um at 0.833 ns of
+# slew at ss
+proc frozen_reach {size} {
+  return [expr { [drive_reach $size] / 2 }]
+}
 
 proc drive_reach {size} {
   return [expr { max($size, 0.5) * $::eco_reach_um * [[ord::get_db_block] getDbUnitsPerMicron] }]
