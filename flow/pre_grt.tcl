@@ -44,6 +44,16 @@ if { [info commands ::orfs_repair_design_helper] == "" && [info commands ::repai
   }
 }
 
+# Spare flops are held from the global route on
+# They stay free until the tree is built, since a dont_touch flop keeps the tree builder away. Free in this stage, the
+# register block's spare_regs_flop_0 was sized to sdfrbp_2 on the second route of release 1.5 and overlapped its
+# neighbour in the packed cluster, and the stage's placement check failed.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] && [[$inst getMaster] isSequential] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 if { [info commands ::repair_timing_helper] != "" } {
   source $::env(FLOW_DIR)/repair_modes.tcl
 }
