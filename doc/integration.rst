@@ -61,7 +61,9 @@ cells, so the script turns the supplies into ``pg_pin`` groups (as in the kit's 
 die's, 3,926,778.592 um2.
 
 The two SDC files are the block's constraints as committed. They source the sign-off command's helper for the port
-budgets (``at_mean_arrival``), so they are read on a machine where that command is installed.
+budgets (``at_mean_arrival``), so they are read on a machine where that command is installed. The functional SDC holds
+``test_mode`` and ``scan_en`` at 0 by case analysis for every reader, as in operation; the scan-shift SDC holds both
+at 1.
 
 Pins
 ----
@@ -231,8 +233,11 @@ Read-back
 OpenROAD session of its own. The LEF is read with the platform's technology LEF and held to the pin list that
 ``scripts/pin_table.tcl`` writes from the database. The Liberty is read, its pins are held to the same list, its
 arcs are counted by clock pin, and the cell is then linked as one instance in a small wrapper netlist and timed, which
-gives the figures of Port timing. ``make views-check-fail`` runs the same checks on a LEF without ``clk`` and on a
-Liberty without ``host_ready``, and passes only if both fail. On A3 the first passes and the second fails as it must
+gives the figures of Port timing. A last session reads the hand-off netlist with the ss Liberty and the functional
+SDC as delivered, with no environment of the project's, and requires ``test_mode`` and ``scan_en`` at logic 0 on
+every pin of their nets (``scripts/check_sdc_case.tcl``). ``make views-check-fail`` runs the same checks on a LEF
+without ``clk``, on a Liberty without ``host_ready`` and on a functional SDC without its case analysis, and passes only
+if all three fail. On A3 the first passes and the second fails as it must
 (the first line is the release database's, whose read-back passed as well):
 
 .. code-block:: text
