@@ -26,6 +26,32 @@ between the bank rows, and the detailed route ends with no violation after 14 ro
   ss; its own checks pass (idle power 13.96%). Far new loads of a frozen driver now go to a new buffer beside it,
   and every slew is within its limit (review R45).
 
+**Faults of release 1.4, mended in the sources, not yet in a signed-off layout.** The locked bench's `test=exhaust`
+fails on release 1.4's RTL and on all its revisions, and its `test=envelope` on `rap_eco1`:
+
+1. `SWEEPS` counted page-exhaustion sweep starts that every sweeping lane ignored, and lanes that had ended their sweep
+   were swept again while one lane's sweep was held up. A lane now counts as waiting for a page only while it is not
+   sweeping (`8d222af`, section RTL freeze).
+2. `rap_eco1` took 0.744 to 0.748 events a cycle from sources that offer an event in every cycle: with the host
+   behind, the early close cut every segment at its page boundary. Its allocator now grants no page while fewer than
+   64 are free and a packet waits to leave (`5c24851`); on the patched RTL the saturated lanes take 33,099 to 33,470
+   events in 40,000 cycles (bench, seed 1).
+3. The hand-off `rap_func.sdc` held `test_mode` and `scan_en` at 0 only when `SIGNOFF_MODE` was set. It now holds
+   both for every reader (`8d222af`); the flow frees them in its own copy (`flow/rap_flow.sdc`), and `make views`
+   reads the delivered file back.
+4. `make clock-check` timed every corner on the final SPEF, extracted with the maximum rules, so the read capture at
+   ff below (+0.088 ns) rests on maximum RC at the fast corner. Each corner now reads its own extraction
+   (`935d2fd`); release 1.4's database was not measured again.
+
+A release with these mends has not been signed off. Its first route (`rel15d`, `8d222af`, run record Spare cells
+and release 1.5) gave SIGNOFF FAIL on the frozen design: a setup miss of -0.106 ns at ss that the flow's own
+extraction read as +0.248 ns (the platform's via3 and via4 resistances are 0.377 and 0.006 ohm a cut, sign-off's
+3.41 and 0.38), three reset crossings into the register block's spare flops, one register clock pin at 206.88 ps of
+slew at tt, and 3.533 ns of insertion at bank 3's write clock in the clock check. The flow carries the fixes of all
+four from `16f9ca4` and `2bb4044`, and ECO 1's antenna miss and ECO 2's and ECO 3's slew misses on that route are
+taken up in `605e146`, `5c24851` and `1490200` (ECO 3's, the slew of a frozen `o21ai_0` that drives the moved spare's
+input, is not). Until a route with them is signed off, release 1.4 stays the release handed off.
+
 `make signoff` itself ended on ECO 2 with a stale row of `signoff/pending`, under which nothing failed any more. The
 row was removed (`58e5689`), and the record runs on the same databases gave the verdicts above. Every stage of the run
 repeated release 1.3's within the record check's spread; release 1.3 (`617e449`, run `rel2`) had the same outline,
@@ -105,11 +131,11 @@ run from a clean checkout):
 | register port, scan shift | 20 MHz asynchronous, 25 MHz | both modes met; least hold or removal in shift mode +0.044 ns at ff | met; +0.044 ns at ff | met; +0.044 ns at ff | `signoff` slack |
 | route | clean | 0 router markers, DRC 0, LVS clean, antenna 0 nets | 0 markers, DRC 0, LVS clean, antenna 0 | 0 markers, DRC 0, LVS clean, antenna 0 | `signoff` routing, drc, lvs, antenna |
 | electrical | slew 0.75 ns, SRAM pins at the SDC's limits | met at every corner (worst slew 0.612 ns at ss, lane 1's `addr0[3]`; worst SRAM output 25.04 of 27.56 fF) | met (0.611 ns, 25.04 fF) | met (0.612 ns, 26.26 fF) | `signoff` electrical |
-| clock skew, insertion | 0.6 ns, 3.5 ns | met: 0.548 and 3.399 ns at ss, 0.301 and 1.927 at tt, 0.203 and 1.324 at ff, both modes; read capture met at every corner (worst +0.088 ns, bank 0 at ff); clock pin slew 117 ps at tt (at most 150) | met: 0.547 and 3.398 ns at ss, 0.301 and 1.926 at tt, 0.203 and 1.324 at ff; read capture worst +0.088 ns | met: 0.549 and 3.402 ns at ss, 0.302 and 1.928 at tt, 0.206 and 1.326 at ff; read capture worst +0.088 ns | `make clock-check`, `signoff` clocks |
+| clock skew, insertion | 0.6 ns, 3.5 ns | met: 0.548 and 3.399 ns at ss, 0.301 and 1.927 at tt, 0.203 and 1.324 at ff, both modes; read capture met at every corner on the maximum-RC SPEF (worst +0.088 ns, bank 0 at ff; not measured on each corner's own extraction); clock pin slew 117 ps at tt (at most 150) | met: 0.547 and 3.398 ns at ss, 0.301 and 1.926 at tt, 0.203 and 1.324 at ff; read capture worst +0.088 ns | met: 0.549 and 3.402 ns at ss, 0.302 and 1.928 at tt, 0.206 and 1.326 at ff; read capture worst +0.088 ns | `make clock-check`, `signoff` clocks |
 | port budgets | ingest 5.5 ns, host 6.5 ns, register port 40% | in the SDC, counted from the mean clock arrival; port skew at ss 0.160 ns for the ingest registers (at most 0.5) and 0.006 ns for the register port (at most 1.5) | 0.161 and 0.006 ns | 0.164 and 0.006 ns | `signoff` clocks |
 | idle power | at most 15% of sustained | 13.97% at tt (workload run `+test=workload`, sustained 33,794 to 183,844 ns, idle 195,986 to 198,498 ns, 161,636 of 164,049 pins annotated) | 14.01% (161,707 of 164,124 pins) | 13.96% (162,294 of 164,712 pins; revision's own bench) | `make idle-power` |
 | static IR drop | 3% per rail | 0.49% (8.87 mV) at the workload's 164.4 mW, at the feed points of `signoff/rap.sources.toml` | 0.49% | 0.49% | `signoff` ir |
-| sustained rate | 3 events per 4 cycles on every lane | 750 per 1,000 cycles on the slowest lane; the bench passes on the routed netlist from every start (`signoff` gatesim) | 750; gatesim passes | 750; gatesim passes | bench `test=workload` |
+| sustained rate | 3 events per 4 cycles on every lane | 750 per 1,000 cycles on the slowest lane; the bench passes on the routed netlist from every start (`signoff` gatesim) | 750; gatesim passes; from sources that offer an event in every cycle 0.744 to 0.748 (fault 2 above) | 750; gatesim passes | bench `test=workload` |
 | cells | about 35,000 | 35,642 synthesized (376,634 um2); 47,274 placed (560,142 um2 without fill), against about 500,000 um2 asked by review R26 | 47,296 placed (560,401 um2) | 47,466 placed (561,849 um2) | `signoff` size, placement |
 | ECO goals | at most 200 cells added, 400 moved | - | met: 18 added, 1 removed, 0 moved | met: 187 added, 20 sized in place, 1 moved | `signoff` goals, frozen |
 | outline | 2:1 at 46% starting utilization | open: 27.02% (2,751.72 x 1,373.60 um, 3,779,763 um2, aspect 2.003) against the goal of 3,190,000 um2; three attempts at 46% missed, and 28% and 30% overflowed at the global route | as frozen | as frozen | run records Outline at 46%, Outline walk-down |
