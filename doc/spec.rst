@@ -517,8 +517,10 @@ so that its side edges cut the global router's 6.9 um grid with at least 4.6 um 
 that edge's pins run. The placer's target density is 0.70, with its routability mode on, and the global router
 counts 65% of the met1 tracks, 75% of met2 and 90% of met3 and met4. With these and the cloned-gate clock tree, the
 global route overflows by 1,037 at 30%, where the band between the bank rows meets the hub channel, and by 127, 89
-and 104 at 27%, 25% and 23%, only along the pin edges of the south row. The outline is 25% (2,803.24 x 1,400.80 um),
-whose hub channel and band are 99 um and 46 um wider than at 30% (run record Routing trials).
+and 104 at 27%, 25% and 23%, only along the pin edges of the south row. At 25%
+(2,803.24 x 1,400.80 um) the hub channel and band are 99 um and 46 um wider than at 30% (run record Routing trials).
+The outline is 27.02% (2,751.72 x 1,373.60 um), the smallest that closed once the constant registers were gone (run
+record Outline walk-down).
 
 A turned SRAM's met4 pins cross its side edges as stubs of 1.06 x 0.38 um, across met4's direction. Beside each such
 edge a met4 blockage 1.5 um deep keeps the router from running met4 along the edge, open for 0.3 um above and below
