@@ -20,20 +20,38 @@ foreach name {test_mode scan_en} {
   }
   set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
   check [expr { $value == "0" }] "sdc: $name reads logic $value at its port"
+  # The port's net and every net behind its buffers
   set loads 0
   set other {}
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
-    if { [get_property $pin direction] != "input" } {
+  set nets [list [get_nets -quiet $name]]
+  set seen {}
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { $net == "" || [lsearch -exact $seen [get_full_name $net]] >= 0 } {
       continue
     }
-    incr loads
-    set load_value [sta::pin_sim_logic_value $pin]
-    if { $load_value != "0" } {
-      lappend other "[get_full_name $pin] $load_value"
+    lappend seen [get_full_name $net]
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if { [get_property $pin direction] != "input" } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if { [regexp {__(buf|clkbuf|dlygate|dlymetal)[a-z0-9]*_[0-9]+$} [get_property $cell ref_name]] } {
+        foreach out [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+          lappend nets [get_nets -quiet -of_objects $out]
+        }
+        continue
+      }
+      incr loads
+      set load_value [sta::pin_sim_logic_value $pin]
+      if { $load_value != "0" } {
+        lappend other "[get_full_name $pin] $load_value"
+      }
     }
   }
   check [expr { $loads > 0 && [llength $other] == 0 }] \
-    "sdc: $name is logic 0 at all $loads pins of its net[expr { [llength $other] ? ", except [lrange $other 0 4]" : "" }]"
+    "sdc: $name is logic 0 at all $loads pins behind its buffers[expr { [llength $other] ? ", except [lrange $other 0 4]" : "" }]"
 }
 
 if { $failures } {
