@@ -252,6 +252,18 @@ if all three fail. On A3 the first passes and the second fails as it must
    FAIL  lef: 311 of 312 signal pins at their database shapes, differing: {clk (missing)}
    FAIL  liberty rap_tt_025C_1v80: signal pins as in the database, differing: {host_ready (missing)}
 
+On the database of the first route of release 1.5 (``rel15d``, not signed off) the SDC session printed the first
+four lines below, and ``make views-check-fail`` the last two among its failures:
+
+.. code-block:: text
+
+   ok    sdc: test_mode reads logic 0 at its port
+   ok    sdc: test_mode is logic 0 at all 27 pins behind its buffers
+   ok    sdc: scan_en reads logic 0 at its port
+   ok    sdc: scan_en is logic 0 at all 8600 pins behind its buffers
+   FAIL  sdc: test_mode reads logic X at its port
+   FAIL  sdc: scan_en reads logic X at its port
+
 Of the 312 signal pins, 292 are timed to a clock. The others are the two clocks, ``test_mode`` and ``scan_en``
 (held by case analysis) and ``reg_wdata[31:16]``, which nothing reads. ``rst_n`` and ``reg_rst_n`` have a setup arc
 and no hold arc, as their constraints say. The same counts hold at every corner.
