@@ -44,18 +44,42 @@ if { [info commands ::orfs_repair_design_helper] == "" && [info commands ::repai
   }
 }
 
-# Spare flops are held from the global route on
-# They stay free until the tree is built, since a dont_touch flop keeps the tree builder away. Free in this stage, the
-# register block's spare_regs_flop_0 was sized to sdfrbp_2 on the second route of release 1.5 and overlapped its
-# neighbour in the packed cluster, and the stage's placement check failed.
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match spare_* [$inst getName]] && [[$inst getMaster] isSequential] } {
-    $inst setDoNotTouch 1
-  }
-}
-
 if { [info commands ::repair_timing_helper] != "" } {
   source $::env(FLOW_DIR)/repair_modes.tcl
+}
+
+# Spare flops keep their master
+# They stay free of dont_touch, which would keep the tree builder away and, on the second route of release 1.5, made
+# the stage's repair fail to buffer a reset net that reaches one (RSZ-3006). The repairs may size them, and the packed
+# cluster then overlaps: spare_regs_flop_0 went to sdfrbp_2 there and the stage's placement check failed (DPL-0033).
+# Each repair of the stage gives them their master back.
+proc rap_spare_flop_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match spare_* [$inst getName]] && [[$inst getMaster] isSequential] } {
+      dict set masters $inst [$inst getMaster]
+    }
+  }
+  return $masters
+}
+proc rap_restore_spare_flops { masters } {
+  dict for {inst master} $masters {
+    if { [$inst getMaster] != $master } {
+      puts "spares: [$inst getName] back from [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+    }
+  }
+}
+foreach helper {repair_design_helper repair_timing_helper} {
+  if { [info commands ::$helper] != "" && [info commands ::rap_spares_$helper] == "" } {
+    rename ::$helper ::rap_spares_$helper
+    proc ::$helper { args } [format {
+      set masters [rap_spare_flop_masters]
+      set result [::rap_spares_%s {*}$args]
+      rap_restore_spare_flops $masters
+      return $result
+    } $helper]
+  }
 }
 
 # met4 beside the turned SRAMs
