@@ -122,26 +122,78 @@ set ::eco_anchor $kept_anchor
 set ::eco_site $kept_site
 new_cell and2b_1 eco1_grant_hold_and2b [list A_N $count_upper B $drain_relay X $hold]
 
-# The grant takes !hold: the driver of grant_fire drives a new net, and an and2b from it and the hold drives the old
-# net with every load and repair buffer that it had
-set grant_net [[ord::get_db_block] findNet u_allocator.grant_fire]
-if { $grant_net == "NULL" } {
-  error "eco: no net u_allocator.grant_fire"
+# The allocator reads the lanes' page requests only while the hold is off. Each lane's page_request register also
+# feeds its own next state; every other load of its output, through any buffers, is the allocator's and moves to an
+# and2b of the hold. Gating grant_fire alone was not enough: synthesis shares the request terms of its gate with the
+# prefetch count's next state (the equivalence check found prefetch_count[3:0] differing on the first route of
+# release 1.5, and the bench at gate level lost pages).
+proc own_cone { reg depth } {
+  set cone [dict create]
+  set nets [list [[$reg findITerm D] getNet]]
+  for { set level 0 } { $level < $depth && [llength $nets] > 0 } { incr level } {
+    set next [list]
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set inst [$driver getInst]
+      if { [dict exists $cone $inst] || [[$inst getMaster] isSequential] } {
+        continue
+      }
+      dict set cone $inst 1
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cone
 }
-set grant_driver ""
-foreach iterm [$grant_net getITerms] {
-  if { [$iterm isOutputSignal] } {
-    set grant_driver $iterm
+set gated_requests 0
+foreach lane {0 1 2 3} {
+  set reg [find_register "g_lane\[$lane\].u_well_pipe.page_request"]
+  set cone [own_cone $reg 8]
+  set far [dict create]
+  set nets [list [[$reg findITerm Q] getNet]]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [dict exists $cone $inst] || $inst == $reg } {
+        continue
+      }
+      if { [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]] } {
+        lappend nets [[$inst findITerm X] getNet]
+        continue
+      }
+      dict lappend far [$net getName] $iterm
+    }
+  }
+  if { [dict size $far] == 0 } {
+    error "eco: lane $lane's page_request reaches no load outside its own next state"
+  }
+  set copy 0
+  dict for {net_name iterms} $far {
+    set ::eco_site ""
+    anchor_at [lmap iterm $iterms { $iterm getInst }]
+    set gated [new_net eco1_lane${lane}_request_$copy]
+    new_cell and2b_1 eco1_lane${lane}_request_hold_$copy [list A_N $hold B [[ord::get_db_block] findNet $net_name] X $gated]
+    foreach iterm $iterms {
+      move_pin $iterm $gated
+    }
+    puts "eco: lane $lane's page request held at [llength $iterms] allocator pins on $net_name"
+    incr copy
+    incr gated_requests [llength $iterms]
   }
 }
-if { $grant_driver == "" } {
-  error "eco: u_allocator.grant_fire has no driver"
-}
-set grant_raw [new_net eco1_grant_fire_raw]
-anchor_at [list [$grant_driver getInst]]
-move_pin $grant_driver $grant_raw
-new_cell and2b_1 eco1_grant_hold_and [list A_N $hold B $grant_raw X $grant_net]
-puts "eco: grant hold at [[$grant_driver getInst] getName]"
+set ::eco_site allocator
 anchor_at $count_registers
 
 # Folds of pool_low into a driver: the driver's family, the family that computes its function or pool_low, the
