@@ -127,3 +127,28 @@ The revisions were made on this database with the scripts of ``51ac248``:
   ``signoff`` passed its frozen check with ``base_layers`` kept (6 of 6) and failed electrical: the new load of
   ``header_load`` at ``spare_packer_nor2_1_13/A`` read 1.438 ns of slew at ss, where the timing before the route,
   with a wire of the pins' half perimeter, read 0.361 ns.
+
+The mended flow to the global route (``rel15e``)
+------------------------------------------------
+
+``rel15e`` ran the flow of ``16f9ca4`` from ``rel15d``'s synthesis (whose key did not change) in a checkout of its
+own: the kit's via resistances from the floorplan on, the register block's spare flops on its ``reg_clk`` reset, and
+the route-stage fixes of the clock leaves and the SRAM clocks. Its first global route stopped in the stage's placement
+check (DPL-0033): the repair had sized ``spare_regs_flop_0`` to ``sdfrbp_2``, which overlapped its neighbour in the
+packed cluster. Holding the spare flops as dont_touch (``2bb4044``) made the next try stop in the repair instead
+(RSZ-3006: no buffer before ``spare_switch_flop_2/RESET_B`` on a reset net). With ``rap_spares`` wrappers that give a
+spare flop its master back after each repair (``cb79dfc``), the stage completed and printed
+``spares: spare_regs_flop_0 back from sky130_fd_sc_hd__sdfrbp_2 to sky130_fd_sc_hd__sdfrbp_1``.
+
+==============  ==============  ===========  =========  ============  ========
+stage           setup at ss     hold at ff   overflow   cell area     cells
+==============  ==============  ===========  =========  ============  ========
+placement       +1.498 ns       +0.103 ns    -          529,354 um2   60,256
+tree            +0.830 ns       +0.100 ns    -          570,979 um2   62,923
+global route    +0.182 ns       +0.096 ns    0          588,391 um2   65,763
+==============  ==============  ===========  =========  ============  ========
+
+The global route's setup is timed with the kit's via resistances, which read slower than ``rel15d``'s (+0.066 ns
+there), and still closes with +0.182 ns; the overflow fell from 67 to 0. The detailed route was not started in this
+session: at about 80 minutes for the route and 15 for its finish, it could not end with its sign-off and revisions
+before the session's end.
