@@ -47,10 +47,12 @@ A release with these mends has not been signed off. Its first route (`rel15d`, `
 and release 1.5) gave SIGNOFF FAIL on the frozen design: a setup miss of -0.106 ns at ss that the flow's own
 extraction read as +0.248 ns (the platform's via3 and via4 resistances are 0.377 and 0.006 ohm a cut, sign-off's
 3.41 and 0.38), three reset crossings into the register block's spare flops, one register clock pin at 206.88 ps of
-slew at tt, and 3.533 ns of insertion at bank 3's write clock in the clock check. The flow carries the fixes of all
-four from `16f9ca4` and `2bb4044`, and ECO 1's antenna miss and ECO 2's and ECO 3's slew misses on that route are
-taken up in `605e146`, `5c24851` and `1490200` (ECO 3's, the slew of a frozen `o21ai_0` that drives the moved spare's
-input, is not). Until a route with them is signed off, release 1.4 stays the release handed off.
+slew at tt, and 3.533 ns of insertion at bank 3's write clock in the clock check. The flow carries fixes of all four
+(`16f9ca4`, `cb79dfc`). With them a second run (`rel15e`) reached the global route with +0.182 ns of setup at ss on
+the kit's via resistances and no overflow; it was not routed further, so the fixes of the route stage (the clock leaf
+and the SRAM clock) have not run. The revisions made on `rel15d` are described in the same run record: ECO 3's
+metal-only change passed the frozen check with `base_layers` kept. Until a route with the mends is signed off,
+release 1.4 stays the release handed off.
 
 `make signoff` itself ended on ECO 2 with a stale row of `signoff/pending`, under which nothing failed any more. The
 row was removed (`58e5689`), and the record runs on the same databases gave the verdicts above. Every stage of the run
