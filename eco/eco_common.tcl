@@ -445,11 +445,12 @@ proc size_eco_drivers {} {
         puts "eco: [$driver getName] sized from $short to [string map {sky130_fd_sc_hd__ {}} [$chosen getName]] in place"
       }
     }
+    set reach [expr { [[$driver getMaster] isSequential] ? [drive_reach $size] : [frozen_reach $size] }]
     set far [list]
     set farthest 0
     foreach load $loads {
       lassign $load iterm distance
-      if { $distance > [frozen_reach $size] } {
+      if { $distance > $reach } {
         lappend far $iterm
         set farthest [expr { max($farthest, $distance) }]
       }
@@ -476,7 +477,7 @@ proc size_eco_drivers {} {
     incr buffered
     puts [format "eco: %s (%s) hands its %d new loads beyond %.0f um, the farthest %.0f um away, to a %s beside it" \
       [$driver getName] [string map {sky130_fd_sc_hd__ {}} [[$driver getMaster] getName]] [llength $far] \
-      [expr { [frozen_reach $size] / $units }] [expr { $farthest / $units }] \
+      [expr { $reach / $units }] [expr { $farthest / $units }] \
       [string map {sky130_fd_sc_hd__ {}} [$buffer_master getName]]]
   }
   puts "eco: [llength $resized] frozen drivers of the new cells' inputs sized up in place, $buffered given a buffer\
@@ -623,9 +624,10 @@ proc size_by_slack {resized} {
 # buffers, clock and delay cells, diodes and tie cells keep their size. The legalizer then places them all.
 set ::eco_reach_um 100
 
-# A frozen driver keeps its own loads, so its reach for new ones is half a new gate's: on the first route of release
+# A frozen gate keeps its own loads, so its reach for new ones is half a new gate's: on the first route of release
 # 1.5 ECO 2's frozen o21ai_1 (sized from o21ai_0 in place) drove a new load counted within its 100 um at 0.833 ns of
-# slew at ss
+# slew at ss. Frozen flops keep the full reach: with half, ECO 2 gave 48 of them a buffer and added 221 cells, over
+# its limit of 200.
 proc frozen_reach {size} {
   return [expr { [drive_reach $size] / 2 }]
 }
