@@ -106,7 +106,7 @@ set reset [buffered_source [[$count_register findITerm RESET_B] getNet]]
 
 # The grant hold: while fewer than 64 free pages and packets wait to leave, no page is granted. Packets wait where
 # the drainer's clock gate is enabled, so the hold takes that gate's enable.
-#   hold = drain_pending && count < 64, with count < 64 = !upper
+#   hold <= drain_pending && count < 64, with count < 64 = !upper
 set drain_pending [[[netlist_inst u_drain_gate.u_cell] findITerm GATE] getNet]
 set hold [new_net eco1_grant_hold]
 # drain_pending comes from the drainer's clock gate, about 300 um off, through a buffer halfway: with the whole wire on
@@ -120,7 +120,16 @@ set ::eco_site ""
 new_cell buf_2 eco1_drain_pending_buffer [list A $drain_pending X $drain_relay]
 set ::eco_anchor $kept_anchor
 set ::eco_site $kept_site
-new_cell and2b_1 eco1_grant_hold_and2b [list A_N $count_upper B $drain_relay X $hold]
+set hold_next [new_net eco1_grant_hold_next]
+new_cell and2b_1 eco1_grant_hold_and2b [list A_N $count_upper B $drain_relay X $hold_next]
+# The hold is registered beside the count, on the allocator's clock and reset, and entered in the scan chain ahead of
+# the nearest flop of that clock: combinational, drain_pending's path through the grant to the prefetch count read
+# -4.105 ns at ss on rel15d. Its Q feeds every gate of the requests, so the flop takes the largest size.
+set hold_neighbour [nearest_scan_flop $count_register]
+set hold_scan_in [$hold_neighbour findITerm SCD]
+new_cell sdfrtp_4 eco1_grant_hold_reg [list D $hold_next CLK [[$hold_neighbour findITerm CLK] getNet] \
+  RESET_B [nearest_copy $reset] SCD [$hold_scan_in getNet] SCE [[$hold_neighbour findITerm SCE] getNet] Q $hold]
+move_pin $hold_scan_in $hold
 
 # The allocator reads the lanes' page requests only while the hold is off. Each lane's page_request register also
 # feeds its own next state; every other load of its output, through any buffers, is the allocator's and moves to an

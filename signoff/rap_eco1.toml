@@ -18,8 +18,8 @@ gds = "$layout/6_final.gds"
 start = "$frozen"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
 layers = ["met5"]
-except = ["eco1_lane*_pool_low_reg"]
-reason = "each lane gets its own copy of the allocator's pool_low register, on an existing leaf of the core clock"
+except = ["eco1_lane*_pool_low_reg", "eco1_grant_hold_reg"]
+reason = "each lane gets its own copy of the allocator's pool_low register, and the allocator the grant hold's register, on existing leaves of the core clock"
 
 [[goal]]
 figure = "cells_added"
