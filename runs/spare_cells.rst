@@ -152,3 +152,22 @@ The global route's setup is timed with the kit's via resistances, which read slo
 there), and still closes with +0.182 ns; the overflow fell from 67 to 0. The detailed route was not started in this
 session: at about 80 minutes for the route and 15 for its finish, it could not end with its sign-off and revisions
 before the session's end.
+
+Revisions tried again on ``rel15d``
+-----------------------------------
+
+The scripts were changed on ``rel15d``'s database, which still has its base misses (crossings, slack and clocks), and
+each change was signed off there:
+
+- ECO 1 with the hold of ``5c24851`` (grant_fire gated, combinational): equivalence failed on
+  ``u_allocator.prefetch_count[3:0]``, and the bench at gate level lost pages (census sums of 449 and 511), since
+  synthesis shares the request terms of the grant gate with the prefetch count's next state. With the requests masked
+  at every allocator load (``7f71dd2``): 35 cells added, frozen 6 of 6, antenna, equivalence (6 of 6) and gate-level
+  simulation (24 of 24) passed. Setup read -4.105 ns at ss, from the drainer's ``queue_last[1]`` through
+  ``drain_pending``, the masked requests and the grant to ``prefetch_count[3]``, so the hold is registered
+  (``9a7b2c5``), which has run to its placement only. Electrical read 0.829 ns at lane 2's new ``a31oi`` on the pages
+  bits, the complement that the script now makes where the term's positive group takes folds.
+- ECO 2 with frozen gates at half reach for new loads (``1490200``): electrical, equivalence and gate-level simulation
+  passed, but 48 frozen flops were given buffers and 221 cells were added, over the limit of 200. With frozen flops at
+  the full reach (``71a0e33``) it added 182 cells.
+

@@ -33,9 +33,9 @@ fails on release 1.4's RTL and on all its revisions, and its `test=envelope` on 
    were swept again while one lane's sweep was held up. A lane now counts as waiting for a page only while it is not
    sweeping (`8d222af`, section RTL freeze).
 2. `rap_eco1` took 0.744 to 0.748 events a cycle from sources that offer an event in every cycle: with the host
-   behind, the early close cut every segment at its page boundary. Its allocator now grants no page while fewer than
-   64 are free and a packet waits to leave (`5c24851`); on the patched RTL the saturated lanes take 33,099 to 33,470
-   events in 40,000 cycles (bench, seed 1).
+   behind, the early close cut every segment at its page boundary. Its allocator now takes no page request while fewer than
+   64 pages are free and a packet waits to leave (`9a7b2c5`); on the patched RTL the saturated lanes take 33,095 to
+   33,373 events in 40,000 cycles (bench, seed 1).
 3. The hand-off `rap_func.sdc` held `test_mode` and `scan_en` at 0 only when `SIGNOFF_MODE` was set. It now holds
    both for every reader (`8d222af`); the flow frees them in its own copy (`flow/rap_flow.sdc`), and `make views`
    reads the delivered file back.
@@ -51,7 +51,9 @@ slew at tt, and 3.533 ns of insertion at bank 3's write clock in the clock check
 (`16f9ca4`, `cb79dfc`). With them a second run (`rel15e`) reached the global route with +0.182 ns of setup at ss on
 the kit's via resistances and no overflow; it was not routed further, so the fixes of the route stage (the clock leaf
 and the SRAM clock) have not run. The revisions made on `rel15d` are described in the same run record: ECO 3's
-metal-only change passed the frozen check with `base_layers` kept. Until a route with the mends is signed off,
+metal-only change passed the frozen check with `base_layers` kept and missed slew at its moved spare's input
+(1.438 ns from a frozen `o21ai_0`, for which no fix is written); ECO 1's request mask passed equivalence and the bench
+at gate level, and its registered hold has run to its placement only. Until a route with the mends is signed off,
 release 1.4 stays the release handed off.
 
 `make signoff` itself ended on ECO 2 with a stale row of `signoff/pending`, under which nothing failed any more. The
