@@ -169,5 +169,6 @@ each change was signed off there:
   bits, the complement that the script now makes where the term's positive group takes folds.
 - ECO 2 with frozen gates at half reach for new loads (``1490200``): electrical, equivalence and gate-level simulation
   passed, but 48 frozen flops were given buffers and 221 cells were added, over the limit of 200. With frozen flops at
-  the full reach (``71a0e33``) it added 182 cells.
+  the full reach (``71a0e33``) it added 182 cells, and electrical (19 of 19), frozen, antenna and LVS passed; it
+  failed only the base's crossings and slack when this record was written, with its later checks still running.
 

@@ -53,7 +53,7 @@ the kit's via resistances and no overflow; it was not routed further, so the fix
 and the SRAM clock) have not run. The revisions made on `rel15d` are described in the same run record: ECO 3's
 metal-only change passed the frozen check with `base_layers` kept and missed slew at its moved spare's input
 (1.438 ns from a frozen `o21ai_0`, for which no fix is written); ECO 1's request mask passed equivalence and the bench
-at gate level, and its registered hold has run to its placement only. Until a route with the mends is signed off,
+at gate level, and its registered hold has run to its placement only; ECO 2 (182 cells) passed electrical there. Until a route with the mends is signed off,
 release 1.4 stays the release handed off.
 
 `make signoff` itself ended on ECO 2 with a stale row of `signoff/pending`, under which nothing failed any more. The
