@@ -434,8 +434,9 @@ module rap_well_pipe (
     end
   end
 
-  // A lane waits for a page while its withdrawn event waits for a spare, and not while its own sweep runs
-  assign page_wait = replay_wait_spare && spare_empty && !sweeping;
+  // A lane waits for a page while its withdrawn event waits for a spare, and not while its own sweep
+  // runs or a sweep start reaches it
+  assign page_wait = replay_wait_spare && spare_empty && !sweeping && !sweep_start;
 
   // spare queue, head in slot 0
   assign spare_count_next  = spare_count + {2'b0, page_grant} - {2'b0, take};
