@@ -246,8 +246,9 @@ Page-exhaustion sweep
 
 When a lane has been cancelling an update for want of a spare page, with a free-page count of zero, for ``SWEEP_WAIT``
 cycles in a row, the allocator starts the sweep in all four lanes. A lane counts as waiting only while it is not
-sweeping. A lane that sweeps first withdraws its in-flight
-events into the replay buffer (they are cancelled as for a stall), then runs wells 0 to 255 through its empty pipeline.
+sweeping and no start is reaching it, so one exhaustion starts one sweep at any ``SWEEP_WAIT``. A lane that sweeps
+first withdraws its in-flight events into the replay buffer (they are cancelled as for a stall), then runs wells 0 to
+255 through its empty pipeline.
 Each sweep step reads a well's word and, if the well is open, closes the segment with cause 2. Sweep steps never need a
 page. A step that meets a full pair queue or close buffer is cancelled like an event, and the sweep counter is set back
 to its well, since the withdrawn events fill the replay buffer. The step is issued again in the first cycle in which

@@ -30,8 +30,9 @@ between the bank rows, and the detailed route ends with no violation after 14 ro
 fails on release 1.4's RTL and on all its revisions, and its `test=envelope` on `rap_eco1`:
 
 1. `SWEEPS` counted page-exhaustion sweep starts that every sweeping lane ignored, and lanes that had ended their sweep
-   were swept again while one lane's sweep was held up. A lane now counts as waiting for a page only while it is not
-   sweeping (`8d222af`, section RTL freeze).
+   were swept again while one lane's sweep was held up; with `SWEEP_WAIT` at 0 or 1 one exhaustion still counted two
+   starts. A lane now counts as waiting for a page only while it is not sweeping and no sweep start is reaching it
+   (`8d222af`, `26fd28e`, section RTL freeze).
 2. `rap_eco1` took 0.744 to 0.748 events a cycle from sources that offer an event in every cycle: with the host
    behind, the early close cut every segment at its page boundary. Its allocator now takes no page request while fewer than
    64 pages are free and a packet waits to leave (`9a7b2c5`); on the patched RTL the saturated lanes take 33,095 to
@@ -98,14 +99,18 @@ stages up to the global route are equal, but the detailed route's rounds differ 
 ## RTL freeze
 
 The RTL is frozen at commit `7358dd9`. Later RTL changes need a reason from a report, a review or a failing test,
-written in the commit. Two changes since:
+written in the commit. Three changes since:
 
 - review R44: 183 register bits that only ever held a constant or a copy of another register are gone, and synthesis
   runs the stock script again (run record Constant registers);
 - `8d222af`: a lane counts as waiting for a page only while it is not sweeping (`page_wait` in
   `rtl/rap_well_pipe.sv`). While its own sweep ran with its event withdrawn, the allocator kept starting sweeps every
   `SWEEP_WAIT` cycles, `SWEEPS` counted starts that every sweeping lane ignored, and lanes that had ended their sweep
-  were swept again. The bench's `test=exhaust` checks the growth of `SWEEPS` against the sweeps of a quiet lane.
+  were swept again. The bench's `test=exhaust` checks the growth of `SWEEPS` against the sweeps of a quiet lane;
+- `26fd28e`: nor while a sweep start is reaching it (`&& !sweep_start`). With `SWEEP_WAIT` at 1 the lanes' `sweeping`
+  flops were set only at the edge after the start, so the allocator's wait count, restarted at 1, reached the wait
+  again and a second start, which every lane ignored, was counted. `test=exhaust` runs its last part at `SWEEP_WAIT` 2
+  and then 1.
 
 | figure | value |
 |---|---|
