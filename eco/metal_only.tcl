@@ -11,8 +11,10 @@ set ::metal_uses [dict create]
 set ::metal_ties [dict create]
 set ::metal_last_report ""
 set ::metal_lacking [list]
-set ::metal_wire_cap_per_um 0.00018
-set ::metal_slew_limit 0.75
+set ::metal_journal [list]
+# The change is timed on placement estimates before its route, which leave out the detours round held wires: on
+# rel15d a frozen o21ai_0 driving a spare 95 um away read 1.438 ns of slew at ss in sign-off
+set ::metal_slew_limit 0.6
 
 # Spare clusters of the base, from the placement's record
 proc spare_boxes {} {
@@ -103,6 +105,7 @@ proc rewire { iterm net } {
   }
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
+  lappend ::metal_journal [list $iterm $old]
   if { $old != "NULL" } {
     $old setDoNotTouch 0
     dict set ::eco_changed_nets [$old getName] $old
@@ -174,46 +177,31 @@ proc remove_dead_cells {} {
   return 0
 }
 
-# Each new net and each driver that gains a load, timed at ss on the start extraction before any route: a new net
-# gets a wire of its pins' half perimeter, since it has no parasitics yet. Any output over the slew limit or any
-# endpoint through the change under zero slack fails the revision, since nothing may be sized.
-proc time_metal_change {} {
+# Each new net and each driver that gains a load, timed at ss with every net estimated from the placement, since a
+# changed net keeps its start extraction until it is routed again. Returns the outputs over the slew limit or with an
+# endpoint through the change under zero slack.
+proc metal_timing_failures {} {
   if { !$::eco_timed } {
     error "eco: no start parasitics, so the change cannot be timed"
   }
-  set units [expr { double([[ord::get_db_block] getDbUnitsPerMicron]) }]
-  set nets [concat $::eco_new_nets [dict values $::eco_changed_nets]]
+  source $::env(ECO_FLOW_DIR)/layer_rc.tcl
+  estimate_parasitics -placement
   set failures 0
   set drivers [list]
-  foreach net $nets {
+  foreach net [concat $::eco_new_nets [dict values $::eco_changed_nets]] {
     if { [tie_net $net] } {
       continue
     }
-    set x1 ""
     foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-      if { $x1 == "" } {
-        lassign [list $x $y $x $y] x1 y1 x2 y2
-      }
-      set x1 [expr { min($x1, $x) }]
-      set y1 [expr { min($y1, $y) }]
-      set x2 [expr { max($x2, $x) }]
-      set y2 [expr { max($y2, $y) }]
       if { [$iterm isOutputSignal] } {
         lappend drivers [list $iterm $net]
       }
     }
-    if { [lsearch -exact $::eco_new_nets $net] >= 0 && $x1 != "" } {
-      set length [expr { ($x2 - $x1 + $y2 - $y1) / $units }]
-      set_load [expr { $length * $::metal_wire_cap_per_um }] [get_nets [$net getName]]
-      puts [format "eco: new net %s, %.0f um of wire estimated" [$net getName] $length]
-    }
   }
   foreach item $drivers {
     lassign $item iterm net
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set inst [$iterm getInst]
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
     set slew [get_property $pin slew_max]
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
@@ -222,12 +210,47 @@ proc time_metal_change {} {
       set verdict FAIL
       incr failures
     }
-    puts [format "eco: timed %-40s slew %.3f ns, setup %s, hold %s: %s" [$net getName] $slew $setup $hold $verdict]
+    puts [format "eco: timed %-32s from %-28s (%s) slew %.3f ns, setup %s, hold %s: %s" [$net getName] [$inst getName] \
+      [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]] $slew $setup $hold $verdict]
   }
+  return $failures
+}
+
+proc time_metal_change {} {
+  set failures [metal_timing_failures]
   if { $failures > 0 } {
     puts "eco: FAILED, $failures drivers out of the limits before the route, and a metal-only revision sizes nothing"
     exit 1
   }
+}
+
+# Every pin back on the net that it had before the revision, and the revision's new nets removed, so that a script
+# can try another form of its change
+proc metal_undo {} {
+  foreach entry [lreverse $::metal_journal] {
+    lassign $entry iterm old
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if { [$iterm getNet] != "NULL" } {
+      $iterm disconnect
+    }
+    if { $old != "NULL" } {
+      $iterm connect $old
+    }
+    $inst setDoNotTouch $held
+  }
+  foreach net $::eco_new_nets {
+    odb::dbNet_destroy $net
+  }
+  set ::metal_journal [list]
+  set ::metal_spares [list]
+  set ::metal_uses [dict create]
+  set ::metal_ties [dict create]
+  set ::eco_cells [list]
+  set ::eco_new_nets [list]
+  set ::eco_changed_nets [dict create]
+  puts "eco: the change is undone"
 }
 
 # Held routes of the revision's own nets. A marker is cleared by routing again the revision's nets that it names,
