@@ -54,6 +54,9 @@ ECO_MARKER_HALO ?= 1.5
 # on the start database's own parasitics, which read about 0.15 ns faster than sign-off's (eco/eco_common.tcl,
 # size_by_slack)
 ECO_SLACK_MARGIN ?= 0.3
+# A frozen driver whose net, with the new pins and their wire, would take its output over this slew at ss hands its
+# new loads to a buffer beside it (eco/eco_common.tcl, over_drive)
+ECO_DRIVE_SLEW ?= 0.6
 # A second route of the same run keeps its revisions apart with its own ECO_LAYOUT and ECO_SIGNOFF
 ECO_LAYOUT ?= $(ECO_BUILD)/layout
 ECO_SIGNOFF ?= build/signoff
@@ -71,13 +74,13 @@ ECO_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)
 ECO_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(foreach m,$(SRAM_MASTERS),$(abspath $(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib))
 
-$(ECO_LAYOUT)/%/$(ORFS_RESULTS)/6_1_fill.odb: eco/%.tcl eco/eco_common.tcl eco/metal_only.tcl eco/close_term.py eco/held_routes.py \
+$(ECO_LAYOUT)/%/$(ORFS_RESULTS)/6_1_fill.odb: eco/%.tcl eco/eco_common.tcl eco/metal_only.tcl eco/close_term.py eco/held_routes.py eco/drive_limits.py \
 		eco/route_held.tcl flow/notch_fill.py flow/notches.py flow/route_shapes.py $(ECO_START_ODB) | flow-views
 	@mkdir -p $(ECO_LAYOUT)/$*/$(ORFS_RESULTS) $(ECO_LAYOUT)/$*/$(ECO_REPORTS) $(ECO_LAYOUT)/$*/$(ECO_LOGS)
 	env ECO_START_ODB=$(ECO_START_ODB) ECO_RESULT_ODB=$@ ECO_REPORTS=$(ECO_LAYOUT)/$*/$(ECO_REPORTS) \
 		ECO_THREADS=$(ECO_THREADS) ECO_FLOW_DIR=flow ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 		ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_RETRY_ITERATIONS=$(ECO_RETRY_ITERATIONS) \
-		ECO_MARKER_HALO=$(ECO_MARKER_HALO) ECO_SLACK_MARGIN=$(ECO_SLACK_MARGIN) ECO_LEFS="$(ECO_LEFS)" ECO_LIBS="$(ECO_LIBS)" \
+		ECO_MARKER_HALO=$(ECO_MARKER_HALO) ECO_SLACK_MARGIN=$(ECO_SLACK_MARGIN) ECO_DRIVE_SLEW=$(ECO_DRIVE_SLEW) ECO_LEFS="$(ECO_LEFS)" ECO_LIBS="$(ECO_LIBS)" \
 		openroad -no_splash -exit eco/$*.tcl > $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log 2>&1 \
 		|| { grep -E '^(eco:|Error)' $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log | tail -n 20; rm -f $@; exit 1; }
 	grep '^eco:' $(ECO_LAYOUT)/$*/$(ECO_LOGS)/eco.log

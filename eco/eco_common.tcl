@@ -455,6 +455,15 @@ proc size_eco_drivers {} {
         set farthest [expr { max($farthest, $distance) }]
       }
     }
+    # A driver that the new loads would take over ECO_DRIVE_SLEW hands them all to the buffer
+    if { [llength $far] < [llength $loads] && [over_drive $driver $loads] } {
+      set far [list]
+      foreach load $loads {
+        lassign $load iterm distance
+        lappend far $iterm
+        set farthest [expr { max($farthest, $distance) }]
+      }
+    }
     if { [llength $far] == 0 } {
       continue
     }
@@ -483,6 +492,76 @@ proc size_eco_drivers {} {
   puts "eco: [llength $resized] frozen drivers of the new cells' inputs sized up in place, $buffered given a buffer\
     for their far new loads"
   return $resized
+}
+
+# Load at which each cell output reaches ECO_DRIVE_SLEW at ss, from the ss Liberty (eco/drive_limits.py)
+set ::eco_wire_cap_per_um 0.0002
+proc drive_limits {} {
+  if { [info exists ::eco_drive_limits] } {
+    return $::eco_drive_limits
+  }
+  set ::eco_drive_limits [dict create]
+  set liberty [lindex $::env(ECO_LIBS) 0]
+  set lines [exec $::env(PYTHON_EXE) [file join $::eco_dir drive_limits.py] $liberty $::env(ECO_DRIVE_SLEW)]
+  foreach line [split $lines "\n"] {
+    lassign $line cell pin load
+    dict set ::eco_drive_limits $cell/$pin $load
+  }
+  return $::eco_drive_limits
+}
+
+# Whether a frozen driver's net, on the start extraction with the new pins, and the new loads' wire from the nearest
+# old pin exceed the load at which its output reaches ECO_DRIVE_SLEW at ss. The start extraction has no wire to a
+# new pin, and the reach counts distance alone: on rel15d ECO 1's a31oi_2 took a pages bit from a frozen o21ai_1
+# whose net held 14.9 fF (0.516 ns) within its reach, and the bit read 0.835 ns of slew at ss in sign-off.
+proc over_drive { driver loads } {
+  if { !$::eco_timed } {
+    return 0
+  }
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      set output $iterm
+    }
+  }
+  set pin [output_pin $driver]
+  if { $output == "" || $pin == "" } {
+    return 0
+  }
+  set key "[[$driver getMaster] getName]/[[$output getMTerm] getName]"
+  set limits [drive_limits]
+  if { ![dict exists $limits $key] } {
+    return 0
+  }
+  set net [$output getNet]
+  set load [[lindex [get_nets -of_objects $pin] 0] capacitance [sta::cmd_scene] max]
+  set new [lmap item $loads { lindex $item 0 }]
+  set units [expr { double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+  set wire 0.0
+  foreach iterm $new {
+    lassign [center [$iterm getInst]] x y
+    set nearest -1
+    foreach other [$net getITerms] {
+      if { [lsearch -exact $new $other] >= 0 } {
+        continue
+      }
+      lassign [center [$other getInst]] ox oy
+      set distance [expr { abs($x - $ox) + abs($y - $oy) }]
+      if { $nearest < 0 || $distance < $nearest } {
+        set nearest $distance
+      }
+    }
+    set wire [expr { $wire + max($nearest, 0) / $units * $::eco_wire_cap_per_um }]
+  }
+  set total [expr { $load * 1e12 + $wire }]
+  set limit [dict get $limits $key]
+  if { $total <= $limit } {
+    return 0
+  }
+  puts [format "eco: %s (%s) would drive %.1f fF with its new loads, over the %.1f fF at which it reaches %s ns at ss" \
+    [$driver getName] [string map {sky130_fd_sc_hd__ {}} [[$driver getMaster] getName]] [expr { $total * 1000 }] \
+    [expr { $limit * 1000 }] $::env(ECO_DRIVE_SLEW)]
+  return 1
 }
 
 # Sizes by slack at ss
