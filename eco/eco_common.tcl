@@ -455,8 +455,10 @@ proc size_eco_drivers {} {
         set farthest [expr { max($farthest, $distance) }]
       }
     }
-    # A driver that the new loads would take over ECO_DRIVE_SLEW hands them all to the buffer
-    if { [llength $far] < [llength $loads] && [over_drive $driver $loads] } {
+    # A frozen gate that the new loads would take over ECO_DRIVE_SLEW hands them all to the buffer. Frozen flops keep
+    # their loads, as they keep their full reach: on rel15d ECO 2 gave 8 flops over the estimate a buffer, 10 more
+    # cells, where its electrical check had passed without them.
+    if { [llength $far] < [llength $loads] && ![[$driver getMaster] isSequential] && [over_drive $driver $loads] } {
       set far [list]
       foreach load $loads {
         lassign $load iterm distance
