@@ -26,8 +26,15 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
+# Extraction rules: sign-off's, the kit's maximum rules. The platform's config.mk sets RCX_RULES to its own pattern
+# rules after the design's config.mk has set them, so they go on ORFS's command line. With the platform's rules the
+# first route of release 1.5's third run (rel15f) extracted 568.3 pF over all nets against sign-off's 600.6 pF on the
+# same database, its route repairs and final report read +0.157 and +0.258 ns of setup at ss where sign-off read
+# -0.035 ns, and one net that they passed read 0.971 ns of slew in sign-off.
+FLOW_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	NUM_CORES=$(FLOW_THREADS) FLOORPLAN_ARRANGEMENT=$(FLOORPLAN_ARRANGEMENT) UNIT_FENCES=$(UNIT_FENCES) $(if $(RTL_FILES),RTL_FILES="$(RTL_FILES)")
+	NUM_CORES=$(FLOW_THREADS) FLOORPLAN_ARRANGEMENT=$(FLOORPLAN_ARRANGEMENT) UNIT_FENCES=$(UNIT_FENCES) $(if $(RTL_FILES),RTL_FILES="$(RTL_FILES)") \
+	RCX_RULES=$(FLOW_RCX_RULES)
 
 RTL_LIST = $(or $(RTL_FILES),$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.sv))
 FLOW_SDC = constraints/rap_func.sdc flow/rap_flow.sdc
@@ -152,7 +159,7 @@ ROUTE_ECO_SETTINGS = ROUTE_ECO=$(ROUTE_ECO) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HO
 ROUTE_SCRIPTS = flow/post_drt.tcl flow/route_repairs.tcl flow/route_sizing.tcl flow/route_repeaters.tcl flow/clock_leaves.tcl flow/sram_clocks.tcl \
 	flow/clock_procs.tcl flow/pre_grt.tcl flow/regroup.tcl
 route: grt
-	$(call keyed_stage,route,$(RUN_WORK)/route.key,$(call stage_key,$(RUN_WORK)/grt.key,$(ROUTE_SCRIPTS),Detailed_route,$(ROUTE_CLOSED) $(ROUTE_END_ITERATION) $(ROUTE_ECO_SETTINGS) $(ROUTE_THREADS) $(ROUTE_SEED) $(ROUTE_K)),\
+	$(call keyed_stage,route,$(RUN_WORK)/route.key,$(call stage_key,$(RUN_WORK)/grt.key,$(ROUTE_SCRIPTS),Detailed_route,$(ROUTE_CLOSED) $(ROUTE_END_ITERATION) $(ROUTE_ECO_SETTINGS) $(ROUTE_THREADS) $(ROUTE_SEED) $(ROUTE_K) $(FLOW_RCX_RULES)),\
 		env $(ROUTE_ECO_SETTINGS) $(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) NUM_CORES=$(ROUTE_THREADS) \
 			$(if $(ROUTE_SEED),OR_SEED=$(ROUTE_SEED) OR_K=$(ROUTE_K)) \
 			do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
@@ -184,7 +191,7 @@ route-eco: route
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=5_route)
 
 final: route-eco
-	$(call keyed_stage,final,$(RUN_WORK)/final.key,$(call stage_key,$(RUN_WORK)/route_eco.key,flow/final_report.tcl,Finish,),\
+	$(call keyed_stage,final,$(RUN_WORK)/final.key,$(call stage_key,$(RUN_WORK)/route_eco.key,flow/final_report.tcl,Finish,$(FLOW_RCX_RULES)),\
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-finish && \
 		$(ORFS) WORK_HOME=$(abspath $(RUN_WORK)) do-gds && \
 		$(FLOW_MAKE) flow-summary FLOW_STAGE=6_final && \
