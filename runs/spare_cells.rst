@@ -153,6 +153,43 @@ there), and still closes with +0.182 ns; the overflow fell from 67 to 0. The det
 session: at about 80 minutes for the route and 15 for its finish, it could not end with its sign-off and revisions
 before the session's end.
 
+Third run of the mended design (``rel15f``)
+-------------------------------------------
+
+``rel15f`` was ``make final ROUTE_THREADS=14`` of ``26fd28e`` (the sweep start that no start reaches) in a checkout
+of its own with an empty ``build/``.
+
+==============  ==============  ===========  =========  ============  ========
+stage           setup at ss     hold at ff   overflow   cell area     cells
+==============  ==============  ===========  =========  ============  ========
+placement       +1.341 ns       +0.089 ns    -          527,926 um2   59,994
+tree            +0.861 ns       +0.100 ns    -          569,877 um2   62,651
+global route    -0.435 ns       +0.099 ns    142        589,965 um2   65,747
+final           +0.258 ns       +0.081 ns    142        591,768 um2   66,123
+==============  ==============  ===========  =========  ============  ========
+
+The global route's repair ended at +0.125 ns on its own estimate; the report after the stage's antenna diodes (2,680)
+and the trunk guides read -0.435 ns from the drainer's ``header_pointer[1]`` to the packer's ``sequence_number[29]``,
+whose launch clock passed a balancing delay cell of the drain gate's clone 4 (0.37 ns) that its capture clock did
+not. The detailed route ended clean after 10 rounds (39,994 markers in the first). The route's repairs read -0.110
+ns of setup at ss before and +0.157 ns after, and the final report +0.258 ns.
+
+``signoff`` gave SIGNOFF FAIL, 26 passed. Crossings and clocks passed, with the fixes of ``16f9ca4`` and ``cb79dfc``.
+Slack failed at -0.035 ns at ss (bank switch ``read_pointer[4]`` to ``pair_full[0]``), electrical on one net at
+0.971 ns of slew (``wire18555/A``, with an antenna diode on it), and record on the release 1.4 figures it holds
+(1,498 excepted endpoints against 1,544, wire length 2.97 against 2.90 m). Hold, DRC, LVS, antenna, IR, equivalence,
+gate-level simulation and the mutants passed. ``make clock-check`` passed at every corner on the final SPEF at ss
+(skew 0.492 ns, insertion 3.479 ns) and its own extractions at tt and ff; ``make scan-sim`` and ``make four-state``
+passed.
+
+The cause of both misses was the extraction. ORFS's platform ``config.mk`` sets ``RCX_RULES`` to its own pattern
+rules after the design's ``config.mk``, so the route repairs and the final stage had extracted with them and not with
+the kit's maximum rules, which sign-off uses. A fresh extraction of the final database with the maximum rules gave
+600.6 pF over all nets, the same as sign-off's, against 568.3 pF in the flow's SPEF; 34,170 of 45,061 nets read more
+than 5% more. The rules now go on ORFS's command line (``81415eb``), and the route stage and the final stage ran
+again from ``rel15f``'s global route, whose estimate does not extract. The revisions started on ``rel15f`` were
+stopped.
+
 Revisions tried again on ``rel15d``
 -----------------------------------
 

@@ -40,9 +40,11 @@ fails on release 1.4's RTL and on all its revisions, and its `test=envelope` on 
 3. The hand-off `rap_func.sdc` held `test_mode` and `scan_en` at 0 only when `SIGNOFF_MODE` was set. It now holds
    both for every reader (`8d222af`); the flow frees them in its own copy (`flow/rap_flow.sdc`), and `make views`
    reads the delivered file back.
-4. `make clock-check` timed every corner on the final SPEF, extracted with the maximum rules, so the read capture at
-   ff below (+0.088 ns) rests on maximum RC at the fast corner. Each corner now reads its own extraction
-   (`935d2fd`); release 1.4's database was not measured again.
+4. `make clock-check` timed every corner on the final SPEF, so the read capture at ff below (+0.088 ns) rests on
+   the slow corner's extraction at the fast corner. Each corner now reads its own extraction (`935d2fd`). That SPEF
+   was also not extracted with the kit's maximum rules, as sign-off's is: the platform's `config.mk` overrode the
+   rules, and its pattern rules read 5.7% less capacitance. The flow now gives the rules on ORFS's command line
+   (`81415eb`). Release 1.4's database was not measured again.
 
 A release with these mends has not been signed off. Its first route (`rel15d`, `8d222af`, run record Spare cells
 and release 1.5) gave SIGNOFF FAIL on the frozen design: a setup miss of -0.106 ns at ss that the flow's own
