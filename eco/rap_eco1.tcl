@@ -120,16 +120,29 @@ set ::eco_site ""
 new_cell buf_2 eco1_drain_pending_buffer [list A $drain_pending X $drain_relay]
 set ::eco_anchor $kept_anchor
 set ::eco_site $kept_site
+# The relay ends at a buf_4 beside the and2b, whose larger gate keeps the relay's met4 under the antenna ratio: with the
+# and2b's own input at the end, rel15g's relay read 3,661 against 3,300 in sign-off after three rounds of diodes
+set drain_local [new_net eco1_drain_pending_local]
+new_cell buf_4 eco1_drain_pending_receiver [list A $drain_relay X $drain_local]
 set hold_next [new_net eco1_grant_hold_next]
-new_cell and2b_1 eco1_grant_hold_and2b [list A_N $count_upper B $drain_relay X $hold_next]
+new_cell and2b_1 eco1_grant_hold_and2b [list A_N $count_upper B $drain_local X $hold_next]
 # The hold is registered beside the count, on the allocator's clock and reset, and entered in the scan chain ahead of
 # the nearest flop of that clock: combinational, drain_pending's path through the grant to the prefetch count read
-# -4.105 ns at ss on rel15d. Its Q feeds every gate of the requests, so the flop takes the largest size.
+# -4.105 ns at ss on rel15d. Its Q feeds the next flop of the chain and a buffer beside it, which drives every gate
+# of the requests: from the sdfrtp_4's own Q, those gates read 0.982 ns of slew at ss on rel15g.
 set hold_neighbour [nearest_scan_flop $count_register]
 set hold_scan_in [$hold_neighbour findITerm SCD]
+set hold_q [new_net eco1_grant_hold_q]
 new_cell sdfrtp_4 eco1_grant_hold_reg [list D $hold_next CLK [[$hold_neighbour findITerm CLK] getNet] \
-  RESET_B [nearest_copy $reset] SCD [$hold_scan_in getNet] SCE [[$hold_neighbour findITerm SCE] getNet] Q $hold]
-move_pin $hold_scan_in $hold
+  RESET_B [nearest_copy $reset] SCD [$hold_scan_in getNet] SCE [[$hold_neighbour findITerm SCE] getNet] Q $hold_q]
+move_pin $hold_scan_in $hold_q
+set kept_anchor $::eco_anchor
+set kept_site $::eco_site
+set ::eco_anchor ""
+set ::eco_site ""
+new_cell buf_8 eco1_grant_hold_driver [list A $hold_q X $hold]
+set ::eco_anchor $kept_anchor
+set ::eco_site $kept_site
 
 # The allocator reads the lanes' page requests only while the hold is off. Each lane's page_request register also
 # feeds its own next state; every other load of its output, through any buffers, is the allocator's and moves to an
