@@ -95,6 +95,8 @@ rel15a, spares      27%         route, 8 rounds  +0.045 ns*  0.00 ns    +0.075 n
 rel15b, 2nd route   27%         route, 3 rounds  -           -          -          139         -        -
 rel15d, mended      27%         GDS, signoff     -0.106 ns   -0.11 ns   +0.079 ns  67          0        587,227
 rel15e, via R       27%         global route     +0.182 ns   0.00 ns    +0.096 ns  0           -        588,391
+rel15f, 3rd run     27%         GDS, signoff     -0.035 ns   -0.03 ns   +0.081 ns  142         0        591,768
+rel15g, max rules   27%         GDS, signoff     +0.222 ns   0.00 ns    +0.079 ns  142         0        592,109
 ==================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage; for the rows from "K0" on,
@@ -113,8 +115,9 @@ Records:
   clock-tree changes and the faults that the first routed database showed.
 - Spare cells and release 1.5: the first placement with spares, the route that stalled on blockages over open spare
   pins, the router's determinism across thread counts and seeds, and the first route of the mended design
-  (``rel15d``) with its sign-off misses and the revisions made on it, and the mended flow to the global route
-  (``rel15e``).
+  (``rel15d``) with its sign-off misses and the revisions made on it, the mended flow to the global route
+  (``rel15e``), and the third run (``rel15f``) and its route with sign-off's extraction rules (``rel15g``), with
+  the revisions made on it.
 - Spare mapping: every cell of ECO 1 and ECO 2 mapped onto the spare that would replace it.
 - Lanes-west floorplan: the cut tables of A4 to A6 at 46%, the fences that the placer could not serve, and A4 grown
   from 38% to 30%.

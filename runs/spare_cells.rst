@@ -190,6 +190,47 @@ than 5% more. The rules now go on ORFS's command line (``81415eb``), and the rou
 again from ``rel15f``'s global route, whose estimate does not extract. The revisions started on ``rel15f`` were
 stopped.
 
+The route with sign-off's rules (``rel15g``)
+--------------------------------------------
+
+``rel15g`` is ``rel15f`` routed again from its global route with ``81415eb`` (``make final ROUTE_THREADS=14``). The
+detailed route was the same, clean after 10 rounds. With the maximum rules the route's repairs read -0.443 ns of
+setup at ss before them and -0.012 ns after (26 cells sized for setup, 98 for slew, 28 repeaters, 4 hold cells), with
+4 pins left over the slew limit and 29 register clock pins over 0.180 ns at ss. Bank 3's write clock (``clk0``) read
+3.912 ns at ss before the SRAM clock balance and 3.731 ns after it: three repeaters went to ``clkbuf_16`` and nothing
+was left to take out. The final report read +0.222 ns of setup and +0.079 ns of hold, with 592,109 um2 of cells
+(66,121).
+
+``signoff`` on the frozen design gave SIGNOFF FAIL, 27 passed: setup +0.222 ns at ss, hold +0.079 ns at ff, IR drop
+0.50%, power 166.4 mW at tt, port skew 0.226 ns, and slack, clocks, crossings, DRC, LVS, antenna, equivalence,
+gate-level simulation and the mutants passed. It failed:
+
+- electrical: one net, ``net18554``, at 0.920 ns of slew at ``wire18555/A`` (limit 0.75). Its ``buf_16`` stands at
+  (1,659.2, 38.1) um, below a bank SRAM, and its load at (1,725.5, 473.3) um above it; the route goes round the
+  macro, 302 fF and 2,541 ohm in sign-off's extraction. Both L-shaped ways of ``route_repeaters.tcl`` cross the
+  macro, so it found no place for a repeater ("no place clear of the macros"). A repeater on the routed way is not
+  written yet;
+- record: the release 1.4 figures in ``runs/signoff.csv`` (excepted endpoints 1,498 against 1,544, wire length
+  2.97 against 2.90 m).
+
+``make clock-check`` failed at ss: insertion 3.500 ns at ``u_bank_switch.bank_write_data[82]`` against the limit of
+3.5 ns (over by less than 1 ps), skew 0.547 ns; tt (1.962 ns, 0.323 ns) and ff (1.289 ns, 0.195 ns) passed, and the
+read capture was met at every corner on each corner's own extraction, worst +0.033 ns at ff and +0.121 ns at tt,
+both at bank 0. ``make idle-power`` failed at 15.50% (limit 15%, 14.90% on ``rel15d``): with the maximum
+rules the clock nets carry more capacitance, and the SRAM clock balance sized three repeaters up. ``make scan-sim``
+and ``make four-state`` passed, and ``make views`` built and read back every view.
+
+The revisions on ``rel15g`` (``1fbc3a6``, ECO_THREADS = 3 each):
+
+- ECO 3 took the input form again (the OR into the ``o21ai``'s B1 through one spare ``mux2_1``) and routed clean.
+  ``signoff``: 28 passed, frozen 6 of 6 with ``base_layers`` kept, equivalence and gate-level simulation passed;
+  failed the base's electrical net and record, which has no row for ``rap_eco3`` yet.
+- ECO 2 added 199 cells (limit 200), with the load check of ``1fbc3a6``. It failed the base's electrical net.
+- ECO 1 added 26 cells and removed 3. It failed antenna (``eco1_drain_pending_relay``, met4 ratio 3,661 against
+  3,300 at the and2b's input, three rounds of diodes in the script did not mend it) and electrical (the grant hold's
+  ``sdfrtp_4`` read 0.959 ns at its Q and 0.982 ns at the request gates, and the base's net). ``7b43130`` ends the
+  relay at a ``buf_4`` beside the and2b and drives the request gates from a ``buf_8`` beside the flop.
+
 Revisions tried again on ``rel15d``
 -----------------------------------
 
