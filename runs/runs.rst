@@ -95,7 +95,7 @@ rel15a, spares      27%         route, 8 rounds  +0.045 ns*  0.00 ns    +0.075 n
 rel15b, 2nd route   27%         route, 3 rounds  -           -          -          139         -        -
 rel15d, mended      27%         GDS, signoff     -0.106 ns   -0.11 ns   +0.079 ns  67          0        587,227
 rel15e, via R       27%         global route     +0.182 ns   0.00 ns    +0.096 ns  0           -        588,391
-rel15f, 3rd run     27%         GDS, signoff     -0.035 ns   -0.03 ns   +0.081 ns  142         0        591,768
+rel15f, 3rd run     27%         GDS, signoff     -0.035 ns   -0.03 ns   +0.079 ns  142         0        591,768
 rel15g, max rules   27%         GDS, signoff     +0.222 ns   0.00 ns    +0.079 ns  142         0        592,109
 ==================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
