@@ -226,7 +226,12 @@ The revisions on ``rel15g`` (``1fbc3a6``, ECO_THREADS = 3 each):
   ``signoff``: 28 passed, frozen 6 of 6 with ``base_layers`` kept, equivalence and gate-level simulation passed;
   failed the base's electrical net and record, which has no row for ``rap_eco3`` yet.
 - ECO 2 added 199 cells (limit 200), with the load check of ``1fbc3a6``. It failed the base's electrical net.
-- ECO 1 added 26 cells and removed 3. It failed antenna (``eco1_drain_pending_relay``, met4 ratio 3,661 against
+- ECO 1 added 26 cells and removed 3. It failed equivalence (19 allocator registers differ, among them
+  ``grant_page[8:0]``, ``page_grant[0]`` and ``prefetch_count[3:0]``) and the bench at gate level (``host_stall``:
+  FREE_LOW 18; ``envelope``: lane 3 took 29,926 events in 40,000 cycles). The script gated lane 0's request at one
+  allocator pin only, against three on ``rel15d``: the gates that it leaves as the lane's own next-state cone (depth 8)
+  carry the request to the allocator as well in this netlist. This was read from the script's log and the
+  equivalence points, not traced gate by gate. It also failed antenna (``eco1_drain_pending_relay``, met4 ratio 3,661 against
   3,300 at the and2b's input, three rounds of diodes in the script did not mend it) and electrical (the grant hold's
   ``sdfrtp_4`` read 0.959 ns at its Q and 0.982 ns at the request gates, and the base's net). ``7b43130`` ends the
   relay at a ``buf_4`` beside the and2b and drives the request gates from a ``buf_8`` beside the flop.

@@ -46,18 +46,28 @@ fails on release 1.4's RTL and on all its revisions, and its `test=envelope` on 
    rules, and its pattern rules read 5.7% less capacitance. The flow now gives the rules on ORFS's command line
    (`81415eb`). Release 1.4's database was not measured again.
 
-A release with these mends has not been signed off. Its first route (`rel15d`, `8d222af`, run record Spare cells
-and release 1.5) gave SIGNOFF FAIL on the frozen design: a setup miss of -0.106 ns at ss that the flow's own
-extraction read as +0.248 ns (the platform's via3 and via4 resistances are 0.377 and 0.006 ohm a cut, sign-off's
-3.41 and 0.38), three reset crossings into the register block's spare flops, one register clock pin at 206.88 ps of
-slew at tt, and 3.533 ns of insertion at bank 3's write clock in the clock check. The flow carries fixes of all four
-(`16f9ca4`, `cb79dfc`). With them a second run (`rel15e`) reached the global route with +0.182 ns of setup at ss on
-the kit's via resistances and no overflow; it was not routed further, so the fixes of the route stage (the clock leaf
-and the SRAM clock) have not run. The revisions made on `rel15d` are described in the same run record: ECO 3's
-metal-only change passed the frozen check with `base_layers` kept and missed slew at its moved spare's input
-(1.438 ns from a frozen `o21ai_0`, for which no fix is written); ECO 1's request mask passed equivalence and the bench
-at gate level, and its registered hold has run to its placement only; ECO 2 (182 cells) passed electrical there. Until a route with the mends is signed off,
-release 1.4 stays the release handed off.
+A release with these mends has not been signed off. Its latest route, `rel15g` (`make final` of `26fd28e` to the
+global route and of `81415eb` from there, run record Spare cells and release 1.5, picture `runs/img/rel15g_layout.png`),
+gave SIGNOFF FAIL on the frozen design with 27 checks passed: setup +0.222 ns at ss and hold +0.079 ns at ff, and
+crossings, clocks, DRC, LVS, antenna, IR (0.50%), equivalence and gate-level simulation passed. Still open on it:
+
+- electrical: one net (`net18554`) reads 0.920 ns of slew at ss against 0.75. Its route goes round a bank SRAM
+  (302 fF, 2,541 ohm), and the route stage's repeater finds no place on either straight way, both over the macro;
+- `make clock-check`: insertion 3.500 ns at ss against 3.5 ns, over by less than 1 ps (skew 0.547 ns; tt and ff
+  pass, and the read capture is met at every corner on its own extraction, worst +0.033 ns at ff);
+- `make idle-power`: 15.50% against 15% (14.90% on `rel15d`, timed on the platform's pattern rules);
+- record: `runs/signoff.csv` holds release 1.4's figures until a release is recorded.
+
+The revisions made on `rel15g` fail the base's electrical net too. ECO 3 passes every other check, frozen with
+`base_layers` kept. ECO 2 (199 cells of its 200) passes every other check that ran. ECO 1 fails equivalence and the bench at gate
+level on `rel15g`: 19 allocator registers (`grant_page`, `page_grant[0]`, `prefetch_count`, ...) differ, `host_stall`
+lets the pool fall to 18 free pages and `envelope` takes 29,926 events in 40,000 cycles on lane 3. Its script gates
+only the loads of each lane's `page_request` outside the lane's own next-state cone (one pin for lane 0 here, three
+on `rel15d`), so a load that synthesis shares between that cone and the allocator keeps the ungated request; the
+script does not yet duplicate shared gates. It also failed antenna and slew at its own grant hold, which `7b43130`
+changes. Earlier routes are in the same run record: `rel15d` and `rel15f` failed
+setup at ss by -0.106 and -0.035 ns, where the flow's extraction, on the platform's via resistances and then on its
+pattern rules, read them met. Until a route with the mends is signed off, release 1.4 stays the release handed off.
 
 `make signoff` itself ended on ECO 2 with a stale row of `signoff/pending`, under which nothing failed any more. The
 row was removed (`58e5689`), and the record runs on the same databases gave the verdicts above. Every stage of the run
