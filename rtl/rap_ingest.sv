@@ -48,15 +48,15 @@ module rap_ingest (
     end
   end
 
-  // Entries load whenever they are free, so the late in_valid does not drive the 70 enables. A load without a take
-  // leaves the entry invalid.
+  // An entry loads the port's data only with a take, so that data which a source changes while in_valid is low goes no
+  // further than the entries' inputs: with lanes idle, the pipeline behind them stays quiet.
   always_ff @(posedge clk) begin
     if (pop && spare_valid) begin
       head_data <= spare_data;
-    end else if (!head_valid || pop) begin
+    end else if (take && (!head_valid || pop)) begin
       head_data <= in_data;
     end
-    if (head_valid && !spare_valid && !pop) begin
+    if (take && head_valid && !spare_valid && !pop) begin
       spare_data <= in_data;
     end
   end
