@@ -211,7 +211,10 @@ puts [format "clock: pin at x %.1f, channel at x %.1f, trunk along y %.1f" [to_u
 # stage at each, and no driver carries the whole arm's taps. A tap's buffer sits on the spine above or below
 # the tap and drives the drop to its gates, so the arms carry no drops.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set arm_taps 5
+# Three taps a driver: with five, on rel15g the east arm's second driver took taps from 60 to 883 um and 0.268 pF,
+# gave 0.418 ns of slew and 0.56 ns at ss, and the switch's registers behind its tap reached 3.500 ns of insertion
+# delay at ss against the limit of 3.5.
+set arm_taps 3
 # A run also ends before a tap that lies over arm_reach from the channel, so that a driver's far taps do not share
 # one long wire. On the 27% outline the east arm's second driver carried taps at 517, 924 and 1,241 um, 1,806 um of
 # route and 0.42 pF, and the farthest tap's input read 0.822 ns of slew at ss in signoff against 0.75.

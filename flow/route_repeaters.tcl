@@ -43,7 +43,7 @@ proc box_centre { box } {
 }
 
 # The point at a share of the way along one of the two L-shaped ways, clear of the macros, the middle first, at the
-# wider clearance first
+# wider clearance first; else a point round the macros
 proc repeater_point { from to } {
   foreach boxes $::macro_box_sets {
     set ::macro_boxes $boxes
@@ -53,8 +53,108 @@ proc repeater_point { from to } {
       return $point
     }
   }
+  foreach boxes $::macro_box_sets {
+    set ::macro_boxes $boxes
+    set point [repeater_point_round $from $to]
+    if { [llength $point] } {
+      set ::macro_boxes [lindex $::macro_box_sets 0]
+      return $point
+    }
+  }
   set ::macro_boxes [lindex $::macro_box_sets 0]
   return {}
+}
+
+# Where both L-shaped ways cross a macro, the route goes round it, and the repeater goes halfway along the shortest way
+# round: on a 10 um grid over the ends' box grown by 400 um, with the macros' own boxes blocked, the distances from
+# both ends are counted cell by cell, and the point clear of the macros (at the clearance in force) whose larger
+# distance is least is taken. On rel15g net18554 ran from a buf_16 below a bank SRAM to its load above it, round
+# the macro (302 fF, 2,541 ohm), and read 0.920 ns of slew at ss in sign-off, since neither L-shaped way had a place.
+proc grid_distances { start nx ny blocked } {
+  set distance [dict create $start 0]
+  set queue [list $start]
+  set head 0
+  while { $head < [llength $queue] } {
+    set cell [lindex $queue $head]
+    incr head
+    lassign [split $cell ,] i j
+    set d [expr { [dict get $distance $cell] + 1 }]
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set ni [expr { $i + $di }]
+      set nj [expr { $j + $dj }]
+      if { $ni < 0 || $nj < 0 || $ni >= $nx || $nj >= $ny } {
+        continue
+      }
+      set next "$ni,$nj"
+      if { [dict exists $distance $next] || [dict exists $blocked $next] } {
+        continue
+      }
+      dict set distance $next $d
+      lappend queue $next
+    }
+  }
+  return $distance
+}
+
+# The grid cell of a point, as "i,j", clamped to the grid
+proc grid_cell { x y xlo ylo step nx ny } {
+  return "[expr { max(0, min($nx - 1, ($x - $xlo) / $step)) }],[expr { max(0, min($ny - 1, ($y - $ylo) / $step)) }]"
+}
+
+proc repeater_point_round { from to } {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set grow [expr { 400 * $units }]
+  set step [expr { 10 * $units }]
+  set core [$block getCoreArea]
+  set xlo [expr { max([$core xMin], min($x1, $x2) - $grow) }]
+  set xhi [expr { min([$core xMax], max($x1, $x2) + $grow) }]
+  set ylo [expr { max([$core yMin], min($y1, $y2) - $grow) }]
+  set yhi [expr { min([$core yMax], max($y1, $y2) + $grow) }]
+  set nx [expr { ($xhi - $xlo) / $step + 1 }]
+  set ny [expr { ($yhi - $ylo) / $step + 1 }]
+  set start [grid_cell $x1 $y1 $xlo $ylo $step $nx $ny]
+  set end [grid_cell $x2 $y2 $xlo $ylo $step $nx $ny]
+  # Blocked: the macros' own boxes (the narrowest clearance); clear: outside the boxes in force
+  set kept $::macro_boxes
+  set ::macro_boxes [lindex $::macro_box_sets end]
+  set blocked [dict create]
+  for { set i 0 } { $i < $nx } { incr i } {
+    for { set j 0 } { $j < $ny } { incr j } {
+      if { [over_macro [expr { $xlo + $i * $step + $step / 2 }] [expr { $ylo + $j * $step + $step / 2 }]] } {
+        dict set blocked "$i,$j" 1
+      }
+    }
+  }
+  set ::macro_boxes $kept
+  dict unset blocked $start
+  dict unset blocked $end
+  set from_start [grid_distances $start $nx $ny $blocked]
+  set from_end [grid_distances $end $nx $ny $blocked]
+  set best {}
+  set best_key {}
+  dict for {cell d1} $from_start {
+    if { ![dict exists $from_end $cell] } {
+      continue
+    }
+    set d2 [dict get $from_end $cell]
+    set key [list [expr { max($d1, $d2) }] [expr { $d1 + $d2 }]]
+    if { [llength $best_key] && ([lindex $key 0] > [lindex $best_key 0]
+      || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] >= [lindex $best_key 1])) } {
+      continue
+    }
+    lassign [split $cell ,] i j
+    set x [expr { $xlo + $i * $step + $step / 2 }]
+    set y [expr { $ylo + $j * $step + $step / 2 }]
+    if { [over_macro $x $y] } {
+      continue
+    }
+    set best [list $x $y]
+    set best_key $key
+  }
+  return $best
 }
 
 proc repeater_point_within { from to } {
