@@ -144,77 +144,194 @@ new_cell buf_8 eco1_grant_hold_driver [list A $hold_q X $hold]
 set ::eco_anchor $kept_anchor
 set ::eco_site $kept_site
 
-# The allocator reads the lanes' page requests only while the hold is off. Each lane's page_request register also
-# feeds its own next state; every other load of its output, through any buffers, is the allocator's and moves to an
-# and2b of the hold. Gating grant_fire alone was not enough: synthesis shares the request terms of its gate with the
-# prefetch count's next state (the equivalence check found prefetch_count[3:0] differing on the first route of
-# release 1.5, and the bench at gate level lost pages).
-proc own_cone { reg depth } {
-  set cone [dict create]
-  set nets [list [[$reg findITerm D] getNet]]
-  for { set level 0 } { $level < $depth && [llength $nets] > 0 } { incr level } {
-    set next [list]
-    foreach net $nets {
-      set driver [$net getFirstOutput]
-      if { $driver == "NULL" } {
-        continue
-      }
-      set inst [$driver getInst]
-      if { [dict exists $cone $inst] || [[$inst getMaster] isSequential] } {
-        continue
-      }
-      dict set cone $inst 1
-      foreach iterm [$inst getITerms] {
-        if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-          lappend next [$iterm getNet]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $cone
+# The allocator reads the lanes' page requests only while the hold is off. The cells that carry the requests forward
+# are sorted by what their outputs reach: a functional input of an allocator register, or anything else (a lane's own
+# next state, another unit, a scan input, a port). A cell that reaches only the allocator takes the held request on
+# its inputs; a cell that reaches both is copied, and the copy, with held inputs, feeds the allocator's side, while
+# the cell itself stays on the rest. Each lane's request is held by one and2b. Gating only the loads of the request
+# register's net outside its own next-state cone was not enough: synthesis shares gates between that cone and the
+# allocator (rel15g: 19 allocator registers differed in the equivalence check, and the bench at gate level let the
+# pool fall to 18 free pages).
+proc plain_name { inst } {
+  return [string map {\\ ""} [$inst getName]]
 }
-set gated_requests 0
-foreach lane {0 1 2 3} {
-  set reg [find_register "g_lane\[$lane\].u_well_pipe.page_request"]
-  set cone [own_cone $reg 8]
-  set far [dict create]
-  set nets [list [[$reg findITerm Q] getNet]]
-  while { [llength $nets] > 0 } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
+
+proc allocator_input { iterm } {
+  set inst [$iterm getInst]
+  return [expr { [[$inst getMaster] isSequential] && [string match u_allocator.* [plain_name $inst]]
+    && [lsearch -exact {SCD SCE CLK} [[$iterm getMTerm] getName]] < 0 }]
+}
+
+proc output_iterms { inst } {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      lappend outputs $iterm
+    }
+  }
+  return $outputs
+}
+
+# A clock gate ends the cone like a register
+proc combinational { inst } {
+  set master [$inst getMaster]
+  return [expr { ![$master isSequential] && ![$master isBlock] && ![string match *lclkp* [$master getName]]
+    && [llength [output_iterms $inst]] > 0 }]
+}
+
+# What a cell's output reaches: {allocator other}, each 0 or 1
+proc request_reach { inst } {
+  if { [dict exists $::request_reach $inst] } {
+    return [dict get $::request_reach $inst]
+  }
+  set allocator 0
+  set other 0
+  foreach output [output_iterms $inst] {
+    set net [$output getNet]
+    if { [llength [$net getBTerms]] > 0 } {
+      set other 1
+    }
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
         continue
       }
-      set inst [$iterm getInst]
-      if { [dict exists $cone $inst] || $inst == $reg } {
+      set load [$iterm getInst]
+      if { [string match *__diode_* [[$load getMaster] getName]] } {
         continue
       }
-      if { [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]] } {
-        lappend nets [[$inst findITerm X] getNet]
-        continue
+      if { [combinational $load] } {
+        lassign [request_reach $load] a o
+        set allocator [expr { $allocator || $a }]
+        set other [expr { $other || $o }]
+      } elseif { [allocator_input $iterm] } {
+        set allocator 1
+      } else {
+        set other 1
       }
-      dict lappend far [$net getName] $iterm
     }
   }
-  if { [dict size $far] == 0 } {
-    error "eco: lane $lane's page_request reaches no load outside its own next state"
+  dict set ::request_reach $inst [list $allocator $other]
+  return [list $allocator $other]
+}
+
+# The net that carries a request-derived net's held form, made on first use
+proc held_net { net } {
+  set name [$net getName]
+  if { [dict exists $::held_nets $name] } {
+    return [dict get $::held_nets $name]
   }
-  set copy 0
-  dict for {net_name iterms} $far {
-    set ::eco_site ""
-    anchor_at [lmap iterm $iterms { $iterm getInst }]
-    set gated [new_net eco1_lane${lane}_request_$copy]
-    new_cell and2b_1 eco1_lane${lane}_request_hold_$copy [list A_N $hold B [[ord::get_db_block] findNet $net_name] X $gated]
-    foreach iterm $iterms {
-      move_pin $iterm $gated
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![combinational [$driver getInst]] } {
+    error "eco: $name reaches an allocator register from the page requests but has no combinational driver"
+  }
+  set inst [$driver getInst]
+  lassign [request_reach $inst] allocator other
+  if { !$other } {
+    # The allocator's alone: its request-derived inputs take their held forms in place
+    foreach output [output_iterms $inst] {
+      dict set ::held_nets [[$output getNet] getName] [$output getNet]
     }
-    puts "eco: lane $lane's page request held at [llength $iterms] allocator pins on $net_name"
-    incr copy
-    incr gated_requests [llength $iterms]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [dict exists $::request_derived [[$iterm getNet] getName]] } {
+        move_pin $iterm [held_net [$iterm getNet]]
+      }
+    }
+    incr ::held_in_place
+    return $net
+  }
+  # Shared: a copy beside it takes the held inputs and drives the allocator's side
+  set master [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
+  set copy_name eco1_request_copy_$::request_copies
+  incr ::request_copies
+  set pins {}
+  foreach out_iterm [output_iterms $inst] {
+    set out_net [new_net ${copy_name}_[[$out_iterm getMTerm] getName]]
+    dict set ::held_nets [[$out_iterm getNet] getName] $out_net
+    lappend pins [[$out_iterm getMTerm] getName] $out_net
+  }
+  set output [dict get $::held_nets $name]
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set input [$iterm getNet]
+    if { [dict exists $::request_derived [$input getName]] } {
+      set input [held_net $input]
+    }
+    lappend pins [[$iterm getMTerm] getName] $input
+  }
+  set kept_anchor $::eco_anchor
+  set kept_site $::eco_site
+  anchor_at [list $inst]
+  set ::eco_site ""
+  new_cell $master $copy_name $pins
+  set ::eco_anchor $kept_anchor
+  set ::eco_site $kept_site
+  puts "eco: [plain_name $inst] ($master) reaches both the allocator and other logic from the page requests: copied as $copy_name"
+  return $output
+}
+
+# The requests' forward cone through combinational cells, and the allocator inputs at its end
+set ::request_reach [dict create]
+set ::request_derived [dict create]
+set ::held_nets [dict create]
+set ::request_copies 0
+set ::held_in_place 0
+set request_roots {}
+foreach lane {0 1 2 3} {
+  lappend request_roots [register_net "g_lane\[$lane\].u_well_pipe.page_request" Q]
+}
+set allocator_pins {}
+set pending $request_roots
+while { [llength $pending] > 0 } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if { [dict exists $::request_derived [$net getName]] } {
+    continue
+  }
+  dict set ::request_derived [$net getName] $net
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [combinational $inst] } {
+      foreach output [output_iterms $inst] {
+        lappend pending [$output getNet]
+      }
+    } elseif { [allocator_input $iterm] } {
+      lappend allocator_pins $iterm
+    }
   }
 }
+if { [llength $allocator_pins] == 0 } {
+  error "eco: the page requests reach no allocator register"
+}
+
+# Each lane's held request: an and2b beside the allocator's loads of the request
+foreach lane {0 1 2 3} root $request_roots {
+  set near {}
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && ([allocator_input $iterm] || ([combinational $inst] && [lindex [request_reach $inst] 0])) } {
+      lappend near $inst
+    }
+  }
+  if { [llength $near] == 0 } {
+    error "eco: lane $lane's page_request reaches no allocator register"
+  }
+  set ::eco_site ""
+  anchor_at $near
+  set held [new_net eco1_lane${lane}_request_held]
+  new_cell and2b_1 eco1_lane${lane}_request_hold [list A_N $hold B $root X $held]
+  dict set ::held_nets [$root getName] $held
+}
+foreach iterm $allocator_pins {
+  move_pin $iterm [held_net [$iterm getNet]]
+}
+puts "eco: page requests held at [llength $allocator_pins] allocator register inputs, [dict size $::request_derived] nets\
+  from the requests, $::held_in_place cells held in place and $::request_copies copied"
+
 set ::eco_site allocator
 anchor_at $count_registers
 
