@@ -58,6 +58,9 @@ proc repeater_point { from to } {
     set point [repeater_point_round $from $to]
     if { [llength $point] } {
       set ::macro_boxes [lindex $::macro_box_sets 0]
+      puts [format "route_eco: both L-shaped ways from %.1f, %.1f to %.1f, %.1f um cross a macro; the repeater goes round" \
+        [expr { [lindex $from 0] / 1000.0 }] [expr { [lindex $from 1] / 1000.0 }] [expr { [lindex $to 0] / 1000.0 }] \
+        [expr { [lindex $to 1] / 1000.0 }]]
       return $point
     }
   }
@@ -99,6 +102,28 @@ proc grid_distances { start nx ny blocked } {
 # The grid cell of a point, as "i,j", clamped to the grid
 proc grid_cell { x y xlo ylo step nx ny } {
   return "[expr { max(0, min($nx - 1, ($x - $xlo) / $step)) }],[expr { max(0, min($ny - 1, ($y - $ylo) / $step)) }]"
+}
+
+# Whether a point lies in a placement row: a point off the rows (beside a macro flush with the core's edge, or in a
+# gap narrower than a row's cut) is legalized far away. On the first route of the ingest change four repeaters took
+# points round the macros, the legalizer moved one 202 um, and the router's next pin access stopped on signal 11.
+proc in_row { x y } {
+  if { ![info exists ::row_spans] } {
+    set ::row_spans [dict create]
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      dict lappend ::row_spans [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+  }
+  dict for {y_low spans} $::row_spans {
+    foreach span $spans {
+      lassign $span x_low x_high y_high
+      if { $y >= $y_low && $y < $y_high && $x >= $x_low && $x <= $x_high } {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 proc repeater_point_round { from to } {
@@ -148,7 +173,7 @@ proc repeater_point_round { from to } {
     lassign [split $cell ,] i j
     set x [expr { $xlo + $i * $step + $step / 2 }]
     set y [expr { $ylo + $j * $step + $step / 2 }]
-    if { [over_macro $x $y] } {
+    if { [over_macro $x $y] || ![in_row $x $y] } {
       continue
     }
     set best [list $x $y]
