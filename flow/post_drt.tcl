@@ -56,6 +56,8 @@ if { $::env(ROUTE_CLOSED) == 0 } {
   puts "antenna: the route did not end clean, so no repair"
 } else {
   antenna_rounds "route" 5
+  # The clean route before its repairs, kept for a rerun of the repairs alone should they fail
+  write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
   if { [route_violations] > 0 } {
     puts "route_repairs: the antenna rounds left [route_violations] router violations, so no repairs"
   } elseif { [env_var_equals ROUTE_ECO 1] } {

@@ -17,6 +17,25 @@ set ::route_repair_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 # metal reaches every layer: on the 27% route with the second SRAM clock balance a buffer became a probec_p_8 that
 # the grid did not reach, and the final report stopped on PSM-0069
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Only masters that the route already holds
+# The router of this session keeps its pin access for the masters that it has seen. Two routes of the ingest
+# change stopped on signal 11 in its pin access (FlexPA) in the first incremental route after the repairs, and
+# their slew sizing could take sizes that the design held nowhere. Every other master is dont_use here.
+set ::route_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set ::route_masters [[$inst getMaster] getName] 1
+}
+set unseen {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if { [$master getType] == "CORE" && ![dict exists $::route_masters [$master getName]] } {
+      lappend unseen [$master getName]
+    }
+  }
+}
+set_dont_use $unseen
+puts "route_eco: [dict size $::route_masters] masters in the route, [llength $unseen] others dont_use"
 set_propagated_clock [all_clocks]
 
 proc eco_slack { label } {

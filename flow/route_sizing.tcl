@@ -13,7 +13,7 @@ foreach library [[ord::get_db] getLibs] {
     if { [$master getType] != "CORE" || ![regexp {^(sky130_fd_sc_hd__.+)_([0-9]+)$} $name -> function strength] } {
       continue
     }
-    set usable 1
+    set usable [expr { ![info exists ::route_masters] || [dict exists $::route_masters $name] }]
     foreach pattern $::env(DONT_USE_CELLS) {
       if { [string match $pattern $name] } {
         set usable 0
