@@ -255,3 +255,60 @@ each change was signed off there:
   the full reach (``71a0e33``) it added 182 cells, and electrical (19 of 19), frozen, antenna and LVS passed; it
   failed only the base's crossings and slack when this record was written, with its later checks still running.
 
+
+The ingest change and the route stage's crash (``rel16``)
+---------------------------------------------------------
+
+``rel15g`` missed three targets of its own: ``make idle-power`` (15.50%), the clock check's insertion at ss (3.500
+ns) and one net's slew (``net18554``). A report of the idle window's power by instance showed where the idle power
+went. The bench changes ``ingN_data`` in every idle cycle with ``ingN_valid`` low, and the ingest entries loaded it
+whenever they were free, on the lane's free-running clock. The well pipe's input logic behind them therefore switched
+in every idle cycle, 1.56 mW of the 12.39 mW of idle standard-cell power. The entries now load only with a take
+(``a1240dc``), and the bench passed 16 of 16 on the change and on every revision. The wires from the west edge's pins
+to lanes 2 and 3 (about 1,000 um each, buffered) still switch, since they carry the port's data to the entries.
+
+Two changes went into the flow with it (``8db7481``). Each trunk driver now takes three taps, not five, since on
+``rel15g`` the switch's tap shared the east arm's second driver (0.268 pF) with taps out to 883 um. A long net whose
+two L-shaped ways both cross a macro now gets its repeater halfway along the shortest way round the macros, found on a
+10 um grid.
+
+``rel16`` ran ``make final`` of ``8db7481`` in a checkout of its own with an empty ``build/``:
+
+==============  ==============  ===========  =========  ============  ========
+stage           setup at ss     hold at ff   overflow   cell area     cells
+==============  ==============  ===========  =========  ============  ========
+placement       +1.313 ns       +0.080 ns    -          525,226 um2   59,993
+tree            +0.870 ns       +0.099 ns    -          566,059 um2   62,590
+global route    -0.112 ns       +0.090 ns    263        586,765 um2   65,496
+==============  ==============  ===========  =========  ============  ========
+
+At placement the tree's taps read 1.350 ns for the switch (1.434 ns on ``rel15g``) and 1.527 ns for lane 0 (1.500
+ns). The global route's worst path ran from ``test_mode`` through a hold delay cell into the register block's reset
+pins, which no mode of sign-off times, since both modes hold ``test_mode`` constant.
+
+The detailed route ended clean after its rounds (41,230 violations in the first), and its antenna rounds left none.
+The repairs then read -0.517 ns of setup at ss before sizing and +0.105 ns after, and the registers of ``clk`` at
+3.009 to 3.461 ns at ss. After the first legalization of the repairs' cells, the router's pin access stopped on
+signal 11 (``drt::FlexPA::genInstRowPattern``, in ``FlexGCWorker::Impl::initDesign``), 57 minutes into the stage:
+
+.. code-block:: text
+
+   route_eco: 33 repeaters on 33 nets over 0.615 ns at ss
+   route_eco: 20 buffers beside SRAM outputs over 85% of their capacitance limit
+   route_eco: hold round 1, 4 endpoints under 0.08 ns, 4 delay cells added
+   max displacement           202.0 u
+   Signal 11 received
+
+Three further attempts on the same global route followed:
+
+- ``de8eea4``: a point round the macros must lie in a placement row (one had stood beside a macro near the core's
+  east edge, off the rows). The legalizer's largest move fell to 45.6 um, and the stage stopped at the same place.
+- ``7c1101a``: the repairs take no master that the route does not already hold, in case the router's pin access
+  lacked one, and the clean route is written before the repairs (``5_2_route_drt.odb``). It stopped at the same place.
+- The repairs alone, in a session of their own on that database, stopped before routing on DRT-1010 (wires that
+  the router reads back as not orthogonal), as they had on ``M9_25``, so the crash could not be reproduced outside
+  the stage.
+
+``rel15g``'s repairs, on the previous netlist with 14 route threads, made the same kinds of change (15 SRAM output
+buffers at the same lane SRAM edges, 28 repeaters, 131 resized cells) and routed clean, so the cause is not yet
+known. A fourth attempt with 14 route threads was started on the same global route.

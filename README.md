@@ -46,28 +46,34 @@ fails on release 1.4's RTL and on all its revisions, and its `test=envelope` on 
    rules, and its pattern rules read 5.7% less capacitance. The flow now gives the rules on ORFS's command line
    (`81415eb`). Release 1.4's database was not measured again.
 
-A release with these mends has not been signed off. Its latest route, `rel15g` (`make final` of `26fd28e` to the
-global route and of `81415eb` from there, run record Spare cells and release 1.5, picture `runs/img/rel15g_layout.png`),
-gave SIGNOFF FAIL on the frozen design with 27 checks passed: setup +0.222 ns at ss and hold +0.079 ns at ff, and
-crossings, clocks, DRC, LVS, antenna, IR (0.50%), equivalence and gate-level simulation passed. Still open on it:
+A release with these mends has not been signed off. Its latest complete route, `rel15g` (`make final` of `26fd28e`
+to the global route and of `81415eb` from there, run record Spare cells and release 1.5, picture
+`runs/img/rel15g_layout.png`), gave SIGNOFF FAIL on the frozen design with 27 checks passed: setup +0.222 ns at ss and
+hold +0.079 ns at ff, and crossings, clocks, DRC, LVS, antenna, IR (0.50%), equivalence and gate-level simulation
+passed. It missed these, and the sources now carry a change for each:
 
-- electrical: one net (`net18554`) reads 0.920 ns of slew at ss against 0.75. Its route goes round a bank SRAM
-  (302 fF, 2,541 ohm), and the route stage's repeater finds no place on either straight way, both over the macro;
-- `make clock-check`: insertion 3.500 ns at ss against 3.5 ns, over by less than 1 ps (skew 0.547 ns; tt and ff
-  pass, and the read capture is met at every corner on its own extraction, worst +0.033 ns at ff);
-- `make idle-power`: 15.50% against 15% (14.90% on `rel15d`, timed on the platform's pattern rules);
+- electrical: one net (`net18554`) read 0.920 ns of slew at ss against 0.75. Its route went round a bank SRAM
+  (302 fF, 2,541 ohm), where the route stage's repeater found no place on either straight way. A repeater now goes
+  halfway along the shortest way round the macros, in a placement row (`8db7481`, `de8eea4`);
+- `make clock-check`: insertion 3.500 ns at ss against 3.5 ns, over by less than 1 ps, at the switch's registers
+  (skew 0.547 ns; tt and ff passed, and the read capture was met at every corner on its own extraction, worst +0.033
+  ns at ff). Each trunk driver now takes three taps, not five (`8db7481`);
+- `make idle-power`: 15.50% against 15%. The ingest entries now load only with a take (`a1240dc`, section RTL
+  freeze), which stops 1.56 mW of switching in the idle window;
 - record: `runs/signoff.csv` holds release 1.4's figures until a release is recorded.
 
-The revisions made on `rel15g` fail the base's electrical net too. ECO 3 passes every other check, frozen with
-`base_layers` kept. ECO 2 (199 cells of its 200) passes every other check that ran. ECO 1 fails equivalence and the bench at gate
-level on `rel15g`: 19 allocator registers (`grant_page`, `page_grant[0]`, `prefetch_count`, ...) differ, `host_stall`
-lets the pool fall to 18 free pages and `envelope` takes 29,926 events in 40,000 cycles on lane 3. Its script gates
-only the loads of each lane's `page_request` outside the lane's own next-state cone (one pin for lane 0 here, three
-on `rel15d`), so a load that synthesis shares between that cone and the allocator keeps the ungated request; the
-script does not yet duplicate shared gates. It also failed antenna and slew at its own grant hold, which `7b43130`
-changes. Earlier routes are in the same run record: `rel15d` and `rel15f` failed
-setup at ss by -0.106 and -0.035 ns, where the flow's extraction, on the platform's via resistances and then on its
-pattern rules, read them met. Until a route with the mends is signed off, release 1.4 stays the release handed off.
+ECO 1's script now holds the page requests on the allocator's whole side of their forward cone, copying the cells that
+also feed other logic (`4f1fe2d`). On `rel15g` it added 30 cells and removed 3, and sign-off passed 28 checks on it,
+among them equivalence, the gate-level bench (`host_stall` and `envelope` included), antenna and slack, and failed only
+the base's net and the record. ECO 3 passed every other check on `rel15g`, frozen with `base_layers` kept, and ECO 2
+(199 cells of its 200) every other check that ran.
+
+The first run with all these changes, `rel16` (run record Spare cells and release 1.5, section The ingest change and
+the route stage's crash), closed the detailed route, but the route stage stopped on signal 11 in the router's pin
+access in its first incremental route after the repairs, three times at the same place on the same global route.
+The cause is not known yet. Earlier routes are in the same run record: `rel15d` and `rel15f` failed setup at ss by
+-0.106 and -0.035 ns, where the flow's extraction, on the platform's via resistances and then on its pattern rules,
+read them met. Until a route with the mends is signed off, release 1.4 stays the release handed off.
 
 `make signoff` itself ended on ECO 2 with a stale row of `signoff/pending`, under which nothing failed any more. The
 row was removed (`58e5689`), and the record runs on the same databases gave the verdicts above. Every stage of the run
@@ -111,7 +117,7 @@ stages up to the global route are equal, but the detailed route's rounds differ 
 ## RTL freeze
 
 The RTL is frozen at commit `7358dd9`. Later RTL changes need a reason from a report, a review or a failing test,
-written in the commit. Three changes since:
+written in the commit. Four changes since:
 
 - review R44: 183 register bits that only ever held a constant or a copy of another register are gone, and synthesis
   runs the stock script again (run record Constant registers);
@@ -122,7 +128,11 @@ written in the commit. Three changes since:
 - `26fd28e`: nor while a sweep start is reaching it (`&& !sweep_start`). With `SWEEP_WAIT` at 1 the lanes' `sweeping`
   flops were set only at the edge after the start, so the allocator's wait count, restarted at 1, reached the wait
   again and a second start, which every lane ignored, was counted. `test=exhaust` runs its last part at `SWEEP_WAIT` 2
-  and then 1.
+  and then 1;
+- `a1240dc`: the ingest entries load the port's data only with a take (`rtl/rap_ingest.sv`). They had loaded it
+  whenever they were free, on the lane's free-running clock, so data that the bench changes while `ingN_valid` is
+  low switched the well pipe's input logic in every idle cycle: 1.56 mW of the 12.39 mW of idle standard-cell power
+  on `rel15g`, where `make idle-power` read 15.50% against 15%.
 
 | figure | value |
 |---|---|
