@@ -162,7 +162,7 @@ signoff:
 # route's. Another thread count alone gives the same route.
 SECOND_RUN ?= $(FLOW_RUN)_r2
 SECOND_ROUTE_THREADS ?= 6
-SECOND_ROUTE_SEED ?= 7
+SECOND_ROUTE_SEED ?= 11
 SECOND_ROUTE_K ?= 0.5
 
 second-route: grt

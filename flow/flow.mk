@@ -13,9 +13,11 @@ FLOW_THREADS ?= 4
 ROUTE_THREADS ?= 12
 # The detailed router gives the same route at any thread count, and with a seed of its net order alone too (the first
 # three rounds of release 1.5's route at 8 and at 6 threads, and with -or_seed 7). A seed with a nonzero -or_k gives
-# another route of the same global route.
-ROUTE_SEED ?=
-ROUTE_K ?=
+# another route of the same global route. The release routes with seed 7 and 0.5: on the unseeded route of the ingest
+# change the router stopped on signal 11 in its pin access after the repairs, three times at the same place (run
+# record Spare cells and release 1.5, rel16), and the seeded route of the same global route went on.
+ROUTE_SEED ?= 7
+ROUTE_K ?= 0.5
 FLOW_BUILD := build/flow
 SYNTH_RUN ?= synth
 SYNTH_WORK := $(FLOW_BUILD)/$(SYNTH_RUN)
