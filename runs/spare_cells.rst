@@ -311,4 +311,9 @@ Three further attempts on the same global route followed:
 
 ``rel15g``'s repairs, on the previous netlist with 14 route threads, made the same kinds of change (15 SRAM output
 buffers at the same lane SRAM edges, 28 repeaters, 131 resized cells) and routed clean, so the cause is not yet
-known. A fourth attempt with 14 route threads was started on the same global route.
+known. A fourth attempt with 14 route threads gave the same first rounds (41,230 and 22,023 violations), as the
+router does at any thread count, and was stopped. The fifth, ``make final ROUTE_SEED=7 ROUTE_K=0.5``, routed the
+same global route in another order and closed clean. Its repairs read -0.534 ns of setup at ss before sizing and
++0.103 ns after, and added 64 cells (36 repeaters) and resized 118. Their in-place route ended with no violation,
+and the later incremental routes of the second SRAM clock balance and the late slew pass went past the place
+where the unseeded route had stopped. The seed is now the flow's default (``6d321e3``).

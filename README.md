@@ -71,7 +71,8 @@ the base's net and the record. ECO 3 passed every other check on `rel15g`, froze
 The first run with all these changes, `rel16` (run record Spare cells and release 1.5, section The ingest change and
 the route stage's crash), closed the detailed route, but the route stage stopped on signal 11 in the router's pin
 access in its first incremental route after the repairs, three times at the same place on the same global route.
-The cause is not known yet. Earlier routes are in the same run record: `rel15d` and `rel15f` failed setup at ss by
+The cause is not known. The same global route routed with seed 7 and 0.5, now the flow's default (`6d321e3`), took
+its repairs and their incremental routes past that place; its sign-off had not run when this was written. Earlier routes are in the same run record: `rel15d` and `rel15f` failed setup at ss by
 -0.106 and -0.035 ns, where the flow's extraction, on the platform's via resistances and then on its pattern rules,
 read them met. Until a route with the mends is signed off, release 1.4 stays the release handed off.
 
