@@ -8,14 +8,15 @@ one supply pair (``vccd1``, ``vssd1``). Signals are routed on met1 to met4 insid
 joins it. The ingest lanes face the base caller on the west edge, the host beats face the framer on the east edge,
 and the register port, the test pins, ``clk`` and ``rst_n`` are on the south edge.
 
-The figures here come from the database of release 1.2: arrangement A4 at 25% starting utilization, built by
-``make signoff`` from a clean checkout (run record Full run from a clean checkout), whose die is 2,803.24 x
-1,400.80 um and whose route, DRC, LVS and antenna check are clean. ``signoff`` gives it SIGNOFF OPEN, with only the
-die-area goal open. On that database ``make clock-check`` reads 0.574 ns of skew and 3.449 ns of insertion at ss
-(0.331 and 1.959 ns at tt, 0.231 and 1.344 ns at ff), and ``signoff`` gives 0.50% of IR drop with the chip's grid
-feeding both ends of every met5 strap. The pin tables were generated from ``M9n_25``, whose pins the
-release database keeps: its own pin table differs from them only in the run named in the header. Figures further
-below that name the first full pass (arrangement A3 at 34%) have not been measured again.
+The figures here come from the database of run ``rel16``, the candidate for release 1.5: arrangement A4 at 27.02%
+starting utilization, built by ``make final ROUTE_SEED=7 ROUTE_K=0.5`` of commit ``7c1101a`` (run record Spare cells
+and release 1.5, section The ingest change and the route stage's crash), whose die is 2,751.72 x 1,373.60 um and
+whose route, DRC, LVS and antenna check are clean. It is not signed off. ``signoff`` gives it SIGNOFF FAIL, with 27
+checks passed, the clock check failed on the slew at two clock pins at tt and the die-area goal open (see Open
+items). On that database ``make clock-check`` reads 0.522 ns of skew and 3.509 ns of insertion at ss (0.340 and
+1.996 ns at tt, 0.215 and 1.316 ns at ff), and ``signoff`` gives 0.49% of IR drop with the chip's grid feeding both
+ends of every met5 strap. Figures further below that name the first full pass (arrangement A3 at 34%) or another
+run have not been measured again.
 
 Views
 -----
@@ -28,25 +29,25 @@ final one, for example ``make views VIEWS_DESIGN=rap_eco1``, which reads
 the name ``rap`` in every revision (``VIEWS_CELL``), so either revision can take the place of the other, and the Liberty libraries carry
 the revision's name. The target needs a finished flow and does not start one.
 
-The sizes are those of the release database's views.
+The sizes are those of the views of run ``rel16``.
 
 =========================  ================================================================  ============
 file                       contents                                                          size (bytes)
 =========================  ================================================================  ============
-``rap.gds``                the flow's GDS, with the SRAM macros merged in                    99,012,806
-``rap.lef``                abstract (``write_abstract_lef -bloat_occupied_layers``)          53,012
-``rap.v``                  netlist without supplies, fill, taps and antenna diodes           6,978,512
-``rap.pg.v``               netlist with supply connections, taps and diodes (fill left out)  12,531,047
-``rap_ss_100C_1v60.lib``   timing model at ss, 100 C, 1.60 V                                 220,924
-``rap_tt_025C_1v80.lib``   timing model at tt, 25 C, 1.80 V                                  220,934
-``rap_ff_n40C_1v95.lib``   timing model at ff, -40 C, 1.95 V                                 220,935
-``rap_ss_100C_1v60.spef``  parasitics, OpenRCX with the kit's maximum rules                  67,773,976
-``rap_tt_025C_1v80.spef``  parasitics, nominal rules                                         66,808,418
-``rap_ff_n40C_1v95.spef``  parasitics, minimum rules                                         66,069,579
-``rap_func.sdc``           the block's constraints, functional mode                          6,904
+``rap.gds``                the flow's GDS, with the SRAM macros merged in                    98,445,884
+``rap.lef``                abstract (``write_abstract_lef -bloat_occupied_layers``)          53,029
+``rap.v``                  netlist without supplies, fill, taps and antenna diodes           7,032,065
+``rap.pg.v``               netlist with supply connections, taps and diodes (fill left out)  12,198,015
+``rap_ss_100C_1v60.lib``   timing model at ss, 100 C, 1.60 V                                 220,930
+``rap_tt_025C_1v80.lib``   timing model at tt, 25 C, 1.80 V                                  220,928
+``rap_ff_n40C_1v95.lib``   timing model at ff, -40 C, 1.95 V                                 220,934
+``rap_ss_100C_1v60.spef``  parasitics, OpenRCX with the kit's maximum rules                  68,950,302
+``rap_tt_025C_1v80.spef``  parasitics, nominal rules                                         67,937,011
+``rap_ff_n40C_1v95.spef``  parasitics, minimum rules                                         67,174,520
+``rap_func.sdc``           the block's constraints, functional mode                          6,564
 ``rap_shift.sdc``          the block's constraints, scan shift                               4,792
-``rap_pins.csv``           every signal pin with its edge, layer and shape                   19,383
-``rap_pins.rst``           the pin tables of this document                                   17,283
+``rap_pins.csv``           every signal pin with its edge, layer and shape                   19,382
+``rap_pins.rst``           the pin tables of this document                                   17,280
 =========================  ================================================================  ============
 
 The plain netlist equals the flow's own final netlist byte for byte.
@@ -58,7 +59,7 @@ slow corner's clock-to-output and hide hold misses at the chip. The sessions rea
 so that the chip's own on-chip variation applies to the arcs once. ``test_mode`` and ``scan_en`` are held low by
 case analysis, as in operation. The tool writes the supply ports as plain inputs and the cell area as the sum of the
 cells, so the script turns the supplies into ``pg_pin`` groups (as in the kit's SRAM views) and sets the area to the
-die's, 3,926,778.592 um2.
+die's, 3,779,762.592 um2.
 
 The two SDC files are the block's constraints as committed. They source the sign-off command's helper for the port
 budgets (``at_mean_arrival``), so they are read on a machine where that command is installed. The functional SDC holds
@@ -70,9 +71,10 @@ Pins
 
 The pin placer puts each group of ports inside its edge's region, and within a region it orders the pins by
 wire length, not by bit. On A4 each ingest lane keeps a span of its own on the west edge (lanes 1 and 3 from 454.58
-to 553.86 um, lanes 2 and 0 from 846.26 to 945.54 um), and within each span every bus is scattered, as the tables
+to 553.86 um, lanes 2 and 0 from 819.06 to 918.34 um), and within each span every bus is scattered, as the tables
 show. The base caller abuts the west edge, so the order must be agreed with it and fixed
-in the pin script before closure (see Open items).
+in the pin script before closure (see Open items). The tables come from the database of run ``rel16``. Their header
+names the flow's run folder, ``A4``.
 
 .. include:: integration_pins.rst
 
@@ -80,26 +82,29 @@ Clocks
 ------
 
 The chip's tree ends at the ``clk`` pin, at the middle of the south edge, and at ``reg_clk`` beside the register
-port. Inside the block the stock tree builder makes one tree for each clock, with each root clock gate at the head of
-its branch, and each SRAM's read clock is held after its read registers. The table gives the insertion delay from the
-pin to every register and macro clock pin, and the skew over them, as ``make clock-check`` read it on the routed
-database with the flow's extracted parasitics (maximum rules) and the SDC's derates. Both modes read the same.
+port. Inside the block a buffered trunk runs from ``clk`` to one tap for each cluster of registers, with a root clock
+gate or a clone of it at each tap, and the stock tree builder makes the trees below the taps and the tree of
+``reg_clk``. Each SRAM's read clock is held after its read registers. The table gives the insertion delay from the
+pin to every register and macro clock pin, and the skew over them, as ``make clock-check`` read it on the database of
+run ``rel16`` with the SDC's derates. Each corner reads its own extraction (maximum rules at ss, nominal at tt,
+minimum at ff). Both modes read the same.
 
 =============  ===========  ==============  =========  ==========================
 corner         clock        insertion (ns)  skew (ns)  mean port-register arrival
 =============  ===========  ==============  =========  ==========================
-ss 100 C 1.60  clk          2.875 to 3.449  0.574      3.068
-tt 25 C 1.80   clk          1.628 to 1.959  0.331      1.704
-ff -40 C 1.95  clk          1.112 to 1.344  0.231      1.130
-ss 100 C 1.60  ``reg_clk``  0.745 to 0.765  0.021      0.727
-tt 25 C 1.80   ``reg_clk``  0.427 to 0.442  0.015      0.412
-ff -40 C 1.95  ``reg_clk``  0.295 to 0.307  0.012      0.281
+ss 100 C 1.60  clk          2.987 to 3.509  0.522      3.111
+tt 25 C 1.80   clk          1.656 to 1.996  0.340      1.729
+ff -40 C 1.95  clk          1.101 to 1.316  0.215      1.142
+ss 100 C 1.60  ``reg_clk``  0.876 to 0.921  0.045      0.846
+tt 25 C 1.80   ``reg_clk``  0.493 to 0.521  0.027      0.478
+ff -40 C 1.95  ``reg_clk``  0.335 to 0.353  0.018      0.324
 =============  ===========  ==============  =========  ==========================
 
 The mean port-register arrival is the ``signoff`` figure from which the port budgets count. The specification's
-limits are 0.6 ns of skew and 3.5 ns of insertion, which both clocks meet at every corner. The latest pin of ``clk``
-at every corner is lane 0's SRAM read clock (``clk1``), and the earliest is
-``g_lane[1].u_well_pipe.close_links_ahead[1]`` at tt and ff and ``g_lane[2].u_well_pipe.s1_entry[10]`` at ss.
+limits are 0.6 ns of skew and 3.5 ns of insertion. ``reg_clk`` meets both at every corner, and ``clk`` meets both at
+tt and ff, but its insertion at ss is 3.509 ns, 9 ps over the limit, so ``make clock-check`` fails on this database
+(see Open items). The latest pin of ``clk`` at every corner is ``spare_packer_flop_1``, one of the packer's spare
+flops, and the earliest is ``g_lane[3].u_well_pipe.open_pages[3]``.
 
 The Liberty files carry the same latencies as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin,
 computed from the corner's own extraction and without derates:
@@ -107,9 +112,9 @@ computed from the corner's own extraction and without derates:
 =============  ==============  ================
 corner         ``clk`` (ns)    ``reg_clk`` (ns)
 =============  ==============  ================
-ss 100 C 1.60  2.708 to 3.261  0.568 to 0.589
-tt 25 C 1.80   1.491 to 1.806  0.327 to 0.340
-ff -40 C 1.95  0.978 to 1.197  0.225 to 0.234
+ss 100 C 1.60  2.766 to 3.263  0.615 to 0.658
+tt 25 C 1.80   1.535 to 1.860  0.354 to 0.380
+ff -40 C 1.95  1.021 to 1.226  0.244 to 0.261
 =============  ==============  ================
 
 For balancing with the neighbouring slices and with the base caller and framer, the chip should clock the block's
@@ -139,56 +144,55 @@ every port, scan shift                              own domain   16 (40% of 40) 
 
 Both resets are asynchronous at their pins. Each has a bound of 12.5 ns from its pin to the first stage of its
 synchronizer and no hold check. The register port's crossings into and out of ``clk`` are bounded the same way
-inside the block and need nothing from the chip. Port skew over the 442 port registers of ``clk`` is 0.276 ns at ss
-against 0.5 ns (``signoff`` clocks), so little of each budget is lost inside the block.
+inside the block and need nothing from the chip. Port skew over the 443 port registers of ``clk`` is 0.169 ns at ss
+against 0.5 ns (``signoff`` clocks, run ``rel16``), so little of each budget is lost inside the block.
 
 What the chip sees at the pins comes from the Liberty files. The figures below are the ones that the read-back
-prints, with each clock at the pin at time zero, the clocks propagated, and 10 fF on every output. "Setup" and
-"hold" are the largest requirements over a clock's inputs, counted from the clock edge at the pin.
+prints for run ``rel16``, with each clock at the pin at time zero, the clocks propagated, and 10 fF on every output.
+"Setup" and "hold" are the largest requirements over a clock's inputs, counted from the clock edge at the pin.
 
 =============  ===========  ==========  =========  ====================
 corner         clock        setup (ns)  hold (ns)  clock to output (ns)
 =============  ===========  ==========  =========  ====================
-ss 100 C 1.60  clk          2.206       2.490      4.107 to 5.929
-tt 25 C 1.80   clk          1.011       1.406      2.249 to 3.234
-ff -40 C 1.95  clk          0.602       0.933      1.471 to 2.086
-ss 100 C 1.60  ``reg_clk``  2.082       -0.141     1.715 to 2.092
-tt 25 C 1.80   ``reg_clk``  1.199       0.002      0.909 to 1.119
-ff -40 C 1.95  ``reg_clk``  0.608       0.030      0.596 to 0.727
+ss 100 C 1.60  clk          1.820       2.346      4.127 to 6.187
+tt 25 C 1.80   clk          0.923       1.378      2.260 to 3.314
+ff -40 C 1.95  clk          0.511       0.928      1.474 to 2.111
+ss 100 C 1.60  ``reg_clk``  1.797       0.024      1.822 to 2.457
+tt 25 C 1.80   ``reg_clk``  1.054       0.065      0.962 to 1.313
+ff -40 C 1.95  ``reg_clk``  0.522       0.067      0.629 to 0.859
 =============  ===========  ==========  =========  ====================
 
-The largest setup requirement of ``clk`` is on a lane's valid input (2.206 ns at ss in the read-back; of the ss
-Liberty's setup arcs, read by a script, ``ing0_valid``'s are the largest), because each lane's ``ingN_valid`` drives the enable of its root clock
-gate, whose clock runs ahead of the registers. Counted from the mean arrival, ``ing0_valid`` needs 2.206 + 3.068 =
-5.27 ns before the next edge, where its budget leaves 12.5 - 5.5 = 7.0 ns, so it has about 1.73 ns to spare at ss
-before uncertainty. The largest hold requirement of ``clk`` is on ``scan_in[2]`` at every corner (2.490 ns at ss,
-read from each corner's Liberty by a script over its hold arcs), whose first register,
-``g_lane[1].u_well_pipe.read_word[28]``, is clocked through the far branch of lane 1's cloned gate (run record Routing
-trials).
+The largest setup requirement of ``clk`` is on a lane's valid input (1.820 ns at ss in the read-back; of the ss
+Liberty's setup arcs, read by a script, ``ing1_valid``'s are the largest), because each lane's ``ingN_valid`` drives
+the enable of its root clock gate, whose clock runs ahead of the registers. Counted from the mean arrival,
+``ing1_valid`` needs 1.820 + 3.111 = 4.93 ns before the next edge, where its budget leaves 12.5 - 5.5 = 7.0 ns, so
+it has about 2.07 ns to spare at ss before uncertainty. The largest hold requirement of ``clk`` is on
+``ing0_data[30]`` at every corner (2.346 ns at ss, read from each corner's Liberty by a script over its hold arcs),
+whose first register, ``g_lane[0].u_ingest.spare_data[30]``, sits one input buffer behind the pin.
 
 For example, if the chip clocked the block's pin and the base caller's registers at the same time, the base caller's
-data would have to hold for up to 2.49 ns after the edge at ss. That hold requirement is the block's insertion delay
-seen from outside. With the pin clocked 3.07 ns ahead, by the mean arrival, it falls to about -0.58 ns.
+data would have to hold for up to 2.35 ns after the edge at ss. That hold requirement is the block's insertion delay
+seen from outside. With the pin clocked 3.11 ns ahead, by the mean arrival, it falls to about -0.77 ns.
 
 Supplies and power grid
 -----------------------
 
-The block has one supply, ``vccd1`` at 1.8 V, and one ground, ``vssd1``. Both are pins on met5 in the LEF, 50
-shapes for ``vccd1`` and 52 for ``vssd1``. They are the block's horizontal met5 straps, 1.6 um wide at a pitch of
+The block has one supply, ``vccd1`` at 1.8 V, and one ground, ``vssd1``. Both are pins on met5 in the LEF, 49
+shapes for ``vccd1`` and 51 for ``vssd1``. They are the block's horizontal met5 straps, 1.6 um wide at a pitch of
 27.2 um, and five straps of 8 um for each net over the supply strips of the turned banks and link table (``vccd1``
-at y = 29.39, 491.65, 697.83, 901.15 and 1,363.41 um, ``vssd1`` at y = 19.73, 501.31, 688.17, 891.49 and 1,373.07 um,
-lower edges). Every strap runs from x = 24.84 um to x = 2,778.40 um, the core's west and east edges, so it stops
+at y = 29.39, 491.65, 670.63, 873.95 and 1,336.21 um, ``vssd1`` at y = 19.73, 501.31, 660.97, 864.29 and 1,345.87 um,
+lower edges). Every strap runs from x = 24.84 um to x = 2,726.88 um, the core's west and east edges, so it stops
 24.84 um inside the die's edge. The abstract obstructs met5 over the whole block, so the chip's grid joins the block
 only on these pin shapes.
 
 The static drop of the block is taken with the grid fed at both ends of every met5 strap, where the chip's grid
-meets the slice. ``signoff/rap.sources.toml`` holds those points, 100 for ``vccd1`` and 104 for ``vssd1``, 1 um
-inside the straps' ends (x = 25.84 and 2,777.40 um), written by ``signoff/power_sources.tcl`` from the floorplan of
-A4 at 25%, whose grid the release database keeps.
+meets the slice. ``signoff/rap.sources.toml`` holds those points, 98 for ``vccd1`` and 102 for ``vssd1``, 1 um
+inside the straps' ends (x = 25.84 and 2,725.88 um), written by ``signoff/power_sources.tcl`` from the floorplan of
+A4 at 27%, whose grid the database of run ``rel16`` keeps.
 
 With the SRAMs at what their views and ``power.macro_mw`` give and the standard cells at the workload's activity
-(typical corner), the worst drop is 8.94 mV on ``vccd1`` and 8.57 mV on ``vssd1``, 0.50% of 1.8 V, at the link
-table's SRAM (``signoff`` ir, release run). The specification's limit of 3% per rail covers the block and the chip
+(typical corner), the worst drop is 8.86 mV on ``vccd1`` and 8.54 mV on ``vssd1``, 0.49% of 1.8 V, at the link
+table's SRAM (``signoff`` ir, run ``rel16``). The specification's limit of 3% per rail covers the block and the chip
 together, since their drops add, which leaves the chip's grid up to the strap ends about 2.5%, or 45 mV. Because the
 SRAMs' share is an assumed figure, the block's drop is an estimate.
 
@@ -216,12 +220,12 @@ their timing or power is therefore an estimate:
 
 * the SRAM paths inside the block at every corner, for which the block's own timing doubles the derate on the
   macros (10%)
-* the SRAM read capture margins of ``make clock-check``, worst +0.053 ns at ff (lane 1's SRAM, release run)
-* the SRAMs' 87.9 mW of the 165.9 mW that ``signoff`` power gives for the workload at tt (release run)
+* the SRAM read capture margins of ``make clock-check``, worst +0.047 ns at ff (lane 1's SRAM, run ``rel16``)
+* the SRAMs' 87.9 mW of the 166.1 mW that ``signoff`` power gives for the workload at tt (run ``rel16``)
 * the static drop above
-* the idle-power ratio of ``make idle-power``, whose SRAM loads come from the same view: 14.93% on the release
-  database (idle standard cells 11.678 mW against 78.232 mW sustained, SRAMs 4.545 against 33.909 mW; broken down by
-  class and clock group in the run record Full run from a clean checkout)
+* the idle-power ratio of ``make idle-power``, whose SRAM loads come from the same view. It was not measured again
+  on run ``rel16``, where the check stopped before giving a ratio because 97 of the 1,671 pins of the gated clock
+  trees had no activity in the idle window's annotation. The last ratio, 14.93%, is that of release 1.2's database.
 
 No path from an input port ends at a macro, and none from a macro reaches an output port (a query on the A3
 database at tt), so the Liberty files rest on the SRAM views only through the loads of their clock pins.
@@ -237,14 +241,14 @@ gives the figures of Port timing. A last session reads the hand-off netlist with
 SDC as delivered, with no environment of the project's, and requires ``test_mode`` and ``scan_en`` at logic 0 on
 every pin of their nets (``scripts/check_sdc_case.tcl``). ``make views-check-fail`` runs the same checks on a LEF
 without ``clk``, on a Liberty without ``host_ready`` and on a functional SDC without its case analysis, and passes only
-if all three fail. On A3 the first passes and the second fails as it must
-(the first line is the release database's, whose read-back passed as well):
+if all three fail. On the views of run ``rel16`` every read-back passed, and the first seven lines below are among
+those it printed. ``make views-check-fail`` was not run on them. On A3 it failed as it must, with the last two lines:
 
 .. code-block:: text
 
-   ok    lef: size 2803.240 x 1400.800 um, die 2803.240 x 1400.800 um
+   ok    lef: size 2751.720 x 1373.600 um, die 2751.720 x 1373.600 um
    ok    lef: 312 of 312 signal pins at their database shapes
-   ok    lef: power pin vccd1, 47 shapes on met5
+   ok    lef: power pin vccd1, 49 shapes on met5
    ok    lef: obstructions on nwell pwell li1 met1 met2 met3 met4 met5
    ok    liberty rap_ss_100C_1v60: 292 pins timed to a clock
    ok    liberty rap_ss_100C_1v60: clk times 153 setup, 152 hold and 77 output paths
@@ -252,13 +256,14 @@ if all three fail. On A3 the first passes and the second fails as it must
    FAIL  lef: 311 of 312 signal pins at their database shapes, differing: {clk (missing)}
    FAIL  liberty rap_tt_025C_1v80: signal pins as in the database, differing: {host_ready (missing)}
 
-On the database of the first route of release 1.5 (``rel15d``, not signed off) the SDC session printed the first
-four lines below, and ``make views-check-fail`` the last two among its failures:
+On the views of run ``rel16`` the SDC session printed the first four lines below. The last two are among the failures
+that ``make views-check-fail`` printed on the database of the first route of release 1.5 (``rel15d``, not signed
+off):
 
 .. code-block:: text
 
    ok    sdc: test_mode reads logic 0 at its port
-   ok    sdc: test_mode is logic 0 at all 27 pins behind its buffers
+   ok    sdc: test_mode is logic 0 at all 24 pins behind its buffers
    ok    sdc: scan_en reads logic 0 at its port
    ok    sdc: scan_en is logic 0 at all 8600 pins behind its buffers
    FAIL  sdc: test_mode reads logic X at its port
@@ -277,11 +282,19 @@ Open items
 Every item of ``signoff/pending`` applies to these views, since they come from the same database:
 
 ========================  =========================================================================================
-item                      release 1.2
+item                      run ``rel16``
 ========================  =========================================================================================
-``rap:goals``             die area 3,926,779 um2 against the goal of 3,190,000 um2
-``start_utilization``     the outline is 25% (2,803.24 x 1,400.80 um) against the specification's 46%
+``rap:goals``             die area 3,779,763 um2 against the goal of 3,190,000 um2
+``start_utilization``     the outline is 27.02% (2,751.72 x 1,373.60 um) against the specification's 46%
 ========================  =========================================================================================
+
+Run ``rel16`` also fails three checks that ``signoff/pending`` does not list:
+
+* The clock slew at tt is 151.53 ps against 150 ps at 2 of the 8,600 clock pins in both modes, the worst at
+  ``u_link_port.write_addr[1]`` (``signoff`` clocks).
+* The insertion delay of ``clk`` at ss is 3.509 ns against 3.5 ns in both modes, so ``make clock-check`` fails
+  (Clocks).
+* ``make idle-power`` stopped without a ratio (SRAM estimates).
 
 These come from the views themselves:
 
@@ -290,5 +303,6 @@ These come from the views themselves:
 * The met5 straps stop 24.84 um inside the die's edge, and the chip must reach them there (Supplies and power grid).
 * The Liberty files model functional mode only. In scan shift the block has the same arcs, except that the resets
   are timed as ordinary inputs and get hold arcs that the functional views leave out.
-* The chip's share of the drop (about 2.5%) and the clock figures rest on the release database.
+* The chip's share of the drop (about 2.5%) and the clock figures rest on the database of run ``rel16``, which is
+  not signed off.
 * No chip-level run has read the views, and the GDS and SPEF files were not read back.

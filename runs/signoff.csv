@@ -6,20 +6,20 @@ rap,bench_idle_start_ns,195986
 rap,bench_lane_rate_milli,750
 rap,bench_sustained_end_ns,183844
 rap,bench_sustained_start_ns,33794
-rap,cell_area_um2,560142
+rap,cell_area_um2,567365
 rap,core_area_um2,3.57923e+06
 rap,die_area_um2,3.77976e+06
 rap,die_aspect,2.00329
-rap,excepted_endpoints,1544
+rap,excepted_endpoints,1498
 rap,exceptions,24
-rap,hold_slack_ns,0.044093
+rap,hold_slack_ns,0.078979
 rap,max_delays_ns,12.5
 rap,period_ns,12.5
-rap,power_mw,164.43
-rap,setup_slack_ns,0.203389
-rap,synth_cells,35642
-rap,timed_endpoints,50758
-rap,wire_length_um,2.89953e+06
+rap,power_mw,166.114
+rap,setup_slack_ns,0.140915
+rap,synth_cells,35994
+rap,timed_endpoints,50888
+rap,wire_length_um,2.91681e+06
 rap_eco1,bench_cycles,16215
 rap_eco1,bench_free_low,58
 rap_eco1,bench_idle_end_ns,198498

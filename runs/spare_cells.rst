@@ -317,3 +317,33 @@ same global route in another order and closed clean. Its repairs read -0.534 ns 
 +0.103 ns after, and added 64 cells (36 repeaters) and resized 118. Their in-place route ended with no violation,
 and the later incremental routes of the second SRAM clock balance and the late slew pass went past the place
 where the unseeded route had stopped. The seed is now the flow's default (``6d321e3``).
+
+==============  ==============  ===========  =========  ============  ========
+stage           setup at ss     hold at ff   overflow   cell area     cells
+==============  ==============  ===========  =========  ============  ========
+route           +0.207 ns       +0.090 ns    263        588,889 um2   65,851
+final           +0.141 ns       +0.082 ns    263        588,889 um2   65,851
+==============  ==============  ===========  =========  ============  ========
+
+``signoff --record`` on the frozen design gave SIGNOFF FAIL with 27 checks passed: setup +0.141 ns at ss, hold +0.079
+ns at ff, power 166.1 mW at tt, and electrical (every net within 0.75 ns, the detoured nets included), DRC, LVS,
+antenna, routing, IR, crossings, equivalence, the gate-level bench and the mutants passed. It wrote the frozen design's
+figures to ``runs/signoff.csv``. It failed clocks on two register clock pins at tt:
+
+.. code-block:: text
+
+   fail slew/func/tt_025C_1v80: 151.53 ps (at most 150), u_link_port.write_addr[1]$_DFFE_PP_/CLK; 2 of 8600 pins over
+
+The own checks on the same database:
+
+- ``make clock-check`` failed at ss in both modes: insertion 2.987 to 3.509 ns against 3.5, the latest pin a spare
+  flop (``spare_packer_flop_1``), skew 0.522 ns. tt and ff passed, and the read capture was met at every corner on
+  each corner's own extraction;
+- ``make scan-sim`` and ``make four-state`` passed;
+- ``make idle-power`` stopped before its ratio: 97 of the 1,671 pins of the gated trees' cells had no activity from
+  the VCD in the sustained window, under the check's annotation bar. The idle window held 43,898 value changes
+  against 92,500 on ``rel15g``, so the ingest change took effect, but the ratio itself was not measured.
+
+ECO 3's metal-only script failed on this database: after a spare diode on its new net, three violations against held
+wires stayed through three passes, so no database was written. ECO 1 and ECO 2 were made and signed off on it; their
+verdicts are in the README.

@@ -69,12 +69,29 @@ the base's net and the record. ECO 3 passed every other check on `rel15g`, froze
 (199 cells of its 200) every other check that ran.
 
 The first run with all these changes, `rel16` (run record Spare cells and release 1.5, section The ingest change and
-the route stage's crash), closed the detailed route, but the route stage stopped on signal 11 in the router's pin
-access in its first incremental route after the repairs, three times at the same place on the same global route.
-The cause is not known. The same global route routed with seed 7 and 0.5, now the flow's default (`6d321e3`), took
-its repairs and their incremental routes past that place; its sign-off had not run when this was written. Earlier routes are in the same run record: `rel15d` and `rel15f` failed setup at ss by
--0.106 and -0.035 ns, where the flow's extraction, on the platform's via resistances and then on its pattern rules,
-read them met. Until a route with the mends is signed off, release 1.4 stays the release handed off.
+the route stage's crash, picture `runs/img/rel16_layout.png`), is the candidate for release 1.5 and is not signed off.
+Its unseeded route stopped on signal 11 in the router's pin access after the repairs, three times at the same place;
+the cause is not known. The same global route routed with seed 7 and 0.5, now the flow's default (`6d321e3`), went
+through: `make final ROUTE_SEED=7 ROUTE_K=0.5` of `7c1101a`. On that database:
+
+- `signoff --record` on the frozen design: SIGNOFF FAIL, 27 passed. Setup +0.141 ns at ss, hold +0.079 ns at ff,
+  power 166.1 mW at tt; electrical, DRC, LVS, antenna, routing, IR, crossings, equivalence, the gate-level bench and
+  the mutants passed. It failed clocks on two register clock pins at tt (151.53 ps against 150, worst at
+  `u_link_port.write_addr[1]`). Its figures are in `runs/signoff.csv`;
+- `make clock-check`: insertion 3.509 ns at ss against 3.5 (the latest pin a spare flop, `spare_packer_flop_1`), skew
+  0.522 ns; tt and ff passed, with the read capture met at every corner on its own extraction;
+- `make scan-sim` and `make four-state` passed;
+- `make idle-power` stopped before its ratio, since 97 of the 1,671 pins of the gated trees' cells had no activity
+  from the VCD, under the check's annotation bar. The ratio was not measured;
+- `rap_eco1`: SIGNOFF FAIL with 28 passed, equivalence and the gate-level bench among them; it failed the base's
+  clock-pin slew and the record (its row is release 1.4's);
+- `rap_eco3`: the metal-only script wrote no database, since three violations against held wires stayed after a
+  spare diode on its new net;
+- `rap_eco2`: not finished when this was written.
+
+Earlier routes are in the same run record: `rel15d` and `rel15f` failed setup at ss by -0.106 and -0.035 ns, where the
+flow's extraction, on the platform's via resistances and then on its pattern rules, read them met. Until a route
+with the mends is signed off, release 1.4 stays the release handed off.
 
 `make signoff` itself ended on ECO 2 with a stale row of `signoff/pending`, under which nothing failed any more. The
 row was removed (`58e5689`), and the record runs on the same databases gave the verdicts above. Every stage of the run
