@@ -345,5 +345,5 @@ The own checks on the same database:
   against 92,500 on ``rel15g``, so the ingest change took effect, but the ratio itself was not measured.
 
 ECO 3's metal-only script failed on this database: after a spare diode on its new net, three violations against held
-wires stayed through three passes, so no database was written. ECO 1 and ECO 2 were made and signed off on it; their
-verdicts are in the README.
+wires stayed through three passes, so no database was written. ECO 1 (28 passed) and ECO 2 (182 cells added, 28
+passed) failed only the base's clock-pin slew and their record rows, which hold release 1.4's figures.

@@ -87,7 +87,8 @@ through: `make final ROUTE_SEED=7 ROUTE_K=0.5` of `7c1101a`. On that database:
   clock-pin slew and the record (its row is release 1.4's);
 - `rap_eco3`: the metal-only script wrote no database, since three violations against held wires stayed after a
   spare diode on its new net;
-- `rap_eco2`: not finished when this was written.
+- `rap_eco2`: SIGNOFF FAIL with 28 passed (182 cells added, within 200); it failed the base's clock-pin slew and the
+  record (its row is release 1.4's).
 
 Earlier routes are in the same run record: `rel15d` and `rel15f` failed setup at ss by -0.106 and -0.035 ns, where the
 flow's extraction, on the platform's via resistances and then on its pattern rules, read them met. Until a route
