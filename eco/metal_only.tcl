@@ -410,6 +410,7 @@ proc metal_antennas { nets } {
     if { $round == 4 } {
       return [dict size $violated]
     }
+    set added [list]
     foreach name [dict keys $violated] {
       set net [$block findNet $name]
       set ::eco_anchor [[[lindex [$net getITerms] 0] getInst] getLocation]
@@ -421,9 +422,49 @@ proc metal_antennas { nets } {
       lappend ::metal_spares $diode
       lappend ::eco_cells $diode
       rewire [$diode findITerm DIODE] $net
+      lappend added $diode
       puts "eco: spare diode [$diode getName] on $name"
     }
-    if { [metal_route [dict keys $violated]] > 0 } {
+    set routing [metal_route [dict keys $violated]]
+    # A diode whose pin a held wire blocks is given up for the next nearest free one, as a blocked spare gate is
+    # (on rel16 spare_packer_diode_2_33 on eco3_version_gate_0 left three markers against held wires)
+    for { set swap 1 } { $swap <= 3 && $routing > 0 } { incr swap } {
+      set blocked [list]
+      foreach spare [blocked_spares $::metal_last_report [dict keys $violated]] {
+        if { [lsearch -exact $added $spare] >= 0 } {
+          lappend blocked $spare
+        }
+      }
+      if { [llength $blocked] == 0 } {
+        break
+      }
+      foreach diode $blocked {
+        set iterm [$diode findITerm DIODE]
+        set net [$iterm getNet]
+        set held [$diode isDoNotTouch]
+        $diode setDoNotTouch 0
+        $iterm disconnect
+        $diode setDoNotTouch $held
+        lappend ::metal_blocked $diode
+        set ::metal_spares [lsearch -all -inline -exact -not $::metal_spares $diode]
+        set ::eco_cells [lsearch -all -inline -exact -not $::eco_cells $diode]
+        set added [lsearch -all -inline -exact -not $added $diode]
+        set ::eco_anchor [[[lindex [$net getITerms] 0] getInst] getLocation]
+        set other [take_spare diode_2]
+        if { $other == "" } {
+          puts "eco: no other free spare diode for [$net getName]"
+          return [dict size $violated]
+        }
+        lappend ::metal_spares $other
+        lappend ::eco_cells $other
+        rewire [$other findITerm DIODE] $net
+        lappend added $other
+        puts "eco: spare diode [$diode getName] given up for [$other getName] on [$net getName]: a held wire stands at\
+          its pin"
+      }
+      set routing [metal_route [dict keys $violated]]
+    }
+    if { $routing > 0 } {
       return -1
     }
   }

@@ -415,6 +415,37 @@ for { set late 1 } { $late <= 2 && $::env(ROUTE_ECO_SIZE) == 1 } { incr late } {
   eco_limits "late pass $late,"
 }
 
+# Late clock pass (clock_leaves.tcl), on the extraction of everything routed so far
+global_route -start_incremental
+set state_before [placement_state $block]
+set new_cells {}
+set changed_nets [dict create]
+late_clock_pass $late_leaf_slew $late_leaf_arrival
+lassign [changed_since $state_before [placement_state $block]] nets counts
+if { [dict size $nets] == 0 && [dict size $changed_nets] == 0 } {
+  global_route -end_incremental
+  puts "route_eco: the late clock pass changed nothing"
+} else {
+  set counts [route_changes $state_before $new_cells $changed_nets]
+  puts "route_eco: late clock pass, [dict get $counts added] cells added, [dict get $counts resized] resized"
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+  read_parasitics $::env(RESULTS_DIR)/5_2_route_repair.spef
+  eco_slack "late clock pass,"
+  eco_limits "late clock pass,"
+}
+set left [late_clock_leaves $late_leaf_slew $late_leaf_arrival]
+set register_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm != "NULL" && ![[[$iterm getInst] getMaster] isBlock] } {
+    lappend register_pins $iterm
+  }
+}
+lassign [arrival_range $register_pins] early late
+puts [format "route_eco: after the late clock pass, %d leaves with a register clock pin over %.3f ns or %.3f ns at ss;\
+  register clock pins of clk at %.3f to %.3f ns at ss" [dict size $left] $late_leaf_slew $late_leaf_arrival $early $late]
+
 # Hold on the final extraction
 # The hold rounds before each in-place route time their delay cells and the second balance's clock cells without
 # wires. On the release run of W27 the hold round after the second balance found nothing, and the extraction of its
