@@ -73,7 +73,7 @@ idle_power_check = mkdir -p $(1) && rm -f $(1)/sustained.power $(1)/idle.power $
 	$(PYTHON_EXE) power/vcd_windows.py --vcd $(POWER_BUILD)/workload.vcd --log $(POWER_BUILD)/workload.log \
 		--scope $(POWER_SCOPE) --window sustained=sustained_start_ns:sustained_end_ns --window idle=$(2) --out $(1) && \
 	{ $(call window_power,sustained,$(1)); sustained=$$?; $(call window_power,idle,$(1)); idle=$$?; \
-		grep -h -E '^(FAIL|sustained:|idle:|\[ERROR|\[WARNING STA-145)' $(1)/sustained.log $(1)/idle.log; \
+		grep -h -E '^(FAIL|unannotated|sustained:|idle:|\[ERROR|\[WARNING STA-145)' $(1)/sustained.log $(1)/idle.log; \
 		test $$sustained -eq 0 -a $$idle -eq 0 && ! grep -q 'WARNING STA-145' $(1)/sustained.log $(1)/idle.log; } && \
 	$(PYTHON_EXE) power/idle_ratio.py --sustained $(1)/sustained.power --idle $(1)/idle.power \
 		--windows $(1)/windows.txt --netlist $(NETLIST) --run "$(POWER_RUN)" --limit-pct $(IDLE_POWER_LIMIT_PCT) \

@@ -95,11 +95,13 @@ proc register_class { group } {
 # Pins by instance, for the annotation of each class
 array set pins_of {}
 array set unannotated_of {}
+array set unannotated_pins {}
 foreach {pin origin} $pin_origins {
   set owner [string range $pin 0 [expr { [string last / $pin] - 1 }]]
   incr pins_of($owner)
   if { $origin ni {vcd clock} } {
     incr unannotated_of($owner)
+    lappend unannotated_pins($owner) "$pin ($origin)"
   }
 }
 
@@ -112,6 +114,7 @@ foreach class $classes {
   set class_pins($class) 0
   set class_unannotated($class) 0
 }
+array set class_examples {}
 set group_cells [dict create]
 set register_groups [dict create]
 foreach inst [$block getInsts] {
@@ -147,6 +150,11 @@ foreach inst [$block getInsts] {
   }
   if { [info exists unannotated_of($name)] } {
     incr class_unannotated($class) $unannotated_of($name)
+    foreach entry $unannotated_pins($name) {
+      if { [llength [lappend class_examples($class) "$entry [get_property $cell ref_name]"]] > 20 } {
+        set class_examples($class) [lrange $class_examples($class) 0 19]
+      }
+    }
   }
 }
 
@@ -155,6 +163,11 @@ foreach class $classes {
     fail "no instance in class $class"
   }
   if { $class ne "physical" && $class_pins($class) - $class_unannotated($class) < $annotation_bar * $class_pins($class) } {
+    if { [info exists class_examples($class)] } {
+      foreach example $class_examples($class) {
+        puts "unannotated $class: $example"
+      }
+    }
     fail "class $class has $class_unannotated($class) of $class_pins($class) pins without activity"
   }
 }
