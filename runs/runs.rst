@@ -97,7 +97,9 @@ rel15d, mended      27%         GDS, signoff     -0.106 ns   -0.11 ns   +0.079 n
 rel15e, via R       27%         global route     +0.182 ns   0.00 ns    +0.096 ns  0           -        588,391
 rel15f, 3rd run     27%         GDS, signoff     -0.035 ns   -0.03 ns   +0.079 ns  142         0        591,768
 rel15g, max rules   27%         GDS, signoff     +0.222 ns   0.00 ns    +0.079 ns  142         0        592,109
-rel16              27%         route (crashed)  -0.112 ns*  -0.11 ns   +0.090 ns  263         -        586,765
+rel16, seed 7      27%         GDS, signoff     +0.141 ns   0.00 ns    +0.082 ns  263         0        588,889
+rel17b, seed 11    27%         route (crashed)  -0.112 ns*  -0.11 ns   +0.090 ns  263         -        586,765
+rel17, late clock  27%         route (running)  -0.112 ns*  -0.11 ns   +0.090 ns  263         -        586,765
 ==================  ==========  ===============  ==========  =========  =========  ==========  =======  ===========
 
 \* after placement, or for the A4 rows after the tree, with the hold and area of that stage; for the rows from "K0" on,
@@ -118,8 +120,8 @@ Records:
   pins, the router's determinism across thread counts and seeds, and the first route of the mended design
   (``rel15d``) with its sign-off misses and the revisions made on it, the mended flow to the global route
   (``rel15e``), and the third run (``rel15f``) and its route with sign-off's extraction rules (``rel15g``), with
-  the revisions made on it, and the ingest change's run (``rel16``), whose route stage stopped on a crash of the
-  router after its repairs.
+  the revisions made on it, the ingest change's run (``rel16``), whose unseeded route stage stopped on a crash of the
+  router after its repairs and whose seeded route was signed off, and the late clock pass (``rel17``).
 - Spare mapping: every cell of ECO 1 and ECO 2 mapped onto the spare that would replace it.
 - Lanes-west floorplan: the cut tables of A4 to A6 at 46%, the fences that the placer could not serve, and A4 grown
   from 38% to 30%.

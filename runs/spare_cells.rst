@@ -347,3 +347,26 @@ The own checks on the same database:
 ECO 3's metal-only script failed on this database: after a spare diode on its new net, three violations against held
 wires stayed through three passes, so no database was written. ECO 1 (28 passed) and ECO 2 (182 cells added, 28
 passed) failed only the base's clock-pin slew and their record rows, which hold release 1.4's figures.
+
+The late clock pass (``rel17``)
+-------------------------------
+
+``rel16``'s route log showed both clock misses before the repairs: 63 register clock pins over 180 ps at ss on 5
+leaves, none of them far enough from its buffer for ``split_leaves``, and the registers of ``clk`` at 3.011 to 3.509
+ns at ss. A late clock pass after the route repairs' slew passes now holds every register clock pin to 170 ps and
+3.43 ns at ss by splitting, upsizing or halving its leaf (``411579d``, flow notes, Route repairs). In the same commit
+ECO 3's antenna round gives up a spare diode that a held wire blocks, and ``make idle-power`` now names the pins that
+it finds without activity (``cfa8d18``).
+
+The machine had been replaced since ``rel16``, so ``rel17`` ran ``make final`` of ``eec5460`` in a checkout of its
+own with an empty ``build/``, to the global route. Every stage repeated ``rel16``'s figures (placement +1.313 ns,
+tree +0.870 ns, global route -0.112 ns with an overflow of 263). The route stage then ran from that global route with
+``411579d`` twice side by side, at 7 threads each: with seed 7 (``rel17``) and with seed 11 (``rel17b``).
+
+- ``rel17b``: the route ended clean and the antenna rounds left none. Its repairs read -0.510 ns of setup at ss
+  before them, and after the first legalization of their cells (largest move 45.6 um, as on ``rel16``'s unseeded
+  route) the router's pin access stopped on signal 11 in ``drt::FlexPA::genInstRowPattern``, 2 hours 52 minutes into
+  the stage. A second seed therefore does not avoid the crash; seed 7 went past it on ``rel16`` and on ``rel17``.
+- ``rel17``: the route ended clean, and the antenna rounds took 77 nets to 0. The repairs repeated ``rel16``'s: setup
+  -0.534 ns at ss before them and +0.103 ns after sizing, the same 63 clock pins over 180 ps, 36 repeaters, 18 SRAM
+  output buffers and 7 hold cells, and their in-place route of 392 nets ended with no violation.

@@ -90,6 +90,17 @@ through: `make final ROUTE_SEED=7 ROUTE_K=0.5` of `7c1101a`. On that database:
 - `rap_eco2`: SIGNOFF FAIL with 28 passed (182 cells added, within 200); it failed the base's clock-pin slew and the
   record (its row is release 1.4's).
 
+The sources now carry a change for each of `rel16`'s misses. A late clock pass after the route repairs holds every
+register clock pin to 170 ps and 3.43 ns at ss, by splitting, upsizing or halving its leaf (`411579d`); on `rel16` the
+split before the repairs had found 63 pins over 180 ps at ss on 5 leaves and none to split, and the registers already
+reached 3.509 ns. ECO 3's metal-only antenna round gives up a spare diode that a held wire blocks (`411579d`).
+`make idle-power` names the pins that it finds without activity (`cfa8d18`); on the tree stage's netlist of the same
+run every pin had activity (14.69% on placement parasitics), so the pins that `rel16` lacked come from the route
+stage or the finish, and their cause is not yet found. The run with these changes, `rel17` (run record Spare cells
+and release 1.5, section The late clock pass), repeated `rel16` up to its route repairs; its route stage had not ended
+when this README was last changed, and nothing of it is signed off. The same route with seed 11 (`rel17b`) stopped on
+the router's crash after its repairs.
+
 Earlier routes are in the same run record: `rel15d` and `rel15f` failed setup at ss by -0.106 and -0.035 ns, where the
 flow's extraction, on the platform's via resistances and then on its pattern rules, read them met. Until a route
 with the mends is signed off, release 1.4 stays the release handed off.
