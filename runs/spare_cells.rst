@@ -370,3 +370,22 @@ tree +0.870 ns, global route -0.112 ns with an overflow of 263). The route stage
 - ``rel17``: the route ended clean, and the antenna rounds took 77 nets to 0. The repairs repeated ``rel16``'s: setup
   -0.534 ns at ss before them and +0.103 ns after sizing, the same 63 clock pins over 180 ps, 36 repeaters, 18 SRAM
   output buffers and 7 hold cells, and their in-place route of 392 nets ended with no violation.
+
+Two runs of ``make idle-power`` on ``rel17``'s earlier databases, with each database's own netlist written by
+``write_verilog`` and parasitics estimated from the placement (no SPEF), looked for the cause of ``rel16``'s
+annotation gap:
+
+==========================================  ===================  ==============  ===============  ========
+database                                    pins with activity   idle cells      sustained cells  ratio
+==========================================  ===================  ==============  ===============  ========
+tree stage (``4_cts.odb``)                  163,422 of 163,422   -               -                14.69%
+route before its repairs (``5_2_route_drt``)  164,460 of 167,069   11.340 mW       75.310 mW        15.06%
+==========================================  ===================  ==============  ===============  ========
+
+Every class passed the annotation bar on both, so ``rel16``'s 97 gated-tree pins without activity come from the route
+repairs or the finish; which pins they are is not yet known. The second run also shows that the ratio itself is at
+the limit: the ingest change took the idle window's standard-cell power from ``rel15g``'s 12.39 mW to 11.34 mW, but
+the sustained window's fell too, from about 79.9 mW to 75.31 mW, since the entries no longer load data that they do
+not take. Of the idle 11.34 mW, the free-running branches take 4.155 mW and their registers 3.595 mW, the trunk 1.507
+mW, the logic 1.150 mW and the gated trees almost nothing. These figures rest on placement estimates and on the
+SRAMs' typical views, so they are estimates; the check's own figure is taken on the final database with its SPEF.

@@ -96,7 +96,10 @@ split before the repairs had found 63 pins over 180 ps at ss on 5 leaves and non
 reached 3.509 ns. ECO 3's metal-only antenna round gives up a spare diode that a held wire blocks (`411579d`).
 `make idle-power` names the pins that it finds without activity (`cfa8d18`); on the tree stage's netlist of the same
 run every pin had activity (14.69% on placement parasitics), so the pins that `rel16` lacked come from the route
-stage or the finish, and their cause is not yet found. The run with these changes, `rel17` (run record Spare cells
+stage or the finish, and their cause is not yet found. On the same run's route before its repairs the ratio read
+15.06% (placement estimates, an estimate): the ingest change lowered the sustained window's power as well as the idle
+one's, so `make idle-power` may still miss 15% once the gap is closed, and the free-running branches and their
+registers (7.75 of 11.34 idle mW there) are where a further change would act. The run with these changes, `rel17` (run record Spare cells
 and release 1.5, section The late clock pass), repeated `rel16` up to its route repairs; its route stage had not ended
 when this README was last changed, and nothing of it is signed off. The same route with seed 11 (`rel17b`) stopped on
 the router's crash after its repairs.
