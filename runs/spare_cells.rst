@@ -379,7 +379,7 @@ annotation gap:
 database                                    pins with activity   idle cells      sustained cells  ratio
 ==========================================  ===================  ==============  ===============  ========
 tree stage (``4_cts.odb``)                  163,422 of 163,422   -               -                14.69%
-route before its repairs (``5_2_route_drt``)  164,460 of 167,069   11.340 mW       75.310 mW        15.06%
+route, unrepaired (``5_2_route_drt``)       164,460 of 167,069   11.340 mW       75.310 mW        15.06%
 ==========================================  ===================  ==============  ===============  ========
 
 Every class passed the annotation bar on both, so ``rel16``'s 97 gated-tree pins without activity come from the route
